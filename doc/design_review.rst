@@ -1,0 +1,231 @@
+======================
+Birr-DSS design review
+======================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reviewers who had no part in it,
+from the requirements and the plan alone. They worked concrete cases through
+it step by step, recomputed its budgets, and reported only faults they could
+show with a failing case. Findings R1 to R20 come from that review and S1 to
+S5 from a second review of the revised plan. Each fix is part of the
+specification, and the covering run is a testbench run (``+test=NAME``) or a
+named flow step.
+
+2 Findings
+==========
+
+The findings are listed below with their fix and covering run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A clock gate enabled by the incoming valid closes behind a single
+       request or return-bus beat, which then never finishes or repeats.
+       Gated valid flops never reset.
+     - high
+     - Each gate serves only the data registers of one stage and is enabled
+       by the valid entering it. Valid and control flops run on the free
+       clock.
+     - isolated, four-state reset simulation
+   * - R2
+     - A request needing two reads of one set, followed by one that needs
+       that set in the same cycle. Latency grows by one per request until it
+       passes 9.
+     - high
+     - ``req_ready`` is low in the cycle after a two-read request, which
+       completes one cycle later and counts as contention.
+     - arbitration, random (seeds 1 and 2), ``latency_cycles`` in workload
+   * - R3
+     - Two quads in the same line were read twice as a set conflict, giving
+       5.3 or 4.6 samples per clock.
+     - high
+     - Equal line addresses are read once.
+     - workload (``samples_per_cycle``), random
+   * - R4
+     - 32-word blocks from word 8 leave a one-block engine at 0.33 blocks
+       per clock, and a base in a beat's last word is lost.
+     - medium
+     - Two blocks in flight, tagged strobes and deltas, base captured when
+       the pointer reaches it, two row entries per tile.
+     - fill_edges
+   * - R5
+     - Requests offered every cycle win every cycle and a waiting burst is
+       never accepted.
+     - medium
+     - Registered priority: a first beat that has waited one cycle holds
+       ``req_ready`` low until it is accepted.
+     - arbitration
+   * - R6
+     - Bursts of 16-word blocks finish a block every cycle while each needs
+       two write cycles.
+     - high
+     - A block completes no sooner than two cycles after the one before it.
+     - fill_edges, workload (``fill_blocks_per_cycle``)
+   * - R7
+     - With the first beat accepted at once, a row crossing into beat 1 is
+       cut after beat 0 has left the window.
+     - high
+     - The first beat is held with ``fill_ready`` low while its first header
+       is read.
+     - fill_edges
+   * - R8
+     - A clear block after a block that fills its beat waits for a beat that
+       never comes, and takes the next burst's first beat.
+     - medium
+     - A zero-length block belongs to the beat in which the previous payload
+       ended. A burst has max(1, ceil((start_word + sum of lengths) / 16))
+       beats.
+     - fill_edges
+   * - R9
+     - With four result FIFO entries the sustained rate is 4 samples per
+       clock.
+     - medium
+     - Ten entries (latency + 2, plus one for a registered ``req_ready``).
+     - workload, random
+   * - R10
+     - A tap position of 3 clamped inside a texture gives 1.0 where
+       filtering across the line edge gives 0.5.
+     - medium
+     - The requester sends only footprints inside one line. Position 3
+       occurs only at a texture edge.
+     - isolated
+   * - R11
+     - An absent sample after a result of 0.5 shows 0.5 from a gated lane.
+     - medium
+     - The result stage forces +0.0 from the carried sample-valid bits.
+     - isolated
+   * - R12
+     - Buses in quad order put a 384-bit swap on the bank-to-tap path.
+     - low
+     - Buses carry set 0 and set 1, and the line select becomes a bus select
+       in cycle 0.
+     - top timing after placement, bank-to-tap paths
+   * - R13
+     - A header with all widths 24 and length 1 leaves rows waiting for beats
+       that never come. A header rewritten during its burst desynchronizes
+       the beat count.
+     - high
+     - Rows are clipped at the length and read zero past it, with the
+       ``short`` flag. ``hdr_ready`` is low during a burst. A stray beat is
+       dropped with the ``stray`` flag.
+     - fill_edges, arbitration
+   * - R14
+     - A core reset drops beats of the return bus, which has no ready.
+     - medium
+     - The return-bus stages belong to no reset.
+     - return_bus
+   * - R15
+     - After a core reset alone the core's clear value is lost and a clear
+       block returns +0.0 where 1.0 is expected.
+     - high
+     - The register block resends every control value, and the core's
+       readies stay low until they have arrived.
+     - resets
+   * - R16
+     - ``hresetn`` released through a synchronizer loses an AHB-Lite write in
+       the first cycle after release.
+     - medium
+     - ``hresetn`` is used directly as the ``hclk`` domain's synchronous
+       reset, timed as an input.
+     - resets, registers
+   * - R17
+     - A 200 um die with two 80 um tiles leaves 40 um for 41.4 um of macro
+       columns and a logic column.
+     - high
+     - Spine redrawn as two macro columns back to back with two logic
+       strips. Budget recomputed and the utilization risk stated.
+     - floorplan area report, utilization check
+   * - R18
+     - Tile pin edges faced the back of a macro column, leaving about 985
+       tracks per tile row for 1,640 signals.
+     - high
+     - Sets placed back to back with pins facing out, logic strips against
+       the tile edges.
+     - top global route, congestion report
+   * - R19
+     - The spine cut below tile row 0 carried about 2,100 signals against
+       about 1,640 tracks.
+     - high
+     - Signals spread over three resources: buses along the spine, beat and
+       lane fields over the tile columns on M7, deltas, bases and results in
+       the strips.
+     - top global route, congestion report
+   * - R20
+     - One scan pair per domain and tile cannot carry 12,000 or more ``clk``
+       flops.
+     - medium
+     - 16 ``clk`` chains and one ``hclk`` chain at the top, four per tile.
+     - scan shift simulation, chain-length report
+   * - S1
+     - A header write accepted while a burst's first beat waits is missed by
+       that burst.
+     - high
+     - ``hdr_ready`` is registered. A write accepted no later than the cycle
+       in which the first beat is first offered is seen by the burst.
+       ``hdr_ready`` is low from the next cycle until the burst's last
+       header read.
+     - arbitration
+   * - S2
+     - The north strip has about 437 horizontal tracks at 12 um (250 on M4,
+       187 on M6) for about 768 crossing wires: the 512-bit beat and half of
+       the return bus.
+     - high
+     - The return bus runs in four 128-bit groups through the three channels
+       and the south strip. The north strip is sized for the beat alone,
+       512 / (0.7 x 36.5 tracks per um) = 20 um.
+     - top global route (congestion report) and floorplan area report
+   * - S3
+     - A fabric reset during the control-value reload leaves every core port
+       blocked.
+     - high
+     - The core holds a load-needed level, and the register block sends the
+       full set whenever it is out of reset and sees it.
+     - resets
+   * - S4
+     - A delta block of length 0 has no defined base and can hang the fill
+       engine.
+     - high
+     - Base 0 and all pixels 0, the ``short`` flag is set, and the block
+       completes without waiting for a beat.
+     - fill_edges
+   * - S5
+     - A fabric reset during a control-value transfer can load a wrong value.
+     - medium
+     - Holding registers without reset, loaded only when a transfer starts.
+       After ``hresetn`` no new transfer starts until the old acknowledge is
+       low.
+     - resets
+
+3 Questions settled
+===================
+
+The review left three questions to the specification. They are settled as
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - Question
+     - Answer
+     - Covered by
+   * - A clear or reserved block with a non-zero length
+     - It advances the stream pointer by its length, and its payload words
+       are skipped.
+     - fill_edges
+   * - A sample marked valid whose quad is absent
+     - The sample is absent and returns +0.0.
+     - isolated
+   * - The clear value changing during a burst
+     - Each clear block of that burst takes the old or the new value for all
+       its pixels.
+     - not covered by a run in this revision

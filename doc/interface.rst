@@ -1,0 +1,652 @@
+=============================
+Birr-DSS interface
+=============================
+
+1 Overview
+==========
+
+Birr-DSS (``dss_top``) answers shadow-compare sample requests from decoded
+depth blocks that it stores, and decodes compressed blocks delivered as fill
+bursts. Every interface except the return bus is valid/ready. Requests, fills,
+header writes, results and the return bus run on ``clk``. The registers are
+reached over AHB-Lite on ``hclk``, which is asynchronous to ``clk``.
+
+A transfer on a valid/ready interface takes place at a rising edge of its
+clock at which valid and ready are both high. Once the sender raises valid it
+keeps valid high and the data unchanged until the transfer. Every ready that
+the block drives comes from a register. On the result port the block follows
+the same rule as a sender.
+
+Edges and cycles are counted as follows. A request (or beat, or write) is
+transferred at edge E0, and cycle k is the time between edges Ek and Ek+1. A
+signal "in cycle k" is the value after edge Ek.
+
+2 Ports
+=======
+
+The ports are listed below in the order of the module header. Directions are
+seen from the block.
+
+2.1 Clocks, resets and test
+---------------------------
+
+================  ===  =====  =====  ================================================
+Port              Dir  Width  Clock  Function
+================  ===  =====  =====  ================================================
+clk               in   1             core clock
+rst_n             in   1      async  core reset, active low, asserted asynchronously
+hclk              in   1             AHB-Lite clock
+hresetn           in   1      hclk   fabric reset, active low, synchronous to ``hclk``
+================  ===  =====  =====  ================================================
+
+2.2 Sample requests
+-------------------
+
+================  ===  =====  =====  ================================================
+Port              Dir  Width  Clock  Function
+================  ===  =====  =====  ================================================
+req_valid         in   1      clk    request offered
+req_ready         out  1      clk    request can be taken
+req_data          in   471    clk    request (section 3.1)
+================  ===  =====  =====  ================================================
+
+2.3 Fill beats and header writes
+--------------------------------
+
+================  ===  =====  =====  ================================================
+Port              Dir  Width  Clock  Function
+================  ===  =====  =====  ================================================
+fill_valid        in   1      clk    beat offered
+fill_ready        out  1      clk    beat can be taken
+fill_data         in   512    clk    stream word w at bits 32w+31:32w
+fill_desc         in   64     clk    descriptor (section 3.5)
+hdr_valid         in   1      clk    header write offered
+hdr_ready         out  1      clk    header write can be taken
+hdr_slot          in   8      clk    header store slot
+hdr_data          in   32     clk    block header (section 3.3)
+================  ===  =====  =====  ================================================
+
+2.4 Results
+-----------
+
+================  ===  =====  =====  ================================================
+Port              Dir  Width  Clock  Function
+================  ===  =====  =====  ================================================
+res_valid         out  1      clk    result offered
+res_ready         in   1      clk    result can be taken
+res_data          out  256    clk    sample s at bits 32s+31:32s, IEEE-754 single
+res_tag           out  16     clk    tag of the request
+================  ===  =====  =====  ================================================
+
+2.5 AHB-Lite
+------------
+
+================  ===  =====  =====  ================================================
+Port              Dir  Width  Clock  Function
+================  ===  =====  =====  ================================================
+ahb_sel           in   1      hclk   HSEL
+ahb_addr          in   12     hclk   HADDR[11:0]
+ahb_trans         in   2      hclk   HTRANS
+ahb_write         in   1      hclk   HWRITE
+ahb_size          in   3      hclk   HSIZE
+ahb_burst         in   3      hclk   HBURST, ignored
+ahb_prot          in   4      hclk   HPROT, ignored
+ahb_wdata         in   32     hclk   HWDATA
+ahb_ready         in   1      hclk   HREADY of the bus
+ahb_readyout      out  1      hclk   HREADYOUT
+ahb_rdata         out  32     hclk   HRDATA
+ahb_resp          out  1      hclk   HRESP, 0 OKAY, 1 ERROR
+================  ===  =====  =====  ================================================
+
+2.6 Return bus
+--------------
+
+================  ===  =====  =====  ================================================
+Port              Dir  Width  Clock  Function
+================  ===  =====  =====  ================================================
+rb_in_valid       in   1      clk    beat present at the west side
+rb_in_data        in   512    clk    beat data
+rb_out_valid      out  1      clk    beat present at the east side
+rb_out_data       out  512    clk    beat data
+================  ===  =====  =====  ================================================
+
+2.7 Scan
+--------
+
+================  ===  =====  =====  ================================================
+Port              Dir  Width  Clock  Function
+================  ===  =====  =====  ================================================
+scan_en           in   1             shift enable
+scan_mode         in   1             test mode: reset bypass, clock gates open
+scan_in           in   17            chains 0 to 15 on ``clk``, chain 16 on ``hclk``
+scan_out          out  17            chain outputs
+================  ===  =====  =====  ================================================
+
+In functional operation ``scan_mode`` and ``scan_en`` are 0.
+
+3 Formats
+=========
+
+3.1 Sample request
+------------------
+
+A request carries two quads of four samples, 471 bits in all. Sample s is
+served by lane s. Its fields are listed below.
+
+==============  ==============================  ================================================
+Field           Bits                            Content
+==============  ==============================  ================================================
+tag             15:0                            returned with the result
+compare         18:16                           compare code (section 4.4)
+line[q]         19+9q+8 : 19+9q                 line address of quad q (section 3.6)
+line_valid[q]   37+q                            quad q present
+sample_valid    46:39                           bit 39+s: sample s present
+line_select     54:47                           bit 47+s: quad whose line holds sample s
+reference[s]    55+32s+31 : 55+32s              FP32 reference depth of sample s
+u[s]            311+16s+7 : 311+16s             horizontal fraction of sample s, 0 to 255
+v[s]            319+16s+7 : 319+16s             vertical fraction of sample s, 0 to 255
+tap_x[s]        439+4s+1 : 439+4s               column of the top-left tap in the line
+tap_y[s]        441+4s+1 : 441+4s               row of the top-left tap in the line
+==============  ==============================  ================================================
+
+The requester sends only footprints that lie inside one line. A tap position
+of 3 occurs only at a texture edge, where the second tap in that direction
+clamps to 3.
+
+3.2 Result
+----------
+
+A result carries eight FP32 values on ``res_data``, sample s at bits
+32s+31:32s, and the request's tag on ``res_tag``. Results leave in request
+order.
+
+3.3 Block header
+----------------
+
+A block header is 32 bits, laid out as follows.
+
+==========  ======  ======================================================
+Field       Bits    Content
+==========  ======  ======================================================
+widths      23:0    width code of row r at bits 3r+2:3r
+length      29:24   payload length in 32-bit words, 0 to 63
+mode        31:30   0 clear, 1 delta, 2 and 3 reserved
+==========  ======  ======================================================
+
+The width codes give the delta width of a row as follows.
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+Code   0    1    2    3    4    5    6    7
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+Bits   0    2    4    6    8    12   16   24
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+
+3.4 Delta payload
+-----------------
+
+A delta payload is read as a bit string, bit 0 first. Its parts are listed
+below, with w(r) the width of row r.
+
+==========  =============================================  ==========================
+Part        First bit                                      Length
+==========  =============================================  ==========================
+base        0                                              24 bits
+row r       24 + 8 x (w(0) + ... + w(r-1))                 8 x w(r) bits
+delta c     row start + c x w(r), for c = 0 to 7           w(r) bits, two's complement
+==========  =============================================  ==========================
+
+A payload is at most 24 + 64 x 24 = 1,560 bits, or 49 words. A longer length
+than the widths need is legal, and the spare bits are skipped.
+
+3.5 Fill descriptor and stream
+------------------------------
+
+The descriptor on ``fill_desc`` is read on the first beat of a burst only. Its
+fields are listed below.
+
+============  ======  ============================================================
+Field         Bits    Content
+============  ======  ============================================================
+first         0       1 on the first beat of a burst
+start_word    4:1     stream word of block 0's first payload word, 0 to 15
+count         11:5    blocks in the burst minus one (1 to 128 blocks)
+header_slot   19:12   header slot of block 0
+block_slot    26:20   block slot of block 0
+reserved      63:27   ignored
+============  ======  ============================================================
+
+Block i of a burst uses header slot ``header_slot + i`` modulo 256 and block
+slot ``block_slot + i`` modulo 128. The burst's payloads are packed back to
+back with no padding. Stream word 0 is word 0 of the burst's first beat, and
+stream word P lies in beat P / 16 at word P mod 16 (``fill_data`` bits
+32(P mod 16)+31 : 32(P mod 16)). Block 0 starts at stream word P_0 =
+``start_word`` and block i+1 at P_i + length_i. Payload bit b of block i is
+stream bit 32 x P_i + b.
+
+A burst has exactly max(1, ceil((``start_word`` + sum of lengths) / 16))
+beats. A block of length 0 belongs to the beat in which the previous payload
+ended.
+
+3.6 Lines and banks
+-------------------
+
+A block slot holds four lines, its 4x4 quadrants. The line address is 9 bits.
+
+=========  ======  ==============================================================
+Field      Bits    Content
+=========  ======  ==============================================================
+x_half     0       quadrant column: block columns 4 x x_half to 4 x x_half + 3
+y_half     1       quadrant row: block rows 4 x y_half to 4 x y_half + 3
+slot       8:2     block slot
+=========  ======  ==============================================================
+
+Pixel (x, y) of a quadrant, column x and row y, lies at line bits
+24(4y + x)+23 : 24(4y + x). A line lies in set x_half XOR y_half at entry
+{slot, y_half}. Two different lines of one request are in the same set when
+their x_half XOR y_half bits are equal.
+
+4 Sampling function
+===================
+
+4.1 Presence
+------------
+
+Sample s is present when ``sample_valid[s]`` is 1 and
+``line_valid[line_select[s]]`` is 1. An absent sample returns +0.0
+(0x00000000). A line whose quad is absent is not read and takes no part in the
+count of line reads. A sample marked valid whose quad is absent is therefore
+absent.
+
+4.2 Reference conversion
+------------------------
+
+The FP32 reference f is clamped to [0, 1] and converted to 24-bit UNORM as
+R = round(f x (2^24 - 1)), rounding the exact product to the nearest integer
+with ties to even. The clamp maps NaN, either zero, negative values and -inf
+to 0, and values above 1 and +inf to 1. Denormals are ordinary values and
+convert to 0. The only tie in [0, 1] is 0.5. Some values are listed below.
+
+==================  ============  ==========
+Reference           FP32          R
+==================  ============  ==========
+0.25                0x3E800000    0x400000
+0.5                 0x3F000000    0x800000
+0.75                0x3F400000    0xBFFFFF
+1/3 (nearest FP32)  0x3EAAAAAB    0x555555
+1.0                 0x3F800000    0xFFFFFF
+2^-25               0x33000000    0x000000
+==================  ============  ==========
+
+4.3 Taps
+--------
+
+With the tap position (x, y) of the sample, the four taps are the texels of
+the selected line at the positions below.
+
+=====  ========================
+Tap    Position
+=====  ========================
+t00    (x, y)
+t10    (min(x+1, 3), y)
+t01    (x, min(y+1, 3))
+t11    (min(x+1, 3), min(y+1, 3))
+=====  ========================
+
+4.4 Compare
+-----------
+
+A tap passes when ``R OP texel`` holds, compared as unsigned 24-bit numbers,
+with OP given by the compare code below.
+
+====  ===============  ==============
+Code  Function         Pass when
+====  ===============  ==============
+0     never            never
+1     less             R < texel
+2     equal            R = texel
+3     less-equal       R <= texel
+4     greater          R > texel
+5     not-equal        R != texel
+6     greater-equal    R >= texel
+7     always           always
+====  ===============  ==============
+
+4.5 Weights and result
+----------------------
+
+With U = u and V = v (0 to 255), the tap weights are w00 = (256 - U)(256 - V),
+w10 = U(256 - V), w01 = (256 - U)V and w11 = UV, which add up to 65,536. N is
+the sum of the weights of the passing taps (0 to 65,536), and the result is
+N x 2^-16 as an exact FP32 value. It is +0.0 when N = 0. For N > 0 with
+e = floor(log2 N), the exponent field is 111 + e and the fraction field is
+(N x 2^(23 - e)) mod 2^23. Some values are listed below.
+
+======  ============
+N       Result
+======  ============
+0       0x00000000
+1       0x37800000
+256     0x3B800000
+32768   0x3F000000
+49152   0x3F400000
+65535   0x3F7FFF00
+65536   0x3F800000
+======  ============
+
+5 Fill decoding
+===============
+
+5.1 Delta blocks
+----------------
+
+Pixel (r, 0) is pixel (r-1, 0) plus delta (r, 0), with the base standing in
+for pixel (-1, 0). Pixel (r, c) is pixel (r, c-1) plus delta (r, c). Deltas
+are sign-extended to 24 bits and sums wrap modulo 2^24. Block row r, column c
+is written to quadrant (c / 4, r / 4) at pixel (c mod 4, r mod 4).
+
+5.2 Clipping at the length
+--------------------------
+
+Payload bits at or past bit 32 x length read as zero, and this includes the
+base when the length is 0. The bits are masked first and each delta is then
+sign-extended from its masked bits, so a delta whose sign bit is cut reads as
+a non-negative value. A delta block whose row fields need more than
+32 x length bits, that is 24 + 8 x (sum of widths) > 32 x length, sets the
+``short`` flag.
+
+A delta block of length 0 therefore has a base of 0 and all deltas 0, decodes
+to 64 zero pixels, sets ``short``, and completes without waiting for a beat.
+
+5.3 Clear and reserved blocks
+-----------------------------
+
+A clear block (mode 0) and a reserved block (modes 2 and 3) decode to 64
+pixels of the clear value (``CLEAR_VALUE[23:0]``). A reserved block also sets
+the ``reserved`` flag. All 64 pixels of one block take the same clear value.
+Every block advances the stream pointer by its length whatever its mode, so a
+clear or reserved block with a non-zero length skips that many payload words.
+
+5.4 Stray beats
+---------------
+
+A beat offered while no burst is open and with ``first`` = 0 is accepted,
+dropped, and sets the ``stray`` flag. A burst is open from the acceptance of
+its first beat to the acceptance of its last beat. The descriptor of every
+beat after the first is ignored, so a beat inside an open burst is taken as
+part of it whatever its ``first`` bit.
+
+6 Registers
+===========
+
+6.1 Register map
+----------------
+
+The registers are listed below. Offsets are ``ahb_addr`` values. The
+core-side registers are snapshots taken in the ``clk`` domain.
+
+======  ===========  ===========  ============  ==============================================
+Offset  Name         Access       Reset         Content
+======  ===========  ===========  ============  ==============================================
+0x000   ID           RO           0x44535301    constant
+0x004   CONTROL      RW           0x00000000    bit 0 ``error_clear``: while 1, the core holds
+                                                its error flags clear, bits 31:1 read 0
+0x008   CLEAR_VALUE  RW           0x00000000    bits 23:0 clear value, bits 31:24 read 0
+0x00C   STATUS       RO, core     0x00000000    bit 0 error (OR of bits 3:1), bit 1 reserved
+                                                mode seen, bit 2 short block, bit 3 stray
+                                                beat, bits 31:4 read 0
+0x010   REQ_COUNT    RO, core     0x00000000    requests accepted, modulo 2^32
+0x014   BLOCK_COUNT  RO, core     0x00000000    blocks written, modulo 2^32
+======  ===========  ===========  ============  ==============================================
+
+CONTROL and CLEAR_VALUE reset with ``hresetn``. The core-side registers reset
+with ``rst_n``. The error flags are sticky until a core reset or until
+``error_clear`` is 1, and events that occur while ``error_clear`` is 1 are not
+recorded. A block counts as written when its bottom lines have been written.
+
+6.2 AHB-Lite behaviour
+----------------------
+
+A transfer is taken when ``ahb_sel``, ``ahb_ready`` and ``ahb_trans[1]``
+(NONSEQ or SEQ) are high at an ``hclk`` edge. IDLE and BUSY get an OKAY
+response with no wait state. Every beat of a burst is decoded alone. Only word
+accesses (``ahb_size`` = 2) with ``ahb_addr[1:0]`` = 0 are defined. The
+response to a misaligned word access is not specified.
+
+The responses are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Access
+     - Response
+   * - Read or write of CONTROL or CLEAR_VALUE, read of ID, read of a
+       core-side register while the core is loaded
+     - OKAY, no wait state
+   * - Write to ID, or to a core-side register while the core is loaded
+     - OKAY, write ignored
+   * - ``ahb_size`` other than 2
+     - ERROR
+   * - An offset not in the map
+     - ERROR
+   * - Access to STATUS, REQ_COUNT or BLOCK_COUNT while the core is in reset
+       or has not yet received its control values
+     - ERROR
+
+An ERROR takes two cycles: ``ahb_readyout`` low with ``ahb_resp`` high, then
+``ahb_readyout`` high with ``ahb_resp`` high. A write updates the register at
+the end of its data phase, so a read that follows directly returns the new
+value. ``ahb_rdata`` is defined only in the data phase of a read with an OKAY
+response. During ``hresetn``, ``ahb_readyout`` is 1 and ``ahb_resp`` is 0.
+
+6.3 Control values and snapshots
+--------------------------------
+
+The core uses its own copies of CONTROL and CLEAR_VALUE. A write to either
+register starts a transfer of both values to the core, and the core uses the
+written value within 32 ``hclk`` cycles of the write's data phase. A read of a
+core-side register returns a snapshot no older than 16 ``hclk`` cycles. Within
+the first 32 ``hclk`` cycles after ``hresetn`` rises, such a read returns 0 or
+a snapshot of any age.
+
+7 Timing at the ports
+=====================
+
+7.1 Sampling latency
+--------------------
+
+Latency is counted from the edge that transfers the request (E0) to the edge
+that raises ``res_valid`` with its result. The latencies without contention
+are listed below. The bound is 9 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Request
+     - Latency
+     - ``res_valid`` from
+   * - One line read: one present line, two equal lines, or two lines in
+       different sets at ``LINE_READS`` = 2
+     - 7
+     - cycle 7
+   * - Two line reads
+     - 8
+     - cycle 8
+   * - No present line
+     - 7
+     - cycle 7
+
+A two-read request has two different present lines, and at ``LINE_READS`` = 2
+these lie in the same set. Counted instead from the cycle in which the request
+is offered and taken to the first cycle of ``res_valid``, the same latencies
+are 8 and 9 cycles. The return bus's two cycles (section 7.6) are counted that
+way.
+
+Contention is a fill burst holding the banks, a two-read request, a full
+credit count and result back-pressure. Only these add latency.
+
+7.2 Request throughput
+----------------------
+
+``req_ready`` is high in a cycle when all of the following hold:
+
+* the core is out of reset and has received its control values,
+* no fill burst holds the banks and the fill priority flag is clear
+  (section 8),
+* the cycle is not cycle 1 of a two-read request,
+* the credit count allows another request (section 7.3).
+
+With ``res_ready`` high and no fills, one one-read request is taken every
+cycle, which gives 8 samples per clock. A two-read request takes two cycles.
+At ``LINE_READS`` = 1 every request with two different present lines is a
+two-read request, and a stream of them gives 4 samples per clock.
+
+7.3 Results and credits
+-----------------------
+
+``res_valid`` is high while the result FIFO holds a result. ``res_data`` and
+``res_tag`` stay unchanged while ``res_valid`` is high and ``res_ready`` low.
+The result FIFO has 10 entries. At no time are more than 10 requests accepted
+whose results have not yet been transferred. With ``res_ready`` high the
+credit count never holds ``req_ready`` low.
+
+7.4 Fill beats
+--------------
+
+The first beat of a burst is held with ``fill_ready`` low for about two to
+three cycles while its first header is read. The exact count is not part of
+the interface. Inside a burst of blocks of at most 32 words, blocks are
+written at one per two clocks, and ``fill_ready`` drops only where that spacing
+or a tile's two-entry row buffer requires it. A burst of 16-word blocks
+therefore takes beats at about one per two clocks.
+
+7.5 Header writes
+-----------------
+
+A header write is taken in any cycle in which ``hdr_ready`` is high, one per
+cycle. ``hdr_ready`` is low while the core is in reset or loading, and from the
+cycle after a first beat is first offered until the burst's last header read
+(section 8).
+
+7.6 Return bus
+--------------
+
+The return bus has no ready and belongs to no reset. ``rb_out_valid`` in cycle
+k+2 equals ``rb_in_valid`` in cycle k, always. When ``rb_in_valid`` is 1 in
+cycle k, ``rb_out_data`` in cycle k+2 equals ``rb_in_data`` in cycle k. When
+``rb_out_valid`` is 0, ``rb_out_data`` holds the data of the last valid beat
+and is not defined before the first. When ``rb_in_valid`` is driven to a
+defined value from cycle k on, ``rb_out_valid`` is defined from cycle k+2,
+whatever happened before, including power-up.
+
+8 Ordering and outcomes
+=======================
+
+The cases where requests meet on one address or resource are listed below
+with their outcome at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Request and fill burst on the banks
+     - A request accepted at or before the edge that accepts a burst's first
+       beat reads the data from before the burst, for every block of that
+       burst. ``req_ready`` is low from the first beat's acceptance until the
+       burst's last bank write, and a request accepted afterwards reads the
+       data written by the burst.
+   * - Fill offered into a stream of requests
+     - When a first beat has been offered (``fill_valid`` with ``first`` = 1
+       while no burst is open) and not accepted for one cycle, ``req_ready``
+       is held low until the beat is accepted. Requests delay the beat's
+       acceptance by at most two cycles compared with the same fill offered
+       without requests.
+   * - Header write and a burst
+     - A header write accepted no later than the cycle in which a burst's
+       first beat is first offered is seen by that burst. ``hdr_ready`` is low
+       from the next cycle until the burst's last header read, and a write
+       accepted afterwards is seen only by later bursts.
+   * - Header writes to one slot
+     - Writes take effect in acceptance order. Every accepted write reaches
+       the store.
+   * - Header read and header write in one cycle
+     - The fill engine's read wins. The write waits at the port with
+       ``hdr_ready`` low.
+   * - Two lines of a request in one set
+     - At ``LINE_READS`` = 2 the request reads twice and ``res_valid`` comes
+       one cycle later (section 7.1). ``req_ready`` is low in cycle 1, so the
+       next request is accepted at E2 at the earliest.
+   * - Equal line addresses
+     - The line is read once and the request is a one-read request.
+   * - Results under back-pressure
+     - Results leave in request order, none is lost, and at most 10 requests
+       are outstanding (section 7.3).
+   * - Blocks of one burst
+     - Blocks take distinct header and block slots, since a burst has at most
+       128 blocks. Blocks of a later burst overwrite earlier contents.
+   * - Clear value changed during a burst
+     - Each clear or reserved block of that burst takes either the old or the
+       new value for all its pixels. Which one is not specified.
+   * - Stray beat
+     - Accepted, dropped, and the ``stray`` flag is set (section 5.4).
+   * - Core reset and return bus
+     - No effect on the return bus (section 7.6).
+
+9 Resets
+========
+
+9.1 Core reset alone
+--------------------
+
+While ``rst_n`` is low and for two ``clk`` edges after it rises, the core is
+in reset. The pipelines, the result FIFO, the error flags and the counters are
+cleared, ``res_valid`` is low, and ``req_ready``, ``fill_ready`` and
+``hdr_ready`` are low. Results of requests accepted before the reset and not
+yet transferred are discarded. A burst cut by the reset is abandoned, and a
+later beat of it offered after the reset is a stray beat.
+
+The line banks and the header store are not cleared. Every slot keeps the
+last value written to it, except that a header write or block write in
+progress when ``rst_n`` falls may or may not take effect.
+
+After the reset the core asks for its control values. The register block sends
+CONTROL and CLEAR_VALUE as they stand on the ``hclk`` side, and the three
+readies rise once they have arrived. Meanwhile the core-side registers answer
+ERROR, while CONTROL and CLEAR_VALUE can be read and written with OKAY. A value
+written during the core reset is the one sent.
+
+9.2 Fabric reset alone
+----------------------
+
+A fabric reset does not disturb sampling or fills. The core keeps its copies
+of CONTROL and CLEAR_VALUE. On the ``hclk`` side both registers return to 0
+and are not sent until software writes one of them, or until a core reset asks
+for a load.
+
+A fabric reset during a transfer of the control values leaves the core with
+either the values it had before the transfer or the values being transferred,
+never a mix and never the reset values. After ``hresetn`` rises no new
+transfer starts until the old one has finished.
+
+A fabric reset while the core waits for its control values delays the load
+until ``hresetn`` rises. The register block then sends the values it holds,
+which are the reset values unless software has written new ones, and the
+core's readies rise.
+
+9.3 First cycle after a reset
+-----------------------------
+
+An AHB-Lite transfer in the first cycle after ``hresetn`` rises is taken. A
+request, beat or header write offered in the first cycle after the core reset
+ends waits, with its ready low, until the control values have arrived, and is
+then taken. No port takes a transfer while the logic behind it is in reset.
+
+9.4 Power-up
+------------
+
+The line banks and header store hold unknown values after power-up. Headers
+must be written and blocks filled before they are sampled. The return bus
+needs no reset (section 7.6).
