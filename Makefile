@@ -1,0 +1,235 @@
+# ============================================================================
+# Makefile   Birr-DSS synthesis, layout, simulation and checks
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS     = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# LVT comes first and alone holds the sequential cells, so flops, clock
+# gates and clock buffers are LVT. SLVT adds combinational cells.
+lvt_libs  = $(LIB_DIR)/asap7sc7p5t_AO_LVT_$(1)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_LVT_$(1)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_$(1)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib
+slvt_libs = $(LIB_DIR)/asap7sc7p5t_AO_SLVT_$(1)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_$(1)_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_SLVT_$(1)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_$(1)_nldm_211120.lib.gz
+
+LIBS_SS = $(call lvt_libs,SS) $(call slvt_libs,SS)
+LIBS_TT = $(call lvt_libs,TT) $(call slvt_libs,TT)
+LIBS_FF = $(call lvt_libs,FF) $(call slvt_libs,FF)
+
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx*
+PHYSICAL_CELLS = TAPCELL_* FILLER* DECAP*
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS LIBS_SS LIBS_TT LIBS_FF DONT_USE_CELLS PHYSICAL_CELLS
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+TILE_RTL ?= rtl/dss_pkg.sv rtl/dss_clock_gate.sv \
+            $(sort $(wildcard rtl/dss_lane_*.sv rtl/dss_row_*.sv)) rtl/dss_tile.sv
+TOP_RTL  ?= rtl/dss_pkg.sv $(sort $(filter-out rtl/dss_pkg.sv,$(wildcard rtl/*.sv)))
+
+TILE_SDC   = constraints/dss_tile.func.sdc constraints/dss_tile.shift.sdc \
+             constraints/dss_tile.common.sdc
+TOP_SDC    = constraints/dss_top.func.sdc constraints/dss_top.shift.sdc \
+             constraints/dss_top.common.sdc
+FLOW_LIB   = $(sort $(wildcard flow/lib/*.tcl))
+
+TILE = build/dss_tile
+TOP  = build/dss_top
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := ci-flow
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so a stage is redone on new content and never on a new date.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+endef
+
+# Hash of the head of a block's setup and of the titled sections that one
+# stage reads, so that a setting reruns only the stages that use it
+setup_part = $(shell awk -v parts='$(2)' \
+    'BEGIN { split(parts, list, "|"); for (i in list) wanted[list[i]] = 1 } \
+     /^\# -+$$/ { rule = NR; next } \
+     /^\# [A-Z]/ && NR == rule + 1 { section = substr($$0, 3) } \
+     section == "" || section in wanted' $(1) | sha256sum | cut -c1-16)
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# dss_tile
+# ----------------------------------------------------------------------------
+.PHONY: synth-tile floorplan-tile place-tile clock-tile abstract-tile equivalence-tile check-floorplan-tile
+
+synth-tile: $(TILE)/1_synth.v
+floorplan-tile: $(TILE)/2_floorplan.odb
+place-tile: $(TILE)/3_place.odb
+clock-tile: $(TILE)/4_cts.odb
+abstract-tile: $(TILE)/dss_tile.lef $(TILE)/dss_tile_ss.lib $(TILE)/dss_tile_tt.lib $(TILE)/dss_tile_ff.lib
+equivalence-tile: $(TILE)/equivalence/passed
+check-floorplan-tile: $(TILE)/3_place.floorplan.rpt
+
+$(TILE)/1_synth.inputs: FORCE
+	$(call content_stamp,$(TILE_RTL) $(TILE_SDC) $(SYNTH_TOOL_FILES),$(TILE_RTL))
+
+$(TILE)/1_synth.v: $(TILE)/1_synth.inputs
+	$(call synth_run,dss_tile,$@,constraints/dss_tile.func.sdc,$(TILE_RTL),,)
+
+$(TILE)/2_floorplan.inputs: $(TILE)/1_synth.v FORCE
+	$(call content_stamp,$< $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/floorplan.tcl $(PNR_TOOL_FILES),$(call setup_part,flow/dss_tile/setup.tcl,Floorplan|Scan))
+
+$(TILE)/2_floorplan.odb: $(TILE)/2_floorplan.inputs
+	$(call pnr_run,flow/dss_tile/floorplan.tcl,$(TILE)/2_floorplan.log)
+
+$(TILE)/3_place.inputs: $(TILE)/2_floorplan.odb FORCE
+	$(call content_stamp,$(TILE)/2_floorplan.def $(TILE)/2_floorplan.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/place.tcl $(PNR_TOOL_FILES),$(call setup_part,flow/dss_tile/setup.tcl,Floorplan|Scan|Placement))
+
+$(TILE)/3_place.odb: $(TILE)/3_place.inputs
+	$(call pnr_run,flow/dss_tile/place.tcl,$(TILE)/3_place.log)
+
+$(TILE)/4_cts.inputs: $(TILE)/3_place.odb FORCE
+	$(call content_stamp,$(TILE)/3_place.def $(TILE)/3_place.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/clock.tcl $(PNR_TOOL_FILES),$(call setup_part,flow/dss_tile/setup.tcl,Placement|Clock tree))
+
+$(TILE)/4_cts.odb: $(TILE)/4_cts.inputs
+	$(call pnr_run,flow/dss_tile/clock.tcl,$(TILE)/4_cts.log)
+
+# Views for the top, from the clock tree stage: the timing views come from
+# the functional SDC without its driving cells, one corner a session.
+$(TILE)/abstract.inputs: $(TILE)/4_cts.odb FORCE
+	$(call content_stamp,$(TILE)/4_cts.def $(TILE)/4_cts.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/abstract.tcl $(PNR_TOOL_FILES),$(call setup_part,flow/dss_tile/setup.tcl,))
+
+$(TILE)/abstract.sdc: $(TILE)/abstract.inputs
+	grep -v '^set_driving_cell' constraints/dss_tile.func.sdc > $@
+
+$(TILE)/dss_tile_%.lib: $(TILE)/abstract.sdc
+	$(call pnr_run,flow/dss_tile/abstract.tcl,$(TILE)/abstract_$*.log,CORNER=$(shell echo $* | tr a-z A-Z))
+
+$(TILE)/dss_tile.lef: $(TILE)/dss_tile_ss.lib
+
+# Equivalence of the placed netlist with the RTL, scan shift held off and
+# the scan outputs taken off both sides
+$(TILE)/equivalence/reference.v: $(TILE)/1_synth.inputs
+	$(call synth_reference,dss_tile,$@,$(TILE_RTL),scan_out)
+
+$(TILE)/equivalence/inputs: $(TILE)/equivalence/reference.v $(TILE)/3_place.odb FORCE
+	$(call content_stamp,$(TILE)/equivalence/reference.v $(TILE)/3_place.v scripts/drop_ports.py tools/tools.mk)
+
+$(TILE)/equivalence/passed: $(TILE)/equivalence/inputs
+	@rm -f $@
+	python3 scripts/drop_ports.py $(TILE)/3_place.v $(TILE)/equivalence/placed.v scan_out
+	$(call equiv_job,$(TILE)/equivalence/job,dss_tile,$(TILE)/equivalence/reference.v,$(TILE)/equivalence/placed.v,clk,scan_en: 0)
+	touch $@
+
+# Floorplan and scan targets of the placed tile
+$(TILE)/3_place.floorplan.inputs: $(TILE)/3_place.odb FORCE
+	$(call content_stamp,$(TILE)/3_place.def scripts/check_floorplan.tcl flow/dss_tile/setup.tcl $(FLOW_LIB) signoff/dss_tile.limits.toml)
+
+$(TILE)/3_place.floorplan.rpt: $(TILE)/3_place.floorplan.inputs
+	$(call pnr_run,scripts/check_floorplan.tcl,$@,CHECK_DESIGN=dss_tile CHECK_LAYOUT=$(TILE)/3_place.odb)
+
+# The floorplan check must fail on a copy with a beat pin moved south
+.PHONY: check-floorplan-case
+check-floorplan-case: $(TILE)/3_place.odb tests/cases/tile_pin_moved.tcl scripts/check_floorplan.tcl
+	$(call pnr_run,tests/cases/tile_pin_moved.tcl,$(TILE)/cases/tile_pin_moved.log)
+	CHECK_DESIGN=dss_tile CHECK_LAYOUT=$(TILE)/cases/tile_pin_moved.def FLOW_THREADS=$(THREADS) \
+	    $(PNR) scripts/check_floorplan.tcl > $(TILE)/cases/tile_pin_moved.rpt 2>&1; test $$? -eq 1
+	grep -E '^(FAIL|[0-9]+ passed)' $(TILE)/cases/tile_pin_moved.rpt
+	grep -q '^FAIL pins north' $(TILE)/cases/tile_pin_moved.rpt
+
+# ----------------------------------------------------------------------------
+# dss_top
+# ----------------------------------------------------------------------------
+.PHONY: synth-top
+
+synth-top: $(TOP)/1_synth.v
+
+# The tile is a black box at the top, timed by its view once that exists
+TILE_VIEW = $(wildcard $(TILE)/dss_tile_ss.lib)
+MACRO_LIBS_TOP = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib $(TILE_VIEW)
+
+# Macros and tile views for the top's layout stages (MACRO_LEFS and
+# MACRO_LIBS_<corner> in their environment). The SRAMs have a typical view
+# only, which serves every corner.
+TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                 $(TILE)/dss_tile.lef
+top_macro_libs = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib $(TILE)/dss_tile_$(1).lib
+TOP_MACRO_ENV  = MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(call top_macro_libs,ss)" \
+                 MACRO_LIBS_TT="$(call top_macro_libs,tt)" MACRO_LIBS_FF="$(call top_macro_libs,ff)"
+
+$(TOP)/1_synth.inputs: FORCE
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_TOOL_FILES) $(TILE_VIEW),$(TOP_RTL) $(TILE_VIEW))
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.inputs
+	$(call synth_run,dss_top,$@,constraints/dss_top.func.sdc,$(TOP_RTL),dss_tile,$(MACRO_LIBS_TOP))
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+.PHONY: sim
+
+SIM_TESTS ?= workload random:1 random:2 fill_edges arbitration isolated resets registers return_bus
+SIM_FILES  = tb/dss_tb.f
+SIM_MODELS = $(sort $(wildcard tb/models/*.v))
+
+sim:
+	@test -f $(SIM_FILES) || { echo "sim: $(SIM_FILES) is missing"; exit 1; }
+	@failed=0; \
+	for run in $(SIM_TESTS); do \
+	    test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
+	    $(MAKE) --no-print-directory sim-one TEST=$$test SEED=$$seed || failed=$$((failed + 1)); \
+	done; \
+	echo "sim: $$failed of $(words $(SIM_TESTS)) runs failed"; \
+	test $$failed -eq 0
+
+# A run passes when the simulator ends cleanly and the bench says BENCH PASS
+.PHONY: sim-one
+sim-one:
+	$(call sim_run,$(SIM_FILES),$(SIM_MODELS),dss_tb,+test=$(TEST) +seed=$(SEED) --seed $(SEED),build/sim/$(TEST)_$(SEED).log)
+	@grep -qx 'BENCH PASS' build/sim/$(TEST)_$(SEED).log
+	@! grep -q 'BENCH FAIL' build/sim/$(TEST)_$(SEED).log
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+.PHONY: lint
+
+lint:
+	$(LINT) --top dss_top $(foreach model,$(LINT_MODELS),--ours $(model)) $(TOP_RTL)
+
+LINT_MODELS = $(sort $(wildcard tb/models/*.v))
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: ci-flow
+
+ci-flow: place-tile equivalence-tile check-floorplan-tile
+
+# ----------------------------------------------------------------------------
+# dss_top layout stages
+# ----------------------------------------------------------------------------
+-include flow/dss_top/rules.mk
