@@ -42,7 +42,9 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS LIBS_SS LIBS_TT LIBS_FF DONT_USE_CELLS PH
 # Sources
 # ----------------------------------------------------------------------------
 TILE_RTL ?= rtl/dss_pkg.sv rtl/dss_clock_gate.sv \
-            $(sort $(wildcard rtl/dss_lane_*.sv rtl/dss_row_*.sv)) rtl/dss_tile.sv
+            $(sort $(wildcard rtl/dss_lane_*.sv)) \
+            rtl/dss_row_funnel.sv rtl/dss_row_unpack.sv rtl/dss_row_sums.sv rtl/dss_row_pixels.sv \
+            rtl/dss_tile.sv
 TOP_RTL  ?= rtl/dss_pkg.sv $(sort $(filter-out rtl/dss_pkg.sv,$(wildcard rtl/*.sv)))
 
 TILE_SDC   = constraints/dss_tile.func.sdc constraints/dss_tile.shift.sdc \
