@@ -1,7 +1,7 @@
 # =============================================================================
 # dss_top.toml   Sign-off configuration of the top level
 # =============================================================================
-include  = "signoff/dss_top.limits.toml"
+include  = ["signoff/dss_top.limits.toml", "signoff/dss_top.bumps.toml"]
 design   = "design.json"
 patience = 4
 

@@ -1,0 +1,349 @@
+# ============================================================================
+# floorplan.tcl   dss_top outline, tiles, macros, pins and keep-outs
+# ============================================================================
+
+source flow/lib/design.tcl
+source flow/lib/scan.tcl
+source flow/lib/checks.tcl
+source flow/dss_top/setup.tcl
+
+set_thread_count $threads
+read_libraries SS
+read_verilog $build_dir/1_synth.v
+link_design $design
+read_constraints $sdc_func
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+proc snap_up {value step} {
+    expr {ceil($value / $step - 1e-6) * $step}
+}
+
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "floorplan: no master $name"
+    }
+    list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# ----------------------------------------------------------------------------
+# Scan swap
+# ----------------------------------------------------------------------------
+set swapped [swap_scan_flops $scan_exclude $scan_enable]
+set left [unswapped_flops $scan_exclude]
+if {[llength $left]} {
+    error "[llength $left] flops without a scan twin, first [lindex $left 0]"
+}
+puts "scan: $swapped flops swapped"
+
+# ----------------------------------------------------------------------------
+# Sizes
+# ----------------------------------------------------------------------------
+lassign [master_size dss_tile]        tile_width   tile_height
+lassign [master_size fakeram_256x64]  bank_width   bank_height
+lassign [master_size fakeram7_256x32] header_width header_height
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The height is the taller of the tile stack and the set 0 column (header
+# and six banks), plus the strips. The width follows from the aspect, or
+# from the narrowest strips where that is wider.
+set stack_height  [expr {4 * $tile_height + 3 * $channel}]
+set column_height [expr {$header_height + 6 * $bank_height + 2 * $halo_y}]
+set die_height [snap_up [expr {$south_strip + max($stack_height, $column_height) + $north_strip}] $row_height]
+
+set spine_width [expr {2 * $bank_width}]
+set width_min   [expr {2 * $tile_width + 2 * $logic_strip_min + $spine_width}]
+set die_width   [snap_up [expr {max($width_min, $die_height / $aspect)}] $site_width]
+set logic_strip [expr {($die_width - 2 * $tile_width - $spine_width) / 2.0}]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# M8 and M9 carry only the power grid.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+puts [format "floorplan: die %.3f x %.3f um, aspect %.3f, logic strips %.3f um, channels %.3f um" \
+    $die_width $die_height [expr {$die_height / $die_width}] $logic_strip $channel]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Set 0 stands R0 with its pins facing the west strip and set 1 MY facing the
+# east strip, back to back. The header store heads the set 0 column, which
+# hangs from the north strip.
+set spine_x    [expr {$tile_width + $logic_strip}]
+set column_top [expr {$die_height - $north_strip - $halo_y}]
+set bank_top   [expr {$column_top - $header_height}]
+
+foreach inst [instances_of fakeram_256x64] {
+    if {![regexp {u_bank_s([01])_m([0-5])} [$inst getName] -> set index]} {
+        error "floorplan: unexpected bank [$inst getName]"
+    }
+    set y [expr {$bank_top - ($index + 1) * $bank_height}]
+    if {$set == 0} {
+        place_macro -macro_name [$inst getName] -location [list $spine_x $y] -orientation R0
+    } else {
+        place_macro -macro_name [$inst getName] \
+            -location [list [expr {$spine_x + $bank_width}] $y] -orientation MY
+    }
+    $inst setPlacementStatus FIRM
+}
+
+set headers [instances_of fakeram7_256x32]
+if {[llength $headers] != 1 || ![string match *u_header* [[lindex $headers 0] getName]]} {
+    error "floorplan: header store not found"
+}
+set header [lindex $headers 0]
+place_macro -macro_name [$header getName] -location [list $spine_x $bank_top] -orientation R0
+$header setPlacementStatus FIRM
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+# Tile i decodes block row i mod 4 counted from the north. West tiles are R0
+# with their spine edge east, east tiles MY with their spine edge west. The
+# stack is centred on the banks and kept clear of the strips.
+set tiles [instances_of dss_tile]
+if {[llength $tiles] != 8} {
+    error "floorplan: [llength $tiles] tiles, 8 expected"
+}
+# place_macro moves a block to the 0.192 um grid on which the M4 and M6
+# tracks of block and top coincide, so the row pitch is rounded down to it
+# to keep the channels within their limit.
+set block_step   0.192
+set row_pitch    [expr {floor(($tile_height + $channel) / $block_step + 1e-6) * $block_step}]
+set stack_bottom [expr {$bank_top - 3 * $bank_height - $stack_height / 2.0}]
+set stack_bottom [expr {max($south_strip, min($stack_bottom, $die_height - $north_strip - $stack_height))}]
+set stack_bottom [snap_up $stack_bottom $block_step]
+foreach inst $tiles {
+    if {![regexp {u_tile_([0-7])$} [$inst getName] -> index]} {
+        error "floorplan: unexpected tile [$inst getName]"
+    }
+    set y [expr {$stack_bottom + (3 - $index % 4) * $row_pitch}]
+    if {$index < 4} {
+        place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation R0
+    } else {
+        place_macro -macro_name [$inst getName] \
+            -location [list [expr {$die_width - $tile_width}] $y] -orientation MY
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# Each block keeps its halo in the database, where the row cutting and the
+# floorplan check find it.
+foreach inst [concat $tiles [instances_of fakeram_256x64] $headers] {
+    odb::dbBox_create $inst [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}] \
+        [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}]
+    set box [$inst getBBox]
+    puts [format "floorplan: %-22s %-4s %9.3f %9.3f %9.3f %9.3f" [$inst getName] \
+        [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]] \
+        [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $halo_x -halo_width_y $halo_y
+
+# ----------------------------------------------------------------------------
+# Corridors
+# ----------------------------------------------------------------------------
+# Return-bus group g (bits 128g to 128g+127) runs in the channel below tile
+# row g; group 3 runs in the south strip. A corridor spans the free rows
+# between the tiles that bound it.
+proc tile_box {index} {
+    foreach inst [instances_of dss_tile] {
+        if {[string match *u_tile_$index [$inst getName]]} {
+            return [$inst getBBox]
+        }
+    }
+}
+
+for {set group 0} {$group < 3} {incr group} {
+    set corridor_low($group)  [microns [[tile_box [expr {$group + 1}]] yMax]]
+    set corridor_high($group) [microns [[tile_box $group] yMin]]
+}
+set corridor_low(3)  0.0
+set corridor_high(3) [microns [[tile_box 3] yMin]]
+
+set west_column [list 0.0 $tile_width]
+set east_column [list [expr {$die_width - $tile_width}] $die_width]
+set spine_span  [list $tile_width [expr {$die_width - $tile_width}]]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc ports_matching {pattern} {
+    set names {}
+    foreach bterm [$::block getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend names [$bterm getName]
+        }
+    }
+    return $names
+}
+
+proc bus_bits {port low high} {
+    set names {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+        lappend names "$port\[$bit\]"
+    }
+    return $names
+}
+
+proc edge_region {edge span} {
+    format "%s:%.3f-%.3f" $edge [lindex $span 0] [lindex $span 1]
+}
+
+# Request lanes: reference, u, v and taps of sample s go over the column of
+# tile s. Fields shared by all lanes (tag, compare, lines, valids, line
+# selects) enter beside the spine on the west column.
+set lane_bits(west) {}
+set lane_bits(east) {}
+for {set sample 0} {$sample < 8} {incr sample} {
+    set side [expr {$sample < 4 ? "west" : "east"}]
+    lappend lane_bits($side) \
+        {*}[bus_bits req_data [expr {55 + 32 * $sample}]  [expr {55 + 32 * $sample + 31}]] \
+        {*}[bus_bits req_data [expr {311 + 16 * $sample}] [expr {311 + 16 * $sample + 15}]] \
+        {*}[bus_bits req_data [expr {439 + 4 * $sample}]  [expr {439 + 4 * $sample + 3}]]
+}
+set request_common [concat req_valid req_ready [bus_bits req_data 0 54]]
+
+# North edge: fill beat halves and request lanes over the tile columns,
+# header writes over the spine.
+set_io_pin_constraint -region [edge_region top $west_column] \
+    -pin_names [concat [bus_bits fill_data 0 255] $lane_bits(west) $request_common]
+set_io_pin_constraint -region [edge_region top $east_column] \
+    -pin_names [concat [bus_bits fill_data 256 511] $lane_bits(east) \
+                    [ports_matching fill_desc*] fill_valid fill_ready]
+set_io_pin_constraint -region [edge_region top $spine_span] -pin_names [ports_matching hdr_*]
+
+# South edge: results of lanes 0 to 3 under the west column and 4 to 7 under
+# the east; result handshake, AHB-Lite, clocks, resets and scan under the
+# spine.
+set_io_pin_constraint -region [edge_region bottom $west_column] -pin_names [bus_bits res_data 0 127]
+set_io_pin_constraint -region [edge_region bottom $east_column] -pin_names [bus_bits res_data 128 255]
+set_io_pin_constraint -region [edge_region bottom $spine_span] \
+    -pin_names [concat res_valid res_ready [ports_matching res_tag*] [ports_matching ahb_*] \
+                    clk rst_n hclk hresetn [ports_matching scan_*]]
+
+# West and east edges: each return-bus group within its corridor, the valids
+# with group 3.
+for {set group 0} {$group < 4} {incr group} {
+    set low  [expr {128 * $group}]
+    set high [expr {$low + 127}]
+    set span [list [expr {$corridor_low($group) + $halo_y}] [expr {$corridor_high($group) - $halo_y}]]
+    set west_pins [bus_bits rb_in_data $low $high]
+    set east_pins [bus_bits rb_out_data $low $high]
+    if {$group == 3} {
+        lappend west_pins rb_in_valid
+        lappend east_pins rb_out_valid
+    }
+    set_io_pin_constraint -region [edge_region left $span]  -pin_names $west_pins
+    set_io_pin_constraint -region [edge_region right $span] -pin_names $east_pins
+}
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -min_distance 1 -min_distance_in_tracks -corner_avoidance 0.5
+
+# ----------------------------------------------------------------------------
+# Return-bus stages
+# ----------------------------------------------------------------------------
+# The first stage of each group sits at the west end of its corridor and the
+# second at the east end, each in a fence sized for its cells.
+proc stage_of {name} {
+    if {![regexp {u_return_bus[./]u_group([0-3])[./](.*)$} $name -> group rest]} {
+        return ""
+    }
+    if {[regexp {^(first_|u_first_gate)} $rest]} {
+        return [list $group west]
+    }
+    if {[regexp {^(out_|u_second_gate)} $rest]} {
+        return [list $group east]
+    }
+    return ""
+}
+
+foreach inst [$block getInsts] {
+    set stage [stage_of [$inst getName]]
+    if {$stage ne ""} {
+        lappend stage_cells($stage) $inst
+    }
+}
+
+for {set group 0} {$group < 4} {incr group} {
+    set rows_high [expr {$corridor_high($group) - $corridor_low($group) - 2 * $halo_y}]
+    foreach side {west east} {
+        set key [list $group $side]
+        if {![info exists stage_cells($key)]} {
+            error "floorplan: no cells for return-bus group $group, $side stage"
+        }
+        set area 0.0
+        foreach inst $stage_cells($key) {
+            set master [$inst getMaster]
+            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+        set length [snap_up [expr {$area / $stage_density / $rows_high}] $site_width]
+        set stage_length($key) $length
+        if {$side eq "west"} {
+            set x_low 0.0
+            set x_high $length
+        } else {
+            set x_low [expr {$die_width - $length}]
+            set x_high $die_width
+        }
+        set y_low  [expr {$corridor_low($group) + ($group == 3 ? 0.0 : $halo_y)}]
+        set y_high [expr {$corridor_high($group) - $halo_y}]
+        set name "return_group${group}_$side"
+        set region [odb::dbRegion_create $block $name]
+        odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+            [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+        set group_object [odb::dbGroup_create $region $name]
+        foreach inst $stage_cells($key) {
+            $group_object addInst $inst
+        }
+        puts [format "floorplan: %s %d cells %.1f um2 in %.2f x %.2f um" $name \
+            [llength $stage_cells($key)] $area $length [expr {$y_high - $y_low}]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Channel keep-outs
+# ----------------------------------------------------------------------------
+# Between the stage fences a channel is for wires. A soft blockage keeps
+# global placement out, and repair may still put repeaters there.
+for {set group 0} {$group < 3} {incr group} {
+    set y_low  $corridor_low($group)
+    set y_high $corridor_high($group)
+    create_blockage -soft -region [list $stage_length([list $group west]) $y_low \
+        [expr {$tile_width + $halo_x}] $y_high]
+    create_blockage -soft -region [list [expr {$die_width - $tile_width - $halo_x}] $y_low \
+        [expr {$die_width - $stage_length([list $group east])}] $y_high]
+}
+
+# ----------------------------------------------------------------------------
+# Power grid and save
+# ----------------------------------------------------------------------------
+source flow/dss_top/pdn.tcl
+save_stage $build_dir/2_floorplan

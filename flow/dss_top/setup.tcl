@@ -1,0 +1,72 @@
+# ============================================================================
+# setup.tcl   dss_top flow settings by stage
+# ============================================================================
+
+set design     dss_top
+set build_dir  build/dss_top
+set sdc_func   constraints/dss_top.func.sdc
+set threads    $::env(FLOW_THREADS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set site            asap7sc7p5t
+set site_width      0.054
+set row_height      0.27
+
+# The north strip carries the 512-bit fill beat from one tile column to the
+# other on M4 and M6 (36 tracks per um, about 70% left beside straps and pin
+# vias), so 512 / 25 = 20 um. The south strip carries return-bus group 3
+# (129 wires), the result and register logic and the south pins.
+set north_strip     20.25
+set south_strip     12.15
+
+# A channel carries one return-bus group (129 wires) and the wires that land
+# on the north pins of the tile below it. Global routes of an unbuffered
+# placement overflowed by 1,596, 183 and 8 tracks with channels of 7.9, 10
+# and 12 um, so the channels take the 12 um limit.
+set channel         12.0
+set channel_max     12.0
+
+# Logic strip between a tile's spine edge and the macro pins: read-data
+# registers, write-data muxes and hold buffers for about 400 macro pins a
+# side, and M3 tracks for the buses along the spine. It widens to bring the
+# outline to its aspect where the macro column sets the height.
+set logic_strip_min 6.48
+set aspect          1.6
+
+# Halos: M4 pin access beside macros and tiles, two rows above and below.
+# The two macro columns abut back to back, where no pins face.
+set halo_x          1.08
+set halo_y          0.54
+
+set tap_cell        TAPCELL_ASAP7_75t_L
+set tap_distance    25
+
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5 M7}
+
+# The first and second stages of each return-bus group are fenced at the
+# ends of their corridor at this density.
+set stage_density   0.5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_enable     scan_en
+set scan_exclude    {*sync*.stage1* *sync*.stage2*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set place_density   0.55
+set place_seed      1
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+set supply_nets     {VDD VSS}
+set utilization     0.46
+set aspect_tolerance 0.1
