@@ -51,13 +51,38 @@ module dss_line_bus
   // ---------------------------------------------------------------------------
   // Top cycle: set 0 takes quadrant (0,0) and set 1 quadrant (1,0), rows 0-3.
   // Bottom cycle: set 0 takes quadrant (1,1) and set 1 quadrant (0,1), rows 4-7.
+  logic [1:0][LINE_BITS-1:0] top_lines;
+  logic [1:0][LINE_BITS-1:0] bottom_lines;
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int y = 0; y < 4; y++) begin
-        if (write_bottom) begin
-          bank_write_data[s*LINE_BITS + 96*y +: 96] = row_pixels[(4 + y)*ROW_BITS + 96*(1 - s) +: 96];
+        top_lines[s][96*y +: 96]    = row_pixels[y*ROW_BITS + 96*s +: 96];
+        bottom_lines[s][96*y +: 96] = row_pixels[(4 + y)*ROW_BITS + 96*(1 - s) +: 96];
+      end
+    end
+  end
+
+  // The bottom cycle always follows a top cycle, so each macro keeps its own
+  // copy of the data select beside it. One select net would fan out to 768
+  // multiplexers along the whole spine.
+  logic [1:0][5:0] bottom_phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bottom_phase <= '0;
+    end else begin
+      bottom_phase <= {12{write_top}};
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int m = 0; m < 6; m++) begin
+        if (bottom_phase[s][m]) begin
+          bank_write_data[s*LINE_BITS + 64*m +: 64] = bottom_lines[s][64*m +: 64];
         end else begin
-          bank_write_data[s*LINE_BITS + 96*y +: 96] = row_pixels[y*ROW_BITS + 96*s +: 96];
+          bank_write_data[s*LINE_BITS + 64*m +: 64] = top_lines[s][64*m +: 64];
         end
       end
     end
