@@ -85,12 +85,17 @@ FORCE:
 # ----------------------------------------------------------------------------
 # dss_tile
 # ----------------------------------------------------------------------------
-.PHONY: synth-tile floorplan-tile place-tile clock-tile abstract-tile equivalence-tile check-floorplan-tile
+.PHONY: synth-tile floorplan-tile place-tile clock-tile route-tile final-tile gds-tile picture-tile \
+        abstract-tile equivalence-tile check-floorplan-tile
 
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
 place-tile: $(TILE)/3_place.odb
 clock-tile: $(TILE)/4_cts.odb
+route-tile: $(TILE)/5_route.odb
+final-tile: $(TILE)/6_final.odb
+gds-tile: $(TILE)/6_final.gds
+picture-tile: doc/figures/dss_tile.png
 abstract-tile: $(TILE)/dss_tile.lef $(TILE)/dss_tile_ss.lib $(TILE)/dss_tile_tt.lib $(TILE)/dss_tile_ff.lib
 equivalence-tile: $(TILE)/equivalence/passed
 check-floorplan-tile: $(TILE)/3_place.floorplan.rpt
@@ -114,15 +119,43 @@ $(TILE)/3_place.odb: $(TILE)/3_place.inputs
 	$(call pnr_run,flow/dss_tile/place.tcl,$(TILE)/3_place.log)
 
 $(TILE)/4_cts.inputs: $(TILE)/3_place.odb FORCE
-	$(call content_stamp,$(TILE)/3_place.def $(TILE)/3_place.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/clock.tcl $(PNR_TOOL_FILES),$(call setup_part,flow/dss_tile/setup.tcl,Placement|Clock tree))
+	$(call content_stamp,$(TILE)/3_place.def $(TILE)/3_place.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/clock.tcl flow/dss_tile/corners.tcl $(PNR_TOOL_FILES),$(call setup_part,flow/dss_tile/setup.tcl,Placement|Clock tree|Timing repair))
 
 $(TILE)/4_cts.odb: $(TILE)/4_cts.inputs
 	$(call pnr_run,flow/dss_tile/clock.tcl,$(TILE)/4_cts.log)
 
-# Views for the top, from the clock tree stage: the timing views come from
-# the functional SDC without its driving cells, one corner a session.
-$(TILE)/abstract.inputs: $(TILE)/4_cts.odb FORCE
-	$(call content_stamp,$(TILE)/4_cts.def $(TILE)/4_cts.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/abstract.tcl $(PNR_TOOL_FILES),$(call setup_part,flow/dss_tile/setup.tcl,))
+$(TILE)/5_route.inputs: $(TILE)/4_cts.odb FORCE
+	$(call content_stamp,$(TILE)/4_cts.def $(TILE)/4_cts.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/route.tcl flow/dss_tile/corners.tcl $(PNR_TOOL_FILES),$(call setup_part,flow/dss_tile/setup.tcl,Placement|Timing repair|Routing))
+
+$(TILE)/5_route.odb: $(TILE)/5_route.inputs
+	$(call pnr_run,flow/dss_tile/route.tcl,$(TILE)/5_route.log)
+
+$(TILE)/6_final.inputs: $(TILE)/5_route.odb FORCE
+	$(call content_stamp,$(TILE)/5_route.def $(TILE)/5_route.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/final.tcl flow/dss_tile/corners.tcl $(PNR_TOOL_FILES),$(call setup_part,flow/dss_tile/setup.tcl,Timing repair|Routing))
+
+$(TILE)/6_final.odb: $(TILE)/6_final.inputs
+	$(call pnr_run,flow/dss_tile/final.tcl,$(TILE)/6_final.log)
+
+# The routed DEF merged with the cell layouts of both threshold flavours
+TILE_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(TILE)/6_final.gds.inputs: $(TILE)/6_final.odb FORCE
+	$(call content_stamp,$(TILE)/6_final.def scripts/merge_gds.sh $(TILE_CELL_GDS))
+
+$(TILE)/6_final.gds: $(TILE)/6_final.gds.inputs
+	FLOW_HOME=$(FLOW_HOME) scripts/merge_gds.sh dss_tile $(TILE)/6_final.def $@ $(TILE_CELL_GDS) 2>&1 | tee $(TILE)/6_final.gds.log
+
+# Picture of the routed tile, from the open OpenROAD build that draws
+PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+doc/figures/dss_tile.png: $(TILE)/6_final.odb scripts/routed_picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(TILE)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 $(PICTURE) scripts/routed_picture.tcl
+
+# Views for the top, from the routed tile: the timing views come from the
+# functional SDC without its driving cells, one corner a session.
+$(TILE)/abstract.inputs: $(TILE)/6_final.odb FORCE
+	$(call content_stamp,$(TILE)/6_final.def $(TILE)/6_final.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/abstract.tcl $(PNR_TOOL_FILES),$(call setup_part,flow/dss_tile/setup.tcl,Routing))
 
 $(TILE)/abstract.sdc: $(TILE)/abstract.inputs
 	grep -v '^set_driving_cell' constraints/dss_tile.func.sdc > $@
@@ -227,11 +260,70 @@ LINT_MODELS = $(sort $(wildcard tb/models/*.v))
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-.PHONY: ci-flow
+.PHONY: ci-flow ci ci-lock ci-function-tile ci-function-top ci-early-tile ci-early-top ci-floorplan-case ci-reset-check ci-reset-check-case
 
 ci-flow: place-tile equivalence-tile check-floorplan-tile
+
+# Each step passes or fails on its own, and the last line counts them.
+CI_STEPS = lock function-tile function-top flow early-tile early-top floorplan-case reset-check reset-check-case
+SIGNOFF  = signoff
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== ci-$$step"; \
+	    if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "=== ci-$$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-lock:
+	$(SIGNOFF) lock
+
+ci-function-tile:
+	$(SIGNOFF) run signoff/dss_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_tile
+
+ci-function-top:
+	$(SIGNOFF) run signoff/dss_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_top
+
+ci-early-tile: place-tile
+	$(SIGNOFF) run signoff/dss_tile.toml --early $(TILE)/3_place.def -j $(THREADS) --out build/signoff/ci_tile_early
+
+ci-early-top: synth-top
+	$(SIGNOFF) run signoff/dss_top.toml --early $(TOP)/1_synth.v -j $(THREADS) --out build/signoff/ci_top_early
+
+ci-floorplan-case: check-floorplan-case
 
 # ----------------------------------------------------------------------------
 # dss_top layout stages
 # ----------------------------------------------------------------------------
 -include flow/dss_top/rules.mk
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+# Control outputs must be known in reset and after it, from an all-unknown
+# start in the four-state simulator. The case copies the RTL with one
+# valid flop's reset removed and must fail.
+.PHONY: reset-check reset-check-case
+
+CHECKS = build/checks
+
+reset-check:
+	@mkdir -p $(CHECKS)
+	@printf '%s\n' $(TOP_RTL) $(SIM_MODELS) tb/dss_reset_check.sv > $(CHECKS)/reset_check.f
+	$(call sim_run,$(CHECKS)/reset_check.f,,dss_reset_check,--seed 1,$(CHECKS)/reset_check.log)
+	@grep -qx 'RESET CHECK PASS' $(CHECKS)/reset_check.log
+
+reset-check-case:
+	@rm -rf $(CHECKS)/case && mkdir -p $(CHECKS)/case
+	@cp -r rtl $(CHECKS)/case/rtl
+	patch -d $(CHECKS)/case -p1 < tests/cases/reset_check_unreset_valid.patch
+	@printf '$(CHECKS)/case/%s\n' $(TOP_RTL) > $(CHECKS)/case/reset_check.f
+	@printf '%s\n' $(SIM_MODELS) tb/dss_reset_check.sv >> $(CHECKS)/case/reset_check.f
+	-$(call sim_run,$(CHECKS)/case/reset_check.f,,dss_reset_check,--seed 1,$(CHECKS)/case/reset_check.log)
+	@grep -q '^RESET CHECK FAIL' $(CHECKS)/case/reset_check.log
+
+ci-reset-check: reset-check
+ci-reset-check-case: reset-check-case
