@@ -14,13 +14,14 @@ TOP_FLOW = flow/dss_top/setup.tcl $(FLOW_LIB) $(PNR_TOOL_FILES)
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 .PHONY: floorplan-top place-top groute-top check-floorplan-top check-floorplan-top-cases \
-        picture-top bumps-top
+        picture-top figure-top bumps-top
 
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
 groute-top: $(TOP)/4_groute.congestion.rpt
 check-floorplan-top: $(TOP)/3_place.floorplan.rpt
 picture-top: $(TOP)/3_place.png
+figure-top: doc/figures/dss_top.png
 bumps-top: signoff/dss_top.bumps.toml
 
 # ----------------------------------------------------------------------------
@@ -35,12 +36,12 @@ $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.inputs
 
 $(TOP)/3_place.inputs: $(TOP)/2_floorplan.odb FORCE
 	$(call content_stamp,$(TOP)/2_floorplan.def $(TOP)/2_floorplan.v $(TOP_SDC) $(TOP_FLOW) \
-	    flow/dss_top/place.tcl)
+	    flow/dss_top/place.tcl flow/dss_top/scan_chains.tcl)
 
 $(TOP)/3_place.odb: $(TOP)/3_place.inputs
 	$(call pnr_run,flow/dss_top/place.tcl,$(TOP)/3_place.log,$(TOP_ENV))
 
-$(TOP)/4_groute.congestion.rpt: $(TOP)/3_place.odb flow/dss_top/groute.tcl
+$(TOP)/4_groute.congestion.rpt: $(TOP)/3_place.odb flow/dss_top/groute.tcl $(TOP_FLOW) $(TOP_SDC)
 	$(call pnr_run,flow/dss_top/groute.tcl,$(TOP)/4_groute.log,$(TOP_ENV))
 
 # ----------------------------------------------------------------------------
@@ -69,3 +70,8 @@ signoff/dss_top.bumps.toml: $(TOP)/2_floorplan.odb scripts/bumps.tcl
 
 $(TOP)/3_place.png: $(TOP)/3_place.odb scripts/layout_picture.tcl
 	$(TOP_ENV) PICTURE_DEF=$(TOP)/3_place.def PICTURE_PNG=$@ $(PICTURE) scripts/layout_picture.tcl
+
+# The document's figure is the placement picture with its colours reduced,
+# which keeps it small.
+doc/figures/dss_top.png: $(TOP)/3_place.png
+	convert $< -colors 16 $@

@@ -56,6 +56,14 @@ set stage_density   0.5
 set scan_enable     scan_en
 set scan_exclude    {*sync*.stage1* *sync*.stage2*}
 
+# Chains 0 to 15 run through two tile chains each before the top's own clk
+# flops, and chain 16 holds the hclk flops. The tile's chain length comes
+# from its placement and enters only the balance check.
+set scan_core_chains  16
+set scan_band         5.4
+set tile_chain_flops  583
+set scan_balance      0.10
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -63,6 +71,16 @@ set signal_layers   M2-M7
 set clock_layers    M4-M7
 set place_density   0.55
 set place_seed      1
+
+# The long wires are the broadcasts to the tiles, which the floorplan routes
+# on M5 to M7 with M4 and M6 across. Estimates take M6 and M7. The router
+# picks layers by resistance, and timing on its routes is read at global
+# route.
+set estimate_layers {M6 M7}
+
+# Repeaters of x4 and weaker are left out of this stage, so the broadcasts
+# get about one strong repeater for each tile and the strips hold fewer cells.
+set weak_repeaters  {BUFx2_* BUFx3_* BUFx4_*}
 
 # ----------------------------------------------------------------------------
 # Checks
