@@ -1,0 +1,164 @@
+# ============================================================================
+# flat_timing.tcl   Flat timing of the top with its tiles linked
+# ============================================================================
+
+set corner     $::env(FLAT_CORNER)
+set out_dir    $::env(FLAT_OUT)
+set macro_libs $::env(FLAT_MACRO_LIBS)
+set_thread_count $::env(FLOW_THREADS)
+file mkdir $out_dir
+
+# ----------------------------------------------------------------------------
+# Estimated parasitics
+# ----------------------------------------------------------------------------
+# A level that has no extracted parasitics yet gets estimates from its
+# placed database, in a session of its own, with the wire model of the
+# level's own placement.
+if {[info exists ::env(FLAT_ESTIMATE)]} {
+    set design $::env(FLAT_ESTIMATE)
+    source flow/$design/setup.tcl
+
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(FLAT_MACRO_LEFS)] {
+        read_lef $lef
+    }
+    foreach lib [concat $::env(LIBS_$corner) $macro_libs] {
+        read_liberty $lib
+    }
+    read_db $::env(FLAT_LAYOUT)
+
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[info exists estimate_layers]} {
+        set_wire_rc -signal -layers $estimate_layers
+    }
+    estimate_parasitics -placement -spef_file $::env(FLAT_SPEF)
+    puts "flat: estimated parasitics of $design written to $::env(FLAT_SPEF)"
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Both levels, linked with every tile as its netlist
+# ----------------------------------------------------------------------------
+# No LEF is read, so the design is linked from Liberty and the tile's
+# Verilog. The hierarchy is kept for the tile parasitics and the boundary
+# reports.
+set mode $::env(FLAT_MODE)
+foreach lib [concat $::env(LIBS_$corner) $macro_libs] {
+    read_liberty $lib
+}
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier dss_top
+
+set tiles [lsort [lmap cell [get_cells u_tile_*] {get_full_name $cell}]]
+if {[llength $tiles] != 8} {
+    puts "FAIL flat: [llength $tiles] tile instances linked, 8 expected"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+read_spef $::env(FLAT_TOP_SPEF)
+foreach tile $tiles {
+    read_spef -path $tile $::env(FLAT_TILE_SPEF)
+}
+puts "flat: top parasitics $::env(FLAT_TOP_SPEF)"
+puts "flat: tile parasitics $::env(FLAT_TILE_SPEF), on [join $tiles {, }]"
+
+# ----------------------------------------------------------------------------
+# Constraints of the mode
+# ----------------------------------------------------------------------------
+# FLAT_CLK_PERIOD replaces the functional clk period (ps) through a copy of
+# the constraints, to show that a missed clock fails this check.
+set sdc constraints/dss_top.$mode.sdc
+if {$mode eq "func" && [info exists ::env(FLAT_CLK_PERIOD)] && $::env(FLAT_CLK_PERIOD) ne ""} {
+    set channel [open $sdc]
+    set text [read $channel]
+    close $channel
+    set count [regsub {(create_clock -name clk\s+-period)\s+\S+} $text "\\1 $::env(FLAT_CLK_PERIOD)" text]
+    if {$count != 1} {
+        puts "FAIL flat: no clk period to replace in $sdc"
+        exit 1
+    }
+    set sdc $out_dir/dss_top.func.period.sdc
+    set channel [open $sdc w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "flat: clk period of the func mode set to $::env(FLAT_CLK_PERIOD) ps"
+}
+read_sdc $sdc
+
+if {$::env(FLAT_PROPAGATED)} {
+    set_propagated_clock [all_clocks]
+    puts "flat: clocks propagated through both levels' trees"
+} else {
+    puts "flat: ideal clocks, since the top has no clock tree at this stage"
+}
+
+# ----------------------------------------------------------------------------
+# Slack and boundary paths
+# ----------------------------------------------------------------------------
+proc slack_of {command} {
+    with_output_to_variable text {
+        eval $command -digits 2
+    }
+    if {![regexp {(-?[0-9.]+|INF|-INF)\s*$} [string trim $text] -> value]} {
+        error "unread slack report: $text"
+    }
+    return $value
+}
+
+set tile_inputs  [get_pins -of_objects [get_cells u_tile_*] -filter "direction == input"]
+set tile_outputs [get_pins -of_objects [get_cells u_tile_*] -filter "direction == output"]
+
+set summary $out_dir/summary_${corner}_$mode.rpt
+set paths   $out_dir/paths_${corner}_$mode.rpt
+close [open $paths w]
+set lines [list [format "%-6s %-6s %-6s %10s %12s %14s %14s" corner mode check wns tns into_tile out_of_tile]]
+set negative 0
+
+foreach {check side} {setup max hold min} {
+    set wns [slack_of "report_worst_slack -$side"]
+    set tns [slack_of "report_tns -$side"]
+    set channel [open $paths a]
+    puts $channel "# $corner $mode $check, worst paths"
+    close $channel
+    report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 2 >> $paths
+
+    set boundary {}
+    foreach {direction pins} [list into $tile_inputs out_of $tile_outputs] {
+        with_output_to_variable text {
+            report_checks -through $pins -path_delay $side -format slack_only -digits 2
+        }
+        set worst INF
+        foreach {- value} [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)$} $text] {
+            if {$worst eq "INF" || $value < $worst} {
+                set worst $value
+            }
+        }
+        lappend boundary $worst
+        set channel [open $paths a]
+        puts $channel "# $corner $mode $check, worst paths $direction the tiles"
+        close $channel
+        report_checks -through $pins -path_delay $side -group_path_count 5 \
+            -fields {slew cap fanout} -digits 2 >> $paths
+    }
+    lappend lines [format "%-6s %-6s %-6s %10s %12s %14s %14s" $corner $mode $check $wns $tns {*}$boundary]
+    foreach value [concat $wns $boundary] {
+        if {$value ne "INF" && $value < 0} {
+            set negative 1
+        }
+    }
+}
+
+set channel [open $summary w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+
+if {$negative} {
+    puts "FAIL flat timing $corner $mode: negative slack (ps)"
+    exit 1
+}
+puts "PASS flat timing $corner $mode"
