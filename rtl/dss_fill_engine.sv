@@ -52,12 +52,11 @@ module dss_fill_engine
   output logic                  error_stray
 );
 
-  // Cycles from a block's last cut to the first cut of the block that reuses
-  // its tag. A tile writes a row entry at the end of the second cycle after
-  // its cut, no earlier than the edge at which the old base reads it, so the
-  // new cut may come two cycles before that base.
-  localparam int         ENTRY_REUSE = 2;
-  localparam logic [2:0] REUSE_AGE   = 3'(ENTRY_REUSE - 2);
+  // Cycles by which the first cut of a block may precede the base of the
+  // older block in its tag. A tile writes a row entry at the end of the
+  // second cycle after its cut, no earlier than the edge at which the old
+  // base reads it.
+  localparam int ENTRY_REUSE = 2;
 
   // ===========================================================================
   // Registers
@@ -103,6 +102,11 @@ module dss_fill_engine
   logic [3:0]  dec_word;
   logic [3:0]  dec_beat;
   logic [23:0] dec_base;
+  logic        dec_pending;
+
+  // base still to be taken from the fill input register
+  logic [3:0]  capture_word;
+  logic [3:0]  capture_beat;
 
   // two blocks in flight, one per tag
   logic             next_tag;
@@ -115,10 +119,7 @@ module dss_fill_engine
   logic [2:0]       row_code [2][TILES];
   logic [6:0]       tag_slot [2];
   logic [23:0]      tag_base [2];
-  logic [2:0]       age [2];
-  logic [6:0]       done_slot [2];
-  logic [TILES-1:0] done_late [2];
-  logic             complete_now;
+  logic             tag_pending [2];
 
   // base and bank writes
   logic [6:0]  base_slot;
@@ -152,10 +153,10 @@ module dss_fill_engine
   logic [TILES-1:0] behind [2];
   logic [TILES-1:0] at_start [2];
   logic [TILES-1:0] ready [2];
+  logic             base_ready [2];
   logic             older;
   logic             younger;
   logic             older_complete;
-  logic             older_go;
   logic             older_done;
   logic             younger_complete;
   logic             younger_go;
@@ -166,11 +167,13 @@ module dss_fill_engine
   logic             blocked;
   logic [3:0]       wait_distance;
 
-  logic        fir_match;
+  logic        capture_valid;
+  logic        capture_now;
+  logic [23:0] captured_base;
+  logic [23:0] block_base;
   logic        walk;
   logic        tag_free;
   logic        enter;
-  logic [23:0] stream_base;
   logic [23:0] walk_base;
   logic [3:0]  entry_word;
   logic [3:0]  entry_beat;
@@ -207,9 +210,13 @@ module dss_fill_engine
   logic        close_if_taken;
   logic        close_if_held;
 
-  logic        fire;
-  logic        fire_tag;
-  logic        bottom_done;
+  logic             fire;
+  logic             fire_tag;
+  logic [6:0]       fire_slot;
+  logic [TILES-1:0] fire_late;
+  logic [23:0]      fire_base;
+  logic [1:0]       tag_reusable;
+  logic             bottom_done;
 
   // ===========================================================================
   // Offer and burst start
@@ -279,34 +286,40 @@ module dss_fill_engine
   // Cut selection
   // ===========================================================================
   // A row is cut while the window holds its start beat as current (field
-  // within that beat) or as previous. A row with no bits is cut at once.
+  // within that beat) or as previous. A row with no bits waits only for the
+  // block's base. That keeps a block of empty rows from completing before
+  // its base is captured; a row with bits implies it, since its beat cannot
+  // reach the window ahead of the base's beat.
   assign window_next = window_beat + {3'd0, beat_load};
   assign older       = next_tag;
   assign younger     = !next_tag;
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
+      base_ready[t] = !tag_pending[t] || capture_now;
       for (int r = 0; r < TILES; r++) begin
         behind[t][r]   = ((row_beat[t][r] - window_next) == 4'hF);
         at_start[t][r] = (row_beat[t][r] == window_next);
-        ready[t][r]    = pend[t][r] && (row_free[t][r] || behind[t][r] || (at_start[t][r] && !row_cross[t][r]));
+        if (row_free[t][r]) begin
+          ready[t][r] = pend[t][r] && base_ready[t];
+        end else begin
+          ready[t][r] = pend[t][r] && (behind[t][r] || (at_start[t][r] && !row_cross[t][r]));
+        end
       end
     end
   end
 
-  // The older block has each tile first. Blocks finish in order and at least
-  // two cycles apart, so every base lands exactly four cycles after the
-  // block's last cut.
+  // The older block has each tile first, and blocks finish their cuts in
+  // order, one per cycle at most. Base spacing is left to the finish queue.
   always_comb begin
     older_complete   = (|pend[older]) && (&(~pend[older] | ready[older]));
-    older_go         = !(older_complete && complete_now);
     older_done       = !(|pend[older]);
-    take[older]      = ready[older] & {TILES{older_go}};
+    take[older]      = ready[older];
     younger_complete = (|pend[younger]) && (&(~pend[younger] | (ready[younger] & ~take[older])));
-    younger_go       = !younger_complete || (older_done && !complete_now);
+    younger_go       = !younger_complete || older_done;
     take[younger]    = ready[younger] & ~take[older] & {TILES{younger_go}};
-    complete         = (older_complete && older_go) || (younger_complete && younger_go);
-    complete_tag     = (older_complete && older_go) ? older : younger;
+    complete         = older_complete || (younger_complete && younger_go);
+    complete_tag     = older_complete ? older : younger;
     pend_after[0]    = pend[0] & ~take[0];
     pend_after[1]    = pend[1] & ~take[1];
   end
@@ -321,28 +334,33 @@ module dss_fill_engine
   // ===========================================================================
   // Block pointer
   // ===========================================================================
-  // One block walks per cycle at most: its base is taken from the beat in
-  // the fill input register and the word pointer moves on by its length.
-  assign fir_match   = fir_valid && (fir_beat == word_pointer[12:4]);
-  assign walk        = active && dec_valid && !dec_walked && (!dec_needs_base || fir_match);
-  assign stream_base = fir_data[32*word_pointer[3:0] +: 24];
+  // One block walks per cycle at most and the word pointer moves on by its
+  // length without waiting for the beat that holds the base. The base is
+  // captured later, in a cycle in which the fill input register holds that
+  // beat. The register keeps a beat for at least one cycle after the pointer
+  // has passed it, so no base is missed. One capture is outstanding at a
+  // time, owned by the decoded stage or by a tag.
+  assign capture_valid = dec_pending || tag_pending[0] || tag_pending[1];
+  assign capture_now   = capture_valid && fir_valid && (fir_beat[3:0] == capture_beat);
+  assign captured_base = fir_data[32*capture_word +: 24];
+  assign walk          = active && dec_valid && !dec_walked && (!dec_needs_base || !capture_valid || capture_now);
+  assign walk_base     = dec_delta ? 24'd0 : clear_value;
 
-  always_comb begin
-    if (dec_needs_base) begin
-      walk_base = stream_base;
-    end else if (dec_delta) begin
-      walk_base = 24'd0;
-    end else begin
-      walk_base = clear_value;
-    end
-  end
-
-  assign tag_free   = !(|pend[next_tag]) && (age[next_tag] >= REUSE_AGE);
+  assign tag_free   = !(|pend[next_tag]) && tag_reusable[next_tag];
   assign enter      = dec_valid && (dec_walked || walk) && tag_free;
   assign pop        = head_valid && (!dec_valid || enter);
   assign entry_word = dec_walked ? dec_word : word_pointer[3:0];
   assign entry_beat = dec_walked ? dec_beat : word_pointer[7:4];
-  assign entry_base = dec_walked ? dec_base : walk_base;
+
+  always_comb begin
+    if (!dec_walked) begin
+      entry_base = walk_base;
+    end else if (dec_pending) begin
+      entry_base = captured_base;
+    end else begin
+      entry_base = dec_base;
+    end
+  end
 
   always_comb begin
     for (int r = 0; r < TILES; r++) begin
@@ -367,8 +385,8 @@ module dss_fill_engine
   // ===========================================================================
   // Fill input register and window
   // ===========================================================================
-  // The register is released once its beat is in the tiles' window and every
-  // base in it has been taken. Release, load and fill_ready are planned a
+  // The register is released once its beat is in the tiles' window and the
+  // pointer has passed it. Release, load and fill_ready are planned a
   // cycle ahead and take a beat as arriving whenever fill_ready is high, so
   // the late fill_valid reaches only the counters. A planned load without a
   // beat is dropped by the valid bit.
@@ -497,6 +515,16 @@ module dss_fill_engine
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_pending <= 1'b0;
+    end else if (walk) begin
+      dec_pending <= dec_needs_base && !enter;
+    end else if (enter || capture_now) begin
+      dec_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (pop) begin
       dec_delta      <= new_delta;
       dec_reserved   <= new_reserved;
@@ -514,6 +542,15 @@ module dss_fill_engine
       dec_word <= word_pointer[3:0];
       dec_beat <= word_pointer[7:4];
       dec_base <= walk_base;
+    end else if (dec_pending && capture_now) begin
+      dec_base <= captured_base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk && dec_needs_base) begin
+      capture_word <= word_pointer[3:0];
+      capture_beat <= word_pointer[7:4];
     end
   end
 
@@ -522,16 +559,14 @@ module dss_fill_engine
   // ===========================================================================
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_tag     <= 1'b0;
-      pend[0]      <= '0;
-      pend[1]      <= '0;
-      complete_now <= 1'b0;
-      age[0]       <= 3'd7;
-      age[1]       <= 3'd7;
-      next_slot    <= 7'd0;
-      bases_left   <= 8'd0;
+      next_tag       <= 1'b0;
+      pend[0]        <= '0;
+      pend[1]        <= '0;
+      tag_pending[0] <= 1'b0;
+      tag_pending[1] <= 1'b0;
+      next_slot      <= 7'd0;
+      bases_left     <= 8'd0;
     end else begin
-      complete_now <= complete;
       if (enter) begin
         next_tag <= !next_tag;
       end
@@ -547,14 +582,11 @@ module dss_fill_engine
       end
       for (int t = 0; t < 2; t++) begin
         if (enter && next_tag == t[0]) begin
-          pend[t] <= '1;
+          pend[t]        <= '1;
+          tag_pending[t] <= walk ? dec_needs_base : (dec_pending && !capture_now);
         end else begin
-          pend[t] <= pend_after[t];
-        end
-        if (complete && complete_tag == t[0]) begin
-          age[t] <= 3'd0;
-        end else if (age[t] != 3'd7) begin
-          age[t] <= age[t] + 3'd1;
+          pend[t]        <= pend_after[t];
+          tag_pending[t] <= tag_pending[t] && !capture_now;
         end
       end
     end
@@ -573,10 +605,8 @@ module dss_fill_engine
           row_bytes[t][r] <= dec_bytes[5*r +: 5];
           row_code[t][r]  <= dec_codes[3*r +: 3];
         end
-      end
-      if (complete && complete_tag == t[0]) begin
-        done_slot[t] <= tag_slot[t];
-        done_late[t] <= take[t];
+      end else if (tag_pending[t] && capture_now) begin
+        tag_base[t] <= captured_base;
       end
     end
   end
@@ -610,26 +640,39 @@ module dss_fill_engine
   // ===========================================================================
   // Row bases
   // ===========================================================================
-  // The sum is formed in the cycle the last first deltas arrive, three cycles
-  // after the block's last cut.
-  assign fire     = (age[0] == 3'd3) || (age[1] == 3'd3);
-  assign fire_tag = (age[1] == 3'd3);
+  assign block_base = tag_pending[complete_tag] ? captured_base : tag_base[complete_tag];
 
-  dss_row_prefix u_prefix (
+  dss_fill_finish #(
+    .ENTRY_REUSE (ENTRY_REUSE)
+  ) u_finish (
     .clk           (clk),
     .rst_n         (rst_n),
-    .delta_valid   (delta_valid),
-    .delta_tag     (delta_tag),
-    .first_delta   (first_delta),
-    .base_load     (complete),
-    .base_load_tag (complete_tag),
-    .base_value    (tag_base[complete_tag]),
+    .complete      (complete),
+    .complete_tag  (complete_tag),
+    .complete_slot (tag_slot[complete_tag]),
+    .complete_late (take[complete_tag]),
+    .complete_base (block_base),
+    .tag_reusable  (tag_reusable),
     .fire          (fire),
     .fire_tag      (fire_tag),
-    .fire_late     (done_late[fire_tag]),
-    .base_valid    (base_valid),
-    .base_tag      (base_tag),
-    .row_base      (row_base)
+    .fire_slot     (fire_slot),
+    .fire_late     (fire_late),
+    .fire_base     (fire_base)
+  );
+
+  dss_row_prefix u_prefix (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .delta_valid (delta_valid),
+    .delta_tag   (delta_tag),
+    .first_delta (first_delta),
+    .fire        (fire),
+    .fire_tag    (fire_tag),
+    .fire_late   (fire_late),
+    .fire_base   (fire_base),
+    .base_valid  (base_valid),
+    .base_tag    (base_tag),
+    .row_base    (row_base)
   );
 
   // ===========================================================================
@@ -640,7 +683,7 @@ module dss_fill_engine
 
   always_ff @(posedge clk) begin
     if (fire) begin
-      base_slot <= done_slot[fire_tag];
+      base_slot <= fire_slot;
       base_last <= (bases_left == 8'd1);
     end
     if (base_valid) begin

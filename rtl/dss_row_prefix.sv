@@ -11,14 +11,11 @@ module dss_row_prefix
   input  logic [TILES-1:0]      delta_valid,
   input  logic [TILES-1:0]      delta_tag,
   input  logic [TILES*24-1:0]   first_delta,
-  // block base, loaded when the block's last cut is issued
-  input  logic                  base_load,
-  input  logic                  base_load_tag,
-  input  logic [23:0]           base_value,
-  // sum request, one cycle before the base strobe
+  // sum request with the block base, one cycle before the base strobe
   input  logic                  fire,
   input  logic                  fire_tag,
   input  logic [TILES-1:0]      fire_late,
+  input  logic [23:0]           fire_base,
   // base strobe to the tiles
   output logic                  base_valid,
   output logic                  base_tag,
@@ -26,7 +23,6 @@ module dss_row_prefix
 );
 
   logic [23:0] delta_entry [2][TILES];
-  logic [23:0] base_entry [2];
   logic [23:0] term [TILES+1];
   logic [23:0] pair01;
   logic [23:0] pair23;
@@ -47,20 +43,15 @@ module dss_row_prefix
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (base_load) begin
-      base_entry[base_load_tag] <= base_value;
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Prefix
   // ---------------------------------------------------------------------------
-  // The first deltas of the block's last cuts arrive in the fire cycle and
-  // are taken straight from the tile outputs. fire_late marks them from a
-  // register, so delta_valid and delta_tag stay off this path.
+  // When the sum is formed in the cycle the first deltas of the block's last
+  // cuts arrive, they are taken straight from the tile outputs. fire_late
+  // marks them from a register, so delta_valid and delta_tag stay off this
+  // path.
   always_comb begin
-    term[0] = base_entry[fire_tag];
+    term[0] = fire_base;
     for (int i = 0; i < TILES; i++) begin
       if (fire_late[i]) begin
         term[i + 1] = first_delta[24*i +: 24];
