@@ -1,0 +1,22 @@
+// ============================================================================
+// icg_asap7.v   Simulation model of the ICGx1_ASAP7_75t_L clock gate
+// ============================================================================
+
+module ICGx1_ASAP7_75t_L (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latched;
+
+  // Latch open while the clock is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK)
+      enable_latched <= ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
