@@ -65,6 +65,21 @@ module dss_top
     .rst_sync_n (core_rst_n)
   );
 
+  // Port handshakes
+  // The readies and res_valid are registers with a synchronous reset, so
+  // they would stay high for up to a cycle after rst_n falls. The
+  // synchronized reset falls with rst_n and masks them at once, so that no
+  // port takes a transfer while the core is in reset.
+  logic request_ready;
+  logic beat_ready;
+  logic header_ready;
+  logic result_valid;
+
+  assign req_ready  = request_ready & core_rst_n;
+  assign fill_ready = beat_ready & core_rst_n;
+  assign hdr_ready  = header_ready & core_rst_n;
+  assign res_valid  = result_valid & core_rst_n;
+
   // ---------------------------------------------------------------------------
   // Internal nets
   // ---------------------------------------------------------------------------
@@ -134,7 +149,7 @@ module dss_top
     .fill_hold        (fill_hold),
     .credit           (credit),
     .req_valid        (req_valid),
-    .req_ready        (req_ready),
+    .req_ready        (request_ready),
     .req_data         (req_data),
     .request_accepted (request_accepted),
     .read_enable      (read_enable),
@@ -294,11 +309,11 @@ module dss_top
     .core_ready        (core_ready),
     .clear_value       (clear_value),
     .fill_valid        (fill_valid),
-    .fill_ready        (fill_ready),
+    .fill_ready        (beat_ready),
     .fill_data         (fill_data),
     .fill_desc         (fill_desc),
     .hdr_valid         (hdr_valid),
-    .hdr_ready         (hdr_ready),
+    .hdr_ready         (header_ready),
     .hdr_slot          (hdr_slot),
     .hdr_data          (hdr_data),
     .header_enable     (header_enable),
@@ -596,7 +611,7 @@ module dss_top
     .request_accepted (request_accepted),
     .credit           (credit),
     .lane_result      (lane_result),
-    .res_valid        (res_valid),
+    .res_valid        (result_valid),
     .res_ready        (res_ready),
     .res_data         (res_data),
     .res_tag          (res_tag)
