@@ -10,8 +10,9 @@ from the requirements and the plan alone. They worked concrete cases through
 it step by step, recomputed its budgets, and reported only faults they could
 show with a failing case. Findings R1 to R20 come from that review and S1 to
 S5 from a second review of the revised plan. Each fix is part of the
-specification, and the covering run is a testbench run (``+test=NAME``) or a
-named flow step.
+specification and is stated here as the RTL implements it. The covering run
+is a testbench run (``+test=NAME``) at commit 4aa2ab4, or a flow step or run
+record of the run table.
 
 2 Findings
 ==========
@@ -35,47 +36,55 @@ The findings are listed below with their fix and covering run.
      - Each gate serves only the data registers of one stage and is enabled
        by the valid entering it. Valid and control flops run on the free
        clock.
-     - isolated, four-state reset simulation
+     - isolated, return_bus
    * - R2
      - A request needing two reads of one set, followed by one that needs
        that set in the same cycle. Latency grows by one per request until it
        passes 9.
      - high
-     - ``req_ready`` is low in the cycle after a two-read request, which
-       completes one cycle later and counts as contention.
-     - arbitration, random (seeds 1 and 2), ``latency_cycles`` in workload
+     - ``req_ready`` is low in cycle 1 of a two-read request, which
+       completes one cycle later and counts as contention. A request accepted
+       at E1 waits one cycle in the input register.
+     - arbitration, random (seeds 1 and 2)
    * - R3
      - Two quads in the same line were read twice as a set conflict, giving
        5.3 or 4.6 samples per clock.
      - high
      - Equal line addresses are read once.
-     - workload (``samples_per_cycle``), random
+     - workload, random (seeds 1 and 2)
    * - R4
      - 32-word blocks from word 8 leave a one-block engine at 0.33 blocks
        per clock, and a base in a beat's last word is lost.
      - medium
-     - Two blocks in flight, tagged strobes and deltas, base captured when
-       the pointer reaches it, two row entries per tile.
-     - fill_edges
+     - Two blocks in flight, tagged strobes and deltas, two row entries per
+       tile. The pointer does not wait for a base. It records where the base
+       lies, and the base is captured while the fill input register holds
+       that beat, which stays there at least one cycle after the pointer has
+       passed it. 32 words from word 8: 0.333 -> 0.500 blocks per clock.
+     - fill_edges, workload (``fill_blocks_per_cycle``)
    * - R5
      - Requests offered every cycle win every cycle and a waiting burst is
        never accepted.
      - medium
-     - Registered priority: a first beat that has waited one cycle holds
-       ``req_ready`` low until it is accepted.
+     - ``fill_hold`` holds ``req_ready`` low from the cycle after a first
+       beat is first offered, and the beat is taken one cycle after the
+       offer whatever the requests do.
      - arbitration
    * - R6
      - Bursts of 16-word blocks finish a block every cycle while each needs
        two write cycles.
      - high
-     - A block completes no sooner than two cycles after the one before it.
+     - Bases and bank writes of consecutive blocks are at least two cycles
+       apart, through a three-entry finish queue. Last cuts may be one cycle
+       apart.
      - fill_edges, workload (``fill_blocks_per_cycle``)
    * - R7
      - With the first beat accepted at once, a row crossing into beat 1 is
        cut after beat 0 has left the window.
      - high
-     - The first beat is held with ``fill_ready`` low while its first header
-       is read.
+     - The first beat is taken into the fill input register and held there
+       while its first header is read. The window does not move past a
+       row's start beat while that row waits to be cut.
      - fill_edges
    * - R8
      - A clear block after a block that fills its beat waits for a beat that
@@ -101,14 +110,15 @@ The findings are listed below with their fix and covering run.
    * - R11
      - An absent sample after a result of 0.5 shows 0.5 from a gated lane.
      - medium
-     - The result stage forces +0.0 from the carried sample-valid bits.
+     - The result stage forces +0.0 from the carried sample-valid bits. An
+       absent sample loads no lane stage.
      - isolated
    * - R12
      - Buses in quad order put a 384-bit swap on the bank-to-tap path.
      - low
      - Buses carry set 0 and set 1, and the line select becomes a bus select
        in cycle 0.
-     - top timing after placement, bank-to-tap paths
+     - the top's placed timing (run 002)
    * - R13
      - A header with all widths 24 and length 1 leaves rows waiting for beats
        that never come. A header rewritten during its burst desynchronizes
@@ -142,15 +152,16 @@ The findings are listed below with their fix and covering run.
        columns and a logic column.
      - high
      - Spine redrawn as two macro columns back to back with two logic
-       strips. Budget recomputed and the utilization risk stated.
-     - floorplan area report, utilization check
+       strips. The outline is 204.714 x 327.510 um, and the top's
+       utilization is 23.9% against 46%, which stays open.
+     - the top floorplan's area report, top floorplan study
    * - R18
      - Tile pin edges faced the back of a macro column, leaving about 985
        tracks per tile row for 1,640 signals.
      - high
      - Sets placed back to back with pins facing out, logic strips against
        the tile edges.
-     - top global route, congestion report
+     - the top's global route (run 002)
    * - R19
      - The spine cut below tile row 0 carried about 2,100 signals against
        about 1,640 tracks.
@@ -158,13 +169,15 @@ The findings are listed below with their fix and covering run.
      - Signals spread over three resources: buses along the spine, beat and
        lane fields over the tile columns on M7, deltas, bases and results in
        the strips.
-     - top global route, congestion report
+     - the top's global route (run 002)
    * - R20
      - One scan pair per domain and tile cannot carry 12,000 or more ``clk``
        flops.
      - medium
      - 16 ``clk`` chains and one ``hclk`` chain at the top, four per tile.
-     - scan shift simulation, chain-length report
+       The ``clk`` chains hold 1,636 or 1,637 flops and the ``hclk`` chain
+       133.
+     - scan shift check (``make scan-shift-top``)
    * - S1
      - A header write accepted while a burst's first beat waits is missed by
        that burst.
@@ -182,13 +195,14 @@ The findings are listed below with their fix and covering run.
      - The return bus runs in four 128-bit groups through the three channels
        and the south strip. The north strip is sized for the beat alone,
        512 / (0.7 x 36.5 tracks per um) = 20 um.
-     - top global route (congestion report) and floorplan area report
+     - the top floorplan, the top's global route (run 002)
    * - S3
      - A fabric reset during the control-value reload leaves every core port
        blocked.
      - high
-     - The core holds a load-needed level, and the register block sends the
-       full set whenever it is out of reset and sees it.
+     - ``core_ready`` stays low until the control values have arrived, and
+       the register block sends the full set whenever it is out of reset and
+       sees it low.
      - resets
    * - S4
      - A delta block of length 0 has no defined base and can hang the fill
@@ -201,9 +215,13 @@ The findings are listed below with their fix and covering run.
      - A fabric reset during a control-value transfer can load a wrong value.
      - medium
      - Holding registers without reset, loaded only when a transfer starts.
-       After ``hresetn`` no new transfer starts until the old acknowledge is
-       low.
+       After ``hresetn`` no new transfer starts for 3 ``hclk`` cycles, and
+       then not until the old acknowledge reads low.
      - resets
+
+The top's global route in run 002 still overflows by 6,679 tracks, so the
+wiring findings R18, R19 and S2 rest on a layout that has not yet routed
+cleanly (specification, section 14).
 
 3 Questions settled
 ===================
@@ -226,6 +244,6 @@ listed below.
      - The sample is absent and returns +0.0.
      - isolated
    * - The clear value changing during a burst
-     - Each clear block of that burst takes the old or the new value for all
-       its pixels.
-     - not covered by a run in this revision
+     - Each clear or reserved block takes, for all its pixels, the clear
+       value that the core holds when the block takes its stream pointer.
+     - not exercised by any run

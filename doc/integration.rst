@@ -59,7 +59,10 @@ released inside the block through a two-stage synchronizer. ``hresetn`` resets
 the ``hclk`` domain and must be synchronous to ``hclk``, as AHB-Lite requires.
 Both resets use synchronous flops behind them, so the clocks must run while
 the resets are held: ``rst_n`` low for at least two ``clk`` edges and
-``hresetn`` low for at least one ``hclk`` edge.
+``hresetn`` low for at least one ``hclk`` edge. ``req_ready``, ``fill_ready``,
+``hdr_ready`` and ``res_valid`` are masked by the synchronized core reset, which
+falls asynchronously with ``rst_n``, so they drop in the cycle in which
+``rst_n`` falls, without waiting for a clock edge.
 
 No order is needed between the two resets. At power-up:
 
@@ -67,8 +70,10 @@ No order is needed between the two resets. At power-up:
 2. ``rb_in_valid`` is driven to a defined value. The return bus has no reset
    and is defined two cycles later.
 3. The resets are released in either order. After the later of the two, the
-   core receives its control values from the register block, and
-   ``req_ready``, ``fill_ready`` and ``hdr_ready`` rise.
+   core receives its control values from the register block, ``req_ready``
+   and ``hdr_ready`` rise, and ``fill_ready`` answers offered beats. The
+   core-side registers answer ERROR for up to about 25 ``hclk`` cycles after
+   the later reset.
 4. Software writes CLEAR_VALUE and CONTROL where their reset values of 0 do
    not suit. Headers are written and blocks filled before they are sampled,
    because the macros power up with unknown contents.
@@ -118,7 +123,8 @@ carries scan data.
 The block has 16 ``clk`` chains on ``scan_in[15:0]`` and ``scan_out[15:0]``
 and one ``hclk`` chain on ``scan_in[16]`` and ``scan_out[16]``. Chains 2i and
 2i+1 pass through tile i, and the top's own flops are stitched into the same
-chains by location. Chains of one domain are balanced to within 10%.
+chains by location. Each ``clk`` chain holds 1,636 or 1,637 flops and the
+``hclk`` chain 133.
 
 The test controller holds ``scan_mode`` at 1 throughout test. It takes the
 core reset from ``rst_n`` directly and opens every clock gate. ``scan_en``
@@ -128,9 +134,9 @@ chain. In functional operation ``scan_mode`` and ``scan_en`` must be 0.
 7 Outline and pins
 ==================
 
-The outline is a rectangle of about 209.8 x 335.9 um (1.60:1), estimated from the
-cell estimates. It is fixed at RTL freeze from measured areas. The pin sides
-follow:
+The outline is a rectangle of 204.714 x 327.510 um (1.600:1). Its height is
+set by the macro column of the header store and six line banks, and its width
+by the aspect. The pin sides follow:
 
 * north: ``req_``, ``fill_`` and ``hdr_``, on M5 and M7,
 * south: ``res_``, ``ahb_``, clocks, resets and ``scan_``, on M5 and M7,
@@ -145,11 +151,12 @@ across the block.
 ======================
 
 The top's grid runs on M8 and M9 from a flip-chip bump array on M9, and
-reaches the tiles through M7 straps on their M6 supply pins. The bumps are
-assumed on a 40 um pitch, VDD and VSS alternating, in a 5 by 8 array over the
-die, and these positions are the supply sources of the block's static drop
-analysis. The chip's bump map must provide bumps at that pitch over the block,
-or the drop analysis is repeated with the real positions.
+reaches the tiles through M7 straps on their M6 supply pins. The bumps of each
+rail are assumed on a 50 um square lattice over the die, with the VSS lattice
+offset by half a pitch in x and y, and 16 um pads. These positions are the
+supply sources of the block's static drop analysis. The chip's bump map must
+provide bumps at that pitch over the block, or the drop analysis is repeated
+with the real positions.
 
 The static drop limit is 3% per rail from the bumps to the cells, shared as
 0.6% in each tile and 2.4% in the top. Each macro is counted at 3 mW. Drop in
@@ -175,11 +182,12 @@ The block relies on its neighbours for the following:
 * The chip delivers both clocks during reset and meets the port budgets of
   section 4 at the block's pins.
 
-10 Estimates
-============
+10 Measured figures and estimates
+=================================
 
-No synthesis or placement figures are recorded in this revision. The cell
-counts, areas, outline, utilization and track use are the estimates of the
-specification, sections 10.2 to 10.5. Timing, power and drop figures that
-involve the macros rest on their typical-only views and are estimates. The
-40 um bump pitch is an assumption until the chip's bump map is known.
+The measured cell counts, outline, utilization, timing and testbench figures,
+with the runs that gave them, are listed in the specification, section 15.
+The top's utilization is 23.9% against a target of 46%, and its global route
+still overflows (specification, section 14). Timing, power and drop figures
+that involve the macros rest on their typical-only views and are estimates.
+The 50 um bump pitch is an assumption until the chip's bump map is known.

@@ -14,8 +14,9 @@ reached over AHB-Lite on ``hclk``, which is asynchronous to ``clk``.
 A transfer on a valid/ready interface takes place at a rising edge of its
 clock at which valid and ready are both high. Once the sender raises valid it
 keeps valid high and the data unchanged until the transfer. Every ready that
-the block drives comes from a register. On the result port the block follows
-the same rule as a sender.
+the block drives, and ``res_valid``, is a register or an AND of registers,
+masked by the synchronized core reset (section 9.1). On the result port the
+block follows the same rule as a sender.
 
 Edges and cycles are counted as follows. A request (or beat, or write) is
 transferred at edge E0, and cycle k is the time between edges Ek and Ek+1. A
@@ -86,7 +87,7 @@ Port              Dir  Width  Clock  Function
 ================  ===  =====  =====  ================================================
 ahb_sel           in   1      hclk   HSEL
 ahb_addr          in   12     hclk   HADDR[11:0]
-ahb_trans         in   2      hclk   HTRANS
+ahb_trans         in   2      hclk   HTRANS, bit 0 ignored
 ahb_write         in   1      hclk   HWRITE
 ahb_size          in   3      hclk   HSIZE
 ahb_burst         in   3      hclk   HBURST, ignored
@@ -370,10 +371,12 @@ clear or reserved block with a non-zero length skips that many payload words.
 ---------------
 
 A beat offered while no burst is open and with ``first`` = 0 is accepted,
-dropped, and sets the ``stray`` flag. A burst is open from the acceptance of
-its first beat to the acceptance of its last beat. The descriptor of every
-beat after the first is ignored, so a beat inside an open burst is taken as
-part of it whatever its ``first`` bit.
+dropped, and sets the ``stray`` flag. Stray beats are accepted at most one per
+two cycles. A burst is open from the acceptance of its first beat to the
+acceptance of its last beat. The descriptor of every beat after the first is
+ignored, so a beat inside an open burst is taken as part of it whatever its
+``first`` bit. A beat offered after the last beat of a burst, stray or first,
+waits with ``fill_ready`` low until that burst has written its last block.
 
 6 Registers
 ===========
@@ -408,9 +411,10 @@ recorded. A block counts as written when its bottom lines have been written.
 
 A transfer is taken when ``ahb_sel``, ``ahb_ready`` and ``ahb_trans[1]``
 (NONSEQ or SEQ) are high at an ``hclk`` edge. IDLE and BUSY get an OKAY
-response with no wait state. Every beat of a burst is decoded alone. Only word
-accesses (``ahb_size`` = 2) with ``ahb_addr[1:0]`` = 0 are defined. The
-response to a misaligned word access is not specified.
+response with no wait state. ``ahb_trans[0]``, ``ahb_burst`` and ``ahb_prot``
+are ignored, so every beat of a burst is decoded alone. A core-side register is
+ready when the core has received its control values and the fabric side holds
+a valid snapshot (section 6.3).
 
 The responses are listed below.
 
@@ -421,33 +425,39 @@ The responses are listed below.
    * - Access
      - Response
    * - Read or write of CONTROL or CLEAR_VALUE, read of ID, read of a
-       core-side register while the core is loaded
+       core-side register that is ready
      - OKAY, no wait state
-   * - Write to ID, or to a core-side register while the core is loaded
+   * - Write to ID, or to a core-side register that is ready
      - OKAY, write ignored
    * - ``ahb_size`` other than 2
      - ERROR
-   * - An offset not in the map
+   * - An offset not in the map, or an address with ``ahb_addr[1:0]`` not 0
      - ERROR
-   * - Access to STATUS, REQ_COUNT or BLOCK_COUNT while the core is in reset
-       or has not yet received its control values
+   * - Read or write of STATUS, REQ_COUNT or BLOCK_COUNT that is not ready
      - ERROR
 
 An ERROR takes two cycles: ``ahb_readyout`` low with ``ahb_resp`` high, then
 ``ahb_readyout`` high with ``ahb_resp`` high. A write updates the register at
 the end of its data phase, so a read that follows directly returns the new
-value. ``ahb_rdata`` is defined only in the data phase of a read with an OKAY
+value. ``ahb_rdata`` is 0 outside the data phase of a read with an OKAY
 response. During ``hresetn``, ``ahb_readyout`` is 1 and ``ahb_resp`` is 0.
 
 6.3 Control values and snapshots
 --------------------------------
 
 The core uses its own copies of CONTROL and CLEAR_VALUE. A write to either
-register starts a transfer of both values to the core, and the core uses the
-written value within 32 ``hclk`` cycles of the write's data phase. A read of a
-core-side register returns a snapshot no older than 16 ``hclk`` cycles. Within
-the first 32 ``hclk`` cycles after ``hresetn`` rises, such a read returns 0 or
-a snapshot of any age.
+register starts a transfer of both values to the core. With the link idle, the
+core holds the new values about 5 to 6 ``clk`` cycles (2 to 2.3 ``hclk``
+cycles) after the end of the write's data phase. A transfer keeps the link
+busy for 8 to 9 ``hclk`` cycles, and a write during a transfer is sent when it
+ends.
+
+The core-side registers return a snapshot that is repeated every 5 to 11
+``hclk`` cycles, and a read never returns one older than about 13 ``hclk``
+cycles (16 at most). They answer ERROR while the core is in reset or has not
+received its control values, and until the second snapshot after the register
+block has seen the core loaded. That lasts up to about 25 ``hclk`` cycles
+after ``hresetn`` rises or after a reload that follows a core reset.
 
 7 Timing at the ports
 =====================
@@ -455,9 +465,11 @@ a snapshot of any age.
 7.1 Sampling latency
 --------------------
 
-Latency is counted from the edge that transfers the request (E0) to the edge
-that raises ``res_valid`` with its result. The latencies without contention
-are listed below. The bound is 9 cycles.
+Latency is counted as the testbench counts it, from the edge that transfers
+the request (E0) to the first edge at which ``res_valid`` is sampled high with
+its result. A result with a latency of 8 therefore has ``res_valid`` high from
+cycle 7. The latencies are listed below. The bound without contention is 9
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -468,32 +480,35 @@ are listed below. The bound is 9 cycles.
      - ``res_valid`` from
    * - One line read: one present line, two equal lines, or two lines in
        different sets at ``LINE_READS`` = 2
-     - 7
+     - 8
+     - cycle 7
+   * - No present line
+     - 8
      - cycle 7
    * - Two line reads
-     - 8
+     - 9
      - cycle 8
-   * - No present line
-     - 7
-     - cycle 7
+   * - Accepted at the edge after a two-read request
+     - one more than above
+     - one cycle later
 
 A two-read request has two different present lines, and at ``LINE_READS`` = 2
-these lie in the same set. Counted instead from the cycle in which the request
-is offered and taken to the first cycle of ``res_valid``, the same latencies
-are 8 and 9 cycles. The return bus's two cycles (section 7.6) are counted that
-way.
+these lie in the same set. A request accepted at the edge right after a
+two-read request is accepted while that request's second read is pending. It
+waits one cycle in the request input register, so back-to-back two-read
+requests take 10 cycles.
 
-Contention is a fill burst holding the banks, a two-read request, a full
+Contention is a fill burst holding the banks, a two-read request ahead, a full
 credit count and result back-pressure. Only these add latency.
 
 7.2 Request throughput
 ----------------------
 
-``req_ready`` is high in a cycle when all of the following hold:
+``req_ready`` is the AND of the synchronized core reset and three registers,
+and is high in a cycle when all of the following hold:
 
 * the core is out of reset and has received its control values,
-* no fill burst holds the banks and the fill priority flag is clear
-  (section 8),
+* the fill engine does not hold the banks (section 8),
 * the cycle is not cycle 1 of a two-read request,
 * the credit count allows another request (section 7.3).
 
@@ -505,21 +520,25 @@ two-read request, and a stream of them gives 4 samples per clock.
 7.3 Results and credits
 -----------------------
 
-``res_valid`` is high while the result FIFO holds a result. ``res_data`` and
-``res_tag`` stay unchanged while ``res_valid`` is high and ``res_ready`` low.
-The result FIFO has 10 entries. At no time are more than 10 requests accepted
-whose results have not yet been transferred. With ``res_ready`` high the
-credit count never holds ``req_ready`` low.
+``res_valid`` is high while the result FIFO holds a result and the core is
+loaded. ``res_data`` and ``res_tag`` stay unchanged while ``res_valid`` is high
+and ``res_ready`` low. The result FIFO has 10 entries, an output register and
+nine behind it. The credit count keeps the requests in flight plus the results
+held at 10 at most, so at no time are more than 10 requests accepted whose
+results have not yet been transferred. With ``res_ready`` high the credit
+count never holds ``req_ready`` low.
 
 7.4 Fill beats
 --------------
 
-The first beat of a burst is held with ``fill_ready`` low for about two to
-three cycles while its first header is read. The exact count is not part of
-the interface. Inside a burst of blocks of at most 32 words, blocks are
-written at one per two clocks, and ``fill_ready`` drops only where that spacing
-or a tile's two-entry row buffer requires it. A burst of 16-word blocks
-therefore takes beats at about one per two clocks.
+Outside a burst, ``fill_ready`` is high for one cycle in the cycle after a beat
+is first offered, and the beat is taken at the end of that cycle. The first
+beat of a burst is therefore taken one cycle after it is offered. It is then
+held inside the block while its first header is read, and later beats are
+taken as the fill input register frees. Inside a burst of blocks of at most 32
+words, blocks are written at one per two clocks, and ``fill_ready`` drops only
+where that spacing or a tile's two-entry row buffer requires it. A burst of
+16-word blocks therefore takes beats at about one per two clocks.
 
 7.5 Header writes
 -----------------
@@ -527,7 +546,7 @@ therefore takes beats at about one per two clocks.
 A header write is taken in any cycle in which ``hdr_ready`` is high, one per
 cycle. ``hdr_ready`` is low while the core is in reset or loading, and from the
 cycle after a first beat is first offered until the burst's last header read
-(section 8).
+has been issued (section 8).
 
 7.6 Return bus
 --------------
@@ -553,32 +572,32 @@ with their outcome at the ports.
    * - Case
      - Outcome
    * - Request and fill burst on the banks
-     - A request accepted at or before the edge that accepts a burst's first
-       beat reads the data from before the burst, for every block of that
-       burst. ``req_ready`` is low from the first beat's acceptance until the
-       burst's last bank write, and a request accepted afterwards reads the
-       data written by the burst.
+     - ``req_ready`` is low from the cycle after a burst's first beat is
+       first offered until the burst's last bank write and last beat. A
+       request accepted at or before the end of the offer cycle reads the
+       data from before the burst, for every block of that burst, and a
+       request accepted afterwards reads the data written by the burst.
    * - Fill offered into a stream of requests
-     - When a first beat has been offered (``fill_valid`` with ``first`` = 1
-       while no burst is open) and not accepted for one cycle, ``req_ready``
-       is held low until the beat is accepted. Requests delay the beat's
-       acceptance by at most two cycles compared with the same fill offered
-       without requests.
+     - Requests do not delay the first beat, which is accepted one cycle
+       after it is first offered (section 7.4).
    * - Header write and a burst
      - A header write accepted no later than the cycle in which a burst's
        first beat is first offered is seen by that burst. ``hdr_ready`` is low
-       from the next cycle until the burst's last header read, and a write
-       accepted afterwards is seen only by later bursts.
+       from the next cycle until the burst's last header read has been
+       issued, and a write accepted afterwards is seen only by later bursts.
+       A first beat offered while a burst is finishing also lowers
+       ``hdr_ready``.
    * - Header writes to one slot
      - Writes take effect in acceptance order. Every accepted write reaches
        the store.
    * - Header read and header write in one cycle
-     - The fill engine's read wins. The write waits at the port with
-       ``hdr_ready`` low.
+     - The fill engine's read wins the store's port, and the write waits in
+       the block's header write register with ``hdr_ready`` low. A burst read
+       of the same slot takes the waiting write's data.
    * - Two lines of a request in one set
      - At ``LINE_READS`` = 2 the request reads twice and ``res_valid`` comes
-       one cycle later (section 7.1). ``req_ready`` is low in cycle 1, so the
-       next request is accepted at E2 at the earliest.
+       one cycle later (section 7.1). ``req_ready`` is low in cycle 1. A
+       request accepted at E1 waits one cycle and completes one cycle later.
    * - Equal line addresses
      - The line is read once and the request is a one-read request.
    * - Results under back-pressure
@@ -588,8 +607,10 @@ with their outcome at the ports.
      - Blocks take distinct header and block slots, since a burst has at most
        128 blocks. Blocks of a later burst overwrite earlier contents.
    * - Clear value changed during a burst
-     - Each clear or reserved block of that burst takes either the old or the
-       new value for all its pixels. Which one is not specified.
+     - Each clear or reserved block takes, for all its pixels, the core's
+       copy of the clear value in the cycle in which the block takes its
+       stream pointer. Seen from the bus, a block of an open burst takes the
+       old or the new value. No testbench run exercises this case.
    * - Stray beat
      - Accepted, dropped, and the ``stray`` flag is set (section 5.4).
    * - Core reset and return bus
@@ -603,8 +624,10 @@ with their outcome at the ports.
 
 While ``rst_n`` is low and for two ``clk`` edges after it rises, the core is
 in reset. The pipelines, the result FIFO, the error flags and the counters are
-cleared, ``res_valid`` is low, and ``req_ready``, ``fill_ready`` and
-``hdr_ready`` are low. Results of requests accepted before the reset and not
+cleared. ``req_ready``, ``fill_ready``, ``hdr_ready`` and ``res_valid`` are
+ANDed with the synchronized core reset, which falls asynchronously with
+``rst_n``, so all four are low from the cycle in which ``rst_n`` falls and no
+port takes a transfer in that cycle. Results of requests accepted before the reset and not
 yet transferred are discarded. A burst cut by the reset is abandoned, and a
 later beat of it offered after the reset is a stray beat.
 
@@ -613,10 +636,11 @@ last value written to it, except that a header write or block write in
 progress when ``rst_n`` falls may or may not take effect.
 
 After the reset the core asks for its control values. The register block sends
-CONTROL and CLEAR_VALUE as they stand on the ``hclk`` side, and the three
-readies rise once they have arrived. Meanwhile the core-side registers answer
-ERROR, while CONTROL and CLEAR_VALUE can be read and written with OKAY. A value
-written during the core reset is the one sent.
+CONTROL and CLEAR_VALUE as they stand on the ``hclk`` side, and ``req_ready``
+and ``hdr_ready`` rise once they have arrived. ``fill_ready`` rises when a beat
+is offered (section 7.4). Meanwhile the core-side registers answer ERROR
+(section 6.3), while CONTROL and CLEAR_VALUE can be read and written with
+OKAY. A value written during the core reset is the one sent.
 
 9.2 Fabric reset alone
 ----------------------
@@ -629,10 +653,11 @@ for a load.
 A fabric reset during a transfer of the control values leaves the core with
 either the values it had before the transfer or the values being transferred,
 never a mix and never the reset values. After ``hresetn`` rises no new
-transfer starts until the old one has finished.
+transfer starts for 3 ``hclk`` cycles, and then not until the old transfer's
+acknowledge reads low.
 
 A fabric reset while the core waits for its control values delays the load
-until ``hresetn`` rises. The register block then sends the values it holds,
+until after ``hresetn`` rises. The register block then sends the values it holds,
 which are the reset values unless software has written new ones, and the
 core's readies rise.
 
@@ -642,7 +667,8 @@ core's readies rise.
 An AHB-Lite transfer in the first cycle after ``hresetn`` rises is taken. A
 request, beat or header write offered in the first cycle after the core reset
 ends waits, with its ready low, until the control values have arrived, and is
-then taken. No port takes a transfer while the logic behind it is in reset.
+then taken. No port takes a transfer while the logic behind it is in reset,
+including the cycle in which its reset is asserted.
 
 9.4 Power-up
 ------------

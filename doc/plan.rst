@@ -22,8 +22,8 @@ reference, compares it with its four taps and returns the sum of the passing
 bilinear weights as an exact FP32 value. Tag lookup and miss handling stay in
 the L1 control outside the block.
 
-The main figures are listed below. Cell counts and areas are estimates until
-the first synthesis and placement (section 15).
+The main figures are listed below. The measured figures and the runs that
+gave them are collected in section 15.
 
 =============================  ==============================================
 Item                           Value
@@ -31,15 +31,16 @@ Item                           Value
 Core clock ``clk``             943 ps (1.06 GHz) at SS, 0.63 V, 100 C
 Fabric clock ``hclk``          2.5 ns (400 MHz), asynchronous to ``clk``
 Scan shift                     10 ns (100 MHz) on both clocks
-Tile cells                     about 24,000 each, 8 instances (estimate)
-Top cells of its own           about 17,000 (estimate)
-Total                          about 209,000 placed cells and 13 macros
+Tile cells                     9,689 each at synthesis, 8 instances
+Top cells of its own           22,365 at synthesis
+Total                          about 99,900 cells before placement, 13 macros
 Line banks                     12 x ``fakeram_256x64``, two sets of six
 Header store                   1 x ``fakeram7_256x32``
 Sampling throughput            4 x ``LINE_READS`` samples per clock
 Fill throughput                one block per two clocks inside a burst
-Request to result              7 cycles planned, 9 cycles bound
+Request to result              8 cycles, bound 9 (interface, section 7.1)
 Return bus                     512 bits west to east, exactly 2 cycles
+Die                            204.714 x 327.510 um (1.600:1)
 =============================  ==============================================
 
 2 Formats
@@ -74,30 +75,35 @@ horizontal and vertical neighbours of a line lie in the other set.
 The top's units are listed below with their instance names and their place in
 the floorplan (section 10).
 
-==================  ==================  ===============  ==========================================
-Instance            Module              Place            Function
-==================  ==================  ===============  ==========================================
-u_reset_sync        dss_reset_sync      south strip      core reset synchronizer
-u_request           dss_request         north strip      request input register, line compare, set
-                                                         check, read issue, lane controls,
-                                                         ``req_ready``
-u_fill              dss_fill_engine     north strip      fill input register, header reads,
-                                                         pointer, cut strobes, base capture, burst
-                                                         control
-u_fill.u_prefix     dss_row_prefix      north strip      row-base prefix, two block entries
-u_header            dss_sram_header     spine            header store, head of the set 0 column
-u_bank_s0_m0..m5    dss_sram_line       spine            set 0 line banks, west macro column
-u_bank_s1_m0..m5    dss_sram_line       spine            set 1 line banks, east macro column
-u_bus               dss_line_bus        logic strips     bank addresses, write data assembly, bus
-                                                         registers
-u_result            dss_result          south strip      lane result collection, zero forcing,
-                                                         result FIFO, credit count
-u_regs              dss_regs            south strip      AHB-Lite slave, registers, counters,
-                                                         crossings
-u_return_bus        dss_return_bus      channels, south  two 512-bit stages in four groups, no
-                                        strip            reset
-u_tile_0..u_tile_7  dss_tile            tile array       lane i and block row i
-==================  ==================  ===============  ==========================================
+======================  ==================  ===============  ==========================================
+Instance                Module              Place            Function
+======================  ==================  ===============  ==========================================
+u_reset_sync            dss_reset_sync      south strip      core reset synchronizer
+u_request               dss_request         north strip      request input register, line compare, set
+                                                             check, read issue, lane controls,
+                                                             ``req_ready``
+u_fill                  dss_fill_engine     north strip      fill input register, pointer, cut
+                                                             strobes, base capture, burst control,
+                                                             bank write strobes
+u_fill.u_header_port    dss_fill_header     north strip      header store port, header write register,
+                                                             read-ahead queue of two headers
+u_fill.u_decode         dss_fill_decode     north strip      header decode: row starts, bit counts,
+                                                             ``short`` check
+u_fill.u_finish         dss_fill_finish     north strip      base schedule, three-entry finish queue
+u_fill.u_prefix         dss_row_prefix      north strip      row-base prefix, two block entries
+u_header                dss_sram_header     spine            header store, head of the set 0 column
+u_bank_s0_m0..m5        dss_sram_line       spine            set 0 line banks, west macro column
+u_bank_s1_m0..m5        dss_sram_line       spine            set 1 line banks, east macro column
+u_bus                   dss_line_bus        logic strips     bank addresses, write data assembly, bus
+                                                             registers
+u_result                dss_result          south strip      lane result collection, zero forcing,
+                                                             result FIFO, credit count
+u_regs                  dss_regs            south strip      AHB-Lite slave, registers, counters,
+                                                             crossings
+u_return_bus            dss_return_bus      channels, south  two 512-bit stages in four groups, no
+                                            strip            reset
+u_tile_0..u_tile_7      dss_tile            tile array       lane i and block row i
+======================  ==================  ===============  ==========================================
 
 Each tile contains a two-beat window, a 64-position field funnel, a delta
 unpacker, a two-entry row buffer, a row prefix adder, the tap select, the
@@ -116,8 +122,8 @@ Edge  Register loaded
 E0    request input register, with line compare and set check in cycle 0
 E1    bank address and enable captured by the macros, tile stage 1 (lane fields)
 E2    bank read data in the bus registers of the spine strips, tile stage 2
-      (UNORM24 reference, weights)
-E3    tile stage 3: taps selected from the broadcast bus, carried fields
+      (truncated UNORM24 reference with its rounding bit, tap positions)
+E3    tile stage 3: taps selected from the broadcast bus, rounded reference
 E4    tile stage 4: pass bits and weights
 E5    tile stage 5: sum of passing weights
 E6    tile stage 6: FP32 lane result
@@ -130,9 +136,15 @@ becomes a bus select in cycle 0. When both quads name the same line it is read
 once. When they name two lines of one set, or ``LINE_READS`` is 1 and they name
 two different lines, the second line is read at E2 and the request completes
 one cycle later, with ``res_valid`` in cycle 8. ``req_ready`` is then low in
-cycle 1 so that the next request cannot meet the second read. The pipeline
-itself never stalls. Back-pressure acts through the credit count of the result
-FIFO (interface specification, section 7.3).
+cycle 1. A request accepted at E1, while the second read is pending, waits one
+cycle in the input register and issues in its cycle 1 instead of cycle 0, so
+it completes one cycle later too. The pipeline behind the input register never
+stalls. Back-pressure acts through the credit count of the result FIFO
+(interface specification, section 7.3).
+
+``lane_load`` and ``tap_load`` go to all eight tiles for every request,
+including lanes whose sample is absent. The tile ignores them for an absent
+sample, and the result stage forces +0.0 from the carried present bits.
 
 The bank read data is registered beside the macros. The broadcast and the
 tile's tap select therefore share cycle 2 and the wires reach up to about
@@ -141,60 +153,106 @@ tile's tap select therefore share cycle 2 and the wires reach up to about
 5 Fill pipeline
 ===============
 
-The first beat of a burst is held with ``fill_ready`` low while its first
-header is read, because the header slot arrives with the beat. Later headers
-are read one block ahead. The fill engine's single-cycle loop is the length
-decode, a 6-bit add of the word pointer and the beat select, so that back to
-back blocks pack into beats. The engine keeps two blocks in flight, tags its
-cut strobes and the returned first deltas with a block bit, and captures each
-block's base when the pointer reaches it.
+5.1 Burst start
+---------------
 
-The planned cycles for one block follow. Beat n, which holds the end of the
-block's last row field, is accepted at edge A0, and cycle k lies between Ak
-and Ak+1. Rows whose fields end in earlier beats are cut earlier and wait in
-the row buffers and the prefix unit.
+A first beat is taken one cycle after it is first offered. When it is offered
+in cycle o while no burst is open, ``fill_ready`` is high in cycle o+1 only,
+and the beat is taken at the end of o+1. The descriptor is registered at the
+end of cycle o, and the engine starts the burst from the registered copy,
+which belongs to the beat being taken because the sender holds it. The beat is
+then held in the fill input register while the first header is read. The header read is
+issued in cycle o+1, block 0 takes its stream pointer in about cycle o+4 and
+its first rows are cut in about cycle o+6. Later headers are read ahead into a
+two-entry queue.
 
-=====  ============================================================================
-Cycle  Work
-=====  ============================================================================
-0      beat in the fill input register, ``beat_load`` to the tiles, pointer advance
-1      window holds the beat, ``cut_valid`` with offset, width, bit count and block
-       tag for each row whose field ends in this beat
-2, 3   tile funnel, delta unpack and prefix of deltas 1 to 7
-4      ``delta_valid`` and ``first_delta`` from the tiles, row-base prefix
-5      ``base_valid`` with the eight row bases
-6      ``pixels_valid`` and ``write_top``, set 0 takes quadrant (0,0) and set 1 takes
-       quadrant (1,0)
-7      ``write_bottom``, set 0 takes quadrant (1,1) and set 1 takes quadrant (0,1)
-=====  ============================================================================
+A new burst starts only after the previous one has fully finished, that is
+after its last beat has left the input register and its last block has been
+written. Until then a first beat, or any beat offered after the last one of
+the burst, waits with ``fill_ready`` low. Outside a burst a stray beat is taken
+in the same way as a first beat, so strays are accepted at most one per two
+cycles.
 
-A block completes no sooner than two cycles after the one before it, because
-its lines take two write cycles. ``fill_ready`` drops only when that spacing
-or a tile's two-entry buffer requires it. Inside a burst of blocks of at most
-32 words this gives one block per two clocks.
+5.2 Pointer and base capture
+----------------------------
+
+The fill engine's single-cycle loop is the length decode, a 6-bit add of the
+word pointer and the beat select, so that back-to-back blocks pack into beats.
+At most one block takes its pointer per cycle, and the pointer moves on by the
+block's length without waiting for the beat that holds the block's base. It
+records where the base lies, and the base is captured in a cycle in which the
+fill input register holds that beat. A beat stays in the register for at least
+one cycle after the pointer has passed it, so no base is lost, including a
+base in bits 480 to 503. The register is freed once its beat is in the tiles'
+window and the pointer has passed it.
+
+The ``short`` and ``reserved`` events pulse when a block takes its pointer, and
+the clear value of a clear or reserved block is sampled in that cycle.
+
+5.3 Cuts
+--------
+
+The engine keeps two blocks in flight, one per tag, and tags its cut strobes
+and the returned first deltas with the block bit. A row is cut while its start
+beat is the window's current beat, when the field ends in that beat, or the
+window's previous beat. A row with no bits (clear, reserved, zero length or
+fully clipped) is cut without waiting for a beat, with ``cut_bits`` 0 and
+``cut_offset`` 0. Its ``cut_width`` still carries the header's code. The older
+block is served first, and blocks finish their cuts in order, one per cycle at
+most.
+
+5.4 Bases and bank writes
+-------------------------
+
+The cycles of one block are listed below. Cycle 0 is the cycle in which the
+block's last rows are cut. Rows cut earlier wait in the row entries and the
+prefix unit.
+
+=======  ============================================================================
+Cycle    Work
+=======  ============================================================================
+0        ``cut_valid`` with offset, width, bit count and block tag for the last rows
+1, 2     tile funnel and delta unpack, row entry written at the end of cycle 2
+3        ``delta_valid`` and ``first_delta`` from the tiles
+b        ``base_valid`` with the eight row bases, b from 4 to 6
+b+1      ``pixels_valid`` and ``write_top``, set 0 takes quadrant (0,0) and set 1
+         takes quadrant (1,0)
+b+2      ``write_bottom``, set 0 takes quadrant (1,1) and set 1 takes quadrant (0,1),
+         ``block_written`` pulses
+=======  ============================================================================
+
+Bases leave in block order through the three-entry finish queue
+(``dss_fill_finish``), each at least two cycles after the previous one, so bank
+writes are also spaced by two cycles. The last cuts of consecutive blocks may
+come one cycle apart, and the queue absorbs the difference. A tag takes its
+next block's first cut no earlier than two cycles before the old block's base
+in that tag, because the tile writes the entry at the end of the second cycle
+after the cut, no earlier than the edge at which the old base reads it.
 
 A clear or reserved block decodes to the clear value without payload bits. A
 delta block of length 0 has a base of 0 and decodes to all zeros without
-waiting for a beat. Both still take their two write cycles.
+waiting for a beat. Both still take their two write cycles. Inside a burst of
+blocks of at most 32 words the engine writes one block per two clocks
+(section 15).
 
 6 Arbitration and ordering
 ==========================
 
-A fill burst holds both bank sets from the acceptance of its first beat to its
-last bank write, and ``req_ready`` is low meanwhile. A request accepted in the
-same cycle as the first beat, or earlier, reads the data from before the
-burst. Its reads finish at E2 or E3, well before the burst's first bank write.
+The fill engine's ``fill_hold`` register holds ``req_ready`` low from the cycle
+after a first beat is first offered until the burst's last bank write and its
+last beat have passed. A request accepted in the offer cycle or earlier reads
+the data from before the burst. Its reads finish at E2 or E3, well before the
+burst's first bank write. Requests never delay a first beat, because
+``fill_ready`` does not depend on them.
 
-Priority is registered. When a first beat has been offered and not accepted for
-one cycle, a flag holds ``req_ready`` low until the beat is accepted, so a
-stream of requests delays a fill by at most two cycles.
-
-``hdr_ready`` is low from the cycle after a burst's first beat is first offered
-until the burst's last header read. A header write accepted no later than the
-cycle in which the first beat is first offered is seen by that burst, and every
-accepted write reaches the store. Header reads of the fill engine win over a
-header write offered in the same cycle, which ``hdr_ready`` makes visible at
-the port.
+``hdr_ready`` is low from the cycle after a first beat is first offered until
+the burst's last header read has been issued. A first beat offered during the
+tail of a burst, after its last header read, also lowers it. A header write
+accepted no later than the cycle in which the first beat is first offered is
+seen by that burst. Such a write may still wait in the header write register
+when the burst reads its slot, and the read then takes the waiting data.
+Header reads of the fill engine win the store's port over a waiting write, and
+every accepted write reaches the store.
 
 The full set of outcomes where requests meet on one address or resource is
 given in the interface specification, section 8.
@@ -253,14 +311,20 @@ the AHB-Lite rules and is used directly as the ``hclk`` domain's synchronous
 reset, timed as an input, so a transfer in the first cycle after its release
 is taken.
 
-Each reset can occur alone. While the core is in reset, and until it has
-received its control values from the register block, ``req_ready``,
-``fill_ready`` and ``hdr_ready`` are low. The core holds a load-needed level
-from reset until all control values have arrived, and the register block sends
-the full set whenever it is out of reset and sees that level. A fabric reset
-alone does not disturb sampling or fills. The core keeps its copies of the
-control values. The return-bus stages belong to no reset. The outcomes at the
-ports are given in the interface specification, section 9.
+The port readies and ``res_valid`` are registers with a synchronous reset, and
+would stay high for up to a cycle after ``rst_n`` falls. The top therefore
+ANDs ``req_ready``, ``fill_ready``, ``hdr_ready`` and ``res_valid`` with the
+synchronized core reset, which falls asynchronously with ``rst_n``, so no port
+takes a transfer in the cycle in which ``rst_n`` falls.
+
+Each reset can occur alone. The core's ``core_ready`` register is low from
+reset until the core has received its control values from the register block,
+and while it is low ``req_ready``, ``fill_ready`` and ``hdr_ready`` stay low.
+``res_valid`` is held low one cycle behind it. The register block sends the full set
+whenever it is out of reset and sees ``core_ready`` low. A fabric reset alone
+does not disturb sampling or fills. The core keeps its copies of the control
+values. The return-bus stages belong to no reset. The outcomes at the ports
+are given in the interface specification, section 9.
 
 8.3 Scan
 --------
@@ -302,19 +366,29 @@ a maximum delay of one core period (943 ps).
 Crossing                    Direction    Scheme
 ==========================  ===========  ====================================================
 CONTROL, CLEAR_VALUE        hclk to clk  holding registers without reset, loaded only when a
-                                         transfer starts, with a request and acknowledge
-                                         handshake
-STATUS and counters         clk to hclk  snapshot registers with a second handshake that
-                                         repeats continually
-load-needed level           clk to hclk  level, high from core reset until the control values
-                                         have arrived, which starts a full transfer and
-                                         selects the ERROR response for core-side registers
+                                         transfer starts, with a four-phase request and
+                                         acknowledge handshake
+STATUS and counters         clk to hclk  snapshot registers with a second four-phase
+                                         handshake that repeats after one idle cycle
+``core_ready``              clk to hclk  level, low from core reset until the control values
+                                         have arrived, one synchronizer for both of its
+                                         uses: it starts a full transfer and selects the
+                                         ERROR response for core-side registers
 ==========================  ===========  ====================================================
 
-After ``hresetn`` no new transfer starts until the acknowledge of the old one
-is low. The holding registers therefore never change while the core may be
-loading them, and a fabric reset during a transfer leaves the core with either
-the old or the new values, never a mix.
+Their timing at the bus is given in the interface specification, sections 6.3
+and 9.2. After ``hresetn`` the control sender waits until its acknowledge
+synchronizer shows the old transfer's acknowledge, and only starts when that
+reads low. After a core reset the snapshot sender waits 15 ``clk`` cycles
+before its first handshake.
+
+The holding registers therefore never change while the core may be loading
+them, and a fabric reset during a transfer leaves the core with either the old
+or the new values, never a mix. A core reset can cut a snapshot handshake
+short, and the 15-cycle wait is longer than the fabric side takes to finish
+such a load. The first snapshot after ``core_ready`` is seen high may still
+date from before a core reset, so the fabric side treats the copy as valid only
+from the second one.
 
 9 Tile interface
 ================
@@ -334,9 +408,11 @@ rst_n             in   1          synchronized core reset, synchronous, active l
 line_bus          in   BUS_BITS   bus A at bits 383:0 (set 0), bus B at bits 767:384 (set 1)
 lane_load         in   1          stage 1 captures ``lane_fields`` at the end of this cycle
 lane_fields       in   LANE_BITS  reference, u, v, tap x, tap y, compare, present, bus select
-tap_load          in   1          stage 3 captures the taps at the end of this cycle
+tap_load          in   1          stage 3 captures the taps at the end of this cycle, sent for
+                                  absent lanes too
 lane_go           in   1          stage 4 loads at the end of this cycle
-lane_result       out  32         FP32 lane result
+lane_result       out  32         FP32 lane result, bits 31, 30 and 6:0 constant 0, bit 29
+                                  equal to bit 28
 beat_data         in   512        fill beat from the top's fill input register
 beat_load         in   1          shift the window and load the beat
 cut_valid         in   1          cut a row field from the window in this cycle
@@ -381,18 +457,22 @@ The rules below fix the tile's sampling timing.
 * ``lane_load`` in cycle c makes stage 1 capture ``lane_fields`` at the end of
   cycle c. The top drives both from its request input register, so c = 0 and
   the capture is at E1.
-* Stage 2 (UNORM24 reference, weights, carried fields) loads one cycle after
-  stage 1.
+* Stage 2 (truncated UNORM24 reference with its rounding bit, tap positions,
+  carried fields) loads one cycle after stage 1.
 * ``tap_load`` in cycle t makes stage 3 capture the four taps from the bus
   named by the bus select bit, with the carried fields from stage 2, at the
-  end of cycle t. t is 2 for a one-read request and 2 or 3 for a two-read one.
+  end of cycle t. The rounding increment is added to the reference as stage 3
+  loads, and the tap weights are computed between stages 3 and 4. t is 2 for a one-read request and 2 or 3 for a two-read one.
   The top never overwrites stage 2 before the ``tap_load`` of its own request.
 * ``lane_go`` in cycle g, with g one after the last ``tap_load`` (3 or 4),
   loads stage 4 at the end of g. Stage 5 loads one cycle later and stage 6
   (``lane_result``) one cycle after that, and then holds until its next load.
   ``lane_result`` is valid in cycle g+3 (cycle 6 for a one-read request), and
   the top writes the result FIFO at the end of that cycle.
-* ``lane_result`` of an absent sample may hold any value. The top forces +0.0.
+* An absent sample loads no lane stage, and ``lane_result`` keeps its old
+  value. The top forces +0.0.
+* ``lane_result`` is an exact N/65536 (interface specification, section 4.5),
+  and its constant bits (section 9.1) have no register.
 
 9.3 Decode timing
 -----------------
@@ -404,7 +484,8 @@ The rules below fix the tile's decode timing.
 * ``cut_valid`` in cycle c takes the field from the window as it is in cycle c,
   before a ``beat_load`` of the same cycle takes effect. The window is 1024
   bits, the previous beat at bits 511:0 and the current beat at bits
-  1023:512. The field starts at window bit 16 x ``cut_offset`` + 8 and is 192
+  1023:512. Bits 7:0 of the previous beat are not stored, because no field
+  starts there. The field starts at window bit 16 x ``cut_offset`` + 8 and is 192
   bits long. Field bits at index ``cut_bits`` or above read as zero, and so do
   window bits past 1023. Delta c of the row is field bits [c x w +: w] for the
   width w of ``cut_width``, sign-extended after masking.
@@ -414,10 +495,11 @@ The rules below fix the tile's decode timing.
 * ``base_valid`` in cycle b, at least one cycle after the ``delta_valid`` of
   the same entry, loads ``row_pixels[24c +: 24]`` = ``row_base`` + S_c (with
   S_0 = 0) at the end of b and raises ``pixels_valid`` for cycle b+1 only.
-  ``row_pixels`` holds until the next base. Entry ``base_tag`` is free again
-  from cycle b+1.
-* The top never cuts into an occupied entry and never sends two bases less
-  than 2 cycles apart. ``write_top`` is cycle b+1 and ``write_bottom`` is
+  ``row_pixels`` holds until the next base.
+* A ``cut_valid`` in cycle c writes entry ``cut_tag`` at the end of cycle c+2.
+  The top may cut into an entry whose old base is in cycle b from cycle b-2
+  on, because the old base reads the entry at the same edge at the latest.
+* The top never sends two bases less than 2 cycles apart. ``write_top`` is cycle b+1 and ``write_bottom`` is
   cycle b+2, and ``row_pixels`` holds through both.
 
 Every field of a delta payload starts on an odd multiple of 8 bits, because
@@ -430,12 +512,13 @@ cover the two-beat window.
 10.1 Arrangement
 ----------------
 
-The die is about 1.6 times taller than wide. A vertical spine in its middle
-holds the two bank sets back to back, with a logic strip on each side against
-the tiles. The tiles stand in four rows of two on either side of the spine,
-west tiles placed R0 and east tiles MY so that every tile's spine edge faces
-the spine. A north strip and a south strip span the die's width, and a channel
-lies between each pair of tile rows. The sketch below is not to scale.
+The die is 1.6 times taller than wide. A vertical spine in its middle holds the
+two bank sets back to back, with a logic strip on each side against the tiles.
+The tiles stand in four rows of two on either side of the spine, west tiles
+placed R0 at x 0 and east tiles MY at x 139.032 um, so that every tile's spine
+edge faces the spine. A north strip and a south strip span the die's width, and
+a channel lies between each pair of tile rows. The sketch below is not to
+scale.
 
 .. code-block:: text
 
@@ -443,9 +526,9 @@ lies between each pair of tile rows. The sketch below is not to scale.
          +------------------------------------------------------------------+
          |  north strip 20.25 um: request stage, fill engine, prefix        |
          +--------------------+----+-------+-------+----+--------------------+
-         |                    |    |  HDR  |       |    |                    |
-         |  tile 0   R0       |    |  S0m0 |  S1m0 |    |  tile 4   MY       |
-         |                    | w  |       |       | e  |                    |
+         |  38.9 um, no tile  |    |  HDR  |       |    |  38.9 um, no tile  |
+         +--------------------+    +-------+-------+    +--------------------+
+         |  tile 0   R0       | w  |  S0m0 |  S1m0 | e  |  tile 4   MY       |
    rb_in =-- channel 0: group 0 --   S0m1     S1m1  ------------------------= rb_out
          |  tile 1            | e  |       |       | a  |  tile 5            |
          |                    | s  |  S0m2 |  S1m2 | s  |                    |
@@ -455,7 +538,7 @@ lies between each pair of tile rows. The sketch below is not to scale.
    rb_in =-- channel 2: group 2 --   S0m4     S1m4  ------------------------= rb_out
          |  tile 3            |    |  S0m5 |  S1m5 |    |  tile 7            |
          +--------------------+----+-------+-------+----+--------------------+
-   rb_in =   south strip 12.15 um: group 3, result stage, register block   = rb_out
+   rb_in =   south strip 12.3 um: group 3, result stage, register block    = rb_out
          +------------------------------------------------------------------+
                south edge: res_, ahb_, clocks, resets, scan
 
@@ -465,7 +548,8 @@ line bits 96k+95:96k, in macros m(1.5k) to m(1.5k+1.5) of each set, and those
 macros are stacked beside tile row k so that the write-back stays local. Set 0
 is placed R0 with its pins facing the west logic strip and set 1 MY facing the
 east strip. The two columns abut back to back, where no pins face. The header
-store heads the set 0 column next to the fill engine.
+store heads the set 0 column, below the north strip and next to the fill
+engine.
 
 Signals are spread over three resources:
 
@@ -486,47 +570,48 @@ first stage at the west end of its corridor and its second stage at the east
 end. Inside the spine a group changes to M6, because the macros obstruct M1 to
 M4. ``rb_out_valid`` is driven from group 3's second stage.
 
-10.2 Area budget and tile size
-------------------------------
+10.2 Outline
+------------
 
-The budget below derives the outline from the cell estimates, at an average
-of about 0.12 um2 per tile cell with scan flops of 0.36 um2. Heights are whole
-placement rows of 0.27 um.
+The outline as built is derived below. The tile's own floorplan sizes its
+outline from its synthesized cell area at 50% utilization and from this
+arrangement at 1.6:1. Heights are whole placement rows of 0.27 um, widths whole
+sites of 0.054 um, and block positions lie on the 0.192 um grid on which the
+M4 and M6 tracks of block and top coincide.
 
 =========================================  ===============================================
-Item                                       Estimate
+Item                                       Value
 =========================================  ===============================================
-tile cell area                             24,000 cells, about 2,900 um2
-tile outline at 50%                        5,800 um2, about 81.7 x 71.0 um (263 rows)
-eight tiles                                46,412 um2
-macro band                                 2 x 16.72 = 33.44 um, columns back to back
-logic strips                               2 x 6.48 um, each with a 1.08 um halo at the
-                                           macro pins
-spine                                      46.4 um
-tile span                                  4 x 71.0 + 3 x 6.48 = 303.5 um
-macro column height                        set 0: 7 x 42 = 294 um, 301.6 um with halos
-channels                                   3 x 6.48 um (24 rows)
+tile                                       65.664 x 55.080 um
+macro column height                        set 0: 42 + 6 x 42 + 2 x 0.54 halo = 295.08 um
 north strip                                20.25 um (75 rows)
-south strip                                12.15 um (45 rows)
-die width                                  2 x 81.7 + 46.4 = 209.8 um
-die height                                 20.25 + 303.5 + 12.15 = 335.9 um
-aspect                                     335.9 / 209.8 = 1.60
-die area                                   70,468 um2
-macros and halos over the tile span        (33.44 + 2 x 1.08) x 303.5 = 10,804 um2
-area left for the top                      70,468 - 46,412 - 10,804 = 13,252 um2
-top cell area                              17,000 cells, about 2,800 to 3,500 um2
-top utilization                            21% to 26%, against a target of 46%
+south strip                                12.15 um, 12.288 um below the tiles after
+                                           rounding to the block grid
+die height                                 12.15 + 295.08 + 20.25 = 327.48 um, 327.510 um
+                                           in whole rows
+die width                                  327.510 / 1.6, 204.714 um in whole sites
+logic strips                               (204.714 - 2 x 65.664 - 2 x 16.72) / 2 =
+                                           19.973 um each, halos included
+tile row pitch                             55.080 + 12 um rounded down to the block grid,
+                                           67.008 um
+channels                                   67.008 - 55.080 = 11.928 um
+tile stack                                 4 x 55.080 + 3 x 11.928 = 256.104 um, from
+                                           y 12.288 um
+die area                                   67,046 um2
 =========================================  ===============================================
 
-The tile's aspect is chosen for the die's aspect. With the strips, channels
-and spine above fixed, solving (51.84 + 4 x 5,800 / W) / (2W + 46.4) = 1.6 for
-the tile width W gives 81.7 um. A 78 x 74.4 um tile of the same area would
-give 202.4 x 349.4 um, or 1.73:1.
+The set 0 column, not the tile stack, sets the height, and the aspect then
+sets the width. The tile stack stands on the south strip, so 38.9 um between
+tile row 0 and the north strip holds no tile. The logic strips take up the
+width that the aspect leaves.
 
-The top's utilization lands well below its target, because the strips and
-channels are sized by routing and pins rather than by cells. They are drawn no
-wider than that, and the outline is fixed at RTL freeze from measured areas.
-This stays a risk (section 14).
+The top's utilization is 23.9% against its target of 46% (run 002). The
+strips, channels and the space above tile row 0 are sized by the macro column,
+routing and pins rather than by cells. Three compact outlines at 1.6:1 reached
+up to 44.9%, and every one overflowed global route by 100,698 to 119,880
+tracks, against 7,512 for the committed floorplan on the same inputs (top
+floorplan study, sections 3 and 5). The committed floorplan stays, and the
+target stays open (section 14).
 
 10.3 Spine, strips and channels
 -------------------------------
@@ -547,21 +632,21 @@ the strip's own cells.
   column's four tiles (about 80) use the strip's M2, which has 562 tracks.
 * Channels. A channel carries one return-bus group (128 data wires and a
   valid), which needs 129 / 25.5 = 5.1 um, and the M7-to-M5 landings for the
-  north-edge pins of the tile below it, about two rows more. Channels are
-  drawn 6.48 um wide (24 rows), within the 12 um limit.
+  north-edge pins of the tile below it. Channels are drawn at the 12 um limit,
+  11.928 um after the row pitch is rounded to the block grid.
 * South strip. It carries group 3 and holds the result stage and register
-  block. 12.15 um offers 443 tracks against 129 crossing wires, and room for
+  block. 12.288 um offers 448 tracks against 129 crossing wires, and room for
   the cells.
 * Logic strips. They hold the bus registers, write-data muxes and hold buffers
   for the macro pins of one set, and carry the buses, first deltas, row bases
-  and lane results on M3, M5 and M7. They are 6.48 um wide.
+  and lane results on M3, M5 and M7. They are 19.973 um wide (section 10.2).
 
 10.4 Track counts per cut
 -------------------------
 
-The busiest cuts are listed below at ``LINE_READS`` = 2. Usable tracks are 70%
-of the raw count, except on M7 over the tiles, where the straight runs are
-limited only by the power straps (section 11).
+The busiest cuts are listed below at ``LINE_READS`` = 2 for the outline as
+built. Usable tracks are 70% of the raw count, except on M7 over the tiles,
+where the straight runs are limited only by the power straps (section 11).
 
 =====================================  =========================================  =======  =========  =====
 Cut                                    Wires                                      Count    Tracks     Use
@@ -570,24 +655,26 @@ north strip, at each spine edge        beat                                     
                                                                                            M6, raw)
 north strip, same cut                  row controls of four tiles                 about    562 (M2)   15%
                                                                                   80
-tile column, below the north strip     beat, 4 x (lane fields 57 + controls 19),  about    1,276 (M7  64%
+tile column, below the north strip     beat, 4 x (lane fields 57 + controls 19),  about    1,026 (M7  80%
                                        shared strobes                             822      raw)
-spine, below tile row 0                buses 768, first deltas and row bases of   about    1,436      81%
+spine, below tile row 0                buses 768, first deltas and row bases of   about    2,650      44%
                                        rows 1 to 3 (6 x 51), lane results of row  1,170    usable
                                        0 (64), bank controls
-spine, below tile row 2                buses, deltas and bases of row 3, results  about    1,436      76%
+spine, below tile row 2                buses, deltas and bases of row 3, results  about    2,650      41%
                                        of rows 0 to 2                             1,094    usable
-macro column, per tile row (M6)        far-set bus 384, far-set row pixels 96,    609      1,211      50%
+macro column, per tile row (M6)        far-set bus 384, far-set row pixels 96,    609      1,045      58%
                                        return-bus group 129                                (M6 raw)
-channel                                return-bus group                           129      165        78%
+channel                                return-bus group                           129      304        42%
                                                                                            usable
-south strip                            return-bus group 3                         129      443 raw    29%
+south strip                            return-bus group 3                         129      448 raw    29%
 =====================================  =========================================  =======  =========  =====
 
 The spine's usable count is 0.7 x (33.44 um x 36.5 on M5 and M7 over the
-macros + 12.96 um x 64.2 on M3, M5 and M7 in the strips) = 0.7 x 2,052. At
+macros + 39.95 um x 64.2 on M3, M5 and M7 in the strips) = 0.7 x 3,785. At
 ``LINE_READS`` = 1 the buses shrink to 384 and the busiest spine cut to about
-786 (55%). The layout is judged at the top's global route.
+786 (30%). These counts take the strips as free for wiring. The layout is
+judged at the top's global route, which still overflows in run 002
+(section 14).
 
 10.5 Pins
 ---------
@@ -606,29 +693,31 @@ east      ``rb_out_``, four groups of 128, valid in the   513    M4, M6
           south strip
 ========  ==============================================  =====  =============
 
-On the north edge, the per-sample request fields (reference, fractions, tap
-position, sample valid, line select) lie over the column of their tile, the
-fill pins over the tile columns, and the tag, compare, line addresses and
-header pins over the spine. The north edge offers 7,649 slots, of which 14%
-are used. A return-bus group's 128 pins lie within its channel's 6.48 um,
-which offers 236 slots (54%).
+On the north edge, the reference, fractions and tap position of each sample
+lie over the column of its tile, and each half of ``fill_data`` over one tile
+column. The request's shared fields (tag, compare, lines, valids, line
+selects) and its handshake lie over the west column, ``fill_desc`` and the fill
+handshake over the east column, and the header pins over the spine. On the
+south edge, the results of lanes 0 to 3 lie under the west column and those of
+lanes 4 to 7 under the east column, and the rest under the spine. The north
+edge offers 7,472 slots, of which 15% are used. A return-bus group's 128 pins
+lie within its corridor, and an 11.928 um channel offers 435 slots (29%).
 
 The tile's 1,649 pins are split between two edges as follows.
 
 ==========  ===============================================================  =======  =======
 Tile edge   Signals                                                          Pins     Slots
 ==========  ===============================================================  =======  =======
-spine       line bus 768, row pixels 192, first delta with valid and tag     1,045    2,589
-            26, row base 24, lane result 32, ``base_valid``, ``base_tag``,
-            ``pixels_valid``
-north       beat 512, lane fields 57, lane and beat strobes 4, cut controls  604      1,702
-            19, clock, reset, scan 12
+spine       line bus 768, row pixels 192, first delta with valid and tag     1,044    2,010
+            26, row base 24, lane result 32, ``base_valid``, ``base_tag``
+north       beat 512, lane fields 57, lane and beat strobes 4, cut controls  605      1,366
+            19, ``pixels_valid``, clock, reset, scan 11
 ==========  ===============================================================  =======  =======
 
-The spine edge uses M4 and M6 (71.0 um x 36.5 slots per um) and the north
-edge uses M5 (81.7 um x 20.8 per um). The spine edge is 40% used, and 26% with
-``LINE_READS`` = 1. The lane result leaves on the spine edge because it is
-collected through the spine strips.
+The spine edge uses M4 and M6 (55.08 um x 36.5 slots per um) and the north
+edge uses M5 (65.664 um x 20.8 per um). The spine edge is 52% used, and 33%
+with ``LINE_READS`` = 1. The north edge is 44% used. The lane result leaves on
+the spine edge because it is collected through the spine strips.
 
 11 Power grid
 =============
@@ -640,9 +729,9 @@ Each tile has M1 and M2 rails in its rows and M5 and M6 straps, and its M6
 straps are its supply pins. The top has rails in its own rows, M5 and M6
 straps over the macros to reach their M4 supply pins, M7 straps that land on
 the tiles' M6 straps between the M7 signal tracks, and M8 and M9 straps fed
-from a flip-chip bump array on M9. M8 and M9 carry power only. The M7 straps
-must leave at least 90% of the M7 tracks over the tile columns to signals,
-because the column cut needs 822 of 1,276 (section 10.4).
+from a flip-chip bump array on M9. M8 and M9 carry power only. The column cut
+needs 822 of the 1,026 M7 tracks over a tile column (section 10.4), so the M7
+straps may take at most the remaining 20%.
 
 11.2 Static drop budget
 -----------------------
@@ -655,12 +744,12 @@ counted at 3 mW, 39 mW in all.
 11.3 Bumps
 ----------
 
-The bumps are assumed on a 40 um pitch, with VDD and VSS alternating in a
-checkerboard, in an array of 5 columns by 8 rows centered on the die (x from
-24.9 to 184.9 um, y from 27.9 to 307.9 um), 20 bumps of each net. The middle
-column lies over the spine. The pitch is an assumption until the chip's bump
-map is known. The bump positions are the sign-off's supply sources for the
-top's static drop.
+The bumps of each rail lie on a 50 um square lattice about centered on the die, and
+the VSS lattice is offset by half a pitch in x and y, so the nearest pads of
+the two rails are about 35 um apart. The pads are 16 um square and each spans at
+least two M9 straps of its net. The pitch is an assumption until the chip's bump map
+is known. The bump positions are the sign-off's supply sources for the top's
+static drop.
 
 12 Verification and sign-off names
 ==================================
@@ -731,40 +820,93 @@ tile ``line_bus``              768 bits          384 bits
 samples per clock              8                 4
 two-read request               two lines of one  any two
                                set               different lines
-tile spine-edge pins           1,045             661
+tile spine-edge pins           1,044             660
 busiest spine cut              about 1,170       about 786
 =============================  ================  ================
 
-The planned value is 2. It is set after the first synthesis to bring the total
-nearest 209,000 cells, and the architects accept either value. Because
-``LINE_READS`` = 1 is also the last remedy for congestion in the spine, the
-decision is confirmed at the top's first global route.
+The value is 2, the larger allowed value. Synthesis gave about 8 x 9,700 +
+22,400 = 99,900 cells before placement, against the requirements' estimate of
+209,000, and 2 comes nearest. No logic was added to reach a size.
+``LINE_READS`` = 1 stays the last remedy for congestion in the spine. It has
+not been tried.
 
 14 Risks
 ========
 
-1. Center wiring. The busiest spine cut uses about 81% of its usable tracks
-   and the tile column about 64% of its M7 tracks. Overflow is met first by
-   widening the logic strips, then by moving signals between the three
-   resources, and last by ``LINE_READS`` = 1.
-2. Top utilization. The estimate lands at 21% to 26% against 46%. A miss
-   after three well-founded floorplans stays pending with its figure and
-   cause.
+1. Center wiring. The top's global route in run 002 still overflows
+   (section 15), nearly all horizontally, at the pin edges of the macro
+   columns and just inside the tiles' spine edges. Overflow is met first by placement and the logic
+   strips, then by moving signals between the three resources, and last by
+   ``LINE_READS`` = 1.
+2. Top utilization. The target of 46% is missed and stays open after three
+   compact floorplans that overflowed global route (section 10.2).
 3. Bank read to tap register. The broadcast and the tile's tap select share
    one cycle over up to about 170 um.
-4. Tile pins. 1,045 pins on the spine edge use 40% of its slots and 604 on
-   the north edge use 35%. Pin access beside the macro pins is judged at
+4. Tile pins. The tile's spine edge and north edge use about half of their
+   slots (section 10.5). Pin access beside the macro pins is judged at
    global route.
 5. Typical-only macro views. Timing, power and drop figures that involve the
    macros are estimates.
-6. Bump pitch. The 40 um pitch is assumed. A coarser pitch in the chip's bump
-   map lengthens the current paths in M8 and M9 and raises the top's drop.
+6. Bump pitch. The 50 um pitch per rail is assumed. A coarser pitch in the
+   chip's bump map lengthens the current paths in M8 and M9 and raises the
+   top's drop.
+7. Fill control timing. The top's worst paths at global route in run 002
+   were the fill engine's control, from ``u_fill.fir_valid`` to the input
+   register release and the cut registers. The fill engine has changed since
+   (base capture, section 5.2), and no top placement has been recorded after
+   that change.
 
 15 Measured results
 ===================
 
-No synthesis or placement figures are recorded in this revision. The cell
-counts of the tile and the top, the chosen ``LINE_READS`` value, the measured
-outline and utilization, and the track use at global route replace the
-estimates of sections 1, 10 and 13 when the first synthesis and placement
-report them.
+The testbench figures below are from commit 4aa2ab4, where every run of
+section 12 reports ``BENCH PASS``. The workload run prints the ``FIGURE``
+lines, and the latency of two-read requests comes from the other runs.
+
+====================================  ==============  ===================================
+Figure                                Value           Run
+====================================  ==============  ===================================
+``samples_per_cycle``                 8.000           workload
+``line_reads``                        2               workload
+``fill_blocks_per_cycle``             0.500           workload
+16-word blocks                        0.513           workload
+32-word blocks from word 8            0.500           workload
+mixed 20 and 12-word blocks           0.500           workload
+``latency_cycles``, one read          8               workload, all 700 requests of the
+                                                      window
+latency, two reads                    9               isolated
+latency, two reads back to back       10              arbitration
+``crossing_cycles``                   2               workload
+====================================  ==============  ===================================
+
+Before the base capture of section 5.2 (commit e6dfda1), 32-word blocks from
+word 8 filled at 0.333 blocks per clock.
+
+The synthesis and layout figures are listed below with the run that gave
+them (run table and run records). Synthesis was run with ``LINE_READS`` = 2.
+
+====================================  ===============================  ==========
+Figure                                Value                            Source
+====================================  ===============================  ==========
+tile cells at synthesis               9,689, 2,332 of them flops       synthesis
+tile cell area at synthesis           1,493.4 um2, 1,663.4 um2 after   synthesis
+                                      the scan swap
+tile outline                          65.664 x 55.080 um               run 003
+tile placed utilization               51.1%                            run 005
+tile scan chains                      4 of 583 flops                   run 002
+top cells of its own at synthesis     22,365, 7,680 of them registers  run 001
+total cells before placement          about 99,900                     synthesis
+top outline                           204.714 x 327.510 um, 1.600:1    run 002
+top utilization                       23.9%, target 46%                run 002
+top worst setup slack, placed         +78.8 ps                         run 002
+top worst setup slack, global route   -156.4 ps                        run 002
+top global-route overflow             6,679 tracks                     run 002
+top scan chains                       16 ``clk`` chains of 1,636 or    run 002
+                                      1,637 flops, one ``hclk`` chain
+                                      of 133
+====================================  ===============================  ==========
+
+The scan shift simulation (``make scan-shift-top``) shifts through all 17
+chains of the top. The top floorplan study gives the compact outlines that
+were tried for utilization and their global-route overflow (section 10.2).
+Hold, the clock tree and detailed routing of the top have not been run.
