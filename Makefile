@@ -136,7 +136,7 @@ $(TILE)/6_final.inputs: $(TILE)/5_route.odb FORCE
 $(TILE)/6_final.odb: $(TILE)/6_final.inputs
 	$(call pnr_run,flow/dss_tile/final.tcl,$(TILE)/6_final.log)
 
-# The routed DEF merged with the cell layouts of both threshold flavours
+# The routed DEF merged with the cell layouts of both threshold voltages
 TILE_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 $(TILE)/6_final.gds.inputs: $(TILE)/6_final.odb FORCE
@@ -145,7 +145,7 @@ $(TILE)/6_final.gds.inputs: $(TILE)/6_final.odb FORCE
 $(TILE)/6_final.gds: $(TILE)/6_final.gds.inputs
 	FLOW_HOME=$(FLOW_HOME) scripts/merge_gds.sh dss_tile $(TILE)/6_final.def $@ $(TILE_CELL_GDS) 2>&1 | tee $(TILE)/6_final.gds.log
 
-# Picture of the routed tile, from the open OpenROAD build that draws
+# Picture of the routed tile, drawn from its DEF by the open OpenROAD build
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 doc/figures/dss_tile.png: $(TILE)/6_final.odb scripts/routed_picture.tcl
@@ -155,7 +155,7 @@ doc/figures/dss_tile.png: $(TILE)/6_final.odb scripts/routed_picture.tcl
 # Views for the top, from the routed tile: the timing views come from the
 # functional SDC without its driving cells, one corner a session.
 $(TILE)/abstract.inputs: $(TILE)/6_final.odb FORCE
-	$(call content_stamp,$(TILE)/6_final.def $(TILE)/6_final.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/abstract.tcl $(PNR_TOOL_FILES),$(call setup_part,flow/dss_tile/setup.tcl,Routing))
+	$(call content_stamp,$(TILE)/6_final.def $(TILE)/6_final.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/abstract.tcl $(PNR_TOOL_FILES),$(call setup_part,flow/dss_tile/setup.tcl,))
 
 $(TILE)/abstract.sdc: $(TILE)/abstract.inputs
 	grep -v '^set_driving_cell' constraints/dss_tile.func.sdc > $@
@@ -327,3 +327,124 @@ reset-check-case:
 
 ci-reset-check: reset-check
 ci-reset-check-case: reset-check-case
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# Each chain is traced from scan_out back to scan_in through the netlist and
+# then shifted in the simulator, with cell models written from the slow
+# Liberty. A level is taken at its routed netlist once it has one. The case
+# unstitches one tile flop and must fail.
+.PHONY: scan-shift-tile scan-shift-top scan-shift-case
+
+CHECK_THREADS     ?= 4
+SCAN               = build/checks/scan_shift
+SCAN_OUT          ?= $(SCAN)
+SCAN_TILE_STAGE   ?= $(if $(wildcard $(TILE)/6_final.v),6_final,3_place)
+SCAN_TOP_STAGE    ?= $(if $(wildcard $(TOP)/6_final.v),6_final,3_place)
+SCAN_TILE_NETLIST ?= $(TILE)/$(SCAN_TILE_STAGE).v
+SCAN_TOP_NETLIST  ?= $(TOP)/$(SCAN_TOP_STAGE).v
+SCAN_MACROS        = fakeram_256x64 fakeram7_256x32
+SCAN_MACRO_MODELS  = tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v
+
+# scan_shift: level, folder, netlists, macro models
+define scan_shift
+	@rm -rf $(2) && mkdir -p $(2)
+	@echo "scan shift: $(1) from $(3)"
+	@python3 scripts/scan_shift/chains.py --liberty $(LIBS_SS) --netlist $(3) --top $(1) \
+	    --report $(2)/chains.rpt --package $(2)/scan_chains.sv
+	@python3 scripts/scan_shift/cell_models.py --liberty $(LIBS_SS) --netlist $(3) \
+	    --elsewhere $(SCAN_MACROS) --out $(2)/cells.v
+	@printf '%s\n' $(2)/cells.v $(4) $(3) $(2)/scan_chains.sv scripts/scan_shift/scan_shift_check.sv \
+	    scripts/scan_shift/scan_shift_$(1:dss_%=%)_tb.sv > $(2)/files.f
+	$(call sim_run,$(2)/files.f,,scan_shift_$(1:dss_%=%)_tb,,$(2)/shift.log)
+	@grep -qx 'SCAN SHIFT PASS' $(2)/shift.log
+endef
+
+scan-shift-tile scan-shift-top scan-shift-case: THREADS = $(CHECK_THREADS)
+
+scan-shift-tile:
+	$(call scan_shift,dss_tile,$(SCAN_OUT)/tile,$(SCAN_TILE_NETLIST),)
+
+scan-shift-top:
+	$(call scan_shift,dss_top,$(SCAN_OUT)/top,$(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST),$(SCAN_MACRO_MODELS))
+
+scan-shift-case:
+	@rm -rf $(SCAN)/case && mkdir -p $(SCAN)/case
+	python3 tests/cases/scan_unstitched_flop.py $(SCAN_TILE_NETLIST) $(SCAN)/case/dss_tile.v
+	@if $(MAKE) --no-print-directory scan-shift-tile SCAN_TILE_NETLIST=$(SCAN)/case/dss_tile.v \
+	    SCAN_OUT=$(SCAN)/case > $(SCAN)/case/make.log 2>&1; then \
+	    echo "scan-shift-case: the check passed an unstitched flop"; exit 1; fi
+	@grep -h -E 'FAIL' $(SCAN)/case/tile/chains.rpt $(SCAN)/case/tile/shift.log
+	@grep -qx 'SCAN SHIFT FAIL' $(SCAN)/case/tile/shift.log
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# The top is timed with the tile netlist in all eight places, one corner and
+# mode a session. A level's parasitics are sign-off's extraction once it is
+# routed, else the flow's own extraction, else estimates from its placed
+# database. The case shortens the functional clk period and must fail.
+.PHONY: flat-timing flat-timing-case
+
+FLAT              = build/checks/flat_timing
+FLAT_OUT         ?= $(FLAT)
+FLAT_CORNERS     ?= SS TT FF
+FLAT_MODES       ?= func shift
+FLAT_TILE_STAGE  ?= $(if $(wildcard $(TILE)/6_final.v),6_final,3_place)
+FLAT_TOP_STAGE   ?= $(if $(wildcard $(TOP)/6_final.v),6_final,3_place)
+FLAT_PROPAGATED  ?= $(if $(filter 6_final,$(FLAT_TOP_STAGE)),1,0)
+FLAT_CLK_PERIOD  ?=
+FLAT_CASE_PERIOD  = 700
+FLAT_SRAM_LIBS    = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+
+# flat_spef: level, stage, corner
+flat_spef = $(firstword $(if $(filter 6_final,$(2)),$(wildcard build/signoff/$(1)/parasitics/$(3).spef \
+    build/$(1)/6_final.spef)) $(FLAT)/$(1)_$(2).estimated.spef)
+FLAT_ESTIMATES = $(sort $(filter %.estimated.spef,$(foreach corner,$(FLAT_CORNERS), \
+    $(call flat_spef,dss_tile,$(FLAT_TILE_STAGE),$(corner)) $(call flat_spef,dss_top,$(FLAT_TOP_STAGE),$(corner)))))
+
+flat_level = $(if $(findstring dss_top_,$(notdir $(1))),dss_top,dss_tile)
+flat_macros_dss_tile = FLAT_MACRO_LEFS= FLAT_MACRO_LIBS=
+flat_macros_dss_top  = FLAT_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLAT_MACRO_LIBS="$(call top_macro_libs,ss)"
+
+# flat_estimate: estimated parasitics file
+define flat_estimate
+	@mkdir -p $(FLAT)
+	$(flat_macros_$(call flat_level,$(1))) FLAT_ESTIMATE=$(call flat_level,$(1)) FLAT_CORNER=SS FLAT_OUT=$(FLAT) \
+	    FLAT_LAYOUT=build/$(call flat_level,$(1))/$(patsubst $(call flat_level,$(1))_%.estimated.spef,%,$(notdir $(1))).odb \
+	    FLAT_SPEF=$(1) FLOW_THREADS=$(THREADS) $(PNR) scripts/flat_timing.tcl > $(1:.spef=.log) 2>&1 \
+	    || { tail -5 $(1:.spef=.log); exit 1; }
+
+endef
+
+# flat_session: corner, mode
+flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(FLAT_OUT) FLAT_MACRO_LIBS="$(FLAT_SRAM_LIBS)" \
+    FLAT_TILE_NETLIST=$(TILE)/$(FLAT_TILE_STAGE).v FLAT_TOP_NETLIST=$(TOP)/$(FLAT_TOP_STAGE).v \
+    FLAT_TILE_SPEF=$(call flat_spef,dss_tile,$(FLAT_TILE_STAGE),$(1)) \
+    FLAT_TOP_SPEF=$(call flat_spef,dss_top,$(FLAT_TOP_STAGE),$(1)) \
+    FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_CLK_PERIOD=$(FLAT_CLK_PERIOD) FLOW_THREADS=$(THREADS) \
+    $(PNR) scripts/flat_timing.tcl > $(FLAT_OUT)/$(1)_$(2).log 2>&1 || failed=1; \
+    grep -h -E '^(PASS|FAIL) flat' $(FLAT_OUT)/$(1)_$(2).log \
+    || { failed=1; echo "FAIL flat timing $(1) $(2): no verdict in $(FLAT_OUT)/$(1)_$(2).log"; };
+
+flat-timing flat-timing-case: THREADS = $(CHECK_THREADS)
+
+flat-timing:
+	@mkdir -p $(FLAT_OUT) && rm -f $(FLAT_OUT)/summary_*.rpt
+	$(foreach spef,$(FLAT_ESTIMATES),$(call flat_estimate,$(spef)))
+	@echo "flat timing: tile $(FLAT_TILE_STAGE), top $(FLAT_TOP_STAGE)"
+	@failed=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,$(corner),$(mode)))) \
+	grep -h '^flat:' $(FLAT_OUT)/$(firstword $(FLAT_CORNERS))_$(firstword $(FLAT_MODES)).log; \
+	cat $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_OUT)/summary_$(corner)_$(mode).rpt)) \
+	    | awk 'NR == 1 || !/^corner/'; \
+	test $$failed -eq 0
+
+flat-timing-case:
+	@if $(MAKE) --no-print-directory flat-timing FLAT_CORNERS=SS FLAT_MODES=func \
+	    FLAT_CLK_PERIOD=$(FLAT_CASE_PERIOD) FLAT_OUT=$(FLAT)/case; then \
+	    echo "flat-timing-case: the check passed clk at $(FLAT_CASE_PERIOD) ps"; exit 1; fi
+	@grep -q '^FAIL flat timing SS func' $(FLAT)/case/SS_func.log
+	@awk '$$3 == "setup" && $$4 < 0 { found = 1 } END { exit !found }' $(FLAT)/case/summary_SS_func.rpt
+	@echo "flat-timing-case: setup fails with clk at $(FLAT_CASE_PERIOD) ps, as it must"

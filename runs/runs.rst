@@ -6,6 +6,8 @@ Each row is one run that decided something, with its record beside this
 table. Placement figures are at SS with ideal clocks, 5% OCV and 28 ps of
 setup uncertainty. Global-route figures come from the same session's
 estimate on the global routes. A figure that was not measured is marked so.
+Routed figures of the tile are on extracted wires, with hold the worse of SS
+and FF and cell area without taps or fill.
 
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================
 Run    Date        Level   Stage reached    WNS ps           TNS ps             Hold ps    Overflow  DRC    Cell area   Note
@@ -16,4 +18,12 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
 002    2026-12-20  top     global route     +78.8 placed,    0 placed,          not run    6,679     not    6,410.7     M6 and M7 estimates, strong repeaters,
                                             -156.4 at        -15,773.7 at                            run                setup repair without buffers, scan stitched
                                             global route     global route
+003    2026-12-20  tile    sign-off         +37.5 routed     0 routed           +8.2 FF    0         0      1,910.6     first route; the bench did not build and 789
+                                                                                                                        ports met logic without a buffer
+004    2026-12-20  tile    GDS              +32.6 routed     0 routed           +8.2 FF    0         0      1,989       port buffers at placement broke the placed
+                                                                                                                        utilization target (55.3%)
+005    2026-12-20  tile    GDS              +44.1 routed     0 routed           +4.6 FF    0         0      1,997       port buffers at the clock stage; FF hold lost
+                                                                                                                        5.5 ps from global route to extraction
+006    2026-12-20  tile    sign-off         +49.5 sign-off   0 sign-off         +8.2 FF    0         0      2,044.1     route hold margin 15 ps; SIGNOFF OPEN on the
+                                                                                                                        bench's reset run alone
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================

@@ -10,6 +10,17 @@ def   = "build/dss_tile/6_final.def"
 gds   = "build/dss_tile/6_final.gds"
 
 # -----------------------------------------------------------------------------
+# Macros of the bench
+# -----------------------------------------------------------------------------
+# The tile is tested inside the top's testbench, whose banks and header
+# store are the kit's SRAMs.
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 [[mode]]

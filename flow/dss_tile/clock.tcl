@@ -1,13 +1,14 @@
 # ============================================================================
-# clock.tcl   dss_tile clock tree
+# clock.tcl   dss_tile clock tree and timing repair
 # ============================================================================
 
 source flow/lib/design.tcl
 source flow/lib/checks.tcl
 source flow/dss_tile/setup.tcl
+source flow/dss_tile/corners.tcl
 
 set_thread_count $threads
-load_stage SS $build_dir/3_place.odb
+load_corners $repair_corners $build_dir/3_place.odb
 read_constraints $sdc_func
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -32,12 +33,29 @@ estimate_parasitics -placement
 
 report_clock_skew -digits 1 > $build_dir/4_cts.skew.rpt
 report_clock_latency -digits 1 >> $build_dir/4_cts.skew.rpt
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build_dir/4_cts.setup.rpt
-report_checks -path_delay min -group_path_count 20 -digits 1 > $build_dir/4_cts.hold.rpt
-report_tns -digits 1 > $build_dir/4_cts.summary.rpt
-report_wns -digits 1 >> $build_dir/4_cts.summary.rpt
-report_worst_slack -max -digits 1 >> $build_dir/4_cts.summary.rpt
-report_worst_slack -min -digits 1 >> $build_dir/4_cts.summary.rpt
-puts [read_file $build_dir/4_cts.summary.rpt]
+report_corners $repair_corners $build_dir/4_cts.tree
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Each switching port gets a buffer of its own. They go in here with the
+# other repair cells, not at placement, because the outline was sized for
+# 50% from the netlist and they take about 4 points more. Hold repair then
+# counts their delay. Ports held by case analysis are left out.
+buffer_ports -buffer_cell $port_buffer
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Setup first at the slow corner, then hold at both corners with the margin
+# that flat timing and extraction take back.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+check_legal_placement
+
+estimate_parasitics -placement
+report_corners $repair_corners $build_dir/4_cts
+report_design_area >> $build_dir/4_cts.summary.rpt
 
 save_stage $build_dir/4_cts

@@ -78,3 +78,25 @@ set place_seed      1
 # ----------------------------------------------------------------------------
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+set repair_corners  {SS FF}
+set setup_margin    10
+set hold_margin     10
+set port_buffer     BUFx2_ASAP7_75t_L
+
+# Margins are in ps. Setup is repaired at the slow corner, hold at both. The
+# global routes read hold about 5 ps better at FF than extraction does, so
+# the repair after global route aims further.
+set route_hold_margin 15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_bottom_layer M2
+set route_top_layer  M6
+set route_adjustment 0.25
+set filler_cells    {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
