@@ -21,6 +21,7 @@
     "rtl/dss_fill_header.sv",
     "rtl/dss_fill_decode.sv",
     "rtl/dss_row_prefix.sv",
+    "rtl/dss_fill_finish.sv",
     "rtl/dss_fill_engine.sv",
     "rtl/dss_line_bus.sv",
     "rtl/dss_request.sv",
