@@ -21,6 +21,16 @@ name = "fakeram_256x64"
 name = "fakeram7_256x32"
 
 # -----------------------------------------------------------------------------
+# Bench at the tile's ports
+# -----------------------------------------------------------------------------
+# The top's bench cannot see the tile's valid outputs, so this bench checks
+# every tile output against its own model in every cycle.
+[[extra_bench]]
+top      = "dss_tile_tb"
+files    = ["tb/dss_model_pkg.sv", "tb/dss_tile_tb.sv"]
+plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2"]
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 [[mode]]
