@@ -282,10 +282,10 @@ ci-lock:
 	$(SIGNOFF) lock
 
 ci-function-tile:
-	$(SIGNOFF) run signoff/dss_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_tile
+	$(SIGNOFF) run signoff/dss_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_tile
 
 ci-function-top:
-	$(SIGNOFF) run signoff/dss_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/dss_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_top
 
 ci-early-tile: place-tile
 	$(SIGNOFF) run signoff/dss_tile.toml --early $(TILE)/3_place.def -j $(THREADS) --out build/signoff/ci_tile_early

@@ -910,3 +910,37 @@ The scan shift simulation (``make scan-shift-top``) shifts through all 17
 chains of the top. The top floorplan study gives the compact outlines that
 were tried for utilization and their global-route overflow (section 10.2).
 Hold, the clock tree and detailed routing of the top have not been run.
+
+16 RTL freeze
+=============
+
+The RTL is frozen at commit 4aa2ab4, the last change to ``rtl/``. Later RTL
+changes need a reason from a report, a review or a failing test, and
+coverage of lines and branches runs in continuous integration from this
+point on.
+
+The outline frozen with it is derived below from the measured areas.
+
+=====================================  ===================================
+Item                                   Value
+=====================================  ===================================
+tile cell area after the scan swap     1,663.4 um2
+tile core at 50%                       3,326.8 um2, drawn 63.504 x 52.920 um
+tile outline with its 1.08 um margin   65.664 x 55.080 um, 3,616.8 um2
+top height                             south strip 12.29 + set 0 column
+                                       295.08 (header store, six banks,
+                                       halos) + north strip 20.25 um
+top width at 1.6:1                     204.714 um
+top outline                            204.714 x 327.510 um,
+                                       67,045.9 um2, 1.600:1
+area left for the top                  27,604 um2 (die less tiles,
+                                       macros and halos)
+top cell area after repair             6,410.7 um2 (run 002)
+top utilization                        23.9% against 46%
+=====================================  ===================================
+
+An outline that met 46% at 1.6:1 would be about 181.9 x 291.1 um, with
+logic strips of about 8.6 um. The floorplan study tried three such outlines
+with the header store turned into the north strip; none routed (section 10.2
+and the run records), so the outline above is frozen and the utilization
+target stays open.

@@ -11,8 +11,9 @@ cycles.
 
 <img src="doc/figures/dss_top.png" alt="Placed top: eight tiles beside the back-to-back bank columns" width="260">
 
-**Status: not signed off.** The tile has been routed to GDS and run through the
-whole sign-off; the top has been placed and globally routed. The figures below
+**Status: not signed off.** The tile is signed off (SIGNOFF PASS at commit
+9557347, `runs/tile-signoff-pass.rst`); the top is being routed and is not
+signed off. The figures below
 come from the commits and runs named in each row.
 
 ## Targets and measured results
@@ -20,7 +21,7 @@ come from the commits and runs named in each row.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV and 28 ps | 943 ps | tile +49.5 ps routed; top +78.8 ps placed, -156.4 ps at global route | runs 006, 002 |
-| Hold at FF, 8 ps uncertainty | >= 0 | tile +8.2 ps routed; top not yet repaired | run 006 |
+| Hold at FF, 8 ps uncertainty | >= 0 | tile +8.2 ps routed | run 006, tile sign-off at commit 9557347 |
 | Samples per clock per line read | >= 4 | 8.000 at `LINE_READS` = 2 | bench workload, commit 4aa2ab4 |
 | Fill blocks per clock | >= 0.5 | 0.500 | bench workload, commit 4aa2ab4 |
 | Request to result without contention | <= 9 cycles | 8 | bench workload, commit 4aa2ab4 |
@@ -31,8 +32,15 @@ come from the commits and runs named in each row.
 | Channels between tiles | <= 12 um | 11.928 um | top floorplan |
 | SLVT share | <= 28% | tile 4.6% routed; top 9.3% placed | run 006; top placement (build `3_place.v`, commit 4aa2ab4) |
 | Routing layers | tile M1-M6, top M1-M7 | tile M2-M6 | run 006 |
-| Static IR drop | tile 0.6%, top 2.4% | tile 0.156%; top not run | run 006 |
+| Static IR drop | tile 0.6%, top 2.4% | tile 0.156%; top not run | tile sign-off |
 | Cells | 24,000 a tile, 17,000 top (estimates) | 9,689 a tile, 22,365 top at synthesis | synthesis |
+
+## RTL freeze
+
+The RTL is frozen at commit 4aa2ab4. The frozen outline is 204.714 x
+327.510 um (67,045.9 um2, 1.600:1) for the top and 65.664 x 55.080 um for
+each tile; its derivation is in section 16 of `doc/plan.rst`. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Open items
 
@@ -70,8 +78,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the lock check, the RTL function checks of both levels with mutants
-(`signoff run --only lock,design,bench,mutants`), the tile's flow through
+It runs the lock check, the RTL function checks of both levels with coverage
+and mutants (`signoff run --only lock,design,bench,coverage,mutants`), the tile's flow through
 global placement with its equivalence proof and floorplan check, early
 sign-off of both levels, the floorplan check's failing case and the
 four-state reset check with its failing case, and ends with a line
