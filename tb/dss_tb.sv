@@ -1248,6 +1248,37 @@ module dss_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Old-or-new line probe
+  // ---------------------------------------------------------------------------
+  // Four requests on one line, u = v = 0 and an equal compare. Samples 0-3
+  // test four texels against the old line and samples 4-7 the same texels
+  // against the new one, so each beat tells old, new or neither.
+  task automatic queue_line_either(int line, line_t old_line, line_t new_line);
+    request_t     request;
+    logic [255:0] value_old;
+    logic [255:0] value_new;
+    logic [31:0]  reference;
+    logic [1:0]   tap_x;
+    logic [1:0]   tap_y;
+    int           texel;
+
+    for (int part = 0; part < 4; part++) begin
+      request = '0;
+      request = request_set_lines(request, next_tag(), CMP_EQUAL, 9'(line), 1'b1, 9'(line), 1'b1);
+      for (int s = 0; s < 8; s++) begin
+        texel     = 4 * part + s % 4;
+        tap_x     = 2'(texel % 4);
+        tap_y     = 2'(texel / 4);
+        reference = stimulus.reference_exact(line_texel((s < 4) ? old_line : new_line, texel % 4, texel / 4));
+        request   = request_set_sample(request, s, 1'b1, s / 4, reference, 8'd0, 8'd0, tap_x, tap_y);
+        value_old[32 * s +: 32] = sample_line(reference, CMP_EQUAL, 8'd0, 8'd0, tap_x, tap_y, old_line);
+        value_new[32 * s +: 32] = sample_line(reference, CMP_EQUAL, 8'd0, 8'd0, tap_x, tap_y, new_line);
+      end
+      queue_request_either(request, value_old, value_new);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Model self-test
   // ---------------------------------------------------------------------------
   function automatic void expect_model(logic [31:0] got, logic [31:0] expected, string what);
@@ -1960,6 +1991,10 @@ module dss_tb;
     logic [31:0] data;
     logic [23:0] old_value;
     logic [23:0] new_value;
+    logic [31:0] header_old;
+    logic [31:0] header_new;
+    line_t       old_lines [32];
+    line_t       new_lines [32];
     int          held;
 
     // Power-up with rst_n released before hresetn
@@ -2099,6 +2134,72 @@ module dss_tb;
       if (held < 0)
         report_error($sformatf("fabric reset after a write: the core holds neither %h nor %h", old_value, new_value));
       small_traffic(120 + 2 * trial, 110 + 2 * trial);
+    end
+
+    // Header write first offered as rst_n falls, behind a first beat offered
+    // in the reset: the burst reads the old header, later bursts the new one
+    headers.delete();
+    headers.push_back(stimulus.delta_header(12, 12));
+    header_old = headers[0];
+    header_new = header_old;
+    header_new[HDR_MODE +: 2] = MODE_CLEAR;
+    void'(queue_header(220, header_old));
+    wait_idle();
+    wait_clk(12);
+
+    burst = stimulus.make_burst("header held over reset", 3, 220, 28, headers);
+    core_reset_assert(0.15);
+    void'(queue_header(220, header_new));
+    burst.header_sequence = headers_accepted_sequence;
+    burst.race_header     = 1'b1;
+    fill_queue.push_back(burst);
+    wait_clk(6);
+    core_reset_release();
+    wait_core_ready();
+    wait_idle();
+    if (model.header[220] !== header_new || header_accept_cycle[220] <= burst.accept_cycles[0])
+      report_error("header write held over a core reset was not taken after the burst's first beat");
+    sweep_burst(burst);
+    wait_idle();
+
+    headers.delete();
+    headers.push_back(header_new);
+    burst = stimulus.make_burst("held header", 3, 220, 29, headers);
+    queue_burst(burst, 1'b0);
+    wait_idle();
+    sweep_burst(burst);
+    wait_idle();
+
+    // Core reset while a burst writes its blocks, one cycle later in each
+    // trial: every line holds its old or its new data. The first block of
+    // this burst writes its top lines about ten cycles after the first beat
+    // is taken, and the others follow at one per two cycles.
+    for (int trial = 0; trial < 6; trial++) begin
+      headers.delete();
+      for (int i = 0; i < 8; i++)
+        headers.push_back(stimulus.delta_header(8, 8));
+      queue_burst(stimulus.make_burst("before the cut", 0, 200, 20, headers));
+      wait_idle();
+      for (int i = 0; i < 32; i++)
+        old_lines[i] = model.line_data[80 + i];
+
+      headers.delete();
+      for (int i = 0; i < 8; i++)
+        headers.push_back(stimulus.delta_header(8, 8));
+      queue_burst(stimulus.make_burst("cut while writing", 0, 200, 20, headers));
+      while (!burst_open)
+        @(posedge clk);
+      for (int i = 0; i < 32; i++)
+        new_lines[i] = model.line_data[80 + i];
+      wait_clk(7 + trial);
+      core_reset_assert(0.15);
+      wait_clk(4);
+      core_reset_release();
+      wait_core_ready();
+
+      for (int i = 0; i < 32; i++)
+        queue_line_either(80 + i, old_lines[i], new_lines[i]);
+      wait_idle();
     end
 
     // Counters and flags after all of it
