@@ -448,3 +448,30 @@ flat-timing-case:
 	@grep -q '^FAIL flat timing SS func' $(FLAT)/case/SS_func.log
 	@awk '$$3 == "setup" && $$4 < 0 { found = 1 } END { exit !found }' $(FLAT)/case/summary_SS_func.rpt
 	@echo "flat-timing-case: setup fails with clk at $(FLAT_CASE_PERIOD) ps, as it must"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level is rebuilt to GDS from the committed sources, the sign-off
+# command judges the tile and then the top, and the project's own checks
+# run after it. Each step is reported, and the last line counts them.
+.PHONY: signoff signoff-tile signoff-top
+
+SIGNOFF_STEPS = signoff-tile signoff-top reset-check scan-shift-tile scan-shift-top flat-timing \
+                check-floorplan-tile check-floorplan-top
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-tile: gds-tile abstract-tile
+	$(SIGNOFF) run signoff/dss_tile.toml -j $(THREADS) --out build/signoff/dss_tile
+
+signoff-top: gds-top
+	$(SIGNOFF) run signoff/dss_top.toml -j $(THREADS) --out build/signoff/dss_top
