@@ -20,6 +20,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# rst_n is held high through shift, as the tester holds it. The port
+# handshakes are masked by the synchronized reset, so a reset asserted in
+# shift would have to reach them within its 943 ps bound against the 5 ns
+# output budget of this mode, which no path can meet.
+set_case_analysis 1 [get_ports rst_n]
+
 # ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------
@@ -40,9 +46,13 @@ set fabric_inputs [concat $ahb_inputs [get_ports hresetn] $fabric_scan_input]
 set fabric_outputs [concat $ahb_outputs $fabric_scan_output]
 
 # rst_n gets a clock reference only; the max delay in the common file is
-# its bound.
-set_input_delay {*}$core -max 0 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+# its bound. The reference is the clock edge, not the mean arrival at the
+# registers: the port handshakes are masked by the synchronized reset, so
+# rst_n reaches req_ready, fill_ready, hdr_ready and res_valid through the
+# synchronizer's asynchronous clear, and the tree's latency is no part of
+# that asynchronous path.
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 
 set_input_delay  {*}$core -max 5000 $core_inputs
 set_input_delay  {*}$core -min 0    $core_inputs

@@ -26,4 +26,10 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
                                                                                                                         5.5 ps from global route to extraction
 006    2026-12-20  tile    sign-off         +49.5 sign-off   0 sign-off         +8.2 FF    0         0      2,044.1     route hold margin 15 ps; SIGNOFF OPEN on the
                                                                                                                         bench's reset run alone
+007    2026-12-20  top     global route     -43.4 at         -486.9 at          not run    1,841     not    6,499.0     pin-access lanes, rb_out inverters fenced,
+                                            global route     global route                            run                two rounds of repair and full global route
+008    2026-12-20  top     clock tree       +28.7 placed     0 placed           +6.6 FF    not run   not    7,426.3     rst_n delay against the clock edge, HB
+                                                                                                     run                delay cells for hold, root-only clock rule
+009    2026-12-20  top     detailed route   -104.0 at        -2,383.4 at        +1.6 FF    7,434     323,   7,463.3     grid before pins; router stopped after its
+                                            global route     global route                            635                first pass, no final database or GDS
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================

@@ -322,14 +322,30 @@ foreach region [$block getRegions] {
     }
 }
 set fenced [llength [lsort -unique $fenced]]
-set partial 0
+# A soft blockage that abuts the pin side of a block and its halo is a
+# pin-access lane; the others keep the channels clear.
+set channel_blockages 0
+set lanes 0
 foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} {
-        incr partial
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set lane 0
+    foreach rectangle $rectangles {
+        lassign $rectangle x1 y1 x2 y2
+        set abuts [expr {abs([$box xMin] - $x2) <= 1 || abs([$box xMax] - $x1) <= 1}]
+        if {$abuts && [$box yMin] <= $y1 + 1 && [$box yMax] >= $y2 - 1} {
+            set lane 1
+        }
+    }
+    if {$lane} {
+        incr lanes
+    } else {
+        incr channel_blockages
     }
 }
-verdict [expr {![llength $on_block] && ![llength $outside] && $fenced > 0 && $partial >= 6}] "keep-outs" \
-    "[llength $on_block] cells on blocks or halos [lrange $on_block 0 1], $fenced fenced return-bus cells with [llength $outside] outside [lrange $outside 0 1], $partial channel blockages"
+verdict [expr {![llength $on_block] && ![llength $outside] && $fenced > 0 && $channel_blockages >= 6 &&
+               $lanes == [llength $rectangles]}] "keep-outs" \
+    "[llength $on_block] cells on blocks or halos [lrange $on_block 0 1], $fenced fenced return-bus cells with [llength $outside] outside [lrange $outside 0 1], $channel_blockages channel blockages, $lanes of [llength $rectangles] pin-access lanes"
 
 # ----------------------------------------------------------------------------
 # Pin sides

@@ -192,6 +192,14 @@ set east_column [list [expr {$die_width - $tile_width}] $die_width]
 set spine_span  [list $tile_width [expr {$die_width - $tile_width}]]
 
 # ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# The grid goes in ahead of the pins, so that pin placement keeps clear of
+# the straps. Placed first, 123 pins landed on or beside M5 and M7 straps at
+# the north edge, and detailed routing found no way into 17 of them.
+source flow/dss_top/pdn.tcl
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 proc ports_matching {pattern} {
@@ -292,6 +300,20 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The second stage has only QN, so an inverter drives each rb_out port. It
+# carries a synthesized name and is fenced with its stage: left free, global
+# placement pushed these inverters out of the channel keep-out into the spine
+# strips, and each bit then ran the channel twice.
+foreach bterm [$block getBTerms] {
+    if {![regexp {^rb_out_(data\[([0-9]+)\]|valid)$} [$bterm getName] -> field bit]} continue
+    set group [expr {$field eq "valid" ? 3 : $bit / 128}]
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [stage_of [[$iterm getInst] getName]] eq ""} {
+            lappend stage_cells([list $group east]) [$iterm getInst]
+        }
+    }
+}
+
 for {set group 0} {$group < 4} {incr group} {
     set rows_high [expr {$corridor_high($group) - $corridor_low($group) - 2 * $halo_y}]
     foreach side {west east} {
@@ -343,7 +365,25 @@ for {set group 0} {$group < 3} {incr group} {
 }
 
 # ----------------------------------------------------------------------------
-# Power grid and save
+# Pin-access lanes
 # ----------------------------------------------------------------------------
-source flow/dss_top/pdn.tcl
+# A tile's spine edge holds about 1,050 pins on M4 and M6 in 55 um, and each
+# macro column 846 pins on M4. Cells packed against the halo took the lower
+# layers there, and global routes overflowed at those edges, so a soft
+# blockage keeps global placement a lane's width back. The lane is kept out
+# of the channels, which take their own keep-outs.
+foreach inst [concat $tiles [instances_of fakeram_256x64] $headers] {
+    set box [$inst getBBox]
+    set pins_east [expr {([[$inst getMaster] getName] eq "dss_tile") == ([$inst getOrient] eq "R0")}]
+    if {$pins_east} {
+        set x_low  [expr {[microns [$box xMax]] + $halo_x}]
+        set x_high [expr {$x_low + $pin_lane}]
+    } else {
+        set x_high [expr {[microns [$box xMin]] - $halo_x}]
+        set x_low  [expr {$x_high - $pin_lane}]
+    }
+    create_blockage -soft -region [list $x_low [expr {[microns [$box yMin]] - $halo_y}] \
+        $x_high [expr {[microns [$box yMax]] + $halo_y}]]
+}
+
 save_stage $build_dir/2_floorplan

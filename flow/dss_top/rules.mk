@@ -7,18 +7,25 @@ TOP_MACRO_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/f
                     $(TILE)/dss_tile.lef
 TOP_MACRO_LIBS_SS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib \
                     $(TILE)/dss_tile_ss.lib
-TOP_ENV = MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(TOP_MACRO_LIBS_SS)"
+TOP_MACRO_LIBS_FF = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib \
+                    $(TILE)/dss_tile_ff.lib
+TOP_ENV = MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(TOP_MACRO_LIBS_SS)" \
+          MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)"
 TOP_FLOW = flow/dss_top/setup.tcl $(FLOW_LIB) $(PNR_TOOL_FILES)
 
 # Pictures come from the open OpenROAD build, which reads the DEF.
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: floorplan-top place-top groute-top check-floorplan-top check-floorplan-top-cases \
-        picture-top figure-top bumps-top
+.PHONY: floorplan-top place-top groute-top clock-top route-top final-top gds-top \
+        check-floorplan-top check-floorplan-top-cases picture-top figure-top bumps-top
 
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
-groute-top: $(TOP)/4_groute.congestion.rpt
+groute-top: $(TOP)/4_groute.odb
+clock-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/6_final.gds
 check-floorplan-top: $(TOP)/3_place.floorplan.rpt
 picture-top: $(TOP)/3_place.png
 figure-top: doc/figures/dss_top.png
@@ -41,8 +48,45 @@ $(TOP)/3_place.inputs: $(TOP)/2_floorplan.odb FORCE
 $(TOP)/3_place.odb: $(TOP)/3_place.inputs
 	$(call pnr_run,flow/dss_top/place.tcl,$(TOP)/3_place.log,$(TOP_ENV))
 
-$(TOP)/4_groute.congestion.rpt: $(TOP)/3_place.odb flow/dss_top/groute.tcl $(TOP_FLOW) $(TOP_SDC)
+$(TOP)/4_groute.inputs: $(TOP)/3_place.odb FORCE
+	$(call content_stamp,$(TOP)/3_place.def $(TOP)/3_place.v $(TOP_SDC) $(TOP_FLOW) flow/dss_top/groute.tcl)
+
+$(TOP)/4_groute.odb: $(TOP)/4_groute.inputs
 	$(call pnr_run,flow/dss_top/groute.tcl,$(TOP)/4_groute.log,$(TOP_ENV))
+
+$(TOP)/4_groute.congestion.rpt: $(TOP)/4_groute.odb
+
+TOP_TIMING_FLOW = $(TOP_FLOW) flow/dss_top/corners.tcl $(TILE)/dss_tile_ff.lib
+
+$(TOP)/4_cts.inputs: $(TOP)/4_groute.odb FORCE
+	$(call content_stamp,$(TOP)/4_groute.def $(TOP)/4_groute.v $(TOP_SDC) $(TOP_TIMING_FLOW) flow/dss_top/clock.tcl)
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.inputs
+	$(call pnr_run,flow/dss_top/clock.tcl,$(TOP)/4_cts.log,$(TOP_ENV))
+
+$(TOP)/5_route.inputs: $(TOP)/4_cts.odb FORCE
+	$(call content_stamp,$(TOP)/4_cts.def $(TOP)/4_cts.v $(TOP_SDC) $(TOP_TIMING_FLOW) flow/dss_top/route.tcl)
+
+$(TOP)/5_route.odb: $(TOP)/5_route.inputs
+	$(call pnr_run,flow/dss_top/route.tcl,$(TOP)/5_route.log,$(TOP_ENV))
+
+$(TOP)/6_final.inputs: $(TOP)/5_route.odb FORCE
+	$(call content_stamp,$(TOP)/5_route.def $(TOP)/5_route.v $(TOP_SDC) $(TOP_TIMING_FLOW) flow/dss_top/final.tcl)
+
+$(TOP)/6_final.odb: $(TOP)/6_final.inputs
+	$(call pnr_run,flow/dss_top/final.tcl,$(TOP)/6_final.log,$(TOP_ENV))
+
+# The routed DEF with the cells' layouts and the tile's routed GDS. The SRAMs
+# have no layout in the kit and stay empty cells.
+TOP_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+               $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(TILE)/6_final.gds
+
+$(TOP)/6_final.gds.inputs: $(TOP)/6_final.odb FORCE
+	$(call content_stamp,$(TOP)/6_final.def scripts/merge_gds.sh $(TOP_CELL_GDS))
+
+$(TOP)/6_final.gds: $(TOP)/6_final.gds.inputs
+	FLOW_HOME=$(FLOW_HOME) CELL_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" GDS_ALLOW_EMPTY='fakeram.*' \
+	    scripts/merge_gds.sh dss_top $(TOP)/6_final.def $@ $(TOP_CELL_GDS) 2>&1 | tee $(TOP)/6_final.gds.log
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -71,7 +115,12 @@ signoff/dss_top.bumps.toml: $(TOP)/2_floorplan.odb scripts/bumps.tcl
 $(TOP)/3_place.png: $(TOP)/3_place.odb scripts/layout_picture.tcl
 	$(TOP_ENV) PICTURE_DEF=$(TOP)/3_place.def PICTURE_PNG=$@ $(PICTURE) scripts/layout_picture.tcl
 
-# The document's figure is the placement picture with its colours reduced,
-# which keeps it small.
-doc/figures/dss_top.png: $(TOP)/3_place.png
+# The document's figure is the routed top with its colours reduced, which
+# keeps it small.
+$(TOP)/6_final.png: $(TOP)/6_final.odb scripts/routed_picture.tcl
+	CELL_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=$@ \
+	    PICTURE_RESOLUTION=0.25 $(PICTURE) scripts/routed_picture.tcl
+
+doc/figures/dss_top.png: $(TOP)/6_final.png
+	@mkdir -p $(@D)
 	convert $< -colors 16 $@

@@ -57,6 +57,13 @@ proc link_chain {flops start_net out_port} {
     if {$old ne "NULL" && $old ne $start_net} {
         remove_unloaded $old
     }
+
+    # The tiles' chain end keeps the port's name once the port moves on, and
+    # a netlist then reads it as a second driver of the port.
+    if {[$start_net getName] eq $out_port} {
+        regsub {^scan_out\[([0-9]+)\]$} $out_port {scan_tile_out_\1} name
+        $start_net rename $name
+    }
 }
 
 proc port_net {name} {

@@ -40,6 +40,9 @@ set aspect          1.6
 set halo_x          1.08
 set halo_y          0.54
 
+# Soft keep-out beside the pin edges of tiles and macros, outside the halo
+set pin_lane        2.5
+
 set tap_cell        TAPCELL_ASAP7_75t_L
 set tap_distance    25
 
@@ -81,6 +84,42 @@ set estimate_layers {M6 M7}
 # Repeaters of x4 and weaker are left out of this stage, so the broadcasts
 # get about one strong repeater for each tile and the strips hold fewer cells.
 set weak_repeaters  {BUFx2_* BUFx3_* BUFx4_*}
+
+# Rounds of repair and full global route at the judged global route
+set route_repair_rounds 2
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew    30
+set memory_masters    {fakeram_256x64 fakeram7_256x32}
+set memory_clock_pin  clk
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Setup is repaired at the slow corner, hold at both. Margins in ps. The
+# route stage repairs hold again on the global routes and sets the margin
+# that extraction takes back; the clock stage aims lower, because every hold
+# cell it adds crowds the strips that the routes have to cross.
+set repair_corners    {SS FF}
+set setup_margin      10
+set hold_margin       5
+set route_hold_margin 10
+set port_buffer       BUFx2_ASAP7_75t_L
+set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Signal wires stay on M2 to M7; M1 serves only for pin access, and M8 and
+# M9 carry power.
+set route_bottom_layer M2
+set route_top_layer    M7
+set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules   $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Checks
