@@ -914,10 +914,14 @@ Hold, the clock tree and detailed routing of the top have not been run.
 16 RTL freeze
 =============
 
-The RTL is frozen at commit 4aa2ab4, the last change to ``rtl/``. Later RTL
-changes need a reason from a report, a review or a failing test, and
-coverage of lines and branches runs in continuous integration from this
-point on.
+The RTL is frozen at commit 4aa2ab4. Later RTL changes need a reason from a
+report, a review or a failing test, and coverage of lines and branches runs
+in continuous integration from this point on. One change has followed: the
+fill engine's row takes were written through a tag-indexed array, which
+reads as 138 combinational loops in the RTL (the sign-off ``rtl`` check of
+the first routed top, and a loop check of the elaborated RTL). They are now
+formed by age and placed by tag, with the same behaviour; every testbench
+run, coverage and mutants pass on the changed RTL.
 
 The outline frozen with it is derived below from the measured areas.
 

@@ -311,13 +311,20 @@ module dss_fill_engine
 
   // The older block has each tile first, and blocks finish their cuts in
   // order, one per cycle at most. Base spacing is left to the finish queue.
+  // The takes are formed by age and only then placed by tag, so that no
+  // tag-indexed write of take feeds a read of the other entry.
+  logic [TILES-1:0] take_older;
+  logic [TILES-1:0] take_younger;
+
   always_comb begin
     older_complete   = (|pend[older]) && (&(~pend[older] | ready[older]));
     older_done       = !(|pend[older]);
-    take[older]      = ready[older];
-    younger_complete = (|pend[younger]) && (&(~pend[younger] | (ready[younger] & ~take[older])));
+    take_older       = ready[older];
+    younger_complete = (|pend[younger]) && (&(~pend[younger] | (ready[younger] & ~take_older)));
     younger_go       = !younger_complete || older_done;
-    take[younger]    = ready[younger] & ~take[older] & {TILES{younger_go}};
+    take_younger     = ready[younger] & ~take_older & {TILES{younger_go}};
+    take[0]          = older ? take_younger : take_older;
+    take[1]          = older ? take_older : take_younger;
     complete         = older_complete || (younger_complete && younger_go);
     complete_tag     = older_complete ? older : younger;
     pend_after[0]    = pend[0] & ~take[0];

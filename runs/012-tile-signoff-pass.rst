@@ -1,6 +1,6 @@
-=====================================
-Tile sign-off pass at commit 9557347
-=====================================
+========================================
+012 Tile sign-off pass at commit 9557347
+========================================
 
 The whole sign-off command ran on the routed tile of run 006 with the
 RTL and testbench of commit 9557347: the top's reset masking of the port

@@ -1,6 +1,6 @@
-===============================================
-Top floorplan study: utilization against outline
-===============================================
+===================================================
+011 Top floorplan study: utilization against outline
+===================================================
 
 The top was floorplanned again in a separate checkout of commit 3da4527. The
 aim was 46% utilization of the area left by tiles, macros and halos at an
@@ -182,7 +182,7 @@ the height of attempt 1. That is an estimate and was not run.
 =======
 
 The flow changes of each attempt are kept as patches against commit
-3da4527 in ``runs/top-floorplan-study/`` (``a1.patch`` to ``a3.patch``; each
+3da4527 in ``runs/011-top-floorplan-study/`` (``a1.patch`` to ``a3.patch``; each
 later attempt holds the earlier ones). They apply with ``git apply`` and
 rerun through ``make place-top groute-top``.
 

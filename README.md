@@ -12,7 +12,7 @@ cycles.
 <img src="doc/figures/dss_top.png" alt="Placed top: eight tiles beside the back-to-back bank columns" width="260">
 
 **Status: not signed off.** The tile is signed off (SIGNOFF PASS at commit
-9557347, `runs/tile-signoff-pass.rst`); the top is being routed and is not
+9557347, `runs/012-tile-signoff-pass.rst`); the top is being routed and is not
 signed off. The figures below
 come from the commits and runs named in each row.
 
@@ -48,7 +48,7 @@ changes need a reason from a report, a review or a failing test.
   routing, GDS and sign-off are in progress (`signoff/pending`).
 - Top utilization is 23.9% against 46%. The die height is set by the set 0
   macro column, and three compact outlines at 1.6:1 overflowed global route
-  by more than 100,000 tracks (`runs/top-floorplan-study.rst`).
+  by more than 100,000 tracks (`runs/011-top-floorplan-study.rst`).
 - Global route of the top overflows by 6,679 tracks at the macro pin edges and
   the tiles' spine edges (run 002).
 - The design has about 100,000 cells against the requirements' estimate of
