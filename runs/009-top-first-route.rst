@@ -129,3 +129,6 @@ No final database, SPEF or GDS exists for this run, so drc and lvs did not
 run. The results of the checks that were still running when this record was
 written (routing, clocks, sdc, constrained, exceptions, levels, goals,
 faults, record) are in the command's report only.
+
+The routed but unclosed layout is drawn in ``009-top-first-route.png``
+beside this record.

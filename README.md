@@ -12,27 +12,28 @@ cycles.
 <img src="doc/figures/dss_top.png" alt="Placed top: eight tiles beside the back-to-back bank columns" width="260">
 
 **Status: not signed off.** The tile is signed off (SIGNOFF PASS at commit
-9557347, `runs/012-tile-signoff-pass.rst`); the top is being routed and is not
-signed off. The figures below
+9557347, `runs/012-tile-signoff-pass.rst`). The top has been placed, given its
+clock tree and routed once, but detailed routing stopped with router
+violations (run 009), so the top has no GDS and is not signed off. The figures below
 come from the commits and runs named in each row.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 28 ps | 943 ps | tile +49.5 ps routed; top +78.8 ps placed, -156.4 ps at global route | runs 006, 002 |
-| Hold at FF, 8 ps uncertainty | >= 0 | tile +8.2 ps routed | run 006, tile sign-off at commit 9557347 |
+| Core clock, setup at SS with 5% OCV and 28 ps | 943 ps | tile +49.5 ps routed; top +28.7 ps after its clock tree, -104.0 ps at global route after it | tile sign-off; runs 008, 009 |
+| Hold at FF, 8 ps uncertainty | >= 0 | tile +8.2 ps routed; top +1.6 ps at global route | tile sign-off at commit 9557347; run 009 |
 | Samples per clock per line read | >= 4 | 8.000 at `LINE_READS` = 2 | bench workload, commit 4aa2ab4 |
 | Fill blocks per clock | >= 0.5 | 0.500 | bench workload, commit 4aa2ab4 |
 | Request to result without contention | <= 9 cycles | 8 | bench workload, commit 4aa2ab4 |
 | Return-bus crossing | exactly 2 cycles | 2 | bench workload, commit 4aa2ab4 |
 | Tile utilization | 50% | 51.1% placed (cells after the scan swap); 61.3% of the core after routing with port and hold buffers | floorplan check, run 006 |
-| Top utilization of the area left | 46% | 23.9% (open) | run 002, floorplan study |
+| Top utilization of the area left | 46% | 23.4% (open) | run 009, floorplan study (run 011) |
 | Outline | about 1.6:1 | 204.714 x 327.510 um, 1.600 | top floorplan |
 | Channels between tiles | <= 12 um | 11.928 um | top floorplan |
 | SLVT share | <= 28% | tile 4.6% routed; top 9.3% placed | run 006; top placement (build `3_place.v`, commit 4aa2ab4) |
 | Routing layers | tile M1-M6, top M1-M7 | tile M2-M6 | run 006 |
-| Static IR drop | tile 0.6%, top 2.4% | tile 0.156%; top not run | tile sign-off |
+| Static IR drop | tile 0.6%, top 2.4% | tile 0.156%; top 1.79% VDD, 1.56% VSS on the unclosed route (estimate: typical-only SRAM views) | tile sign-off; top sign-off on run 009 |
 | Cells | 24,000 a tile, 17,000 top (estimates) | 9,689 a tile, 22,365 top at synthesis | synthesis |
 
 ## RTL freeze
@@ -44,15 +45,22 @@ changes need a reason from a report, a review or a failing test.
 
 ## Open items
 
-- The top is placed and globally routed only; its clock tree, detailed
-  routing, GDS and sign-off are in progress (`signoff/pending`).
-- Top utilization is 23.9% against 46%. The die height is set by the set 0
+Every failing sign-off item stands in `signoff/pending` with its figure and
+cause. In short:
+
+- The top's detailed routing stopped after its first pass with 323,635
+  violations in the logic strips beside the spine (run 009), so its
+  parasitics, slack, electrical, routing, DRC and LVS items are open.
+- The top's sign-off `rtl` check found loops that stood in the RTL only; the
+  RTL has since been changed (commit 1973734) and the top not rebuilt.
+- The reset crossing check reads the reset synchronizer's asynchronous
+  clear as reaching the synchronous resets.
+- Top utilization is 23.4% against 46%. The die height is set by the set 0
   macro column, and three compact outlines at 1.6:1 overflowed global route
-  by more than 100,000 tracks (`runs/011-top-floorplan-study.rst`).
-- Global route of the top overflows by 6,679 tracks at the macro pin edges and
-  the tiles' spine edges (run 002).
+  by more than 100,000 tracks (run 011).
 - The design has about 100,000 cells against the requirements' estimate of
   209,000. `LINE_READS` = 2 is the largest value allowed and comes nearest.
+- No run exercises a change of the clear value while a burst is open.
 
 ## Layout of the repository
 
