@@ -32,4 +32,13 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
                                                                                                      run                delay cells for hold, root-only clock rule
 009    2026-12-20  top     detailed route   -104.0 at        -2,383.4 at        +1.6 FF    7,434     323,   7,463.3     grid before pins; router stopped after its
                                             global route     global route                            635                first pass, no final database or GDS
+010    2026-12-20  top     detailed route   -130.6 at        -8,288.7 at        +7.9 FF    247,048   366,   7,680       a quarter of the tracks reserved at global
+                                            global route     global route                  (3/4      019                route, scan chains by clock net; the control
+                                                                                           tracks)                      without the reserve met 365,533
+011    2026-12-20  top     global route     +55.0 to         -5,401.5 to        not run    100,698   not    5,968.8     three compact outlines at 1.6:1 with the
+                                            +68.0 placed     -21,890.5 at                  to        run    to          header store in the north strip; none routed
+                                                             global route                  119,880          6,398.0
+012    2026-12-20  tile    sign-off         +49.5 sign-off   0 sign-off         +8.2 FF    0         0      2,044.1     SIGNOFF PASS with the tile's own bench
+013    2026-12-20  both    flat timing      +66.4 SS         0                  -15.3 FF   not       not    not         placed top without hold repair, routed tile
+                                            func                                           run       run    run
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================

@@ -12,6 +12,7 @@ read_constraints $sdc_func
 set_dont_use [concat $::env(DONT_USE_CELLS) $weak_repeaters]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -signal -layers $estimate_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # ----------------------------------------------------------------------------
 # Global route

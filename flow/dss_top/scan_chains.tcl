@@ -7,8 +7,8 @@
 # ----------------------------------------------------------------------------
 # Chain k of clk leaves tile k/2 (two tile chains in series) and then takes
 # the top's own flops before scan_out[k]. Pieces of the top's flops are cut
-# from a snake over the die, north to south, so the pieces of a tile row go
-# to the chains of that row: tile r and tile r + 4.
+# from their clock groups in turn, north to south, so the pieces of a tile
+# row go to the chains of that row: tile r and tile r + 4.
 proc chain_order {} {
     set order {}
     for {set row 0} {$row < 4} {incr row} {
@@ -32,6 +32,44 @@ proc snake_order {flops band} {
     set ordered {}
     foreach entry $entries {
         lappend ordered [lindex $entry 2]
+    }
+    return $ordered
+}
+
+# The flops are grouped by the net at their clock pin, so that a chain
+# changes clock gate only where a group ends. The gated branches arrive late,
+# and in run 009 hold repair put cells on 2,761 of the 2,928 links between
+# groups, against 193 of the 4,790 links within one. Groups follow one
+# another north to south by their centre, and each is snaked on its own.
+proc clock_group_order {flops band} {
+    set block [ord::get_db_block]
+    set band_height [expr {round($band * [$block getDbUnitsPerMicron])}]
+    set names {}
+    foreach flop $flops {
+        set name [[[$flop findITerm CLK] getNet] getName]
+        if {![info exists members($name)]} {
+            lappend names $name
+            set sum_x($name) 0
+            set sum_y($name) 0
+        }
+        lappend members($name) $flop
+        lassign [$flop getLocation] x y
+        set sum_x($name) [expr {$sum_x($name) + $x}]
+        set sum_y($name) [expr {$sum_y($name) + $y}]
+    }
+
+    set groups {}
+    foreach name $names {
+        set count [llength $members($name)]
+        set row [expr {-round($sum_y($name) / $count / $band_height)}]
+        lappend groups [list $row [expr {round($sum_x($name) / $count)}] $name]
+    }
+    set groups [lsort -integer -index 1 $groups]
+    set groups [lsort -integer -index 0 $groups]
+
+    set ordered {}
+    foreach group $groups {
+        lappend ordered {*}[snake_order $members([lindex $group 2]) $band]
     }
     return $ordered
 }
@@ -91,8 +129,8 @@ proc scan_flops_of {clock} {
 
 # Returns the count of the top's own flops on each chain, chain 16 last.
 proc stitch_top_chains {core_chains band} {
-    set core_flops   [snake_order [scan_flops_of clk] $band]
-    set fabric_flops [snake_order [scan_flops_of hclk] $band]
+    set core_flops   [clock_group_order [scan_flops_of clk] $band]
+    set fabric_flops [clock_group_order [scan_flops_of hclk] $band]
     set total [llength $core_flops]
     set order [chain_order]
 

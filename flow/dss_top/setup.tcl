@@ -121,6 +121,11 @@ set route_top_layer    M7
 set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules   $::env(PLATFORM_DIR)/rcx_patterns.rules
 
+# Global routes leave a quarter of each layer's tracks to the detailed
+# router, as the tile and the platform do. With every track counted, the
+# strips beside the spine read as open and then failed detailed routing.
+set route_adjustment   0.25
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
