@@ -13,8 +13,8 @@ cycles.
 
 **Status: not signed off.** The tile is signed off (SIGNOFF PASS at commit
 9557347, `runs/012-tile-signoff-pass.rst`). The top has been placed, given its
-clock tree and routed once, but detailed routing stopped with router
-violations (run 009), so the top has no GDS and is not signed off. The figures below
+clock tree and routed twice, but detailed routing stopped with router
+violations (runs 009 and 010), so the top has no GDS and is not signed off. The figures below
 come from the commits and runs named in each row.
 
 ## Targets and measured results
@@ -48,9 +48,12 @@ changes need a reason from a report, a review or a failing test.
 Every failing sign-off item stands in `signoff/pending` with its figure and
 cause. In short:
 
-- The top's detailed routing stopped after its first pass with 323,635
-  violations in the logic strips beside the spine (run 009), so its
-  parasitics, slack, electrical, routing, DRC and LVS items are open.
+- The top's detailed routing stops after its first pass with about 320,000
+  to 370,000 violations, signal shorts across the logic strips beside the
+  spine (runs 009 and 010), so its parasitics, slack, electrical, routing,
+  DRC and LVS items are open. The strips lack tracks for the line bus; the
+  next floorplan gives each strip its own line-bus trunk and runs the trunks
+  of the fill beat and the line bus on M7 over the tiles.
 - The top's sign-off `rtl` check found loops that stood in the RTL only; the
   RTL has since been changed (commit 1973734) and the top not rebuilt.
 - The reset crossing check reads the reset synchronizer's asynchronous
