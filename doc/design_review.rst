@@ -219,9 +219,9 @@ The findings are listed below with their fix and covering run.
        then not until the old acknowledge reads low.
      - resets
 
-The top's global route in run 002 still overflows by 6,679 tracks, so the
-wiring findings R18, R19 and S2 rest on a layout that has not yet routed
-cleanly (specification, section 14).
+The top's detailed routing has not closed (runs 009 and 010 stop with
+signal shorts across the logic strips), so the wiring findings R18, R19 and
+S2 rest on a layout that has not yet routed (specification, section 14).
 
 3 Questions settled
 ===================

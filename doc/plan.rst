@@ -833,11 +833,15 @@ not been tried.
 14 Risks
 ========
 
-1. Center wiring. The top's global route in run 002 still overflows
-   (section 15), nearly all horizontally, at the pin edges of the macro
-   columns and just inside the tiles' spine edges. Overflow is met first by placement and the logic
-   strips, then by moving signals between the three resources, and last by
-   ``LINE_READS`` = 1.
+1. Center wiring. The top's detailed routing stops with about 320,000 to
+   370,000 violations, signal shorts across the logic strips beside the
+   spine (runs 009 and 010). With a quarter of the tracks kept for the
+   detailed router, global route shows the shortage in the strips beside
+   tile rows 0 to 2, at the channel mouths and over the banks. The next
+   remedies are one line-bus trunk per strip, so that each bit crosses the
+   banks once, trunks of the fill beat and line bus on M7 over the tiles,
+   and each bank set's write multiplexers and read registers kept in its own
+   strip; ``LINE_READS`` = 1 stays the last.
 2. Top utilization. The target of 46% is missed and stays open after three
    compact floorplans that overflowed global route (section 10.2).
 3. Bank read to tap register. The broadcast and the tile's tap select share
@@ -909,7 +913,10 @@ top scan chains                       16 ``clk`` chains of 1,636 or    run 002
 The scan shift simulation (``make scan-shift-top``) shifts through all 17
 chains of the top. The top floorplan study gives the compact outlines that
 were tried for utilization and their global-route overflow (section 10.2).
-Hold, the clock tree and detailed routing of the top have not been run.
+The top's clock tree, hold repair and two detailed routes followed (runs
+008 to 010 in the run table). Neither route closed, so the top has no final
+database, GDS or whole sign-off run, and flat timing (run 013) was run on the
+placed top only.
 
 16 RTL freeze
 =============
