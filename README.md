@@ -64,6 +64,9 @@ cause. In short:
 - The design has about 100,000 cells against the requirements' estimate of
   209,000. `LINE_READS` = 2 is the largest value allowed and comes nearest.
 - No run exercises a change of the clear value while a burst is open.
+- Hand-off: the tile's GDS, LEF and Liberty at SS, TT and FF are built
+  (`make gds-tile abstract-tile`); the top's views and the pin order files
+  for chip integration are not built yet.
 
 ## Layout of the repository
 
@@ -97,5 +100,7 @@ four-state reset check with its failing case, and ends with a line
 `ci: N passed, N failed`.
 
 Other targets: `make sim` (all testbench runs in the simulator),
-`make gds-tile`, `make place-top`, `make groute-top`, `make scan-shift-tile`,
-`make scan-shift-top`, `make flat-timing`.
+`make gds-tile`, `make place-top`, `make route-top`, `make scan-shift-tile`,
+`make scan-shift-top`, `make flat-timing`, and `make signoff`, which rebuilds
+both levels to GDS, runs the sign-off command on the tile and then the top,
+and runs the project's own checks.
