@@ -215,8 +215,10 @@ banks' write data, which the clock tree still clocks late.
 Neither new run was taken past detailed routing, so there is no final
 database, extraction, GDS or sign-off. The judged global-route overflow of
 run 010 is a lower bound, because its congestion report stops at 20,000
-gcell edges. Each setting was run once, on one placement seed. The scan
-chains were not flushed in simulation after the new order, and the
-equivalence of the new netlist was not checked. The tile was not rebuilt
+gcell edges. Each setting was run once, on one placement seed. The
+equivalence of the new netlist was not checked. The scan chains of the new
+order were flushed afterwards on run 010's routed netlist
+(``make scan-shift-top SCAN_TOP_STAGE=5_route``): all 17 chains pass, 16
+of 1,641 or 1,642 flops and one of 133. The tile was not rebuilt
 and its views were taken as they stood. The control run's files are kept
 outside the build tree only.
