@@ -8,7 +8,7 @@ package dss_pkg;
   // Sizing
   // ---------------------------------------------------------------------------
   // Lines read and broadcast per clock (1 or 2)
-  parameter int LINE_READS      = 2;
+  parameter int LINE_READS      = 1;
 
   parameter int TILES           = 8;
   parameter int PIXEL_BITS      = 24;
