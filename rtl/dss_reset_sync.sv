@@ -12,15 +12,14 @@ module dss_reset_sync (
   logic stage1;
   logic stage2;
 
-  // Asserted asynchronously, released after two edges
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Both edges of rst_n pass two stages, so the core enters reset on the
+  // second rising edge after rst_n falls and leaves it on the second after
+  // it rises. Every flop behind this output has a synchronous reset, so an
+  // asynchronous clear here would reach their data inputs at any time in
+  // the clock period.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n;
+    stage2 <= stage1;
   end
 
   // Scan drives every flop's reset from the port

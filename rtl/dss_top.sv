@@ -67,9 +67,9 @@ module dss_top
 
   // Port handshakes
   // The readies and res_valid are registers with a synchronous reset, so
-  // they would stay high for up to a cycle after rst_n falls. The
-  // synchronized reset falls with rst_n and masks them at once, so that no
-  // port takes a transfer while the core is in reset.
+  // they would stay high for a cycle after the core enters reset. The
+  // synchronized reset masks them at once, so that no port takes a transfer
+  // while the core is in reset.
   logic request_ready;
   logic beat_ready;
   logic header_ready;

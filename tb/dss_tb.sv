@@ -290,9 +290,18 @@ module dss_tb;
       $past(rb_in_valid, 2) |-> (rb_out_data == $past(rb_in_data, 2));
   endproperty
 
+  // The core's reset follows rst_n through two clk stages (interface
+  // section 9): it enters reset on the second rising edge after rst_n falls
+  // and leaves it on the second after rst_n rises. The bench keeps its own
+  // copy of those stages, sampled at the same edges.
+  logic [1:0] core_reset_stages;
+
+  always @(posedge clk)
+    core_reset_stages <= {core_reset_stages[0], rst_n};
+
   property quiet_in_reset;
     @(posedge clk) disable iff (!powered_up)
-      !rst_n |-> !(req_valid && req_ready) && !(fill_valid && fill_ready) && !(hdr_valid && hdr_ready);
+      (core_reset_stages[1] !== 1'b1) |-> !(req_valid && req_ready) && !(fill_valid && fill_ready) && !(hdr_valid && hdr_ready);
   endproperty
 
   assert property (result_held)
@@ -302,7 +311,7 @@ module dss_tb;
   assert property (return_data_delay)
     else report_error("assertion: rb_out_data is not rb_in_data two edges earlier");
   assert property (quiet_in_reset)
-    else report_error("assertion: a port took a transfer while rst_n was asserted");
+    else report_error("assertion: a port took a transfer while the core was in reset");
 
   // ---------------------------------------------------------------------------
   // Clock engine
@@ -336,7 +345,7 @@ module dss_tb;
     seen_res_tag      = res_tag;
     seen_return_valid = rb_out_valid;
     seen_return_data  = rb_out_data;
-    in_reset          = (rst_n !== 1'b1);
+    in_reset          = (core_reset_stages[1] !== 1'b1);
     cycle++;
 
     // Core reset bookkeeping
@@ -485,7 +494,7 @@ module dss_tb;
 
     if (in_reset) begin
       if (powered_up && seen_valid === 1'b1 && ready)
-        report_error("res_valid high while rst_n is asserted");
+        report_error("res_valid high while the core is in reset");
       return;
     end
     if (seen_valid !== 1'b1)
@@ -580,7 +589,7 @@ module dss_tb;
     if (header_offering && seen_ready === 1'b1) begin
       if (in_reset) begin
         if (powered_up)
-          report_error("header write taken while rst_n is asserted");
+          report_error("header write taken while the core is in reset");
       end else begin
         model.write_header(int'(header_current.slot), header_current.data);
         header_accept_cycle[header_current.slot] = cycle;
@@ -622,7 +631,7 @@ module dss_tb;
       return;
     if (in_reset) begin
       if (powered_up)
-        report_error("request taken while rst_n is asserted");
+        report_error("request taken while the core is in reset");
       return;
     end
 
@@ -744,7 +753,7 @@ module dss_tb;
       return;
     if (in_reset) begin
       if (powered_up)
-        report_error("fill beat taken while rst_n is asserted");
+        report_error("fill beat taken while the core is in reset");
       return;
     end
 
@@ -2136,8 +2145,9 @@ module dss_tb;
       small_traffic(120 + 2 * trial, 110 + 2 * trial);
     end
 
-    // Header write first offered as rst_n falls, behind a first beat offered
-    // in the reset: the burst reads the old header, later bursts the new one
+    // Header write first offered as the core enters reset, behind a first
+    // beat offered in the reset: the burst reads the old header, later
+    // bursts the new one
     headers.delete();
     headers.push_back(stimulus.delta_header(12, 12));
     header_old = headers[0];
@@ -2149,6 +2159,7 @@ module dss_tb;
 
     burst = stimulus.make_burst("header held over reset", 3, 220, 28, headers);
     core_reset_assert(0.15);
+    wait_clk(2);
     void'(queue_header(220, header_new));
     burst.header_sequence = headers_accepted_sequence;
     burst.race_header     = 1'b1;
