@@ -28,7 +28,7 @@ module dss_fill_engine
   // request arbitration
   output logic                  fill_hold,
   // tiles
-  output logic [BEAT_BITS-1:0]  beat_data,
+  output logic [2*BEAT_BITS-1:0] beat_data,   // west tiles [511:0], east tiles [1023:512]
   output logic                  beat_load,
   output logic [TILES-1:0]      cut_valid,
   output logic [TILES-1:0]      cut_tag,
@@ -78,8 +78,10 @@ module dss_fill_engine
   logic [7:0]  bases_left;
   logic [6:0]  next_slot;
 
-  // fill input register
-  logic [BEAT_BITS-1:0] fir_data;
+  // fill input register: the base field of each word for the pointer, and a
+  // full copy of the beat for each tile column
+  logic [BEAT_WORDS-1:0][23:0] fir_base;
+  logic [1:0][BEAT_BITS-1:0]   beat_copy;
   logic        fir_valid;
   logic        fir_loaded;
   logic        fir_release;
@@ -349,7 +351,7 @@ module dss_fill_engine
   // time, owned by the decoded stage or by a tag.
   assign capture_valid = dec_pending || tag_pending[0] || tag_pending[1];
   assign capture_now   = capture_valid && fir_valid && (fir_beat[3:0] == capture_beat);
-  assign captured_base = fir_data[32*capture_word +: 24];
+  assign captured_base = fir_base[capture_word];
   assign walk          = active && dec_valid && !dec_walked && (!dec_needs_base || !capture_valid || capture_now);
   assign walk_base     = dec_delta ? 24'd0 : clear_value;
 
@@ -493,14 +495,21 @@ module dss_fill_engine
   end
 
   // Data enable follows fill_ready, which is high only while the register is
-  // free by the end of the cycle.
+  // free by the end of the cycle. Each tile column takes the beat from a copy
+  // of its own, loaded in the same cycle as the base fields, so that each bit
+  // runs straight down over its column to the four tiles' north pins instead
+  // of across the channels from one register beside the spine.
   always_ff @(posedge clk) begin
     if (fill_ready) begin
-      fir_data <= fill_data;
+      for (int w = 0; w < BEAT_WORDS; w++) begin
+        fir_base[w] <= fill_data[32*w +: 24];
+      end
+      beat_copy[0] <= fill_data;
+      beat_copy[1] <= fill_data;
     end
   end
 
-  assign beat_data = fir_data;
+  assign beat_data = beat_copy;
   assign beat_load = load_planned && fir_valid;
 
   // ===========================================================================

@@ -113,7 +113,7 @@ module dss_top
   logic [31:0]                header_write_data;
   logic [31:0]                header_read_data;
 
-  logic [BEAT_BITS-1:0]       beat_data;
+  logic [2*BEAT_BITS-1:0]     beat_data;
   logic                       beat_load;
   logic [TILES-1:0]           cut_valid;
   logic [TILES-1:0]           cut_tag;
@@ -358,7 +358,7 @@ module dss_top
     .tap_load      (tap_load[0]),
     .lane_go       (lane_go[0]),
     .lane_result   (lane_result[0*32 +: 32]),
-    .beat_data     (beat_data),
+    .beat_data     (beat_data[0 +: BEAT_BITS]),
     .beat_load     (beat_load),
     .cut_valid     (cut_valid[0]),
     .cut_tag       (cut_tag[0]),
@@ -388,7 +388,7 @@ module dss_top
     .tap_load      (tap_load[1]),
     .lane_go       (lane_go[1]),
     .lane_result   (lane_result[1*32 +: 32]),
-    .beat_data     (beat_data),
+    .beat_data     (beat_data[0 +: BEAT_BITS]),
     .beat_load     (beat_load),
     .cut_valid     (cut_valid[1]),
     .cut_tag       (cut_tag[1]),
@@ -418,7 +418,7 @@ module dss_top
     .tap_load      (tap_load[2]),
     .lane_go       (lane_go[2]),
     .lane_result   (lane_result[2*32 +: 32]),
-    .beat_data     (beat_data),
+    .beat_data     (beat_data[0 +: BEAT_BITS]),
     .beat_load     (beat_load),
     .cut_valid     (cut_valid[2]),
     .cut_tag       (cut_tag[2]),
@@ -448,7 +448,7 @@ module dss_top
     .tap_load      (tap_load[3]),
     .lane_go       (lane_go[3]),
     .lane_result   (lane_result[3*32 +: 32]),
-    .beat_data     (beat_data),
+    .beat_data     (beat_data[0 +: BEAT_BITS]),
     .beat_load     (beat_load),
     .cut_valid     (cut_valid[3]),
     .cut_tag       (cut_tag[3]),
@@ -478,7 +478,7 @@ module dss_top
     .tap_load      (tap_load[4]),
     .lane_go       (lane_go[4]),
     .lane_result   (lane_result[4*32 +: 32]),
-    .beat_data     (beat_data),
+    .beat_data     (beat_data[BEAT_BITS +: BEAT_BITS]),
     .beat_load     (beat_load),
     .cut_valid     (cut_valid[4]),
     .cut_tag       (cut_tag[4]),
@@ -508,7 +508,7 @@ module dss_top
     .tap_load      (tap_load[5]),
     .lane_go       (lane_go[5]),
     .lane_result   (lane_result[5*32 +: 32]),
-    .beat_data     (beat_data),
+    .beat_data     (beat_data[BEAT_BITS +: BEAT_BITS]),
     .beat_load     (beat_load),
     .cut_valid     (cut_valid[5]),
     .cut_tag       (cut_tag[5]),
@@ -538,7 +538,7 @@ module dss_top
     .tap_load      (tap_load[6]),
     .lane_go       (lane_go[6]),
     .lane_result   (lane_result[6*32 +: 32]),
-    .beat_data     (beat_data),
+    .beat_data     (beat_data[BEAT_BITS +: BEAT_BITS]),
     .beat_load     (beat_load),
     .cut_valid     (cut_valid[6]),
     .cut_tag       (cut_tag[6]),
@@ -568,7 +568,7 @@ module dss_top
     .tap_load      (tap_load[7]),
     .lane_go       (lane_go[7]),
     .lane_result   (lane_result[7*32 +: 32]),
-    .beat_data     (beat_data),
+    .beat_data     (beat_data[BEAT_BITS +: BEAT_BITS]),
     .beat_load     (beat_load),
     .cut_valid     (cut_valid[7]),
     .cut_tag       (cut_tag[7]),
