@@ -351,6 +351,46 @@ for {set group 0} {$group < 4} {incr group} {
 }
 
 # ----------------------------------------------------------------------------
+# Beat copies
+# ----------------------------------------------------------------------------
+# Each tile column takes the fill beat from a copy of its own, fenced in a
+# band of the north strip right over the column, so that each bit runs
+# straight down on M7 to the four north pins below. Left free, global
+# placement put the copies in the logic strips beside the tiles, and the
+# beat then ran down the strips beside the line bus.
+# Synthesis flattens the two copies into one vector, west bits first.
+foreach inst [$block getInsts] {
+    if {[regexp {u_fill[./]beat_copy\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} {
+        lappend beat_cells([expr {$bit / 512}]) $inst
+    }
+}
+set stack_top [microns [[tile_box 0] yMax]]
+foreach column {0 1} side {west east} {
+    if {![info exists beat_cells($column)] || [llength $beat_cells($column)] != 512} {
+        error "floorplan: beat copy $column does not have 512 flops"
+    }
+    set area 0.0
+    foreach inst $beat_cells($column) {
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set x_low  [expr {$side eq "west" ? 0.0 : $die_width - $tile_width}]
+    set x_high [expr {$x_low + $tile_width}]
+    set y_low  [expr {$stack_top + $halo_y}]
+    set y_high [snap_up [expr {$y_low + $area / $beat_density / $tile_width}] $row_height]
+    set name "beat_copy_$side"
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+        [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+    set group_object [odb::dbGroup_create $region $name]
+    foreach inst $beat_cells($column) {
+        $group_object addInst $inst
+    }
+    puts [format "floorplan: %s %d flops %.1f um2 in %.2f x %.2f um" $name \
+        [llength $beat_cells($column)] $area [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]]
+}
+
+# ----------------------------------------------------------------------------
 # Channel keep-outs
 # ----------------------------------------------------------------------------
 # Between the stage fences a channel is for wires. A soft blockage keeps

@@ -53,6 +53,10 @@ set pin_layers_vertical   {M5 M7}
 # ends of their corridor at this density.
 set stage_density   0.5
 
+# Each tile column's copy of the fill beat is fenced over its column in the
+# north strip at this density.
+set beat_density    0.5
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
