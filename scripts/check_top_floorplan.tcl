@@ -132,7 +132,7 @@ if {[llength $tiles] != 8 || [llength $banks] != 12 || [llength $headers] != 1} 
 # ----------------------------------------------------------------------------
 # West tiles 0 to 3 R0 against the west edge, east tiles 4 to 7 MY against
 # the east edge, row k above row k + 1. Set 0 banks R0 in one column under
-# the header, set 1 banks MY abutting their backs.
+# the header, bank m above bank m + 1, set 1 banks MY abutting their backs.
 set bad {}
 for {set index 0} {$index < 8} {incr index} {
     set inst [block_named "u_tile_$index\$"]
@@ -168,7 +168,7 @@ for {set index 0} {$index < 6} {incr index} {
     set first [block_named "u_bank_s0_m$index\[^0-9\]"]
     set second [block_named "u_bank_s1_m$index\[^0-9\]"]
     set box [$first getBBox]
-    if {[$first getOrient] ne "R0" || [$box xMin] != $column_x || [$box yMax] != $previous_bottom} {
+    if {[$first getOrient] ne "R0" || [$box xMin] != $column_x || [$box yMax] > $previous_bottom} {
         lappend bad "[$first getName] [$first getOrient]"
     }
     set other [$second getBBox]

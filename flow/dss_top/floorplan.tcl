@@ -66,7 +66,7 @@ lassign [master_size fakeram7_256x32] header_width header_height
 # and six banks), plus the strips. The width follows from the aspect, or
 # from the narrowest strips where that is wider.
 set stack_height  [expr {4 * $tile_height + 3 * $channel}]
-set column_height [expr {$header_height + 6 * $bank_height + 2 * $halo_y}]
+set column_height [expr {$header_height + 6 * $bank_height + 5 * $bank_gap + 2 * $halo_y}]
 set die_height [snap_up [expr {$south_strip + max($stack_height, $column_height) + $north_strip}] $row_height]
 
 set spine_width [expr {2 * $bank_width}]
@@ -99,7 +99,7 @@ foreach inst [instances_of fakeram_256x64] {
     if {![regexp {u_bank_s([01])_m([0-5])} [$inst getName] -> set index]} {
         error "floorplan: unexpected bank [$inst getName]"
     }
-    set y [expr {$bank_top - ($index + 1) * $bank_height}]
+    set y [expr {$bank_top - ($index + 1) * $bank_height - $index * $bank_gap}]
     if {$set == 0} {
         place_macro -macro_name [$inst getName] -location [list $spine_x $y] -orientation R0
     } else {
@@ -132,7 +132,7 @@ if {[llength $tiles] != 8} {
 # to keep the channels within their limit.
 set block_step   0.192
 set row_pitch    [expr {floor(($tile_height + $channel) / $block_step + 1e-6) * $block_step}]
-set stack_bottom [expr {$bank_top - 3 * $bank_height - $stack_height / 2.0}]
+set stack_bottom [expr {$bank_top - 3 * $bank_height - 2.5 * $bank_gap - $stack_height / 2.0}]
 set stack_bottom [expr {max($south_strip, min($stack_bottom, $die_height - $north_strip - $stack_height))}]
 set stack_bottom [snap_up $stack_bottom $block_step]
 foreach inst $tiles {
@@ -351,43 +351,174 @@ for {set group 0} {$group < 4} {incr group} {
 }
 
 # ----------------------------------------------------------------------------
-# Beat copies
+# Bank gaps
 # ----------------------------------------------------------------------------
-# Each tile column takes the fill beat from a copy of its own, fenced in a
-# band of the north strip right over the column, so that each bit runs
-# straight down on M7 to the four north pins below. Left free, global
-# placement put the copies in the logic strips beside the tiles, and the
-# beat then ran down the strips beside the line bus.
-# Synthesis flattens the two copies into one vector, west bits first.
-foreach inst [$block getInsts] {
-    if {[regexp {u_fill[./]beat_copy\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} {
-        lappend beat_cells([expr {$bit / 512}]) $inst
+# The gaps between the banks are for wires across the spine and hold no
+# cells, so the taps that the row cutting left in them go too.
+set gap_taps 0
+for {set index 0} {$index < 5} {incr index} {
+    set y_high [expr {$bank_top - ($index + 1) * $bank_height - $index * $bank_gap}]
+    set y_low  [expr {$y_high - $bank_gap}]
+    set x_low  $spine_x
+    set x_high [expr {$spine_x + $spine_width}]
+    create_blockage -region [list $x_low $y_low $x_high $y_high]
+    foreach inst [instances_of $tap_cell] {
+        set box [$inst getBBox]
+        if {[microns [$box xMax]] > $x_low && [microns [$box xMin]] < $x_high &&
+            [microns [$box yMax]] > $y_low && [microns [$box yMin]] < $y_high} {
+            odb::dbInst_destroy $inst
+            incr gap_taps
+        }
     }
 }
-set stack_top [microns [[tile_box 0] yMax]]
-foreach column {0 1} side {west east} {
+puts "floorplan: 5 bank gaps of $bank_gap um, $gap_taps taps taken out of them"
+
+# ----------------------------------------------------------------------------
+# Beat copies
+# ----------------------------------------------------------------------------
+# Each tile column takes the fill beat from a copy of its own, placed in a
+# band of the north strip right over the column with each flop at the x of
+# the north pin that it drives, so that each bit runs straight down on M7 to
+# the four pins below. Left free, global placement put the copies in the
+# logic strips, and the beat ran down the strips beside the line bus; fenced
+# over the column without an order, the bits ran along the channels to their
+# pins. Synthesis flattens the two copies into one vector, west bits first.
+foreach inst [$block getInsts] {
+    if {[regexp {u_fill[./]beat_copy\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} {
+        lappend beat_cells([expr {$bit / 512}]) [list $bit $inst]
+    }
+}
+
+proc pin_centre_x {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "floorplan: no pin $pin on [$inst getName]"
+    }
+    set box [$iterm getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+# The flops have only QN, and an inverter beside each drives the four tiles
+# and the flop's own hold path. It is sized once for the four loads and
+# about 200 um of M7, and neither it nor its net is repaired: slew repair put
+# a repeater for each tile in the channels and the strips, and the beat ran
+# along channel 0 to reach them. Until the chains are stitched, each scan
+# input is tied to its own flop's output.
+proc beat_driver {flop} {
+    set loads {}
+    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $flop} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1 || ![string match INV* [[[lindex $loads 0] getMaster] getName]]} {
+        error "floorplan: [$flop getName] does not drive one inverter"
+    }
+    set driver [lindex $loads 0]
+    set net [[$driver findITerm Y] getNet]
+    set tiles 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "dss_tile"} {
+            incr tiles
+        }
+    }
+    if {$tiles != 4} {
+        error "floorplan: [$net getName] from [$flop getName] reaches $tiles tiles"
+    }
+    $driver swapMaster [[ord::get_db] findMaster $::beat_driver_cell]
+    $driver setDoNotTouch 1
+    $net setDoNotTouch 1
+    return $driver
+}
+
+# Rows of the band, lowest first, with the cells already in them
+set site_dbu  [expr {round($site_width * $dbu)}]
+set band_low  [expr {round([snap_up [expr {[microns [[tile_box 0] yMax]] + $halo_y}] $row_height] * $dbu)}]
+set beat_area 0.0
+foreach entry $beat_cells(0) {
+    set master [[lindex $entry 1] getMaster]
+    set beat_area [expr {$beat_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set band_rows [expr {int(ceil($beat_area / $beat_density / $tile_width / $row_height))}]
+foreach row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    set k [expr {($y - $band_low) / round($row_height * $dbu)}]
+    if {$y >= $band_low && $k < $band_rows} {
+        set row_orient($k) [$row getOrient]
+    }
+}
+for {set k 0} {$k < $band_rows} {incr k} {
+    if {![info exists row_orient($k)]} {
+        error "floorplan: no row $k in the beat band"
+    }
+    set taken($k) {}
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set k [expr {([$box yMin] - $band_low) / round($row_height * $dbu)}]
+    if {[$box yMin] >= $band_low && $k < $band_rows && [$inst isPlaced]} {
+        lappend taken($k) [list [$box xMin] [$box xMax]]
+    }
+}
+
+foreach column {0 1} side {west east} top_tile {0 4} {
     if {![info exists beat_cells($column)] || [llength $beat_cells($column)] != 512} {
         error "floorplan: beat copy $column does not have 512 flops"
     }
-    set area 0.0
-    foreach inst $beat_cells($column) {
-        set master [$inst getMaster]
-        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set tile [lindex [instances_of dss_tile] 0]
+    foreach inst [instances_of dss_tile] {
+        if {[string match *u_tile_$top_tile [$inst getName]]} {
+            set tile $inst
+        }
     }
-    set x_low  [expr {$side eq "west" ? 0.0 : $die_width - $tile_width}]
-    set x_high [expr {$x_low + $tile_width}]
-    set y_low  [expr {$stack_top + $halo_y}]
-    set y_high [snap_up [expr {$y_low + $area / $beat_density / $tile_width}] $row_height]
-    set name "beat_copy_$side"
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
-        [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
-    set group_object [odb::dbGroup_create $region $name]
-    foreach inst $beat_cells($column) {
-        $group_object addInst $inst
+    set x_low  [expr {$side eq "west" ? 0 : round(($die_width - $tile_width) * $dbu)}]
+    set x_high [expr {$x_low + round($tile_width * $dbu)}]
+    set wanted {}
+    foreach entry $beat_cells($column) {
+        lassign $entry bit inst
+        set driver [beat_driver $inst]
+        set width [expr {[[$inst getMaster] getWidth] + [[$driver getMaster] getWidth]}]
+        set x [expr {[pin_centre_x $tile "beat_data\[[expr {$bit % 512}]\]"] - $width / 2}]
+        lappend wanted [list $x $width $inst $driver]
     }
-    puts [format "floorplan: %s %d flops %.1f um2 in %.2f x %.2f um" $name \
-        [llength $beat_cells($column)] $area [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]]
+    for {set k 0} {$k < $band_rows} {incr k} {
+        set free($k) $x_low
+    }
+    set moved 0.0
+    foreach entry [lsort -real -index 0 $wanted] {
+        lassign $entry target width inst driver
+        set target [expr {min(max($target, $x_low), $x_high - $width)}]
+        set best ""
+        for {set k 0} {$k < $band_rows} {incr k} {
+            set x [expr {max($target, $free($k))}]
+            set x [expr {int(ceil(double($x) / $site_dbu)) * $site_dbu}]
+            foreach span [lsort -integer -index 0 $taken($k)] {
+                lassign $span low high
+                if {$x < $high && $x + $width > $low} {
+                    set x [expr {int(ceil(double($high) / $site_dbu)) * $site_dbu}]
+                }
+            }
+            if {$x + $width > $x_high} continue
+            if {$best eq "" || abs($x - $target) < abs([lindex $best 1] - $target)} {
+                set best [list $k $x]
+            }
+        }
+        if {$best eq ""} {
+            error "floorplan: no room in the beat band for [$inst getName]"
+        }
+        lassign $best k x
+        set y [expr {$band_low + $k * round($row_height * $dbu)}]
+        $inst setOrient $row_orient($k)
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        $driver setOrient $row_orient($k)
+        $driver setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+        $driver setPlacementStatus FIRM
+        set free($k) [expr {$x + $width}]
+        set moved [expr {$moved + abs($x - $target)}]
+    }
+    puts [format "floorplan: beat copy %s in %d rows from y %.3f um, mean offset from its pin %.3f um" \
+        $side $band_rows [microns $band_low] [expr {[microns $moved] / 512}]]
 }
 
 # ----------------------------------------------------------------------------

@@ -35,6 +35,13 @@ set channel_max     12.0
 set logic_strip_min 6.48
 set aspect          1.6
 
+# Wire gaps between the banks of each column. Only M6 crosses a bank, and
+# the line bus, the bank read data, the write data and the return groups
+# that cross the spine overflowed it beside tile rows 1 and 2 at LINE_READS
+# = 1 (run 014). Each gap of 15 rows adds M2, M4 and M6 tracks across both
+# columns and holds no cells.
+set bank_gap        4.05
+
 # Halos: M4 pin access beside macros and tiles, two rows above and below.
 # The two macro columns abut back to back, where no pins face.
 set halo_x          1.08
@@ -53,9 +60,10 @@ set pin_layers_vertical   {M5 M7}
 # ends of their corridor at this density.
 set stage_density   0.5
 
-# Each tile column's copy of the fill beat is fenced over its column in the
-# north strip at this density.
+# Each tile column's copy of the fill beat stands in a band of the north
+# strip over its column, sized for this density.
 set beat_density    0.5
+set beat_driver_cell INVx8_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Scan
