@@ -36,6 +36,9 @@ LINT = $(SYNTH) lint --rules chip --empty-blackboxes
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 PNR_TOOL_FILES = tools/tools.mk
 
+# Settings of laypnr's own for the top, read by each of its layout stages
+PNR_TOP_HOOKS = tools/pnr_top_hooks.tcl
+
 # pnr_run: script, log, environment settings
 define pnr_run
 	@mkdir -p $(dir $(2))
