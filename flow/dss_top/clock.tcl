@@ -9,6 +9,7 @@ source flow/dss_top/corners.tcl
 
 set_thread_count $threads
 load_corners $repair_corners $build_dir/4_groute.odb
+stage_hooks
 read_constraints $sdc_func
 set_dont_use [concat $::env(DONT_USE_CELLS) $weak_repeaters]
 set_routing_layers -signal $signal_layers -clock $clock_layers

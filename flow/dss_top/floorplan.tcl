@@ -11,6 +11,7 @@ set_thread_count $threads
 read_libraries SS
 read_verilog $build_dir/1_synth.v
 link_design $design
+stage_hooks
 read_constraints $sdc_func
 
 set block [ord::get_db_block]

@@ -8,6 +8,7 @@ source flow/dss_top/setup.tcl
 
 set_thread_count $threads
 load_stage SS $build_dir/3_place.odb
+stage_hooks
 read_constraints $sdc_func
 set_dont_use [concat $::env(DONT_USE_CELLS) $weak_repeaters]
 set_routing_layers -signal $signal_layers -clock $clock_layers

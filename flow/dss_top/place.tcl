@@ -10,6 +10,7 @@ source flow/dss_top/scan_chains.tcl
 
 set_thread_count $threads
 load_stage SS $build_dir/2_floorplan.odb
+stage_hooks
 read_constraints $sdc_func
 set_dont_use [concat $::env(DONT_USE_CELLS) $weak_repeaters]
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -10,8 +10,8 @@ TOP_MACRO_LIBS_SS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
 TOP_MACRO_LIBS_FF = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib \
                     $(TILE)/dss_tile_ff.lib
 TOP_ENV = MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(TOP_MACRO_LIBS_SS)" \
-          MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)"
-TOP_FLOW = flow/dss_top/setup.tcl $(FLOW_LIB) $(PNR_TOOL_FILES)
+          MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)" PNR_HOOKS="$(PNR_TOP_HOOKS)"
+TOP_FLOW = flow/dss_top/setup.tcl $(FLOW_LIB) $(PNR_TOOL_FILES) $(PNR_TOP_HOOKS)
 
 # Pictures come from the open OpenROAD build, which reads the DEF.
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
