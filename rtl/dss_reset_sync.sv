@@ -11,6 +11,7 @@ module dss_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic scan_mode_n;
 
   // Both edges of rst_n pass two stages, so the core enters reset on the
   // second rising edge after rst_n falls and leaves it on the second after
@@ -22,7 +23,21 @@ module dss_reset_sync (
     stage2 <= stage1;
   end
 
-  // Scan drives every flop's reset from the port
-  assign rst_sync_n = scan_mode ? rst_n : stage2;
+  // Scan drives every flop's reset from the port. The bypass is a cell of
+  // its own: written as a multiplexer, synthesis folded rst_n into the reset
+  // logic behind it with a consensus term that scan_mode at 0 does not
+  // block, and rst_n then reached 288 flops in the functional mode.
+  INVx1_ASAP7_75t_L u_mode_inverter (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n),
+    .B1 (scan_mode_n),
+    .B2 (stage2),
+    .Y  (rst_sync_n)
+  );
 
 endmodule
