@@ -86,3 +86,8 @@ what   = "constant_output"
 names  = ["lane_result[31]", "lane_result[30]", "lane_result[6]", "lane_result[5]", "lane_result[4]",
           "lane_result[3]", "lane_result[2]", "lane_result[1]", "lane_result[0]"]
 reason = "a result N/65536 with N at most 65536 has a clear sign, exponent below 128 and at most 16 fraction bits"
+
+[[allow]]
+what   = "unread_input"
+names  = ["lane_fields[56]"]
+reason = "the lane format keeps its bus-select bit at LINE_READS = 1, where there is one line bus; the top drives it 0 and the tile reads it only at LINE_READS = 2"

@@ -52,7 +52,7 @@ reason = "the top's own flops are swapped to scan flops and stitched into the ch
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "core reset, asserted asynchronously and released by the two-stage reset synchronizer"
+reason = "core reset, sampled on both edges by the two-stage reset synchronizer, whose output is the synchronous reset of the clk domain"
 
 [[crossing]]
 scheme = "synchroniser"
