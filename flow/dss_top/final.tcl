@@ -8,7 +8,7 @@ source flow/dss_top/setup.tcl
 source flow/dss_top/corners.tcl
 
 set_thread_count $threads
-load_corners $repair_corners $build_dir/5_route.odb
+load_corners $repair_corners $build_dir/5_eco.odb
 stage_hooks
 set ::clock_tree_built 1
 read_constraints $sdc_func

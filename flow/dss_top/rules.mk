@@ -16,7 +16,7 @@ TOP_FLOW = flow/dss_top/setup.tcl $(FLOW_LIB) $(PNR_TOOL_FILES) $(PNR_TOP_HOOKS)
 # Pictures come from the open OpenROAD build, which reads the DEF.
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: floorplan-top place-top groute-top clock-top route-top final-top gds-top \
+.PHONY: eco-top floorplan-top place-top groute-top clock-top route-top final-top gds-top abstract-top \
         check-floorplan-top check-floorplan-top-cases picture-top figure-top bumps-top
 
 floorplan-top: $(TOP)/2_floorplan.odb
@@ -24,8 +24,10 @@ place-top: $(TOP)/3_place.odb
 groute-top: $(TOP)/4_groute.odb
 clock-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
+eco-top: $(TOP)/5_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
+abstract-top: $(TOP)/dss_top.lef $(TOP)/dss_top_ss.lib $(TOP)/dss_top_tt.lib $(TOP)/dss_top_ff.lib
 check-floorplan-top: $(TOP)/3_place.floorplan.rpt
 picture-top: $(TOP)/3_place.png
 figure-top: doc/figures/dss_top.png
@@ -70,8 +72,15 @@ $(TOP)/5_route.inputs: $(TOP)/4_cts.odb FORCE
 $(TOP)/5_route.odb: $(TOP)/5_route.inputs
 	$(call pnr_run,flow/dss_top/route.tcl,$(TOP)/5_route.log,$(TOP_ENV))
 
-$(TOP)/6_final.inputs: $(TOP)/5_route.odb FORCE
-	$(call content_stamp,$(TOP)/5_route.def $(TOP)/5_route.v $(TOP_SDC) $(TOP_TIMING_FLOW) flow/dss_top/final.tcl)
+$(TOP)/5_eco.inputs: $(TOP)/5_route.odb FORCE
+	$(call content_stamp,$(TOP)/5_route.def $(TOP)/5_route.v $(TOP)/5_route.drc.rpt $(TOP_SDC) $(TOP_TIMING_FLOW) \
+	    flow/dss_top/eco.tcl)
+
+$(TOP)/5_eco.odb: $(TOP)/5_eco.inputs
+	$(call pnr_run,flow/dss_top/eco.tcl,$(TOP)/5_eco.log,$(TOP_ENV))
+
+$(TOP)/6_final.inputs: $(TOP)/5_eco.odb FORCE
+	$(call content_stamp,$(TOP)/5_eco.def $(TOP)/5_eco.v $(TOP_SDC) $(TOP_TIMING_FLOW) flow/dss_top/final.tcl)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.inputs
 	$(call pnr_run,flow/dss_top/final.tcl,$(TOP)/6_final.log,$(TOP_ENV))
@@ -124,3 +133,22 @@ $(TOP)/6_final.png: $(TOP)/6_final.odb scripts/routed_picture.tcl
 doc/figures/dss_top.png: $(TOP)/6_final.png
 	@mkdir -p $(@D)
 	convert $< -colors 16 $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The routed top's abstract LEF and one timing view a corner, each written in
+# a session of its own from the functional SDC without its driving cells.
+# The GDS, netlist (6_final.v), SPEF (6_final.spef) and constraints complete
+# the hand-off.
+$(TOP)/abstract.inputs: $(TOP)/6_final.odb FORCE
+	$(call content_stamp,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP_SDC) $(TOP_FLOW) \
+	    flow/dss_top/abstract.tcl $(TILE)/dss_tile_tt.lib $(TILE)/dss_tile_ff.lib)
+
+$(TOP)/abstract.sdc: $(TOP)/abstract.inputs
+	grep -v '^set_driving_cell' constraints/dss_top.func.sdc > $@
+
+$(TOP)/dss_top_%.lib: $(TOP)/abstract.sdc
+	$(call pnr_run,flow/dss_top/abstract.tcl,$(TOP)/abstract_$*.log,$(TOP_MACRO_ENV) PNR_HOOKS="$(PNR_TOP_HOOKS)" CORNER=$(shell echo $* | tr a-z A-Z))
+
+$(TOP)/dss_top.lef: $(TOP)/dss_top_ss.lib

@@ -1,0 +1,35 @@
+# ============================================================================
+# abstract.tcl   dss_top LEF and timing view of one corner
+# ============================================================================
+
+source flow/lib/design.tcl
+source flow/lib/checks.tcl
+source flow/dss_top/setup.tcl
+
+set corner $::env(CORNER)
+set view $build_dir/${design}_[string tolower $corner].lib
+
+# One corner a session: with several corners loaded, a fast view would be
+# written with slow delays.
+set_thread_count $threads
+load_stage $corner $build_dir/6_final.odb
+stage_hooks
+set ::clock_tree_built 1
+read_constraints $build_dir/abstract.sdc
+set_propagated_clock [all_clocks]
+read_spef $build_dir/6_final.spef
+
+write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $view
+
+# ----------------------------------------------------------------------------
+# Clock tree at this corner
+# ----------------------------------------------------------------------------
+set clock_report $build_dir/${design}_[string tolower $corner].clock.rpt
+report_clock_skew -digits 1 > $clock_report
+report_clock_latency -digits 1 >> $clock_report
+puts [read_file $clock_report]
+
+# The LEF is the same at every corner; the slow session writes it.
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+}

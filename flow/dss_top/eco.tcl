@@ -1,0 +1,94 @@
+# ============================================================================
+# eco.tcl   dss_top repair on the routed database
+# ============================================================================
+# Setup and hold are repaired on extracted wires, where the route stage saw
+# only global routes and repaired setup without buffers. The nets that the
+# router left in violations lose their wires and are routed again with the
+# nets that the repair touched.
+
+source flow/lib/design.tcl
+source flow/lib/checks.tcl
+source flow/dss_top/setup.tcl
+source flow/dss_top/corners.tcl
+
+# The repair aims a little past zero at both ends, in ps.
+set eco_setup_margin 5
+set eco_hold_margin  3
+
+set_thread_count $threads
+load_corners $repair_corners $build_dir/5_route.odb
+stage_hooks
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+set_dont_use [concat $::env(DONT_USE_CELLS) $weak_repeaters]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+proc extract_corners {stem} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $stem.spef
+    foreach corner $::repair_corners {
+        read_spef -corner $corner $stem.spef
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires before the repair
+# ----------------------------------------------------------------------------
+extract_corners $build_dir/5_eco.before
+report_corners $repair_corners $build_dir/5_eco.before
+
+# ----------------------------------------------------------------------------
+# Router violations
+# ----------------------------------------------------------------------------
+# Each net that the route stage's report names gives up its wires.
+set block [ord::get_db_block]
+set ripped {}
+set report [open $build_dir/5_route.drc.rpt]
+foreach line [split [read $report] \n] {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [lsearch -exact $ripped $name] >= 0} continue
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend ripped $name
+    }
+}
+close $report
+puts "eco: [llength $ripped] nets in router violations lose their wires: [lrange $ripped 0 9]"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Setup may buffer here: the worst late paths left by the route stage are
+# long wires (ports to the far beat copy, chain ends to scan_out ports, cut
+# controls to the far tiles).
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+set_dont_use $hold_cells
+detailed_placement
+check_legal_placement
+global_route -end_incremental -allow_congestion
+
+# ----------------------------------------------------------------------------
+# Detailed route of what the repair and the rip-up left open
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $build_dir/5_eco.drc.rpt \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+
+set antennas [check_antennas -report_file $build_dir/5_eco.antenna.rpt]
+puts "antenna: $antennas nets over the ratio"
+
+save_stage $build_dir/5_eco
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires after the repair
+# ----------------------------------------------------------------------------
+extract_corners $build_dir/5_eco
+report_corners $repair_corners $build_dir/5_eco
