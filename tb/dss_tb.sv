@@ -477,6 +477,11 @@ module dss_tb;
       READY_NEVER:  ready = 1'b0;
       default:      ready = 1'b1;
     endcase
+
+    // The result port is undefined from power-up until the core is in
+    // reset, so no result is taken before the first reset has ended.
+    if (!powered_up)
+      ready = 1'b0;
     res_ready <= ready;
     if (!ready)
       last_ready_low_cycle = cycle;
@@ -2448,6 +2453,7 @@ module dss_tb;
     cycle                     = 0;
     powered_up                = 1'b0;
     core_ready_seen           = 1'b0;
+    core_reset_stages         = 2'b00;
     core_in_reset             = 1'b1;
     last_core_reset_cycle     = 0;
     request_offering          = 1'b0;
