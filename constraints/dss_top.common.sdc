@@ -58,8 +58,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# rst_n is asserted asynchronously and released through the reset
-# synchronizer, so it has no clock of its own: it is bounded by one core
-# period and has no hold check.
+# rst_n is asynchronous to clk and enters the core through the two-stage
+# reset synchronizer, so it has no clock of its own: it is bounded by one
+# core period and has no hold check.
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -44,10 +44,8 @@ set_output_delay {*}$core -max 471.5 $core_scan_outputs
 
 # rst_n gets a clock reference only; the max delay in the common file is
 # its bound. The reference is the clock edge, not the mean arrival at the
-# registers: the port handshakes are masked by the synchronized reset, so
-# rst_n reaches req_ready, fill_ready, hdr_ready and res_valid through the
-# synchronizer's asynchronous clear, and the tree's latency is no part of
-# that asynchronous path.
+# registers, because rst_n is asynchronous and meets only the reset
+# synchronizer's first stage and its scan bypass cell.
 set_input_delay -clock clk -max 0 [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
 

@@ -54,19 +54,31 @@ with them.
 3.2 Resets and power-up
 -----------------------
 
-``rst_n`` resets the ``clk`` domain. It can be asserted asynchronously and is
-released inside the block through a two-stage synchronizer. ``hresetn`` resets
-the ``hclk`` domain and must be synchronous to ``hclk``, as AHB-Lite requires.
-Both resets use synchronous flops behind them, so the clocks must run while
-the resets are held: ``rst_n`` low for at least two ``clk`` edges and
-``hresetn`` low for at least one ``hclk`` edge. ``req_ready``, ``fill_ready``,
-``hdr_ready`` and ``res_valid`` are masked by the synchronized core reset, which
-falls asynchronously with ``rst_n``, so they drop in the cycle in which
-``rst_n`` falls, without waiting for a clock edge.
+``rst_n`` resets the ``clk`` domain. Both of its edges pass a two-stage
+synchronizer on ``clk``, so the core enters reset at the second ``clk`` edge
+that samples ``rst_n`` low and leaves it at the second edge that samples it
+high. ``hresetn`` resets the ``hclk`` domain and must be synchronous to
+``hclk``, as AHB-Lite requires. Both resets use synchronous flops behind them,
+so the clocks must run while the resets are held: ``rst_n`` low for at least
+two ``clk`` edges and ``hresetn`` low for at least one ``hclk`` edge.
+
+``req_ready``, ``fill_ready``, ``hdr_ready`` and ``res_valid`` are masked by
+the synchronized core reset. In functional operation they fall at the second
+edge that samples ``rst_n`` low and never between edges. A transfer at that
+edge or at the one before it is still taken. Requests and beats taken then
+are lost with the core's state, while a header write or a block write in
+progress can still reach the macros (interface specification, section 9.1).
+In scan mode a bypass cell drives the core reset from ``rst_n`` directly
+(section 6).
+
+The synchronizer stages have no reset, so from power-up until the second
+``clk`` edge at which ``rst_n`` is sampled low the four outputs are undefined.
+No neighbour may complete a transfer on them in that window.
 
 No order is needed between the two resets. At power-up:
 
-1. Supplies come up and both clocks start with both resets low.
+1. Supplies come up and both clocks start with both resets low. The window
+   above then ends at the second ``clk`` edge.
 2. ``rb_in_valid`` is driven to a defined value. The return bus has no reset
    and is defined two cycles later.
 3. The resets are released in either order. After the later of the two, the
@@ -179,6 +191,8 @@ The block relies on its neighbours for the following:
   on, and accepts ``rb_out_`` two cycles after ``rb_in_`` with no back-pressure.
 * The result consumer may hold ``res_ready`` low for any time. The block keeps
   its results and stops taking requests when its ten result credits are used.
+* The requester, the L1 control and the result consumer complete no
+  transfer in the power-up window of section 3.2.
 * The chip delivers both clocks during reset and meets the port budgets of
   section 4 at the block's pins.
 

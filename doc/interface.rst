@@ -16,7 +16,9 @@ clock at which valid and ready are both high. Once the sender raises valid it
 keeps valid high and the data unchanged until the transfer. Every ready that
 the block drives, and ``res_valid``, is a register or an AND of registers,
 masked by the synchronized core reset (section 9.1). On the result port the
-block follows the same rule as a sender.
+block follows the same rule as a sender, except at a core reset. When the
+core enters reset, ``res_valid`` falls at that edge without a transfer and the
+result is discarded.
 
 Edges and cycles are counted as follows. A request (or beat, or write) is
 transferred at edge E0, and cycle k is the time between edges Ek and Ek+1. A
@@ -35,10 +37,16 @@ seen from the block.
 Port              Dir  Width  Clock  Function
 ================  ===  =====  =====  ================================================
 clk               in   1             core clock
-rst_n             in   1      async  core reset, active low, asserted asynchronously
+rst_n             in   1      async  core reset, active low, sampled by two ``clk`` stages
 hclk              in   1             AHB-Lite clock
 hresetn           in   1      hclk   fabric reset, active low, synchronous to ``hclk``
 ================  ===  =====  =====  ================================================
+
+Both edges of ``rst_n`` pass a two-stage synchronizer on ``clk`` without an
+asynchronous clear. The core enters reset at the second edge that samples
+``rst_n`` low and leaves it at the second edge that samples it high (section
+9.1). In scan mode (``scan_mode`` = 1) a library AO22 cell drives the core
+reset from ``rst_n`` directly.
 
 2.2 Sample requests
 -------------------
@@ -243,8 +251,7 @@ slot       8:2     block slot
 
 Pixel (x, y) of a quadrant, column x and row y, lies at line bits
 24(4y + x)+23 : 24(4y + x). A line lies in set x_half XOR y_half at entry
-{slot, y_half}. Two different lines of one request are in the same set when
-their x_half XOR y_half bits are equal.
+{slot, y_half}.
 
 4 Sampling function
 ===================
@@ -454,10 +461,21 @@ ends.
 
 The core-side registers return a snapshot that is repeated every 5 to 11
 ``hclk`` cycles, and a read never returns one older than about 13 ``hclk``
-cycles (16 at most). They answer ERROR while the core is in reset or has not
-received its control values, and until the second snapshot after the register
-block has seen the core loaded. That lasts up to about 25 ``hclk`` cycles
-after ``hresetn`` rises or after a reload that follows a core reset.
+cycles (16 at most). They answer ERROR while the register block sees the
+core without its control values, which covers a core reset and the reload
+after it, and until the second snapshot after the register block has seen the
+core loaded. That lasts up to about 25 ``hclk`` cycles after ``hresetn`` rises
+or after a reload that follows a core reset.
+
+The register block learns of a core reset late. The core clears its loaded
+flag at E3 of section 9.1, one edge after it enters reset, and the flag
+crosses to ``hclk`` through a two-stage synchronizer. An access whose address
+phase is sampled at the third ``hclk`` edge after E3 or later answers ERROR,
+or from the fourth edge when the first stage samples the flag as it changes.
+That is 5 to 7.5 ns after E3, or up to 10 ns. An access sampled earlier
+answers OKAY with a snapshot taken before the reset. After the shortest core
+reset the core has already left reset when the ERROR responses begin, and
+they last until the reload that follows.
 
 7 Timing at the ports
 =====================
@@ -478,28 +496,33 @@ cycles.
    * - Request
      - Latency
      - ``res_valid`` from
-   * - One line read: one present line, two equal lines, or two lines in
-       different sets at ``LINE_READS`` = 2
+   * - One line read: one present line or two equal lines
      - 8
      - cycle 7
    * - No present line
      - 8
      - cycle 7
-   * - Two line reads
+   * - Two line reads: two different present lines, in either set
      - 9
      - cycle 8
-   * - Accepted at the edge after a two-read request
+   * - Accepted while the second read of a two-read request is pending
      - one more than above
      - one cycle later
 
-A two-read request has two different present lines, and at ``LINE_READS`` = 2
-these lie in the same set. A request accepted at the edge right after a
-two-read request is accepted while that request's second read is pending. It
-waits one cycle in the request input register, so back-to-back two-read
-requests take 10 cycles.
+The block reads one line per clock. A two-read request accepted at E0 reads
+in cycles 0 and 1, and ``req_ready`` is low in cycle 1. A request accepted at
+E1 is taken while the second read is pending. It waits one cycle in the
+request input register and starts its reads in cycle 2. When it is a two-read
+request itself, it reads in cycles 2 and 3 and lowers ``req_ready`` in cycle
+3, and a request accepted at E3 waits in the same way. Two two-read requests
+back to back therefore take 9 and 10 cycles. In a stream of two-read requests
+the block takes one at E0, E1, E3, E5 and so on. The first takes 9 cycles and
+every later one 10.
 
 Contention is a fill burst holding the banks, a two-read request ahead, a full
-credit count and result back-pressure. Only these add latency.
+credit count and result back-pressure. Only these add latency. A request that
+waits behind a second read counts as contended, so the 10 cycles of a
+two-read stream lie outside the bound.
 
 7.2 Request throughput
 ----------------------
@@ -509,24 +532,25 @@ and is high in a cycle when all of the following hold:
 
 * the core is out of reset and has received its control values,
 * the fill engine does not hold the banks (section 8),
-* the cycle is not cycle 1 of a two-read request,
+* the cycle is not the one in which a two-read request reads its second line,
 * the credit count allows another request (section 7.3).
 
 With ``res_ready`` high and no fills, one one-read request is taken every
-cycle, which gives 8 samples per clock. A two-read request takes two cycles.
-At ``LINE_READS`` = 1 every request with two different present lines is a
-two-read request, and a stream of them gives 4 samples per clock.
+cycle, which gives 8 samples per clock. A two-read request takes two cycles,
+so a stream of two-read requests is taken at one per two clocks, or 4 samples
+per clock. The rate of 8 samples per clock therefore holds only for requests
+whose present quads name one line.
 
 7.3 Results and credits
 -----------------------
 
 ``res_valid`` is high while the result FIFO holds a result and the core is
-loaded. ``res_data`` and ``res_tag`` stay unchanged while ``res_valid`` is high
-and ``res_ready`` low. The result FIFO has 10 entries, an output register and
-nine behind it. The credit count keeps the requests in flight plus the results
-held at 10 at most, so at no time are more than 10 requests accepted whose
-results have not yet been transferred. With ``res_ready`` high the credit
-count never holds ``req_ready`` low.
+out of reset and loaded. ``res_data`` and ``res_tag`` stay unchanged while
+``res_valid`` is high and ``res_ready`` low. The result FIFO has 10 entries, an
+output register and nine behind it. The credit count keeps the requests in
+flight plus the results held at 10 at most, so at no time are more than 10
+requests accepted whose results have not yet been transferred. With
+``res_ready`` high the credit count never holds ``req_ready`` low.
 
 7.4 Fill beats
 --------------
@@ -589,15 +613,16 @@ with their outcome at the ports.
        ``hdr_ready``.
    * - Header writes to one slot
      - Writes take effect in acceptance order. Every accepted write reaches
-       the store.
+       the store, except around a core reset (section 9.1).
    * - Header read and header write in one cycle
      - The fill engine's read wins the store's port, and the write waits in
        the block's header write register with ``hdr_ready`` low. A burst read
        of the same slot takes the waiting write's data.
-   * - Two lines of a request in one set
-     - At ``LINE_READS`` = 2 the request reads twice and ``res_valid`` comes
-       one cycle later (section 7.1). ``req_ready`` is low in cycle 1. A
-       request accepted at E1 waits one cycle and completes one cycle later.
+   * - Two different lines of a request
+     - The request reads twice, in consecutive cycles, whatever the sets of
+       its lines, and ``res_valid`` comes one cycle later (section 7.1).
+       ``req_ready`` is low in the cycle of the second read. A request
+       accepted at E1 waits one cycle and completes one cycle later.
    * - Equal line addresses
      - The line is read once and the request is a one-read request.
    * - Results under back-pressure
@@ -622,18 +647,31 @@ with their outcome at the ports.
 9.1 Core reset alone
 --------------------
 
-While ``rst_n`` is low and for two ``clk`` edges after it rises, the core is
-in reset. The pipelines, the result FIFO, the error flags and the counters are
-cleared. ``req_ready``, ``fill_ready``, ``hdr_ready`` and ``res_valid`` are
-ANDed with the synchronized core reset, which falls asynchronously with
-``rst_n``, so all four are low from the cycle in which ``rst_n`` falls and no
-port takes a transfer in that cycle. Results of requests accepted before the reset and not
-yet transferred are discarded. A burst cut by the reset is abandoned, and a
-later beat of it offered after the reset is a stray beat.
+``rst_n`` is sampled at each rising edge of ``clk`` and passes two stages.
+If edge E1 is the first to sample it low, the core is in reset from edge E2
+until the second edge that samples it high. ``rst_n`` must stay low for at
+least two edges. ``req_ready``, ``fill_ready``, ``hdr_ready`` and
+``res_valid`` are ANDed with the synchronized core reset, so all four are low
+from E2 on and no port takes a transfer while the core is in reset.
+Transfers at E1 and E2 are taken as usual. The core's state is cleared at E3,
+which covers the pipelines, the result FIFO, the error flags and the
+counters. Requests and beats taken at E1 and E2 are lost with it, and results
+of requests accepted before the reset and not transferred by E2 are
+discarded. A burst cut by the reset is abandoned, and a later beat of it
+offered after the reset is a stray beat.
 
 The line banks and the header store are not cleared. Every slot keeps the
-last value written to it, except that a header write or block write in
-progress when ``rst_n`` falls may or may not take effect.
+last value written to it, apart from the writes below.
+
+* A header write taken at E1 or E2 can still reach the store, because the
+  store's port is driven from the header write register, which is cleared
+  only at E3. The write is lost when a burst's header read holds the port
+  until then. An earlier write still waiting in that register behaves the
+  same way.
+* A block whose top lines (y_half = 0) are written at E3 keeps the old
+  contents of its bottom lines (y_half = 1), because the bottom write would
+  follow in cycle 3 and its strobe is cleared at E3. Blocks written earlier
+  are complete, and later blocks of the burst are not written.
 
 After the reset the core asks for its control values. The register block sends
 CONTROL and CLEAR_VALUE as they stand on the ``hclk`` side, and ``req_ready``
@@ -667,11 +705,21 @@ core's readies rise.
 An AHB-Lite transfer in the first cycle after ``hresetn`` rises is taken. A
 request, beat or header write offered in the first cycle after the core reset
 ends waits, with its ready low, until the control values have arrived, and is
-then taken. No port takes a transfer while the logic behind it is in reset,
-including the cycle in which its reset is asserted.
+then taken. The ``clk`` ports take no transfer from E2 of section 9.1, the
+second edge that samples ``rst_n`` low, until the control values have
+arrived. Transfers at E1 and E2 are taken and then handled as section 9.1
+gives, so a sender that must not lose a transfer keeps its valid low from the
+cycle in which ``rst_n`` falls. An AHB-Lite access whose address phase is
+sampled while ``hresetn`` is low answers OKAY and has no effect.
 
 9.4 Power-up
 ------------
+
+The two synchronizer stages of ``rst_n`` have no reset. After power-up,
+``req_ready``, ``fill_ready``, ``hdr_ready`` and ``res_valid`` are therefore
+undefined until the second ``clk`` edge at which ``rst_n`` is sampled low, and
+a result offered before then belongs to no request. The neighbours must
+complete no transfer on these ports before that edge.
 
 The line banks and header store hold unknown values after power-up. Headers
 must be written and blocks filled before they are sampled. The return bus
