@@ -131,8 +131,9 @@ if {[llength $tiles] != 8 || [llength $banks] != 12 || [llength $headers] != 1} 
 # Arrangement and orientation
 # ----------------------------------------------------------------------------
 # West tiles 0 to 3 R0 against the west edge, east tiles 4 to 7 MY against
-# the east edge, row k above row k + 1. Set 0 banks R0 in one column under
-# the header, bank m above bank m + 1, set 1 banks MY abutting their backs.
+# the east edge, row k above row k + 1. Set 0 banks R0 in one column, bank
+# m above bank m + 1, set 1 banks MY abutting their backs. The header store
+# stands R0 west of the column and above it.
 set bad {}
 for {set index 0} {$index < 8} {incr index} {
     set inst [block_named "u_tile_$index\$"]
@@ -159,9 +160,10 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 set header [lindex $headers 0]
-set column_x [[$header getBBox] xMin]
+set column_x [[[block_named "u_bank_s0_m0\[^0-9\]"] getBBox] xMin]
 set previous_bottom [[$header getBBox] yMin]
-if {[$header getOrient] ne "R0" || ![string match *u_header* [$header getName]]} {
+if {[$header getOrient] ne "R0" || ![string match *u_header* [$header getName]] ||
+    [[$header getBBox] xMax] > $column_x} {
     lappend bad "[$header getName] [$header getOrient]"
 }
 for {set index 0} {$index < 6} {incr index} {
@@ -178,7 +180,7 @@ for {set index 0} {$index < 6} {incr index} {
     set previous_bottom [$box yMin]
 }
 verdict [expr {![llength $bad]}] "orientation" \
-    "tiles R0 west and MY east, set 0 R0 under the header, set 1 MY back to back, [llength $bad] faults [lrange $bad 0 2]"
+    "tiles R0 west and MY east, header R0 over set 0 R0, set 1 MY back to back, [llength $bad] faults [lrange $bad 0 2]"
 
 # ----------------------------------------------------------------------------
 # Outline and channels

@@ -63,17 +63,30 @@ lassign [master_size fakeram7_256x32] header_width header_height
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The height is the taller of the tile stack and the set 0 column (header
-# and six banks), plus the strips. The width follows from the aspect, or
-# from the narrowest strips where that is wider.
+# The outline was fixed at RTL freeze. The bank column (six banks and the
+# gaps between them) stands on the south strip, the tile stack is centred on
+# it, and the logic strips take the width that is left.
+lassign $die_outline die_width die_height
 set stack_height  [expr {4 * $tile_height + 3 * $channel}]
-set column_height [expr {$header_height + 6 * $bank_height + 5 * $bank_gap + 2 * $halo_y}]
-set die_height [snap_up [expr {$south_strip + max($stack_height, $column_height) + $north_strip}] $row_height]
 
-set spine_width [expr {2 * $bank_width}]
-set width_min   [expr {2 * $tile_width + 2 * $logic_strip_min + $spine_width}]
-set die_width   [snap_up [expr {max($width_min, $die_height / $aspect)}] $site_width]
-set logic_strip [expr {($die_width - 2 * $tile_width - $spine_width) / 2.0}]
+# The gaps between the banks take the height that is left below the header
+# store, which stands beside the column's top in the north strip, in whole
+# rows. Taller gaps put bank s0_m0's upper pins beside the store, and the
+# west strip's north end then held half of the overflow (run 019).
+set bank_gap [expr {floor(($die_height - $header_height - $halo_y - $south_strip - $halo_y - 6 * $bank_height)
+                          / 5.0 / $row_height + 1e-6) * $row_height}]
+if {$bank_gap < $bank_gap_min} {
+    error "floorplan: bank gaps of $bank_gap um, less than $bank_gap_min um"
+}
+set column_height [expr {6 * $bank_height + 5 * $bank_gap + 2 * $halo_y}]
+set spine_width   [expr {2 * $bank_width}]
+set logic_strip   [expr {($die_width - 2 * $tile_width - $spine_width) / 2.0}]
+if {$logic_strip < $logic_strip_min} {
+    error "floorplan: logic strips of $logic_strip um in a die $die_width um wide"
+}
+if {$south_strip + max($stack_height, $column_height) + $north_strip > $die_height} {
+    error "floorplan: the column or the tile stack does not fit a die $die_height um high"
+}
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -90,11 +103,13 @@ puts [format "floorplan: die %.3f x %.3f um, aspect %.3f, logic strips %.3f um, 
 # Macros
 # ----------------------------------------------------------------------------
 # Set 0 stands R0 with its pins facing the west strip and set 1 MY facing the
-# east strip, back to back. The header store heads the set 0 column, which
-# hangs from the north strip.
-set spine_x    [expr {$tile_width + $logic_strip}]
-set column_top [expr {$die_height - $north_strip - $halo_y}]
-set bank_top   [expr {$column_top - $header_height}]
+# east strip, back to back. The header store stands R0 in the north strip
+# over the west logic strip, with its pins facing the fill engine. Heading
+# the set 0 column, it would have made the column 42 um taller than the
+# outline allows with the bank gaps. It keeps a halo and a pin lane clear of
+# the column's edge, where the top pins of bank s0_m0 are reached on M4.
+set spine_x  [expr {$tile_width + $logic_strip}]
+set bank_top [expr {$south_strip + $halo_y + 6 * $bank_height + 5 * $bank_gap}]
 
 foreach inst [instances_of fakeram_256x64] {
     if {![regexp {u_bank_s([01])_m([0-5])} [$inst getName] -> set index]} {
@@ -115,7 +130,12 @@ if {[llength $headers] != 1 || ![string match *u_header* [[lindex $headers 0] ge
     error "floorplan: header store not found"
 }
 set header [lindex $headers 0]
-place_macro -macro_name [$header getName] -location [list $spine_x $bank_top] -orientation R0
+set header_x [expr {$spine_x - $halo_x - $pin_lane - $header_width}]
+set header_y [expr {$die_height - $halo_y - $header_height}]
+if {$header_x < $tile_width + $halo_x} {
+    error "floorplan: no room for the header store beside the column"
+}
+place_macro -macro_name [$header getName] -location [list $header_x $header_y] -orientation R0
 $header setPlacementStatus FIRM
 
 # ----------------------------------------------------------------------------
@@ -554,8 +574,8 @@ foreach inst [concat $tiles [instances_of fakeram_256x64] $headers] {
         set x_high [expr {[microns [$box xMin]] - $halo_x}]
         set x_low  [expr {$x_high - $pin_lane}]
     }
-    create_blockage -soft -region [list $x_low [expr {[microns [$box yMin]] - $halo_y}] \
-        $x_high [expr {[microns [$box yMax]] + $halo_y}]]
+    create_blockage -soft -region [list $x_low [expr {max(0.0, [microns [$box yMin]] - $halo_y)}] \
+        $x_high [expr {min($die_height, [microns [$box yMax]] + $halo_y)}]]
 }
 
 save_stage $build_dir/2_floorplan

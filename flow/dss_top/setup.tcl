@@ -38,17 +38,21 @@ set channel_max     12.0
 
 # Logic strip between a tile's spine edge and the macro pins: read-data
 # registers, write-data muxes and hold buffers for about 400 macro pins a
-# side, and M3 tracks for the buses along the spine. It widens to bring the
-# outline to its aspect where the macro column sets the height.
+# side, and M3 tracks for the buses along the spine. It takes the width
+# that the outline leaves.
 set logic_strip_min 6.48
+
+# Outline fixed at RTL freeze (plan, section 16), 1.600:1
+set die_outline     {204.714 327.510}
 set aspect          1.6
 
 # Wire gaps between the banks of each column. Only M6 crosses a bank, and
 # the line bus, the bank read data, the write data and the return groups
 # that cross the spine overflowed it beside tile rows 1 and 2 at LINE_READS
-# = 1 (run 014). Each gap of 15 rows adds M2, M4 and M6 tracks across both
-# columns and holds no cells.
-set bank_gap        4.05
+# = 1 (run 015). The gaps hold no cells and share the height that the
+# outline leaves above the column; 15 rows each was the least tried (run
+# 016).
+set bank_gap_min    4.05
 
 # Halos: M4 pin access beside macros and tiles, two rows above and below.
 # The two macro columns abut back to back, where no pins face.
