@@ -1877,6 +1877,19 @@ module dss_tb;
   // ---------------------------------------------------------------------------
   // isolated
   // ---------------------------------------------------------------------------
+  // True when the four taps from (position % 3, position / 3) hold four
+  // different texels
+  function automatic bit taps_distinct(line_t line, int position);
+    pixel_t texel [4];
+    for (int t = 0; t < 4; t++)
+      texel[t] = line_texel(line, position % 3 + t % 2, position / 3 + t / 2);
+    for (int a = 0; a < 4; a++)
+      for (int b = a + 1; b < 4; b++)
+        if (texel[a] == texel[b])
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic run_isolated();
     logic [31:0] headers [$];
     logic [2:0]  widths [8];
@@ -1884,6 +1897,12 @@ module dss_tb;
     logic [8:0]  line;
     pixel_t      texel;
     logic [31:0] references [$];
+    logic [1:0]  tap_x;
+    logic [1:0]  tap_y;
+    int          position;
+    int          far_samples;
+    logic [7:0]  far_u [5] = '{8'd1, 8'd2, 8'd1, 8'd3, 8'd7};
+    logic [7:0]  far_v [5] = '{8'd1, 8'd2, 8'd5, 8'd2, 8'd1};
 
     power_up(1'b1);
     ready_mode = READY_ALWAYS;
@@ -1952,6 +1971,33 @@ module dss_tb;
       queue_request(request, i % 4);
     end
     wait_idle();
+
+    // Smallest weight sums: an equal compare passes the far tap alone, with
+    // u * v of 1 and 4 to 7
+    far_samples = 0;
+    for (int i = 0; i < 5; i++) begin
+      line    = 9'(80 + 3 * i);
+      request = '0;
+      request = request_set_lines(request, next_tag(), CMP_EQUAL, line, 1'b1, line, 1'b1);
+      for (int s = 0; s < 8; s++) begin
+        position = s;
+        for (int k = 8; k >= 0; k--)
+          if (taps_distinct(model.line_data[line], (s + k) % 9))
+            position = (s + k) % 9;
+        if (taps_distinct(model.line_data[line], position))
+          far_samples++;
+        tap_x   = 2'(position % 3);
+        tap_y   = 2'(position / 3);
+        texel   = line_texel(model.line_data[line], int'(tap_x) + 1, int'(tap_y) + 1);
+        request = request_set_sample(request, s, 1'b1, 0, stimulus.reference_exact(texel),
+                                     far_u[i], far_v[i], tap_x, tap_y);
+      end
+      queue_request(request, 2);
+    end
+    wait_idle();
+    $display("small weight sums: %0d of 40 samples pass one tap alone", far_samples);
+    if (far_samples < 20)
+      report_error($sformatf("bench: only %0d samples of the small weight sums pass one tap alone", far_samples));
 
     // Absent samples right after non-zero results (R11)
     for (int i = 0; i < 12; i++) begin
@@ -2232,6 +2278,9 @@ module dss_tb;
     logic [31:0] data;
     logic [31:0] headers [$];
     logic [2:0]  widths [8];
+    logic [31:0] count_before;
+    int          first_error;
+    int          reset_cycle;
 
     power_up(1'b0);
     ready_mode = READY_ALWAYS;
@@ -2319,6 +2368,51 @@ module dss_tb;
     wait_core_ready();
     model.clear_value = 24'h45_6789;
     check_core_registers();
+
+    // Reads straight through a core reset (interface section 6.3). OKAY
+    // answers ahead of the first ERROR must carry the count from before the
+    // reset, and later ones the cleared count. Each reset follows the release
+    // of the one before by 202 cycles, so the resets step by two cycles
+    // through the snapshot handshake.
+    reset_cycle = cycle + 200;
+    for (int trial = 0; trial < 10; trial++) begin
+      for (int i = 0; i <= trial % 4; i++)
+        queue_request(stimulus.random_request(next_tag(), 1'b0, 1'b0));
+      wait_idle();
+      wait_hclk(18);
+      count_before = requests_accepted;
+      if (cycle > reset_cycle - 24)
+        report_error($sformatf("bench: reads across core reset %0d start late", trial));
+      while (cycle < reset_cycle - 24)
+        @(posedge clk);
+
+      items.delete();
+      for (int i = 0; i < 32; i++)
+        items.push_back(ahb_item(1'b0, ADDR_REQ_COUNT));
+      fork
+        ahb_run(items, results);
+        begin
+          while (cycle < reset_cycle)
+            @(posedge clk);
+          core_reset_assert(0.1);
+          wait_clk(2);
+          core_reset_release();
+          reset_cycle = cycle + 202;
+        end
+      join
+      wait_core_ready();
+
+      first_error = results.size();
+      for (int i = results.size() - 1; i >= 0; i--)
+        if (results[i].resp === 1'b1)
+          first_error = i;
+      if (first_error == results.size() || results[results.size() - 1].resp !== 1'b0)
+        report_error($sformatf("reads across core reset %0d: no ERROR, or no OKAY after it", trial));
+      foreach (results[i])
+        if (results[i].resp === 1'b0 && results[i].rdata !== ((i < first_error) ? count_before : 32'd0))
+          report_error($sformatf("read %0d across core reset %0d: REQ_COUNT %0d, expected %0d",
+                                 i, trial, results[i].rdata, (i < first_error) ? count_before : 32'd0));
+    end
 
     // Counters and flags after traffic
     for (int r = 0; r < 8; r++)
