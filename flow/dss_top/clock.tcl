@@ -136,6 +136,19 @@ report_corners $repair_corners $build_dir/4_cts.tree
 unset_dont_use $port_buffer
 buffer_ports -buffer_cell $port_buffer
 set_dont_use $port_buffer
+
+# Later repairs may not take a port's buffer away: setup repair on the
+# routed top removed 24 of them, and fill_data pins then met logic directly
+# (run 018).
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -11,9 +11,12 @@ source flow/lib/checks.tcl
 source flow/dss_top/setup.tcl
 source flow/dss_top/corners.tcl
 
-# The repair aims a little past zero at both ends, in ps.
+# Setup aims a little past zero, in ps. Hold is repaired where it fails
+# only: at a margin of 0 or more the repair also pads every end that meets
+# hold narrowly, which put 711 hold cells on a route whose hold was met and
+# cost 113 ps of setup (run 021).
 set eco_setup_margin 5
-set eco_hold_margin  3
+set eco_hold_margin  -0.5
 
 set_thread_count $threads
 load_corners $repair_corners $build_dir/5_route.odb
@@ -38,6 +41,8 @@ proc extract_corners {stem} {
 # ----------------------------------------------------------------------------
 extract_corners $build_dir/5_eco.before
 report_corners $repair_corners $build_dir/5_eco.before
+set setup_before [worst_slack -max]
+set hold_before  [worst_slack -min]
 
 # ----------------------------------------------------------------------------
 # Router violations
@@ -60,6 +65,34 @@ foreach line [split [read $report] \n] {
 }
 close $report
 puts "eco: [llength $ripped] nets in router violations lose their wires: [lrange $ripped 0 9]"
+
+# A routed database that meets setup and hold and has no router violation
+# passes through unchanged. Its files are copied, since extraction has
+# dropped the router's patches from the one in memory.
+if {$setup_before >= 0 && $hold_before >= 0 && ![llength $ripped]} {
+    puts [format "eco: setup %.1f ps and hold %.1f ps met, nothing to repair" $setup_before $hold_before]
+    foreach suffix {odb def v} {
+        file copy -force $build_dir/5_route.$suffix $build_dir/5_eco.$suffix
+    }
+    file copy -force $build_dir/5_eco.before.spef $build_dir/5_eco.spef
+    foreach suffix {summary.rpt setup.rpt hold_ss.rpt hold_ff.rpt} {
+        file copy -force $build_dir/5_eco.before.$suffix $build_dir/5_eco.$suffix
+    }
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Fences
+# ----------------------------------------------------------------------------
+# The return-bus stages are fenced for placement only. On extracted wires
+# their rb_in paths still need hold cells, which found no room inside the
+# fences (run 021), so the fences go and the cells stand beside them.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -419,12 +419,14 @@ proc pin_centre_x {inst pin} {
     expr {([$box xMin] + [$box xMax]) / 2}
 }
 
-# The flops have only QN, and an inverter beside each drives the four tiles
-# and the flop's own hold path. It is sized once for the four loads and
-# about 200 um of M7, and neither it nor its net is repaired: slew repair put
-# a repeater for each tile in the channels and the strips, and the beat ran
-# along channel 0 to reach them. Until the chains are stitched, each scan
-# input is tied to its own flop's output.
+# The flops have only QN, and an inverter beside each drives the first tile
+# and the flop's own hold path. A repeater in each channel then drives the
+# next tile down. Inverters, repeaters and their nets are kept from repair:
+# slew repair put its repeaters in the channels and strips away from the
+# pins, and the beat ran along channel 0 to reach them; with one inverter
+# for all four tiles the slew at the far pins reached 0.82 ns against
+# 0.32 ns (run 018). Until the chains are stitched, each scan input is tied
+# to its own flop's output.
 proc beat_driver {flop} {
     set loads {}
     foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
@@ -448,12 +450,127 @@ proc beat_driver {flop} {
     }
     $driver swapMaster [[ord::get_db] findMaster $::beat_driver_cell]
     $driver setDoNotTouch 1
-    $net setDoNotTouch 1
+    lappend ::kept_nets $net
     return $driver
 }
 
-# Rows of the band, lowest first, with the cells already in them
-set site_dbu  [expr {round($site_width * $dbu)}]
+# Cells of a row band stand at the x of the pin they serve: each item, a
+# list of cells placed side by side, goes to the row of the band where it
+# lands nearest its target, past the cells and fences already there. Rows
+# are counted from y_start, upwards or downwards.
+proc place_by_pin {items y_start rows step x_low x_high {leftwards 0}} {
+    set row_dbu  [expr {round($::row_height * $::dbu)}]
+    set site_dbu [expr {round($::site_width * $::dbu)}]
+    for {set k 0} {$k < $rows} {incr k} {
+        set y($k) [expr {$y_start + $step * $k * $row_dbu}]
+        set taken($k) {}
+    }
+    foreach row [$::block getRows] {
+        for {set k 0} {$k < $rows} {incr k} {
+            if {[lindex [$row getOrigin] 1] == $y($k)} {
+                set orient($k) [$row getOrient]
+            }
+        }
+    }
+    set obstacles {}
+    foreach inst [$::block getInsts] {
+        if {[$inst isPlaced]} {
+            lappend obstacles [$inst getBBox]
+        }
+    }
+    # A fence at either end of the rows shortens them, so that the cells
+    # whose pins lie beside it stand next to it.
+    set y_low  [expr {min($y(0), $y([expr {$rows - 1}]))}]
+    set y_high [expr {max($y(0), $y([expr {$rows - 1}])) + $row_dbu}]
+    foreach region [$::block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend obstacles $box
+            if {[$box yMin] >= $y_high || [$box yMax] <= $y_low} continue
+            if {[$box xMin] <= $x_low && [$box xMax] > $x_low} {
+                set x_low [$box xMax]
+            }
+            if {[$box xMax] >= $x_high && [$box xMin] < $x_high} {
+                set x_high [$box xMin]
+            }
+        }
+    }
+    for {set k 0} {$k < $rows} {incr k} {
+        if {![info exists orient($k)]} {
+            error "floorplan: no row at y [microns $y($k)]"
+        }
+        foreach box $obstacles {
+            if {[$box yMin] < $y($k) + $row_dbu && [$box yMax] > $y($k)} {
+                lappend taken($k) [list [$box xMin] [$box xMax]]
+            }
+        }
+        set taken($k) [lsort -integer -index 0 $taken($k)]
+    }
+    # Rows fill from the end away from a fence: rightwards by default, or
+    # leftwards where the fence stands at the right end.
+    for {set k 0} {$k < $rows} {incr k} {
+        set free($k) [expr {$leftwards ? $x_high : $x_low}]
+    }
+    set moved 0.0
+    set order [expr {$leftwards ? "-decreasing" : "-increasing"}]
+    foreach item [lsort -real $order -index 0 $items] {
+        set target [lindex $item 0]
+        set cells  [lrange $item 1 end]
+        set width 0
+        foreach inst $cells {
+            incr width [[$inst getMaster] getWidth]
+        }
+        set target [expr {min(max($target - $width / 2, $x_low), $x_high - $width)}]
+        set best ""
+        for {set k 0} {$k < $rows} {incr k} {
+            if {$leftwards} {
+                set x [expr {int(floor(double(min($target + $width, $free($k))) / $site_dbu)) * $site_dbu - $width}]
+                foreach span [lsort -integer -decreasing -index 0 $taken($k)] {
+                    lassign $span low high
+                    if {$x < $high && $x + $width > $low} {
+                        set x [expr {int(floor(double($low) / $site_dbu)) * $site_dbu - $width}]
+                    }
+                }
+                if {$x < $x_low} continue
+            } else {
+                set x [expr {int(ceil(double(max($target, $free($k))) / $site_dbu)) * $site_dbu}]
+                foreach span $taken($k) {
+                    lassign $span low high
+                    if {$x < $high && $x + $width > $low} {
+                        set x [expr {int(ceil(double($high) / $site_dbu)) * $site_dbu}]
+                    }
+                }
+                if {$x + $width > $x_high} continue
+            }
+            if {$best eq "" || abs($x - $target) < abs([lindex $best 1] - $target)} {
+                set best [list $k $x]
+            }
+        }
+        if {$best eq ""} {
+            error "floorplan: no room in the rows from y [microns $y_start] for [[lindex $cells 0] getName]"
+        }
+        lassign $best k x
+        set free($k) [expr {$leftwards ? $x : $x + $width}]
+        set moved [expr {$moved + abs($x - $target)}]
+        foreach inst $cells {
+            $inst setOrient $orient($k)
+            $inst setLocation $x $y($k)
+            $inst setPlacementStatus FIRM
+            incr x [[$inst getMaster] getWidth]
+        }
+    }
+    return [expr {[microns $moved] / [llength $items]}]
+}
+
+proc tile_named {index} {
+    foreach inst [instances_of dss_tile] {
+        if {[string match *u_tile_$index [$inst getName]]} {
+            return $inst
+        }
+    }
+    error "floorplan: no u_tile_$index"
+}
+
+set row_dbu   [expr {round($row_height * $dbu)}]
 set band_low  [expr {round([snap_up [expr {[microns [[tile_box 0] yMax]] + $halo_y}] $row_height] * $dbu)}]
 set beat_area 0.0
 foreach entry $beat_cells(0) {
@@ -461,86 +578,62 @@ foreach entry $beat_cells(0) {
     set beat_area [expr {$beat_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set band_rows [expr {int(ceil($beat_area / $beat_density / $tile_width / $row_height))}]
-foreach row [$block getRows] {
-    set y [lindex [$row getOrigin] 1]
-    set k [expr {($y - $band_low) / round($row_height * $dbu)}]
-    if {$y >= $band_low && $k < $band_rows} {
-        set row_orient($k) [$row getOrient]
-    }
-}
-for {set k 0} {$k < $band_rows} {incr k} {
-    if {![info exists row_orient($k)]} {
-        error "floorplan: no row $k in the beat band"
-    }
-    set taken($k) {}
-}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set k [expr {([$box yMin] - $band_low) / round($row_height * $dbu)}]
-    if {[$box yMin] >= $band_low && $k < $band_rows && [$inst isPlaced]} {
-        lappend taken($k) [list [$box xMin] [$box xMax]]
-    }
-}
+set repeater_master [[ord::get_db] findMaster $beat_repeater_cell]
+set kept_nets {}
 
-foreach column {0 1} side {west east} top_tile {0 4} {
+foreach column {0 1} side {west east} first_tile {0 4} {
     if {![info exists beat_cells($column)] || [llength $beat_cells($column)] != 512} {
         error "floorplan: beat copy $column does not have 512 flops"
     }
-    set tile [lindex [instances_of dss_tile] 0]
-    foreach inst [instances_of dss_tile] {
-        if {[string match *u_tile_$top_tile [$inst getName]]} {
-            set tile $inst
-        }
-    }
     set x_low  [expr {$side eq "west" ? 0 : round(($die_width - $tile_width) * $dbu)}]
     set x_high [expr {$x_low + round($tile_width * $dbu)}]
-    set wanted {}
+
+    # Copy flops and their inverters over the column
+    set items {}
     foreach entry $beat_cells($column) {
         lassign $entry bit inst
         set driver [beat_driver $inst]
-        set width [expr {[[$inst getMaster] getWidth] + [[$driver getMaster] getWidth]}]
-        set x [expr {[pin_centre_x $tile "beat_data\[[expr {$bit % 512}]\]"] - $width / 2}]
-        lappend wanted [list $x $width $inst $driver]
+        set pin "beat_data\[[expr {$bit % 512}]\]"
+        lappend items [list [pin_centre_x [tile_named $first_tile] $pin] $inst $driver]
+        set chain($column,$bit) [list $driver $pin]
     }
-    for {set k 0} {$k < $band_rows} {incr k} {
-        set free($k) $x_low
-    }
-    set moved 0.0
-    foreach entry [lsort -real -index 0 $wanted] {
-        lassign $entry target width inst driver
-        set target [expr {min(max($target, $x_low), $x_high - $width)}]
-        set best ""
-        for {set k 0} {$k < $band_rows} {incr k} {
-            set x [expr {max($target, $free($k))}]
-            set x [expr {int(ceil(double($x) / $site_dbu)) * $site_dbu}]
-            foreach span [lsort -integer -index 0 $taken($k)] {
-                lassign $span low high
-                if {$x < $high && $x + $width > $low} {
-                    set x [expr {int(ceil(double($high) / $site_dbu)) * $site_dbu}]
-                }
-            }
-            if {$x + $width > $x_high} continue
-            if {$best eq "" || abs($x - $target) < abs([lindex $best 1] - $target)} {
-                set best [list $k $x]
-            }
-        }
-        if {$best eq ""} {
-            error "floorplan: no room in the beat band for [$inst getName]"
-        }
-        lassign $best k x
-        set y [expr {$band_low + $k * round($row_height * $dbu)}]
-        $inst setOrient $row_orient($k)
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        $driver setOrient $row_orient($k)
-        $driver setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
-        $driver setPlacementStatus FIRM
-        set free($k) [expr {$x + $width}]
-        set moved [expr {$moved + abs($x - $target)}]
-    }
+    set offset [place_by_pin $items $band_low $band_rows 1 $x_low $x_high]
     puts [format "floorplan: beat copy %s in %d rows from y %.3f um, mean offset from its pin %.3f um" \
-        $side $band_rows [microns $band_low] [expr {[microns $moved] / 512}]]
+        $side $band_rows [microns $band_low] $offset]
+
+    # One repeater in each channel, above the north pin of the tile below,
+    # drives that tile and the next repeater.
+    for {set row 1} {$row < 4} {incr row} {
+        set tile [tile_named [expr {$first_tile + $row}]]
+        set items {}
+        foreach entry $beat_cells($column) {
+            lassign $entry bit inst
+            lassign $chain($column,$bit) source pin
+            set source_net [[$source findITerm Y] getNet]
+            set repeater [odb::dbInst_create $block $repeater_master "beat_repeater_${side}_${row}_$bit"]
+            set net [odb::dbNet_create $block "beat_${side}_${row}_$bit"]
+            [$repeater findITerm A] connect $source_net
+            [$repeater findITerm Y] connect $net
+            foreach later [lrange {0 1 2 3} $row end] {
+                set iterm [[tile_named [expr {$first_tile + $later}]] findITerm $pin]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $repeater setDoNotTouch 1
+            lappend kept_nets $net
+            set chain($column,$bit) [list $repeater $pin]
+            lappend items [list [pin_centre_x $tile $pin] $repeater]
+        }
+        set channel_low [expr {round([snap_up [expr {[microns [[$tile getBBox] yMax]] + $halo_y}] $row_height] * $dbu)}]
+        set offset [place_by_pin $items $channel_low $repeater_rows 1 $x_low $x_high [expr {$side eq "east"}]]
+        puts [format "floorplan: beat repeaters %s above tile %d, mean offset from its pin %.3f um" \
+            $side [expr {$first_tile + $row}] $offset]
+    }
 }
+foreach net $kept_nets {
+    $net setDoNotTouch 1
+}
+global_connect
 
 # ----------------------------------------------------------------------------
 # Channel keep-outs

@@ -76,6 +76,8 @@ set stage_density   0.5
 # strip over its column, sized for this density.
 set beat_density    0.5
 set beat_driver_cell INVx8_ASAP7_75t_L
+set beat_repeater_cell BUFx4f_ASAP7_75t_L
+set repeater_rows   12
 
 # ----------------------------------------------------------------------------
 # Scan
