@@ -110,10 +110,30 @@ foreach entry $memories {
     if {$best eq ""} {
         error "clock: no ungated leaf for [$inst getName]"
     }
-    $pin connect $best
+
+    # Each macro's clock pin (25 fF) gets a buffer of its own beside it, so
+    # that the leaf carries one buffer input instead. Hung straight on the
+    # leaves, two bank pins took one leaf to 70 fF, and 31 clock pins had 61
+    # to 101 ps of slew at the typical corner against sign-off's 60 ps (run
+    # 021).
+    set name [string map {. _ / _} [$inst getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] clkbuf_$name]
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+    set x [expr {[$box xMin] + $side * round(($halo_x + $pin_lane) * [$block getDbUnitsPerMicron])}]
+    $buffer setLocation $x [$box yMin]
+    $buffer setPlacementStatus PLACED
     puts [format "clock: %-24s on %-28s %.1f um from its driver" [$inst getName] [$best getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+global_connect
+detailed_placement
+check_legal_placement
 
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree

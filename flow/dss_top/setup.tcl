@@ -122,6 +122,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew    30
 set memory_masters    {fakeram_256x64 fakeram7_256x32}
 set memory_clock_pin  clk
+set memory_clock_buffer BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Timing repair
