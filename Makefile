@@ -96,7 +96,8 @@ route-tile: $(TILE)/5_route.odb
 final-tile: $(TILE)/6_final.odb
 gds-tile: $(TILE)/6_final.gds
 picture-tile: doc/figures/dss_tile.png
-abstract-tile: $(TILE)/dss_tile.lef $(TILE)/dss_tile_ss.lib $(TILE)/dss_tile_tt.lib $(TILE)/dss_tile_ff.lib
+abstract-tile: $(TILE)/dss_tile.lef $(TILE)/dss_tile_ss.lib $(TILE)/dss_tile_tt.lib $(TILE)/dss_tile_ff.lib \
+               $(TILE)/dss_tile.pins
 equivalence-tile: $(TILE)/equivalence/passed
 check-floorplan-tile: $(TILE)/3_place.floorplan.rpt
 
@@ -164,6 +165,10 @@ $(TILE)/dss_tile_%.lib: $(TILE)/abstract.sdc
 	$(call pnr_run,flow/dss_tile/abstract.tcl,$(TILE)/abstract_$*.log,CORNER=$(shell echo $* | tr a-z A-Z))
 
 $(TILE)/dss_tile.lef: $(TILE)/dss_tile_ss.lib
+
+# Pin sides and order for chip integration
+$(TILE)/dss_tile.pins: $(TILE)/6_final.odb scripts/pin_order.tcl
+	$(call pnr_run,scripts/pin_order.tcl,$(TILE)/pin_order.log,PIN_LAYOUT=$(TILE)/6_final.odb PIN_FILE=$@)
 
 # Equivalence of the placed netlist with the RTL, scan shift held off and
 # the scan outputs taken off both sides

@@ -27,7 +27,8 @@ route-top: $(TOP)/5_route.odb
 eco-top: $(TOP)/5_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
-abstract-top: $(TOP)/dss_top.lef $(TOP)/dss_top_ss.lib $(TOP)/dss_top_tt.lib $(TOP)/dss_top_ff.lib
+abstract-top: $(TOP)/dss_top.lef $(TOP)/dss_top_ss.lib $(TOP)/dss_top_tt.lib $(TOP)/dss_top_ff.lib \
+              $(TOP)/dss_top.pins
 check-floorplan-top: $(TOP)/3_place.floorplan.rpt
 picture-top: $(TOP)/3_place.png
 figure-top: doc/figures/dss_top.png
@@ -152,3 +153,6 @@ $(TOP)/dss_top_%.lib: $(TOP)/abstract.sdc
 	$(call pnr_run,flow/dss_top/abstract.tcl,$(TOP)/abstract_$*.log,$(TOP_MACRO_ENV) PNR_HOOKS="$(PNR_TOP_HOOKS)" CORNER=$(shell echo $* | tr a-z A-Z))
 
 $(TOP)/dss_top.lef: $(TOP)/dss_top_ss.lib
+
+$(TOP)/dss_top.pins: $(TOP)/6_final.odb scripts/pin_order.tcl
+	$(call pnr_run,scripts/pin_order.tcl,$(TOP)/pin_order.log,PIN_LAYOUT=$(TOP)/6_final.odb PIN_FILE=$@)
