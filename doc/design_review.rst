@@ -9,10 +9,13 @@ The plan was reviewed before design work by reviewers who had no part in it,
 from the requirements and the plan alone. They worked concrete cases through
 it step by step, recomputed its budgets, and reported only faults they could
 show with a failing case. Findings R1 to R20 come from that review and S1 to
-S5 from a second review of the revised plan. Each fix is part of the
-specification and is stated here as the RTL implements it. The covering run
-is a testbench run (``+test=NAME``) at commit 4aa2ab4, or a flow step or run
-record of the run table.
+S5 from a second review of the revised plan. Findings C1 to C13 come from a
+review of the changes made after RTL freeze (``LINE_READS`` = 1, the
+synchronized core reset, the beat copies and the floorplan of the top's
+routing runs), made like the first from the requirements and the plan alone.
+Each fix is part of the specification and is stated here as the RTL implements
+it. The covering run is a testbench run (``+test=NAME``) at the commit of the
+README's figures, or a flow step or run record of the run table.
 
 2 Findings
 ==========
@@ -219,9 +222,103 @@ The findings are listed below with their fix and covering run.
        then not until the old acknowledge reads low.
      - resets
 
-The top's detailed routing has not closed (runs 009 and 010 stop with
-signal shorts across the logic strips), so the wiring findings R18, R19 and
-S2 rest on a layout that has not yet routed (specification, section 14).
+The findings of the review of the changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The bank gaps grew the die to 217.350 x 347.760 um, away from the
+       outline fixed at RTL freeze.
+     - high
+     - The outline is set to the frozen 204.714 x 327.510 um. The header
+       store stands in the north strip over the west logic strip, and the
+       gaps take the height left below it (4.05 um).
+     - floorplan check; runs 020 and 021
+   * - C2
+     - M7 over tile 0 carries about 760 wires against about 710 tracks at
+       three quarters, and the strap budget of section 11.1 was stale.
+     - medium
+     - No change. The wires run straight and the route closed there. The
+       strap budget is recomputed.
+     - runs 020 and 021
+   * - C3
+     - At ``LINE_READS`` = 1 a stream of two-line requests takes 10 cycles
+       for every request after the first, which the bound of 9 excludes only
+       as contention.
+     - medium
+     - No change. Such requests count as contention in the plan. A
+       ``req_ready`` taken from the line compare of the request being
+       transferred would keep each at 9 and is left open.
+     - arbitration, isolated
+   * - C4
+     - The workload's samples per clock (8.000) comes from requests that
+       name one line, while two-line requests run at 4 per clock.
+     - medium
+     - Stated in the plan and the interface specification (section 7.2).
+       The goal of 4 samples per clock per line read holds either way.
+     - workload
+   * - C5
+     - After power-up the four handshake outputs are undefined until the
+       second edge that samples ``rst_n`` low.
+     - medium
+     - Stated as a power-up window in the interface specification (section
+       9.4) and the integration notes. The bench keeps ``res_ready`` low
+       until the first reset has ended.
+     - gate-level runs from ones (run 021)
+   * - C6
+     - The interface and integration texts still said that the reset asserts
+       asynchronously and that ``res_valid`` never falls without a transfer.
+     - medium
+     - Both documents describe the synchronized reset, with the reset
+       exception to the valid rule.
+     - resets
+   * - C7
+     - 46% top utilization cannot be met with the gapped column at 1.6:1.
+     - medium
+     - Left open with its arithmetic (specification, section 14).
+     - floorplan check
+   * - C8
+     - No bench result or freeze record covered the changed design.
+     - medium
+     - Every run was repeated at ``LINE_READS`` = 1; sections 15 and 16 of
+       the specification list the changes with their reasons.
+     - every run
+   * - C9
+     - The broadcast reaches at least 230 um, not about 170 um.
+     - low
+     - The specification gives the longer path; timing is met on extracted
+       wires.
+     - run 021
+   * - C10
+     - Return-bus groups 0 and 2 cross the spine over banks, not gaps.
+     - low
+     - No change; M6 over the banks carries them and the route closed.
+     - runs 020 and 021
+   * - C11
+     - A header write taken at E1 or E2 can still reach the store, and a
+       block write cut by the reset can keep its old bottom lines.
+     - low
+     - Stated in the interface specification (section 9.1).
+     - resets
+   * - C12
+     - The core-side registers answer ERROR only a few ``hclk`` cycles after
+       the core's state is cleared.
+     - low
+     - The delay is stated in the interface specification (section 6.3).
+     - registers, resets
+   * - C13
+     - Parts of the texts still assumed ``LINE_READS`` = 2.
+     - low
+     - Updated in the specification (sections 1, 4, 9.1, 13, 14) and the
+       interface specification (section 8).
+     - none
 
 3 Questions settled
 ===================

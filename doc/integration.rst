@@ -18,7 +18,9 @@ specification.
 ==========
 
 The views below are handed over for both levels, ``dss_tile`` and ``dss_top``.
-They are built from a clean checkout by the repository's Makefile.
+They are built from a clean checkout by the repository's Makefile (``make
+gds-tile abstract-tile gds-top abstract-top``), into ``build/dss_tile`` and
+``build/dss_top``.
 
 =====================  ==================================================================
 View                   Content
@@ -26,8 +28,9 @@ View                   Content
 GDS                    layout, with the tile merged into the top
 LEF                    abstract with pins, obstructions on M1 to M7 and supply pins
 Liberty, SS            0.63 V, 100 C, setup and hold
+Liberty, TT            typical corner, setup and hold
 Liberty, FF            0.77 V, 0 C, hold
-pin order files        pin order and sides of each level, as written by the project
+pin order files        side, order, layer and position of every pin of each level
 netlist                Verilog after routing, with scan chains stitched
 SPEF                   extracted parasitics of the routed level
 SDC, ``func``          ``clk`` at 943 ps and ``hclk`` at 2.5 ns, port budgets of section 4
@@ -146,9 +149,10 @@ chain. In functional operation ``scan_mode`` and ``scan_en`` must be 0.
 7 Outline and pins
 ==================
 
-The outline is a rectangle of 204.714 x 327.510 um (1.600:1). Its height is
-set by the macro column of the header store and six line banks, and its width
-by the aspect. The pin sides follow:
+The outline is a rectangle of 204.714 x 327.510 um (1.600:1), fixed at RTL
+freeze. The six line banks of each set stand in a column on the south strip,
+with wire gaps between them, and the header store beside the column's top.
+The pin sides follow:
 
 * north: ``req_``, ``fill_`` and ``hdr_``, on M5 and M7,
 * south: ``res_``, ``ahb_``, clocks, resets and ``scan_``, on M5 and M7,
@@ -201,7 +205,7 @@ The block relies on its neighbours for the following:
 
 The measured cell counts, outline, utilization, timing and testbench figures,
 with the runs that gave them, are listed in the specification, section 15.
-The top's utilization is 23.9% against a target of 46%, and its global route
-still overflows (specification, section 14). Timing, power and drop figures
+The top's utilization is 19.8% against a target of 46% (specification,
+section 14). Timing, power and drop figures
 that involve the macros rest on their typical-only views and are estimates.
 The 50 um bump pitch is an assumption until the chip's bump map is known.

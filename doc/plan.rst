@@ -16,8 +16,8 @@ block from west to east.
 
 Depth maps arrive as compressed 8x8 blocks of 24-bit UNORM depth. A fill
 decodes each block into four 4x4 lines of 384 bits and writes them to the line
-banks. A sample request carries two pixel quads. Every clock the top reads up
-to two lines and broadcasts them to all tiles, and each tile converts its
+banks. A sample request carries two pixel quads. Every clock the top reads one
+line and broadcasts it to all tiles, and each tile converts its
 reference, compares it with its four taps and returns the sum of the passing
 bilinear weights as an exact FP32 value. Tag lookup and miss handling stay in
 the L1 control outside the block.
@@ -31,12 +31,13 @@ Item                           Value
 Core clock ``clk``             943 ps (1.06 GHz) at SS, 0.63 V, 100 C
 Fabric clock ``hclk``          2.5 ns (400 MHz), asynchronous to ``clk``
 Scan shift                     10 ns (100 MHz) on both clocks
-Tile cells                     9,689 each at synthesis, 8 instances
-Top cells of its own           22,365 at synthesis
+Tile cells                     9,294 each at synthesis, 8 instances
+Top cells of its own           25,539 at synthesis
 Total                          about 99,900 cells before placement, 13 macros
 Line banks                     12 x ``fakeram_256x64``, two sets of six
 Header store                   1 x ``fakeram7_256x32``
-Sampling throughput            4 x ``LINE_READS`` samples per clock
+Sampling throughput            4 x ``LINE_READS`` samples per clock (``LINE_READS``
+                               = 1), 8 when both quads name one line
 Fill throughput                one block per two clocks inside a burst
 Request to result              8 cycles, bound 9 (interface, section 7.1)
 Return bus                     512 bits west to east, exactly 2 cycles
@@ -130,15 +131,15 @@ E6    tile stage 6: FP32 lane result
 E7    result FIFO write, ``res_valid`` high in cycle 7
 ====  =============================================================================
 
-Bus A carries set 0 and bus B carries set 1, not quad 0 and quad 1, so no
-swap sits on the path from the banks to the taps. Each sample's line select
-becomes a bus select in cycle 0. When both quads name the same line it is read
-once. When they name two lines of one set, or ``LINE_READS`` is 1 and they name
-two different lines, the second line is read at E2 and the request completes
-one cycle later, with ``res_valid`` in cycle 8. ``req_ready`` is then low in
-cycle 1. A request accepted at E1, while the second read is pending, waits one
-cycle in the input register and issues in its cycle 1 instead of cycle 0, so
-it completes one cycle later too. The pipeline behind the input register never
+At ``LINE_READS`` = 1 one bus register per bit takes the line from either
+set through a 2:1 multiplexer. When both quads name the same line it is read
+once. When they name two different lines, the second line is read at E2 and
+the request completes one cycle later, with ``res_valid`` in cycle 8.
+``req_ready`` is then low in cycle 1. A request accepted at E1, while the
+second read is pending, waits one cycle in the input register and issues in
+its cycle 1 instead of cycle 0, so it completes one cycle later too. In a
+stream of such requests every request after the first therefore takes 10
+cycles, which counts as contention (interface specification, section 7.1). The pipeline behind the input register never
 stalls. Back-pressure acts through the credit count of the result FIFO
 (interface specification, section 7.3).
 
@@ -147,8 +148,9 @@ including lanes whose sample is absent. The tile ignores them for an absent
 sample, and the result stage forces +0.0 from the carried present bits.
 
 The bank read data is registered beside the macros. The broadcast and the
-tile's tap select therefore share cycle 2 and the wires reach up to about
-170 um from the bus registers to the farthest tap register.
+tile's tap select therefore share cycle 2, and the wires reach at least
+230 um from a bus register beside bank m5 to the corner of a tile of
+row 0 across the spine, before the path inside the tile.
 
 5 Fill pipeline
 ===============
@@ -161,7 +163,11 @@ in cycle o while no burst is open, ``fill_ready`` is high in cycle o+1 only,
 and the beat is taken at the end of o+1. The descriptor is registered at the
 end of cycle o, and the engine starts the burst from the registered copy,
 which belongs to the beat being taken because the sender holds it. The beat is
-then held in the fill input register while the first header is read. The header read is
+then held in the fill input register while the first header is read. The
+register keeps the 24-bit base field of each word for the pointer and one full
+copy of the beat for each tile column, all loaded in the same cycle, so the
+four tiles of a column take the beat from a copy placed over them (section
+10.1). The header read is
 issued in cycle o+1, block 0 takes its stream pointer in about cycle o+4 and
 its first rows are cut in about cycle o+6. Later headers are read ahead into a
 two-entry queue.
@@ -303,19 +309,25 @@ in the integration notes, section 4.
 8.2 Resets
 ----------
 
-``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and
-released through the two-stage synchronizer ``u_reset_sync``. Every other flop
-uses a synchronous reset, because ASAP7 scan flops have none. The tiles
+``rst_n`` resets the ``clk`` domain. Both of its edges pass the two-stage
+synchronizer ``u_reset_sync``, so the core enters reset on the second rising
+edge after ``rst_n`` falls and leaves it on the second after it rises. Every
+other flop uses a synchronous reset, because ASAP7 scan flops have none. The
+architecture asserts the reset asynchronously; with synchronous resets behind
+it, an asynchronous clear of the synchronizer reached the data inputs of 288
+flops at any time in the clock period (sign-off ``crossings`` item
+``reset/rst_n`` of the first routed top), so the assertion is synchronized
+too. The tiles
 receive the synchronized core reset. ``hresetn`` is synchronous to ``hclk`` by
 the AHB-Lite rules and is used directly as the ``hclk`` domain's synchronous
 reset, timed as an input, so a transfer in the first cycle after its release
 is taken.
 
 The port readies and ``res_valid`` are registers with a synchronous reset, and
-would stay high for up to a cycle after ``rst_n`` falls. The top therefore
+would stay high for a cycle after the core enters reset. The top therefore
 ANDs ``req_ready``, ``fill_ready``, ``hdr_ready`` and ``res_valid`` with the
-synchronized core reset, which falls asynchronously with ``rst_n``, so no port
-takes a transfer in the cycle in which ``rst_n`` falls.
+synchronized core reset, so no port takes a transfer while the core is in
+reset (interface specification, section 9.1).
 
 Each reset can occur alone. The core's ``core_ready`` register is low from
 reset until the core has received its control values from the register block,
@@ -398,14 +410,16 @@ from the second one.
 
 The tile's ports are listed below. ``BUS_BITS`` is ``LINE_READS`` x 384 and
 ``LANE_BITS`` is 57. Every output comes straight from a register. Every input
-is driven from a register of the top without logic between.
+is driven from a register of the top without logic between, or through the
+inverter that stands beside a beat copy flop.
 
 ================  ===  =========  =============================================================
 Port              Dir  Width      Function
 ================  ===  =========  =============================================================
 clk               in   1          core clock
 rst_n             in   1          synchronized core reset, synchronous, active low
-line_bus          in   BUS_BITS   bus A at bits 383:0 (set 0), bus B at bits 767:384 (set 1)
+line_bus          in   BUS_BITS   the line read, from either set; at ``LINE_READS`` = 2 bus A (set 0) at
+                                  bits 383:0 and bus B (set 1) at bits 767:384
 lane_load         in   1          stage 1 captures ``lane_fields`` at the end of this cycle
 lane_fields       in   LANE_BITS  reference, u, v, tap x, tap y, compare, present, bus select
 tap_load          in   1          stage 3 captures the taps at the end of this cycle, sent for
@@ -413,7 +427,7 @@ tap_load          in   1          stage 3 captures the taps at the end of this c
 lane_go           in   1          stage 4 loads at the end of this cycle
 lane_result       out  32         FP32 lane result, bits 31, 30 and 6:0 constant 0, bit 29
                                   equal to bit 28
-beat_data         in   512        fill beat from the top's fill input register
+beat_data         in   512        fill beat from its column's copy of the fill input register
 beat_load         in   1          shift the window and load the beat
 cut_valid         in   1          cut a row field from the window in this cycle
 cut_tag           in   1          row-buffer entry (block bit) for the cut
@@ -446,7 +460,7 @@ tap x      49:48   column of the top-left tap in the line
 tap y      51:50   row of the top-left tap in the line
 compare    54:52   compare code
 present    55      sample present
-bus        56      0 takes bus A, 1 takes bus B (ignored at ``LINE_READS`` = 1)
+bus        56      0 takes bus A, 1 takes bus B; driven 0 and not read at ``LINE_READS`` = 1
 =========  ======  ====================================================
 
 9.2 Sampling timing
@@ -515,32 +529,34 @@ cover the two-beat window.
 The die is 1.6 times taller than wide. A vertical spine in its middle holds the
 two bank sets back to back, with a logic strip on each side against the tiles.
 The tiles stand in four rows of two on either side of the spine, west tiles
-placed R0 at x 0 and east tiles MY at x 139.032 um, so that every tile's spine
+placed R0 at x 0 and east tiles MY at x 139.896 um, so that every tile's spine
 edge faces the spine. A north strip and a south strip span the die's width, and
-a channel lies between each pair of tile rows. The sketch below is not to
-scale.
+a channel lies between each pair of tile rows. The banks of each column stand
+apart by a wire gap of 4.05 um, and the header store stands in the north
+strip over the west logic strip. The sketch below is not to scale.
 
 .. code-block:: text
 
                north edge: req_ and fill_ over the tile columns, hdr_ over the spine
          +------------------------------------------------------------------+
-         |  north strip 20.25 um: request stage, fill engine, prefix        |
-         +--------------------+----+-------+-------+----+--------------------+
-         |  38.9 um, no tile  |    |  HDR  |       |    |  38.9 um, no tile  |
-         +--------------------+    +-------+-------+    +--------------------+
+         |  north strip: request stage, fill engine, prefix    +---+        |
+         |  beat copy, 22 rows over each tile column           |HDR|        |
+         +--------------------+----+-------+-------+----+------+---+-------+
          |  tile 0   R0       | w  |  S0m0 |  S1m0 | e  |  tile 4   MY       |
-   rb_in =-- channel 0: group 0 --   S0m1     S1m1  ------------------------= rb_out
-         |  tile 1            | e  |       |       | a  |  tile 5            |
+         |                    |    | ~~~~~~~~~~~~~ |    |                    |
+   rb_in =-- channel 0: group 0 ---   S0m1    S1m1  -----------------------= rb_out
+         |  tile 1            | e  | ~~~~~~~~~~~~~ | a  |  tile 5            |
          |                    | s  |  S0m2 |  S1m2 | s  |                    |
-   rb_in =-- channel 1: group 1 -------------------------------------------= rb_out
+   rb_in =-- channel 1: group 1 -- ~~~~~~~~~~~~~~~~~ -----------------------= rb_out
          |  tile 2            | t  |  S0m3 |  S1m3 | t  |  tile 6            |
-         |                    |    |       |       |    |                    |
-   rb_in =-- channel 2: group 2 --   S0m4     S1m4  ------------------------= rb_out
-         |  tile 3            |    |  S0m5 |  S1m5 |    |  tile 7            |
+         |                    |    | ~~~~~~~~~~~~~ |    |                    |
+   rb_in =-- channel 2: group 2 ---   S0m4    S1m4  -----------------------= rb_out
+         |  tile 3            |    | ~~~~~~~~~~~~~ |    |  tile 7            |
+         |                    |    |  S0m5 |  S1m5 |    |                    |
          +--------------------+----+-------+-------+----+--------------------+
-   rb_in =   south strip 12.3 um: group 3, result stage, register block    = rb_out
+   rb_in =   south strip: group 3, result stage, register block             = rb_out
          +------------------------------------------------------------------+
-               south edge: res_, ahb_, clocks, resets, scan
+               south edge: res_, ahb_, clocks, resets, scan      ~~~ bank gap
 
 Tile i decodes block row i and serves lane i. Tile row k holds tiles k and
 k+4, which write quadrant row k of the top and bottom lines. That row lies in
@@ -548,133 +564,136 @@ line bits 96k+95:96k, in macros m(1.5k) to m(1.5k+1.5) of each set, and those
 macros are stacked beside tile row k so that the write-back stays local. Set 0
 is placed R0 with its pins facing the west logic strip and set 1 MY facing the
 east strip. The two columns abut back to back, where no pins face. The header
-store heads the set 0 column, below the north strip and next to the fill
-engine.
+store stands R0 with its pins facing west, next to the fill engine, a halo and
+a pin lane clear of bank s0_m0's pin edge.
 
-Signals are spread over three resources:
+Signals are spread over these resources:
 
-* Buses A and B (768) run along the spine on M5 and M7 over the macros and on
-  M3, M5 and M7 in the strips, and enter each tile's spine edge on M4 and M6.
-  The far set's bus crosses the near macro column on M6.
-* The beat (512) and each tile's lane fields and row controls run from the
-  north strip down over the tile columns on the top's M7 and land, in the
-  channel or strip above each tile, on that tile's north-edge pins on M5.
+* The line bus (384 at ``LINE_READS`` = 1) runs along the spine in the strips
+  on M3, M5 and M7 and enters each tile's spine edge on M4 and M6. Each bit
+  crosses the spine once from its register, and the bank read data of the far
+  set crosses once to the register.
+* The beat (512) runs down over each tile column on the top's M7 from a copy
+  of the beat register of its own, and lands in the channel or strip above
+  each tile on that tile's north-edge pins on M5. Each copy flop stands in a
+  band of 22 rows of the north strip right over its column, at the x of the
+  pin it drives, with an INVx8 beside it that drives the first tile. A
+  BUFx4f in each channel, at the pin's x above the tile below, drives that
+  tile and the next repeater, so that each net reaches one tile over about
+  66 um. These cells and nets are kept out of repair. The lane fields and
+  row controls run down over the columns on M7 too.
 * First deltas, row bases and lane results run in the spine strips. Row pixels
   go straight to the macros beside the tile, half to the near set and half
-  across the near column on M6 to the far set.
+  across the spine to the far set.
+* Wires that cross the spine use M6 over a bank and M2, M4 and M6 in the five
+  gaps between the banks, which hold no cells.
 
 The return bus is cut into four groups of 128 bits (bits 128g+127:128g). Group
 g, for g = 0 to 2, runs through channel g below tile row g, and group 3 runs
 through the south strip. Each group has its own valid copy and clock gate, its
 first stage at the west end of its corridor and its second stage at the east
-end. Inside the spine a group changes to M6, because the macros obstruct M1 to
-M4. ``rb_out_valid`` is driven from group 3's second stage.
+end, each fenced at density 0.3 so that the hold cells of the ``rb_in`` paths
+have room. Channels 0 and 2 lie beside banks m1 and m4, where a group crosses
+the spine on M6; channel 1 lies partly beside the gap between banks m2 and
+m3. ``rb_out_valid`` is driven from group 3's second stage.
 
 10.2 Outline
 ------------
 
-The outline as built is derived below. The tile's own floorplan sizes its
-outline from its synthesized cell area at 50% utilization and from this
-arrangement at 1.6:1. Heights are whole placement rows of 0.27 um, widths whole
-sites of 0.054 um, and block positions lie on the 0.192 um grid on which the
-M4 and M6 tracks of block and top coincide.
+The outline was fixed at RTL freeze (section 16). The tile's own floorplan
+sizes its outline from its synthesized cell area at 50% utilization. Heights
+are whole placement rows of 0.27 um, widths whole sites of 0.054 um, and block
+positions lie on the 0.192 um grid on which the M4 and M6 tracks of block and
+top coincide.
 
 =========================================  ===============================================
 Item                                       Value
 =========================================  ===============================================
-tile                                       65.664 x 55.080 um
-macro column height                        set 0: 42 + 6 x 42 + 2 x 0.54 halo = 295.08 um
-north strip                                20.25 um (75 rows)
-south strip                                12.15 um, 12.288 um below the tiles after
-                                           rounding to the block grid
-die height                                 12.15 + 295.08 + 20.25 = 327.48 um, 327.510 um
-                                           in whole rows
-die width                                  327.510 / 1.6, 204.714 um in whole sites
-logic strips                               (204.714 - 2 x 65.664 - 2 x 16.72) / 2 =
-                                           19.973 um each, halos included
-tile row pitch                             55.080 + 12 um rounded down to the block grid,
-                                           67.008 um
-channels                                   67.008 - 55.080 = 11.928 um
-tile stack                                 4 x 55.080 + 3 x 11.928 = 256.104 um, from
-                                           y 12.288 um
-die area                                   67,046 um2
+die                                        204.714 x 327.510 um, 67,046 um2, 1.600:1
+tile                                       64.800 x 54.000 um
+bank column                                6 x 42 banks + 5 x 4.05 gaps + 2 x 0.54 halo =
+                                           273.33 um, from the 12.15 um south strip
+bank gaps                                  the height left below the header store,
+                                           (327.510 - 42 - 0.54 - 12.15 - 0.54 - 252) / 5,
+                                           4.05 um in whole rows
+header store                               R0 at x 73.697 um, y 284.976 um, beside the
+                                           column's top
+logic strips                               (204.714 - 2 x 64.800 - 2 x 16.72) / 2 =
+                                           20.837 um each, halos included
+tile row pitch                             54.000 + 12 um rounded down to the block grid,
+                                           65.856 um
+channels                                   65.856 - 54.000 = 11.856 um
+tile stack                                 4 x 54.000 + 3 x 11.856 = 251.568 um, centred
+                                           on the banks, from y 22.848 um
+north strip over the tile columns          327.510 - 274.416 = 53.094 um
 =========================================  ===============================================
 
-The set 0 column, not the tile stack, sets the height, and the aspect then
-sets the width. The tile stack stands on the south strip, so 38.9 um between
-tile row 0 and the north strip holds no tile. The logic strips take up the
-width that the aspect leaves.
+The set 0 column would have been 42 um taller than the outline allows with
+the bank gaps and the store on top, so the store stands beside it. Gaps of
+8.37 um, which the height over the column would allow, put bank s0_m0 beside
+the store and crowded the north end of the west strip (run 019).
 
-The top's utilization is 23.9% against its target of 46% (run 002). The
-strips, channels and the space above tile row 0 are sized by the macro column,
-routing and pins rather than by cells. Three compact outlines at 1.6:1 reached
-up to 44.9%, and every one overflowed global route by 100,698 to 119,880
-tracks, against 7,512 for the committed floorplan on the same inputs (top
-floorplan study, sections 3 and 5). The committed floorplan stays, and the
-target stays open (section 14).
+The top's utilization of the area left by tiles, macros and halos is
+19.8% against its target of 46% (floorplan check, run 021). The strips,
+channels, gaps and the north strip are sized by the macro column, routing and
+pins rather than by cells. Three compact outlines at 1.6:1 and
+``LINE_READS`` = 2 reached up to 44.9% and overflowed global route by
+100,698 to 119,880 tracks (top floorplan study, run 011), and at
+``LINE_READS`` = 1 the committed floorplan without gaps still failed
+detailed routing (run 015). The target stays open (section 14).
 
 10.3 Spine, strips and channels
 -------------------------------
 
-The widths follow from the layer pitches of ASAP7. Horizontal routing uses M4
-(48 nm pitch, 20.8 tracks per um) and M6 (64 nm, 15.6 tracks per um), 36.5
-tracks per um together. Vertical routing uses M3 (36 nm), M5 (48 nm) and, in
-the top only, M7 (64 nm). For crossing wires, 70% of the tracks are counted as
-usable (25.5 per um on M4 and M6), the rest going to power straps, vias and
-the strip's own cells.
+The widths follow from the layer pitches of ASAP7. Horizontal routing uses M2
+(about 26 tracks per um between the rails), M4 (48 nm pitch, 20.8 tracks per
+um) and M6 (64 nm, 15.6 tracks per um). Vertical routing uses M3 (36 nm), M5
+(48 nm) and, in the top only, M7 (64 nm). The global routes keep a quarter of
+each layer's tracks for the detailed router.
 
-* North strip. The beat must cross between the tile columns in the north
-  strip, because the tiles block M1 to M6 and M7 runs vertically. A 12 um
-  strip offers 250 tracks on M4 and 187 on M6, 437 in all, against 768
-  crossing wires when it also carried half of the return bus. Sized for the
-  beat alone, the strip needs 512 / 25.5 = 20.1 um, so it is drawn 20.25 um
-  wide (75 rows), with 738 tracks on M4 and M6. The row controls of a
-  column's four tiles (about 80) use the strip's M2, which has 562 tracks.
+* North strip. The beat crosses between the tile columns in the north strip
+  (each copy takes the half of ``fill_data`` whose pins lie over the other
+  column), because the tiles block M1 to M6 and M7 runs vertically. Above the
+  tile columns the strip is 53.1 um high, and above the bank column 42.5 um,
+  beside the header store.
 * Channels. A channel carries one return-bus group (128 data wires and a
-  valid), which needs 129 / 25.5 = 5.1 um, and the M7-to-M5 landings for the
-  north-edge pins of the tile below it. Channels are drawn at the 12 um limit,
-  11.928 um after the row pitch is rounded to the block grid.
+  valid) and the M7-to-M5 landings for the north-edge pins of the tile below
+  it. Channels are drawn at the 12 um limit, 11.856 um after the row pitch is
+  rounded to the block grid.
 * South strip. It carries group 3 and holds the result stage and register
-  block. 12.288 um offers 448 tracks against 129 crossing wires, and room for
-  the cells.
+  block.
 * Logic strips. They hold the bus registers, write-data muxes and hold buffers
-  for the macro pins of one set, and carry the buses, first deltas, row bases
-  and lane results on M3, M5 and M7. They are 19.973 um wide (section 10.2).
+  for the macro pins of one set, and carry the line bus, first deltas, row
+  bases and lane results on M3, M5 and M7. They are 20.837 um wide.
+* Bank gaps. Only M6 crosses a bank. About 3,100 nets cross the spine at
+  ``LINE_READS`` = 1 (760 row-pixel nets, 512 line-bus nets, 375 of the far
+  set's read data, 328 beat nets, 384 return-bus nets, counted on the
+  placement of run 015) against about 2,540 usable M6 tracks over the six
+  banks. Each 4.05 um gap adds about 250 tracks on M2, M4 and M6.
 
 10.4 Track counts per cut
 -------------------------
 
-The busiest cuts are listed below at ``LINE_READS`` = 2 for the outline as
-built. Usable tracks are 70% of the raw count, except on M7 over the tiles,
-where the straight runs are limited only by the power straps (section 11).
+The busiest cuts at ``LINE_READS`` = 1 are listed below for the outline as
+built. Usable tracks are three quarters of the raw count beside the straps.
 
-=====================================  =========================================  =======  =========  =====
-Cut                                    Wires                                      Count    Tracks     Use
-=====================================  =========================================  =======  =========  =====
-north strip, at each spine edge        beat                                       512      738 (M4,   69%
-                                                                                           M6, raw)
-north strip, same cut                  row controls of four tiles                 about    562 (M2)   15%
-                                                                                  80
-tile column, below the north strip     beat, 4 x (lane fields 57 + controls 19),  about    1,026 (M7  80%
-                                       shared strobes                             822      raw)
-spine, below tile row 0                buses 768, first deltas and row bases of   about    2,650      44%
-                                       rows 1 to 3 (6 x 51), lane results of row  1,170    usable
-                                       0 (64), bank controls
-spine, below tile row 2                buses, deltas and bases of row 3, results  about    2,650      41%
-                                       of rows 0 to 2                             1,094    usable
-macro column, per tile row (M6)        far-set bus 384, far-set row pixels 96,    609      1,045      58%
-                                       return-bus group 129                                (M6 raw)
-channel                                return-bus group                           129      304        42%
-                                                                                           usable
-south strip                            return-bus group 3                         129      448 raw    29%
-=====================================  =========================================  =======  =========  =====
+=====================================  =========================================  =======  ===========
+Cut                                    Wires                                      Count    Usable
+                                                                                           tracks
+=====================================  =========================================  =======  ===========
+tile column, over tile 0 (M7)          beat 512, lane fields and cut controls of  about    about 710
+                                       tiles 1 to 3, strobes                      760
+spine, one tile row pitch (M6 over     line bus, far read data, far row pixels,   about    about 830
+the banks, M2, M4 and M6 in the gaps)  return group, fill and result wires        750      with gaps
+logic strip, vertical                  line bus 384, deltas, bases, results,      about    about 960
+                                       clear value, scan                          800
+=====================================  =========================================  =======  ===========
 
-The spine's usable count is 0.7 x (33.44 um x 36.5 on M5 and M7 over the
-macros + 39.95 um x 64.2 on M3, M5 and M7 in the strips) = 0.7 x 3,785. At
-``LINE_READS`` = 1 the buses shrink to 384 and the busiest spine cut to about
-786 (30%). These counts take the strips as free for wiring. The layout is
-judged at the top's global route, which still overflows in run 002
-(section 14).
+M7 over tile 0 is the one cut above three quarters. Its wires run straight
+and drop only at the channels. The spine's counts spread the 3,100 crossing
+nets evenly over the banks' 272 um; without the gaps, about 660 usable M6
+tracks a row pitch stood against them, and the spine held most of the
+overflow of run 015.
 
 10.5 Pins
 ---------
@@ -700,24 +719,25 @@ selects) and its handshake lie over the west column, ``fill_desc`` and the fill
 handshake over the east column, and the header pins over the spine. On the
 south edge, the results of lanes 0 to 3 lie under the west column and those of
 lanes 4 to 7 under the east column, and the rest under the spine. The north
-edge offers 7,472 slots, of which 15% are used. A return-bus group's 128 pins
-lie within its corridor, and an 11.928 um channel offers 435 slots (29%).
+edge offers 7,911 slots, of which 14% are used. A return-bus group's 128 pins
+lie within its corridor, and an 11.856 um channel offers 432 slots (30%).
 
-The tile's 1,649 pins are split between two edges as follows.
+The tile's 1,265 pins at ``LINE_READS`` = 1 are split between two edges as
+follows.
 
 ==========  ===============================================================  =======  =======
 Tile edge   Signals                                                          Pins     Slots
 ==========  ===============================================================  =======  =======
-spine       line bus 768, row pixels 192, first delta with valid and tag     1,044    2,010
+spine       line bus 384, row pixels 192, first delta with valid and tag     660      1,971
             26, row base 24, lane result 32, ``base_valid``, ``base_tag``
-north       beat 512, lane fields 57, lane and beat strobes 4, cut controls  605      1,366
+north       beat 512, lane fields 57, lane and beat strobes 4, cut controls  605      1,348
             19, ``pixels_valid``, clock, reset, scan 11
 ==========  ===============================================================  =======  =======
 
-The spine edge uses M4 and M6 (55.08 um x 36.5 slots per um) and the north
-edge uses M5 (65.664 um x 20.8 per um). The spine edge is 52% used, and 33%
-with ``LINE_READS`` = 1. The north edge is 44% used. The lane result leaves on
-the spine edge because it is collected through the spine strips.
+The spine edge uses M4 and M6 (54.0 um x 36.5 slots per um) and the north
+edge uses M5 (64.8 um x 20.8 per um). The spine edge is 33% used and the
+north edge 45%. The lane result leaves on the spine edge because it is
+collected through the spine strips.
 
 11 Power grid
 =============
@@ -729,9 +749,12 @@ Each tile has M1 and M2 rails in its rows and M5 and M6 straps, and its M6
 straps are its supply pins. The top has rails in its own rows, M5 and M6
 straps over the macros to reach their M4 supply pins, M7 straps that land on
 the tiles' M6 straps between the M7 signal tracks, and M8 and M9 straps fed
-from a flip-chip bump array on M9. M8 and M9 carry power only. The column cut
-needs 822 of the 1,026 M7 tracks over a tile column (section 10.4), so the M7
-straps may take at most the remaining 20%.
+from a flip-chip bump array on M9. M8 and M9 carry power only. Over tile 0
+the column cut needs about 760 of the 1,012 M7 tracks (section 10.4). The M7
+straps, 0.288 um wide every 10.8 um for each net, take about 70 of them, so
+the signals use about 80% of what is left, above the router's usual three
+quarters; their wires run straight and the top routed without a violation
+there (runs 020 and 021).
 
 11.2 Static drop budget
 -----------------------
@@ -821,57 +844,67 @@ samples per clock              8                 4
 two-read request               two lines of one  any two
                                set               different lines
 tile spine-edge pins           1,044             660
-busiest spine cut              about 1,170       about 786
+nets across the spine,         3,189 (run 011)   3,120 (run 015)
+placed
 =============================  ================  ================
 
-The value is 2, the larger allowed value. Synthesis gave about 8 x 9,700 +
-22,400 = 99,900 cells before placement, against the requirements' estimate of
-209,000, and 2 comes nearest. No logic was added to reach a size.
-``LINE_READS`` = 1 stays the last remedy for congestion in the spine. It has
-not been tried.
+The value was first set to 2, the larger allowed value: synthesis gave about
+8 x 9,700 + 22,400 = 99,900 cells before placement, against the requirements'
+estimate of 209,000, and 2 came nearest. No logic was added to reach a size.
+The top then failed detailed routing twice with 323,635 and 366,019
+violations in the logic strips (runs 009 and 010), after the strips had been
+widened from the planned 6 um to 20 um and three compact outlines had
+overflowed (run 011). Each strip carried a vertical trunk for all 768 bus
+bits beside the row bases, deltas, results and the cells' own wiring, on
+about 0.75 x 1,280 usable vertical tracks. ``LINE_READS`` is therefore 1, the
+last remedy of section 14 (commit 3559244). The workload run still reaches 8
+samples per clock, because each of its requests names one line; a request
+that names two lines takes two cycles.
 
 14 Risks
 ========
 
-1. Center wiring. The top's detailed routing stops with about 320,000 to
-   370,000 violations, signal shorts across the logic strips beside the
-   spine (runs 009 and 010). With a quarter of the tracks kept for the
-   detailed router, global route shows the shortage in the strips beside
-   tile rows 0 to 2, at the channel mouths and over the banks. The next
-   remedies are one line-bus trunk per strip, so that each bit crosses the
-   banks once, trunks of the fill beat and line bus on M7 over the tiles,
-   and each bank set's write multiplexers and read registers kept in its own
-   strip; ``LINE_READS`` = 1 stays the last.
-2. Top utilization. The target of 46% is missed and stays open after three
-   compact floorplans that overflowed global route (section 10.2).
+1. Center wiring. At ``LINE_READS`` = 2 the top's detailed routing stopped
+   with 323,635 and 366,019 violations (runs 009 and 010). ``LINE_READS`` = 1,
+   a copy of the beat for each tile column placed under its pins, a repeater
+   in each channel for each beat bit, and five wire gaps between the banks
+   brought the route to no violation in the frozen outline (runs 015 to 021).
+   M7 over the top tile of each column carries about 80% of its free tracks
+   (section 11.1), and the logic strips are 20.837 um wide, so a larger beat
+   or lane format has no room left.
+2. Top utilization. The target of 46% is missed (section 10.2). In the frozen
+   outline the banks, their gaps, the header store and the strips that the
+   wiring needs leave the top's cells about a fifth of the area left by tiles,
+   macros and halos (19.8%, run 021). At 1.6:1, 46% would need a die of about
+   180 x 289 um, in which the gapped bank column alone takes 285 um of height.
 3. Bank read to tap register. The broadcast and the tile's tap select share
-   one cycle over up to about 170 um.
-4. Tile pins. The tile's spine edge and north edge use about half of their
-   slots (section 10.5). Pin access beside the macro pins is judged at
-   global route.
+   one cycle over at least 230 um (section 4).
+4. Tile pins. The tile's spine edge and north edge use a third and a half of
+   their slots (section 10.5).
 5. Typical-only macro views. Timing, power and drop figures that involve the
    macros are estimates.
 6. Bump pitch. The 50 um pitch per rail is assumed. A coarser pitch in the
    chip's bump map lengthens the current paths in M8 and M9 and raises the
    top's drop.
-7. Fill control timing. The top's worst paths at global route in run 002
-   were the fill engine's control, from ``u_fill.fir_valid`` to the input
-   register release and the cut registers. The fill engine has changed since
-   (base capture, section 5.2), and no top placement has been recorded after
-   that change.
+7. Latency of two-line requests. At ``LINE_READS`` = 1 every request whose
+   quads name two different lines reads twice, and in a stream of them
+   every request after the first takes 10 cycles (section 4). The bound of 9
+   holds for requests without contention only.
 
 15 Measured results
 ===================
 
-The testbench figures below are from commit 4aa2ab4, where every run of
-section 12 reports ``BENCH PASS``. The workload run prints the ``FIGURE``
-lines, and the latency of two-read requests comes from the other runs.
+The testbench figures below are from the RTL at ``LINE_READS`` = 1, where
+every run of section 12 reports ``BENCH PASS`` (commit of the README's
+figures). The workload run prints the ``FIGURE`` lines, and the latency of
+two-read requests comes from the other runs.
 
 ====================================  ==============  ===================================
 Figure                                Value           Run
 ====================================  ==============  ===================================
-``samples_per_cycle``                 8.000           workload
-``line_reads``                        2               workload
+``samples_per_cycle``                 8.000           workload, requests that name one
+                                                      line each
+``line_reads``                        1               workload
 ``fill_blocks_per_cycle``             0.500           workload
 16-word blocks                        0.513           workload
 32-word blocks from word 8            0.500           workload
@@ -883,59 +916,72 @@ latency, two reads back to back       10              arbitration
 ``crossing_cycles``                   2               workload
 ====================================  ==============  ===================================
 
-Before the base capture of section 5.2 (commit e6dfda1), 32-word blocks from
-word 8 filled at 0.333 blocks per clock.
+At ``LINE_READS`` = 2 (commit 4aa2ab4) the same runs gave the same figures,
+with ``line_reads`` 2. Before the base capture of section 5.2 (commit
+e6dfda1), 32-word blocks from word 8 filled at 0.333 blocks per clock.
 
 The synthesis and layout figures are listed below with the run that gave
-them (run table and run records). Synthesis was run with ``LINE_READS`` = 2.
+them (run table and run records).
 
 ====================================  ===============================  ==========
 Figure                                Value                            Source
 ====================================  ===============================  ==========
-tile cells at synthesis               9,689, 2,332 of them flops       synthesis
-tile cell area at synthesis           1,493.4 um2, 1,663.4 um2 after   synthesis
-                                      the scan swap
-tile outline                          65.664 x 55.080 um               run 003
-tile placed utilization               51.1%                            run 005
-tile scan chains                      4 of 583 flops                   run 002
-top cells of its own at synthesis     22,365, 7,680 of them registers  run 001
+tile cells at synthesis               9,294, 2,330 of them flops       run 014
+tile cell area after the scan swap    1,614.3 um2                      run 014
+tile outline                          64.800 x 54.000 um               run 014
+tile setup and hold at sign-off       +41.4 ps SS, +8.4 ps FF          run 014
+top cells of its own at synthesis     25,539, 8,259 of them registers  run 021
 total cells before placement          about 99,900                     synthesis
-top outline                           204.714 x 327.510 um, 1.600:1    run 002
-top utilization                       23.9%, target 46%                run 002
-top worst setup slack, placed         +78.8 ps                         run 002
-top worst setup slack, global route   -156.4 ps                        run 002
-top global-route overflow             6,679 tracks                     run 002
-top scan chains                       16 ``clk`` chains of 1,636 or    run 002
-                                      1,637 flops, one ``hclk`` chain
+top outline                           204.714 x 327.510 um, 1.600:1    run 021
+top utilization, placed               19.8%, target 46%                run 021
+top setup and hold, routed            +5.7 ps SS, +7.7 ps FF           run 021
+top router violations                 0                                run 021
+top scan chains                       16 ``clk`` chains of 1,672 or    run 021
+                                      1,673 flops, one ``hclk`` chain
                                       of 133
 ====================================  ===============================  ==========
-
-The scan shift simulation (``make scan-shift-top``) shifts through all 17
-chains of the top. The top floorplan study gives the compact outlines that
-were tried for utilization and their global-route overflow (section 10.2).
-The top's clock tree, hold repair and two detailed routes followed (runs
-008 to 010 in the run table). Neither route closed, so the top has no final
-database, GDS or whole sign-off run, and flat timing (run 013) was run on the
-placed top only.
 
 16 RTL freeze
 =============
 
-The RTL is frozen at commit 4aa2ab4. Later RTL changes need a reason from a
-report, a review or a failing test, and coverage of lines and branches runs
-in continuous integration from this point on. One change has followed: the
-fill engine's row takes were written through a tag-indexed array, which
-reads as 138 combinational loops in the RTL (the sign-off ``rtl`` check of
-the first routed top, and a loop check of the elaborated RTL). They are now
-formed by age and placed by tag, with the same behaviour; every testbench
-run, coverage and mutants pass on the changed RTL.
+The RTL was frozen at commit 4aa2ab4 with ``LINE_READS`` = 2. Later RTL
+changes need a reason from a report, a review or a failing test, and
+coverage of lines and branches runs in continuous integration from that
+point on. The changes that followed are listed below with their reasons.
 
-The outline frozen with it is derived below from the measured areas.
+==========  ===============================================================
+Commit      Change and reason
+==========  ===============================================================
+1973734     The fill engine's row takes are formed by age and placed by
+            tag. Written through a tag-indexed array they read as 138
+            combinational loops (the sign-off ``rtl`` check of the first
+            routed top).
+3559244     ``LINE_READS`` = 1. The top's detailed routing stopped twice with
+            more than 320,000 violations in the logic strips at 2 (runs 009
+            and 010), and the floorplan study found no outline that routed
+            (run 011); the plan names this the last remedy (section 13).
+739f0b4     Both edges of ``rst_n`` pass the reset synchronizer. Its
+            asynchronous clear reached the data inputs of the synchronous
+            resets at any time in the period (sign-off ``crossings`` item
+            ``reset/rst_n``).
+f8d31d5     A copy of the fill beat for each tile column. One register beside
+            the spine fed all eight tiles, and 53% of the wires named in
+            channel 0's overflow were its beat bits (run 015).
+16b4d92     The reset synchronizer's scan bypass as library cells. Written as
+            a multiplexer, synthesis folded ``rst_n`` into the reset logic
+            through a term that ``scan_mode`` held at 0 does not block
+            (routed top's setup report, run 017).
+==========  ===============================================================
+
+The outline frozen with the RTL is kept. It was derived from the measured
+areas at ``LINE_READS`` = 2 as listed below. The tile's outline follows its
+own area, and shrank with ``LINE_READS`` = 1 to 64.800 x 54.000 um inside the
+same top outline.
 
 =====================================  ===================================
 Item                                   Value
 =====================================  ===================================
-tile cell area after the scan swap     1,663.4 um2
+tile cell area after the scan swap     1,663.4 um2 (``LINE_READS`` = 2)
 tile core at 50%                       3,326.8 um2, drawn 63.504 x 52.920 um
 tile outline with its 1.08 um margin   65.664 x 55.080 um, 3,616.8 um2
 top height                             south strip 12.29 + set 0 column
@@ -944,14 +990,10 @@ top height                             south strip 12.29 + set 0 column
 top width at 1.6:1                     204.714 um
 top outline                            204.714 x 327.510 um,
                                        67,045.9 um2, 1.600:1
-area left for the top                  27,604 um2 (die less tiles,
-                                       macros and halos)
-top cell area after repair             6,410.7 um2 (run 002)
-top utilization                        23.9% against 46%
 =====================================  ===================================
 
 An outline that met 46% at 1.6:1 would be about 181.9 x 291.1 um, with
 logic strips of about 8.6 um. The floorplan study tried three such outlines
-with the header store turned into the north strip; none routed (section 10.2
-and the run records), so the outline above is frozen and the utilization
-target stays open.
+at ``LINE_READS`` = 2; none routed (section 10.2 and run 011). In the frozen
+outline the header store now stands beside the bank column (section 10.1),
+and the top's utilization target stays open (section 14).

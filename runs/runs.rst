@@ -41,4 +41,18 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
 012    2026-12-20  tile    sign-off         +49.5 sign-off   0 sign-off         +8.2 FF    0         0      2,044.1     SIGNOFF PASS with the tile's own bench
 013    2026-12-20  both    flat timing      +66.4 SS         0                  -15.3 FF   not       not    not         placed top without hold repair, routed tile
                                             func                                           run       run    run
+014    2026-12-20  tile    sign-off         +41.4 sign-off   0 sign-off         +8.4 FF    0         0      1,962.6     LINE_READS = 1, outline 64.800 x 54.000 um;
+                                                                                                                        the unread bus-select bit failed structure
+015    2026-12-20  top     detailed route   -138.4 at        -3,126.2 at        +7.8 FF    76,730    14,    not         LINE_READS = 1 on the committed floorplan;
+                                            global route     global route                            878    counted     the router rested after 10 rounds
+016    2026-12-20  top     global route     0 after repair   0 after repair     not run    52        not    not         beat copies under their pins with kept
+                                                                                                     run    counted     drivers, bank gaps; die 217.350 x 347.760
+017    2026-12-20  top     detailed route   -58.5 at         -996.9 at          +4.3 FF    3,379     1      not         first route of the gapped floorplan; one
+                                            global route     global route                                   counted     fault at the header store's corner
+018    2026-12-20  top     sign-off         +15.6 routed     0 routed           +9.5 FF    3,379     1      not         bypass as cells, repair stage; beat slew
+                                                                                                            counted     824 ps and 24 unbuffered ports at sign-off
+019    2026-12-20  top     global route     0 after repair   0 after repair     not run    2,615     not    not         frozen outline, header store beside the
+                                                                                                     run    counted     column; gaps of 4.05 and 8.37 um
+020    2026-12-20  top     detailed route   -82.9 at         not read           +1.8 FF    6,670     0      not         frozen outline routed with no violation
+                                            global route                                                    counted
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================

@@ -1,0 +1,71 @@
+==============================================
+021 Top in the frozen outline, to sign-off
+==============================================
+
+The top was built from synthesis to GDS and hand-off views with the flow
+of commit 920b17c: the frozen outline with the header store beside the bank
+column and 4.05 um bank gaps (run 020), a repeater in each channel for each
+beat bit, port buffers kept from repair, a buffer of its own for each macro
+clock pin, and the repair stage on the routed database. It was built in a
+second checkout with 8 threads and copied into the main build folder, where
+the stage stamps matched. The whole sign-off command then ran on it.
+
+1 Steps that led here
+=====================
+
+Three builds of this floorplan came before the committed one, each taken
+to the final database:
+
+* Repeaters in the channels, return-bus fences at density 0.5: no router
+  violation, setup +20.7 ps at SS, hold -8.2 ps at FF. The hold misses were
+  on ``rb_in_data`` into the first stage of groups 0 and 1, whose hold cells
+  found no room in the fences (``RSZ-9913``).
+* Fences at density 0.3: the longer fences crowded the channel rows, and
+  the detailed router stood at 9,944 violations after five iterations. The
+  run was stopped and the density went back to 0.5; the repair stage now
+  drops the fences instead.
+* The repair stage with a hold margin of 3 ps on a route that met both
+  ends (+17.7 ps setup, +4.2 ps hold) padded 711 narrowly met ends and left
+  -95.0 ps of setup. The stage now passes such a database through, and
+  repairs hold only where it fails. A length repair of the clock nets at
+  its default (254 um) left 31 clock pins over 60 ps of slew at TT; the
+  macros' clock pins were the cause (section 2).
+
+2 Figures
+=========
+
+The figures are in ps at SS unless marked, from the flow's own reports.
+
+==========================================  ==================
+Figure                                      Value
+==========================================  ==================
+top cells at synthesis                      25,539
+registers at synthesis                      8,259
+die                                         204.714 x 327.510
+repair buffers at placement                 1,750 on 1,332 nets
+first global route, overflow                2,344
+WNS first global route / after repair       -30.0 / 0
+clock stage, WNS / hold FF                  +13.5 / +6.5
+hold buffers, clock and route stages        4,487 and 3,842
+route stage global route, overflow          6,953
+route stage after repair, WNS / hold FF     -81.6 / +8.6
+detailed route, violations by iteration     9,741, 3,350, 2,527,
+                                            1,649, 1,144, 290, 18,
+                                            52, 18, 0
+final, extracted, setup SS / hold FF        +5.7 / +7.7
+register and macro clock pins over 60 ps    0
+at TT
+utilization of the area left (placed)       19.8%
+scan chains                                 16 of 1,672 or 1,673
+                                            flops, one of 133
+==========================================  ==================
+
+Hung straight on the nearest leaf of the tree, the banks' clock pins
+(25 fF each) had taken one leaf to 70 fF across the spine, with 100.5 ps of
+slew at ``u_bus.bottom_phase[11]`` at TT. With a BUFx4 beside each macro
+clock pin no register or macro clock pin is over 60 ps at TT.
+
+3 Sign-off
+==========
+
+SIGNOFF_EXCERPT
