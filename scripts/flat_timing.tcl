@@ -50,7 +50,7 @@ read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier dss_top
 
-set tiles [lsort [lmap cell [get_cells u_tile_*] {get_full_name $cell}]]
+set tiles [lsort [lmap cell [get_cells -filter "ref_name == dss_tile" *] {get_full_name $cell}]]
 if {[llength $tiles] != 8} {
     puts "FAIL flat: [llength $tiles] tile instances linked, 8 expected"
     exit 1
@@ -87,6 +87,11 @@ if {$mode eq "func" && [info exists ::env(FLAT_CLK_PERIOD)] && $::env(FLAT_CLK_P
     close $channel
     puts "flat: clk period of the func mode set to $::env(FLAT_CLK_PERIOD) ps"
 }
+# Behind a built tree the port budgets count from the mean clock arrival at
+# the registers, as in the flow and the sign-off.
+if {$::env(FLAT_PROPAGATED)} {
+    set ::clock_tree_built 1
+}
 read_sdc $sdc
 
 if {$::env(FLAT_PROPAGATED)} {
@@ -109,8 +114,8 @@ proc slack_of {command} {
     return $value
 }
 
-set tile_inputs  [get_pins -of_objects [get_cells u_tile_*] -filter "direction == input"]
-set tile_outputs [get_pins -of_objects [get_cells u_tile_*] -filter "direction == output"]
+set tile_inputs  [get_pins -of_objects [get_cells $tiles] -filter "direction == input"]
+set tile_outputs [get_pins -of_objects [get_cells $tiles] -filter "direction == output"]
 
 set summary $out_dir/summary_${corner}_$mode.rpt
 set paths   $out_dir/paths_${corner}_$mode.rpt
