@@ -934,7 +934,10 @@ top cells of its own at synthesis     25,539, 8,259 of them registers  run 021
 total cells before placement          about 99,900                     synthesis
 top outline                           204.714 x 327.510 um, 1.600:1    run 021
 top utilization, placed               19.8%, target 46%                run 021
-top setup and hold, routed            +5.7 ps SS, +7.7 ps FF           run 021
+top setup and hold at sign-off        +12.8 ps SS, +8.0 ps FF          run 021
+flat timing, both levels routed       setup +14.7 ps SS, hold +8.1     run 021
+                                      ps FF
+top static drop                       1.47% (estimate)                 run 021
 top router violations                 0                                run 021
 top scan chains                       16 ``clk`` chains of 1,672 or    run 021
                                       1,673 flops, one ``hclk`` chain

@@ -68,4 +68,41 @@ clock pin no register or macro clock pin is over 60 ps at TT.
 3 Sign-off
 ==========
 
-SIGNOFF_EXCERPT
+The whole sign-off command ran on the final DEF and merged GDS with 10
+threads in 45.7 minutes and recorded its figures in ``runs/signoff.csv``
+(``--record``). Its verdict and main lines:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    11 of 11 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+         note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS dss_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   figures: setup_slack_func_SS_ns=0.012825 hold_slack_func_FF_ns=0.008042
+            ir_drop_pct=1.466 clock_slew_ps=47.3 drc_violations=0 router_violations=0
+            synth_cells=25518 placed_cells=46831 power_mw=123.96
+            mutants_percent=96.7 control_mutants_percent=85.0
+            lines_percent=99.88 branches_percent=99.32
+
+The project's own checks on the same layout: the floorplan check passed 8
+items with utilization open at 19.8%; the scan shift simulation passed all
+17 chains; flat timing across both routed levels, with sign-off's
+extraction, passed every corner and mode (setup +14.73 ps at SS, hold
++8.09 ps at FF).
+
+4 Not checked
+=============
+
+The macros' timing views are typical only, so every figure that involves a
+bank or the header store is an estimate. The tile was not rebuilt for this
+run; its sign-off is run 014.

@@ -55,4 +55,6 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
                                                                                                      run    counted     column; gaps of 4.05 and 8.37 um
 020    2026-12-20  top     detailed route   -82.9 at         not read           +1.8 FF    6,670     0      not         frozen outline routed with no violation
                                             global route                                                    counted
+021    2026-12-21  top     sign-off         +12.8 sign-off   0 sign-off         +8.0 FF    6,953     0      6,766.8     SIGNOFF PASS in the frozen outline; channel
+                                                                                                                        repeaters, macro clock buffers
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================
