@@ -13,9 +13,9 @@ loaded together, setup at the slow corner, each with a 10 ps margin.
 The tree has 119 buffers in five levels over 2,332 registers. The builder
 reported it as follows.
 
-::
-
-   [INFO CTS-0901]  Latency 167.0 - 174.4 ps, skew 7.4 ps, largest slew at a register 32.5 ps, wire 3070 um
+The clock tree's latency was 167.0 to 174.4 ps, with 7.4 ps of skew, 32.5 ps
+of slew at the worst register and 3,070 um of wire (the router's message is
+quoted in ``tools/log_excerpts.rst``).
 
 Hold missed at 881 endpoints before repair, nearly all of them registers fed
 straight from an input port. An input's early arrival counts from the mean

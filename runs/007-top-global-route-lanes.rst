@@ -101,7 +101,7 @@ global route.
   run between the central control and registers beside each tile, which a
   region cannot shorten.
 * Partial blockages with a density limit in place of the soft lanes stopped
-  detailed placement (DPL-9532), because taps and end caps stand in them.
+  detailed placement, because taps and end caps stand in them.
 * ``global_route -grid_origin`` moves only the written guides and changed
   nothing.
 * Repair with an incremental route after it: -145.4 ps became +7.1 ps on the

@@ -15,10 +15,9 @@ built, buffers the ports and repairs.
 The first tree closed setup but left hold at -46.1 ps (SS) and -43.6 ps (FF),
 with -46,219.8 ps of total hold slack. The repair stopped with two messages:
 
-.. code-block:: text
-
-   [WARNING RSZ-9913] No room was found in the rows for more hold cells.
-   [WARNING RSZ-9487] That is taken back: setup repair did not win the slack back.
+The hold repair found no room in the rows for more hold cells, and the setup
+repair did not win back the slack that hold took (``tools/log_excerpts.rst``,
+run 008).
 
 The setup repair could not win back what hold took because the worst setup
 path could not be mended at all:

@@ -12,11 +12,8 @@ GDS was made, and sign-off ran on the routed DEF without the decks.
 
 * The floorplan builds the power grid ahead of the pins. With the pins
   placed first, 123 of them lay on or beside M5 and M7 straps at the north
-  edge, and the router stopped on 17 north pins without an access point:
-
-  .. code-block:: text
-
-     [ERROR DRT-0073] No access point for PIN/fill_data[109]. 17 pins have none.
+  edge, and the router stopped on 17 north pins without an access point,
+  the first ``fill_data[109]`` (``tools/log_excerpts.rst``, run 009).
 
   Placed after the grid, no signal pin comes within 40 nm of a strap.
 * An SRAM is hung only on a true leaf of the register tree, a net that
@@ -60,15 +57,14 @@ chain 9, which runs from the south edge to tile 4 at the north
 The detailed router ended its first pass with 323,635 violations, among them
 172,906 shorts on every layer from M2 to M7, and stopped:
 
-.. code-block:: text
-
-   [WARNING DRT-9910] 323635 violations are left after 0 rounds; this layout does not close.
-   [INFO DRT-9984] Why: 59007 nets met in far more places than rounds can part.
+The router left 323,635 violations after its first pass and judged that
+59,007 nets met in more places than its rounds could part
+(``tools/log_excerpts.rst``, run 009).
 
 The shorts lie in the logic strips and over the banks, x 60 to 140 um,
 most of them beside tile rows 0 and 1 (y 160 to 240 um), where the global
 route behind the tree had its overflow. Extraction then refused the layout
-(RCX-0577, 29,088 faults), so the final database was not kept.
+(29,088 faults), so the final database was not kept.
 
 3 Diagnosis
 ===========

@@ -141,10 +141,9 @@ Only M6 crosses the macro columns, about 730 usable tracks per 67 um tile
 row. Attempt 2 had about 1,400 crossing nets per row. The worst gcell was at (106.0,
 172.1) um, at the set 1 pin edge:
 
-.. code-block:: text
-
-   GRT-9011 Tightest area (106.0, 172.1) (108.3, 174.4) um: 394% of what
-   detailed routing can fill; 65.9% of the die is above 100%.
+The global router put the tightest area at (106.0, 172.1) to (108.3, 174.4)
+um, at 394% of what detailed routing can fill, with 65.9% of the die above
+100% (``tools/log_excerpts.rst``, run 011).
 
 Splitting the bus by side fixes the crossing, but the spine then needs
 about 1,536 bus trunks and about 400 other vertical wires. That is against

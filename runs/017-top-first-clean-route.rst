@@ -14,15 +14,10 @@ added to the tool include. Every layout stage used 8 threads.
 ========================
 
 A first try of this floorplan (same inputs, cures on) failed at the route
-stage. Its repair on the global routes reported:
-
-.. code-block:: text
-
-   [INFO RSZ-0037] Found 8349 long wires.
-   [INFO RSZ-9972] Found 13611 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] Inserted 24726 buffers in 20658 nets.
-   ...
-   [ERROR DPL-0036] Detailed placement failed, 8208 sites short
+stage. Its repair on the global routes found 8,349 long wires and 13,611
+nets into or over the tiles and banks that it wanted sharper, inserted
+24,726 buffers on 20,658 nets, and detailed placement then failed 8,208
+sites short (``tools/log_excerpts.rst``, run 017).
 
 Nets that run over the tiles and banks count as needing sharper edges
 against crosstalk once they have global routes, and no sign-off limit asks

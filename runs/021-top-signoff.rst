@@ -19,7 +19,7 @@ to the final database:
 * Repeaters in the channels, return-bus fences at density 0.5: no router
   violation, setup +20.7 ps at SS, hold -8.2 ps at FF. The hold misses were
   on ``rb_in_data`` into the first stage of groups 0 and 1, whose hold cells
-  found no room in the fences (``RSZ-9913``).
+  found no room in the fences.
 * Fences at density 0.3: the longer fences crowded the channel rows, and
   the detailed router stood at 9,944 violations after five iterations. The
   run was stopped and the density went back to 0.5; the repair stage now
