@@ -15,8 +15,8 @@ the die in exactly two cycles.
 PASS from the whole sign-off command on their routed GDS (tile: run 014; top:
 run 021). The top's utilization target is missed and stays open (below). The
 figures come from the layouts built by commit 920b17c (later commits change
-documents and checks only) and from the runs named in each row (run table in
-`runs/runs.rst`).
+documents, checks and the pin order script only) and from the runs named in
+each row (run table in `runs/runs.rst`).
 
 ## Targets and measured results
 
