@@ -116,3 +116,15 @@ max = 9                             # request to result without contention
 figure = "bench_crossing_cycles"
 min = 2
 max = 2                             # return bus, exactly two cycles
+
+# Outline, fixed at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"
+max = 52000.0                       # outline at 46% utilization of the area left by tiles, macros and halos
+
+[[goal]]
+figure = "die_aspect"
+value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
+min = 1.52
+max = 1.68                          # about 1.6:1, either way round
