@@ -47,88 +47,258 @@ detailed_placement
 check_legal_placement
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# Tree nets and arrivals
 # ----------------------------------------------------------------------------
-# Each SRAM takes the nearest leaf net of the ungated register tree of its
-# clock, so it is clocked with the registers around it. A leaf drives flops
-# and no further buffer or clock gate: the tree feeds the gates early, and a
-# net that reached gates put one bank 200 ps ahead of the rest. The walk
-# follows buffers only, so an SRAM never hangs behind a clock gate, and a net
-# that reaches only tiles is no leaf, because the tiles are clocked early by
-# their own latency.
-proc ungated_leaves {net} {
-    set leaves {}
-    set registers 0
-    set buffers 0
+# The nets of the ungated tree are those reached from the clock port through
+# buffers only. Arrivals are read at the slow corner on placement estimates.
+proc ungated_tree {net} {
+    set nets [list $net]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} continue
-        if {[string match {ICG*} [$master getName]]} continue
-        if {[$master isSequential]} {
-            incr registers
-        } elseif {[string match {BUF*} [$master getName]]} {
-            incr buffers
+        if {[string match {BUF*} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend leaves {*}[ungated_leaves [$output getNet]]
+                    lappend nets {*}[ungated_tree [$output getNet]]
                 }
             }
         }
     }
-    if {$registers > 0 && $buffers == 0} {
-        lappend leaves $net
-    }
-    return $leaves
+    return $nets
 }
 
-proc driver_location {net} {
+proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getLocation]
+            return $iterm
         }
+    }
+    return ""
+}
+
+proc pin_arrival {iterm} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+        error "clock: no arrival at $name"
+    }
+    return $arrival
+}
+
+proc net_arrival {net} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        return 0.0
+    }
+    pin_arrival $driver
+}
+
+proc net_origin {net} {
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+        return [[$driver getInst] getLocation]
     }
     set box [[lindex [$net getBTerms] 0] getBBox]
     return [list [$box xMin] [$box yMin]]
 }
 
+# Registers, gates and their clock arrivals under a net of the tree
+proc sinks_below {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential] && ![string match {ICG*} [$master getName]]} {
+            lappend sinks $iterm
+        } elseif {[string match {BUF*} [$master getName]] || [string match {ICG*} [$master getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend sinks {*}[sinks_below [$output getNet]]
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [pin_arrival $iterm]}]
+    }
+    expr {$sum / max(1, [llength $iterms])}
+}
+
+# The tree net near a point whose arrival, plus the wire to the point and an
+# optional buffer, comes nearest a target time
+proc net_for_arrival {nets x y target extra} {
+    set best ""
+    set best_cost 1e18
+    foreach net $nets {
+        lassign [net_origin $net] net_x net_y
+        set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($::dbu)}]
+        if {$distance > $::clock_reach} continue
+        set arrival [expr {$::net_arrivals($net) + $extra + $::clock_wire_delay * $distance}]
+        set cost [expr {abs($arrival - $target) + 0.1 * $distance}]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+# Clock arrival at the slow corner of each group of clock pins
+proc report_clock_groups {path} {
+    set groups [dict create]
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {$name eq "dss_tile"} {
+            dict lappend groups "tile clock pins" [$inst findITerm clk]
+        } elseif {$name in $::memory_masters} {
+            dict lappend groups "SRAM clock pins" [$inst findITerm $::memory_clock_pin]
+        } elseif {[string match {ICG*} $name]} {
+            dict lappend groups "clock gates" [$inst findITerm CLK]
+        } elseif {[$master isSequential]} {
+            set iterm [$inst findITerm CLK]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set driver [net_driver [$iterm getNet]]
+            set gated 0
+            while {$driver ne ""} {
+                set driver_master [[$driver getInst] getMaster]
+                if {[string match {ICG*} [$driver_master getName]]} {
+                    set gated 1
+                    break
+                }
+                if {![string match {BUF*} [$driver_master getName]]} break
+                set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+            }
+            dict lappend groups [expr {$gated ? "gated registers" : "ungated registers"}] $iterm
+        }
+    }
+    set report [open $path w]
+    puts $report [format "%-20s %6s %8s %8s %8s" group pins min mean max]
+    dict for {group iterms} $groups {
+        set values {}
+        foreach iterm $iterms {
+            if {[catch {lappend values [pin_arrival $iterm]}]} continue
+        }
+        if {![llength $values]} continue
+        set values [lsort -real $values]
+        set sum 0.0
+        foreach value $values {
+            set sum [expr {$sum + $value}]
+        }
+        puts $report [format "%-20s %6d %8.1f %8.1f %8.1f" $group [llength $values] [lindex $values 0] \
+            [expr {$sum / [llength $values]}] [lindex $values end]]
+    }
+    close $report
+    puts [read_file $path]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set clock_root [[$block findBTerm clk] getNet]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tree_nets [ungated_tree $clock_root]
+foreach net $tree_nets {
+    set net_arrivals($net) [net_arrival $net]
+}
+
+# Registers on ungated leaves set the reference time
+set ungated_sinks {}
+foreach net $tree_nets {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![string match {ICG*} [$master getName]]} {
+            lappend ungated_sinks $iterm
+        }
+    }
+}
+set register_arrival [mean_arrival $ungated_sinks]
+puts [format "clock: %d ungated register clock pins at %.1f ps on average" \
+    [llength $ungated_sinks] $register_arrival]
+report_clock_groups $build_dir/4_cts.latency_built.rpt
+
+# ----------------------------------------------------------------------------
+# Gated branches and SRAM clock pins
+# ----------------------------------------------------------------------------
+# The gated registers take most of the ports and the return bus, whose hold
+# is counted from the mean register arrival, and the SRAMs hold their inputs
+# 55 ps after the edge. Hung on leaves, the banks came 75 ps after the
+# registers at the slow corner and the gated branches up to 40 ps after them
+# at the fast corner, which took 2,295 and about 5,300 hold cells (run 021).
+# Each gate is hung on the tree net that brings its registers a little ahead
+# of the ungated ones, and each SRAM on a buffer of its own fed from the net
+# that clocks it ahead of the registers by its hold time less a register's
+# clock-to-output delay. Further passes correct each choice by the arrival
+# that it gave.
+set moves {}
+foreach inst [$block getInsts] {
+    if {![string match {ICG*} [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    set sinks [sinks_below [$output getNet]]
+    if {[lsearch -exact $tree_nets [$clock_pin getNet]] < 0 || ![llength $sinks]} continue
+    set late [expr {[mean_arrival $sinks] - $register_arrival}]
+    set aim [expr {[pin_arrival $clock_pin] - $late - $gate_lead}]
+    lappend moves [list $inst $clock_pin $sinks [expr {$register_arrival - $gate_lead}] $aim]
+}
+
 foreach entry $memories {
     lassign $entry inst root
     set pin [$inst findITerm $memory_clock_pin]
-    set box [$pin getBBox]
-    set best ""
-    set best_distance 1e18
-    foreach leaf [ungated_leaves $root] {
-        lassign [driver_location $leaf] x y
-        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "clock: no ungated leaf for [$inst getName]"
-    }
-
-    # Each macro's clock pin (25 fF) gets a buffer of its own beside it, so
-    # that the leaf carries one buffer input instead. Hung straight on the
-    # leaves, two bank pins took one leaf to 70 fF, and 31 clock pins had 61
-    # to 101 ps of slew at the typical corner against sign-off's 60 ps (run
-    # 021).
     set name [string map {. _ / _} [$inst getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] clkbuf_$name]
-    set net [odb::dbNet_create $block clknet_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
+    set buffer_net [odb::dbNet_create $block clknet_$name]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm Y] connect $buffer_net
+    $pin connect $buffer_net
+    set box [$pin getBBox]
     set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-    set x [expr {[$box xMin] + $side * round(($halo_x + $pin_lane) * [$block getDbUnitsPerMicron])}]
-    $buffer setLocation $x [$box yMin]
+    $buffer setLocation [expr {[$box xMin] + $side * round(($halo_x + $pin_lane) * $dbu)}] [$box yMin]
     $buffer setPlacementStatus PLACED
-    puts [format "clock: %-24s on %-28s %.1f um from its driver" [$inst getName] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set target [expr {$register_arrival - $memory_clock_lead}]
+    lappend moves [list $buffer [$buffer findITerm A] [list $pin] $target \
+        [expr {$target - $memory_buffer_delay}]]
+}
+
+for {set pass 1} {$pass <= max($gate_passes, $memory_passes)} {incr pass} {
+    set next {}
+    foreach move $moves {
+        lassign $move inst input sinks target aim
+        set passes [expr {[string match {ICG*} [[$inst getMaster] getName]] ? $gate_passes : $memory_passes}]
+        if {$pass > $passes} continue
+        lassign [$inst getLocation] x y
+        set net [net_for_arrival $tree_nets $x $y $aim 0.0]
+        if {$net eq ""} {
+            error "clock: no tree net within $clock_reach um of [$inst getName]"
+        }
+        if {[$input getNet] ne $net} {
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect $net
+        }
+        lappend next [list $inst $input $sinks $target $aim]
+    }
+    estimate_parasitics -placement
+    set moves {}
+    foreach move $next {
+        lassign $move inst input sinks target aim
+        set error [expr {[mean_arrival $sinks] - $target}]
+        puts [format "clock: pass %d %-44s %4d pins aimed at %6.1f ps, at %6.1f ps" $pass [$inst getName] \
+            [llength $sinks] $target [expr {$target + $error}]]
+        lappend moves [list $inst $input $sinks $target [expr {$aim - $error}]]
+    }
 }
 
 global_connect
@@ -145,6 +315,7 @@ estimate_parasitics -placement
 
 report_clock_skew -digits 1 > $build_dir/4_cts.skew.rpt
 report_clock_latency -digits 1 >> $build_dir/4_cts.skew.rpt
+report_clock_groups $build_dir/4_cts.latency.rpt
 report_corners $repair_corners $build_dir/4_cts.tree
 
 # ----------------------------------------------------------------------------

@@ -124,6 +124,22 @@ set memory_masters    {fakeram_256x64 fakeram7_256x32}
 set memory_clock_pin  clk
 set memory_clock_buffer BUFx4_ASAP7_75t_L
 
+# Clock arrivals aimed at after the tree is built, in ps at the slow corner:
+# gated registers this far ahead of the ungated ones, the SRAMs ahead by
+# their 55 ps hold time less a register's clock-to-output delay, with about
+# 20 ps for the buffer at each macro. A tree net serves a pin within
+# clock_reach um, at an estimated 0.2 ps a micron of wire. One choice is
+# made for each pin: a second pass for the SRAMs brought them to their aim,
+# but the header store's read data then took hold cells on the row bases,
+# and the tile-to-row-base paths missed setup by 63 ps.
+set gate_lead           15
+set memory_clock_lead   60
+set memory_buffer_delay 20
+set clock_reach         60
+set clock_wire_delay    0.2
+set gate_passes         1
+set memory_passes       1
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
