@@ -353,8 +353,9 @@ verdict [expr {![llength $on_block] && ![llength $outside] && $fenced > 0 && $ch
 # Pin sides
 # ----------------------------------------------------------------------------
 # North: fill_ and req_ over the tile columns, hdr_ over the spine. South:
-# results, AHB-Lite, clocks, resets and scan. West and east: each
-# return-bus group inside its corridor.
+# results, AHB-Lite, clocks, resets, test controls and the hclk chain. West
+# and east: each return-bus group inside its corridor, and the pins of clk
+# chain k above the tile row that it runs through.
 set west_column_end [[[block_named {u_tile_0$}] getBBox] xMax]
 set east_column_start [[[block_named {u_tile_4$}] getBBox] xMin]
 proc corridor {group} {
@@ -410,6 +411,15 @@ foreach bterm [$block getBTerms] {
         set wanted north
         set low $west_column_end
         set high $east_column_start
+    } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain] && $chain < 16} {
+        set wanted [expr {$chain < 8 ? "west" : "east"}]
+        set row [expr {($chain % 8) / 2}]
+        if {$row == 0} {
+            set low [[[block_named {u_tile_0$}] getBBox] yMax]
+            set high [$die yMax]
+        } else {
+            lassign [corridor [expr {$row - 1}]] low high
+        }
     } elseif {[regexp {^(res_|ahb_|scan_)} $name] || $name in {clk rst_n hclk hresetn}} {
         set wanted south
     } elseif {[regexp {^rb_(in|out)_(valid|data\[([0-9]+)\])$} $name -> side field bit]} {

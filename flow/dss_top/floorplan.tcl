@@ -275,10 +275,26 @@ set_io_pin_constraint -region [edge_region bottom $west_column] -pin_names [bus_
 set_io_pin_constraint -region [edge_region bottom $east_column] -pin_names [bus_bits res_data 128 255]
 set_io_pin_constraint -region [edge_region bottom $spine_span] \
     -pin_names [concat res_valid res_ready [ports_matching res_tag*] [ports_matching ahb_*] \
-                    clk rst_n hclk hresetn [ports_matching scan_*]]
+                    clk rst_n hclk hresetn scan_en scan_mode scan_in\[16\] scan_out\[16\]]
+
+# Scan chain k of clk runs through tile k/2 and the top's flops beside its
+# tile row, so its pins stand on that tile's die edge in the band above the
+# row, where the tile's scan pins face. From the south edge the chains of
+# the far rows crossed the die.
+proc chain_pins {row side} {
+    set pins {}
+    set first [expr {2 * $row + ($side eq "east" ? 8 : 0)}]
+    foreach chain [list $first [expr {$first + 1}]] {
+        lappend pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    return $pins
+}
+set north_band  [expr {[microns [[tile_box 0] yMax]] + $halo_y}]
+set_io_pin_constraint -region [edge_region left [list $north_band $die_height]] -pin_names [chain_pins 0 west]
+set_io_pin_constraint -region [edge_region right [list $north_band $die_height]] -pin_names [chain_pins 0 east]
 
 # West and east edges: each return-bus group within its corridor, the valids
-# with group 3.
+# with group 3, and the scan pins of the tile row below the corridor.
 for {set group 0} {$group < 4} {incr group} {
     set low  [expr {128 * $group}]
     set high [expr {$low + 127}]
@@ -288,6 +304,9 @@ for {set group 0} {$group < 4} {incr group} {
     if {$group == 3} {
         lappend west_pins rb_in_valid
         lappend east_pins rb_out_valid
+    } else {
+        lappend west_pins {*}[chain_pins [expr {$group + 1}] west]
+        lappend east_pins {*}[chain_pins [expr {$group + 1}] east]
     }
     set_io_pin_constraint -region [edge_region left $span]  -pin_names $west_pins
     set_io_pin_constraint -region [edge_region right $span] -pin_names $east_pins
