@@ -28,18 +28,15 @@ set_dont_use [concat $::env(DONT_USE_CELLS) $weak_repeaters]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
-proc extract_corners {stem} {
-    extract_parasitics -ext_model_file $::extraction_rules
-    write_spef $stem.spef
-    foreach corner $::repair_corners {
-        read_spef -corner $corner $stem.spef
-    }
-}
-
 # ----------------------------------------------------------------------------
 # Timing on extracted wires before the repair
 # ----------------------------------------------------------------------------
-extract_corners $build_dir/5_eco.before
+# The route stage's SPEF is read, not made here: extraction would drop the
+# router's patches from the database in memory, and the repair path writes
+# that database.
+foreach corner $repair_corners {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
 report_corners $repair_corners $build_dir/5_eco.before
 set setup_before [worst_slack -max]
 set hold_before  [worst_slack -min]
@@ -67,14 +64,12 @@ close $report
 puts "eco: [llength $ripped] nets in router violations lose their wires: [lrange $ripped 0 9]"
 
 # A routed database that meets setup and hold and has no router violation
-# passes through unchanged. Its files are copied, since extraction has
-# dropped the router's patches from the one in memory.
+# passes through unchanged.
 if {$setup_before >= 0 && $hold_before >= 0 && ![llength $ripped]} {
     puts [format "eco: setup %.1f ps and hold %.1f ps met, nothing to repair" $setup_before $hold_before]
-    foreach suffix {odb def v} {
+    foreach suffix {odb def v spef} {
         file copy -force $build_dir/5_route.$suffix $build_dir/5_eco.$suffix
     }
-    file copy -force $build_dir/5_eco.before.spef $build_dir/5_eco.spef
     foreach suffix {summary.rpt setup.rpt hold_ss.rpt hold_ff.rpt} {
         file copy -force $build_dir/5_eco.before.$suffix $build_dir/5_eco.$suffix
     }
@@ -118,10 +113,15 @@ detailed_route -output_drc $build_dir/5_eco.drc.rpt \
 set antennas [check_antennas -report_file $build_dir/5_eco.antenna.rpt]
 puts "antenna: $antennas nets over the ratio"
 
+# The database and DEF are written ahead of extraction.
 save_stage $build_dir/5_eco
 
 # ----------------------------------------------------------------------------
 # Timing on extracted wires after the repair
 # ----------------------------------------------------------------------------
-extract_corners $build_dir/5_eco
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/5_eco.spef
+foreach corner $repair_corners {
+    read_spef -corner $corner $build_dir/5_eco.spef
+}
 report_corners $repair_corners $build_dir/5_eco

@@ -56,3 +56,15 @@ set antennas [check_antennas -report_file $build_dir/5_route.antenna.rpt]
 puts "antenna: $antennas nets over the ratio"
 
 save_stage $build_dir/5_route
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+# Extraction comes after the database is written, because it drops the
+# router's patches from the one in memory. The repair stage reads this SPEF.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/5_route.spef
+foreach corner $repair_corners {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
+report_corners $repair_corners $build_dir/5_route.extracted
