@@ -462,6 +462,8 @@ flat-timing-case:
 # run after it. Each step is reported, and the last line counts them.
 .PHONY: signoff signoff-tile signoff-top
 
+# SIGNOFF_FLAGS=--record adds each level's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = signoff-tile signoff-top reset-check scan-shift-tile scan-shift-top flat-timing \
                 check-floorplan-tile check-floorplan-top
 
@@ -476,7 +478,7 @@ signoff:
 	test $$failed -eq 0
 
 signoff-tile: gds-tile abstract-tile
-	$(SIGNOFF) run signoff/dss_tile.toml -j $(THREADS) --out build/signoff/dss_tile
+	$(SIGNOFF) run signoff/dss_tile.toml -j $(THREADS) --out build/signoff/dss_tile $(SIGNOFF_FLAGS)
 
-signoff-top: gds-top
-	$(SIGNOFF) run signoff/dss_top.toml -j $(THREADS) --out build/signoff/dss_top
+signoff-top: gds-top abstract-top
+	$(SIGNOFF) run signoff/dss_top.toml -j $(THREADS) --out build/signoff/dss_top $(SIGNOFF_FLAGS)
