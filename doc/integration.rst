@@ -11,172 +11,414 @@ contains eight instances of the tile ``dss_tile``, twelve line-bank macros
 (``fakeram_256x64``) and one header-store macro (``fakeram7_256x32``), and
 carries the texture filter's 512-bit return bus from its west edge to its east
 edge in exactly two cycles. Its function and ports are specified in the
-interface specification, and its floorplan, clocks and power grid in the
-specification.
+interface specification. This document gives what the chip needs to place and
+time the block.
 
-2 Hand-off
-==========
+The figures below come from the current layouts of both levels: the top of
+run 021 and the tile of run 014 (run table, ``runs/runs.rst``). The top will
+be laid out once more, with its ``clk`` scan pins moved to the west and east
+edges. Pin positions, clock insertion and every sign-off figure
+of the top are therefore not final.
 
-The views below are handed over for both levels, ``dss_tile`` and ``dss_top``.
-They are built from a clean checkout by the repository's Makefile (``make
-gds-tile abstract-tile gds-top abstract-top``), into ``build/dss_tile`` and
-``build/dss_top``.
+2 Hand-off views
+================
 
-=====================  ==================================================================
-View                   Content
-=====================  ==================================================================
-GDS                    layout, with the tile merged into the top
-LEF                    abstract with pins, obstructions on M1 to M7 and supply pins
-Liberty, SS            0.63 V, 100 C, setup and hold
-Liberty, TT            typical corner, setup and hold
-Liberty, FF            0.77 V, 0 C, hold
-pin order files        side, order, layer and position of every pin of each level
-netlist                Verilog after routing, with scan chains stitched
-SPEF                   extracted parasitics of the routed level
-SDC, ``func``          ``clk`` at 943 ps and ``hclk`` at 2.5 ns, port budgets of section 4
-SDC, ``shift``         both clocks at 10 ns, scan ports at half the period
-=====================  ==================================================================
+2.1 Content
+-----------
 
-The macros have a typical-only Liberty view. Every timing figure in the
-Liberty views that involves a macro is derived from it with a 10% derate and
-is an estimate.
+``make handoff`` writes the views of each level into ``build/handoff/dss_tile``
+and ``build/handoff/dss_top``. Each folder holds the files below, named after
+the level, and a ``MANIFEST.txt``.
 
-3 Clocks and resets
-===================
+=====================  ===========================================================
+File                   Content and origin
+=====================  ===========================================================
+``.gds``               routed DEF merged with the standard cells' layouts, and in
+                       the top with the tile's own GDS
+``.lef``               abstract with pins and obstructions, written from the final
+                       database
+``_ss.lib``            timing model at SS, 0.63 V, 100 C
+``_tt.lib``            timing model at TT, 0.70 V, 25 C
+``_ff.lib``            timing model at FF, 0.77 V, 0 C
+``.v``                 routed netlist with the scan chains stitched, without taps,
+                       fill and decaps
+``.spef``              parasitics of the routed level, one extraction for every
+                       corner
+``.func.sdc``          functional constraints, written from the level's constraint
+                       files on the final database
+``.shift.sdc``         scan shift constraints, written in the same way
+``.pins``              side, order, layer and position of every pin
+=====================  ===========================================================
 
-3.1 Clocks
+The views come from the database that the sign-off command passed, and the
+make target never reruns a layout stage. A level rebuilt after sign-off must
+be signed off again before its views are handed over. The top's Liberty views
+stand alone, while timing the top from its netlist and SPEF also needs the
+tile's views and the kit's SRAM views.
+
+2.2 How each view was made
+--------------------------
+
+Each Liberty view was written in a session that loaded one corner only, with
+the level's functional constraints less their driving cells, on the routed
+database with its extracted parasitics and propagated clocks. The SRAM macros
+have a typical-only Liberty view in the kit, which the top reads at every
+corner, with their delays derated by 10% each way in place of the cells' 5%.
+Every timing, power and drop figure that involves a bank or the header store
+is therefore an estimate. The SRAMs have no layout in the kit, so they are
+empty cells in the top's GDS, and the chip must merge their layout.
+
+The kit's extraction rules (``rcx_patterns.rules``) hold a single corner.
+The SPEF is therefore one extraction that serves SS, TT and FF, and no corner
+scaling is applied to it. The sign-off command extracts the routed level
+again with the same rules and also uses one file for all three corners.
+
+The constraint files of the levels find the mean clock arrival at the port
+registers with a procedure of the sign-off installation. The SDC of each mode
+is therefore written by the timer from a session that has read them on the
+routed database at all three corners, so it needs nothing else. Its port
+budgets refer to a register clock pin near that mean (``-reference_pin``). It
+keeps the driving cell ``BUFx2_ASAP7_75t_L`` on every input and 5 fF on every
+output. Times are in ps and capacitances in fF.
+
+2.3 Checks
 ----------
 
-``clk`` (943 ps) and ``hclk`` (2.5 ns) are independent and asynchronous. Both
-run at 10 ns in scan shift. Every path between them is a synchronized
-crossing with a maximum delay of one core period, so the chip needs no timing
-relation between the two. The Liberty views include the block's own clock
-insertion delay, and the chip balances its trees to the block's clock pins
-with them.
+``make handoff`` fails unless every check of the manifest passes. The checks
+are listed below.
 
-3.2 Resets and power-up
------------------------
+==================  ================================================================
+Check               Passes when
+==================  ================================================================
+report              the level's sign-off report has the verdict PASS with every
+                    check run
+inputs              every input that the report hashes, the benches aside, is
+                    unchanged
+database            a DEF written from ``6_final.odb`` equals the signed-off DEF
+gds                 the GDS equals the signed-off GDS
+netlist             a netlist written from the database equals ``6_final.v``
+parasitics          the final stage's extraction, repeated on the database, gives
+                    ``6_final.spef`` byte for byte
+rules               the extraction rules hold one corner
+view inputs         LEF and Liberty are newer than their stamp, whose database,
+                    netlist and constraint hashes are current
+view constraints    the constraints of the Liberty sessions are the functional
+                    ones without driving cells
+liberty             each view carries its corner's voltage and temperature and a
+                    clock tree path for each clock, and insertion falls from SS
+                    to TT to FF
+sdc                 each written SDC names the level and its clocks, holds
+                    ``scan_en`` at its mode's value, and gives the same worst slack
+                    at every corner as the constraint files
+pins                the committed pin order file (``doc/pins``) equals the one
+                    written from the database
+commit              ``git rev-parse HEAD`` gives the commit, which the manifest
+                    records with the state of the tree
+sign-off run        the sign-off report or ``runs/signoff.csv`` names the run
+==================  ================================================================
 
-``rst_n`` resets the ``clk`` domain. Both of its edges pass a two-stage
-synchronizer on ``clk``, so the core enters reset at the second ``clk`` edge
-that samples ``rst_n`` low and leaves it at the second edge that samples it
-high. ``hresetn`` resets the ``hclk`` domain and must be synchronous to
-``hclk``, as AHB-Lite requires. Both resets use synchronous flops behind them,
-so the clocks must run while the resets are held: ``rst_n`` low for at least
-two ``clk`` edges and ``hresetn`` low for at least one ``hclk`` edge.
+The sign-off command does not write a run number into its report or into
+``runs/signoff.csv``, so the manifests of the current layouts say "sign-off
+run: not found" and ``make handoff`` fails on that check. Each check has been
+seen to fail on a changed copy of its input.
 
-``req_ready``, ``fill_ready``, ``hdr_ready`` and ``res_valid`` are masked by
-the synchronized core reset. In functional operation they fall at the second
-edge that samples ``rst_n`` low and never between edges. A transfer at that
-edge or at the one before it is still taken. Requests and beats taken then
-are lost with the core's state, while a header write or a block write in
-progress can still reach the macros (interface specification, section 9.1).
-In scan mode a bypass cell drives the core reset from ``rst_n`` directly
-(section 6).
+2.4 Pin order files
+-------------------
 
-The synchronizer stages have no reset, so from power-up until the second
-``clk`` edge at which ``rst_n`` is sampled low the four outputs are undefined.
-No neighbour may complete a transfer on them in that window.
+The committed pin order files ``doc/pins/dss_tile.pins`` and
+``doc/pins/dss_top.pins`` are written from the routed databases by ``make
+pins``. Their first line names the script and the target. After a new layout,
+``make pins`` refreshes both. Supply pins appear with their first shape only,
+and their full shapes are in the LEF.
 
-No order is needed between the two resets. At power-up:
+3 Clocks
+========
 
-1. Supplies come up and both clocks start with both resets low. The window
-   above then ends at the second ``clk`` edge.
-2. ``rb_in_valid`` is driven to a defined value. The return bus has no reset
-   and is defined two cycles later.
-3. The resets are released in either order. After the later of the two, the
-   core receives its control values from the register block, ``req_ready``
-   and ``hdr_ready`` rise, and ``fill_ready`` answers offered beats. The
-   core-side registers answer ERROR for up to about 25 ``hclk`` cycles after
-   the later reset.
-4. Software writes CLEAR_VALUE and CONTROL where their reset values of 0 do
-   not suit. Headers are written and blocks filled before they are sampled,
-   because the macros power up with unknown contents.
+3.1 Clocks and modes
+--------------------
 
-Either reset may also be applied alone later. The outcomes are given in the
-interface specification, section 9.
+The block has two clocks, listed below. Both run at 10 ns in scan shift.
 
-4 Port budgets
-==============
+=========  ======  ===========  ===========  ===============================================
+Clock      Edge    ``func``     ``shift``    Domain
+=========  ======  ===========  ===========  ===============================================
+``clk``    south   943 ps       10 ns        core, request, fill, result and return-bus ports
+``hclk``   south   2.5 ns       10 ns        AHB-Lite slave and its registers
+=========  ======  ===========  ===========  ===============================================
 
-The budgets below are the delay outside the block, against the mean clock
-arrival at the port registers. The ready of an interface carries the same
-budget as its data. The sign-off drives every input with
-``BUFx2_ASAP7_75t_L`` and loads every output with 5 fF.
+``clk`` and ``hclk`` are asynchronous. Every crossing between them is a
+handshake through two-stage synchronizers, and every path between them is
+constrained to one core period without a hold check. The chip therefore needs
+no phase or balance between the two clocks.
 
-=================================  =========  =============  =================================
-Interface                          Edge       Budget         Neighbour
-=================================  =========  =============  =================================
-``req_``                           north      377 ps         address unit, adjacent
-``fill_``, ``hdr_``                north      472 ps         L1 control
-``res_``                           south      424 ps         texture filter
-``rb_in_``                         west       472 ps         texture filter, first stage
-``rb_out_``                        east       472 ps         texture filter, next stage
-``ahb_``                           south      1.25 ns        AHB-Lite fabric on ``hclk``
-``hresetn``                        south      1.25 ns        half the ``hclk`` period
-``scan_``, ``rst_n``, others       south      half period    test controller, reset source
-=================================  =========  =============  =================================
+3.2 Insertion delay
+-------------------
 
-5 Return-bus pass-through
-=========================
+The Liberty views carry the block's own clock insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin. The
+chip's clock tree balances the block's clock pins with them. The values
+below are read from the views at a rising clock with 20 ps at the pin, beside
+the mean arrival at the port registers that the sign-off measured with the
+port driven by ``BUFx2_ASAP7_75t_L``. The port budgets of section 4 count from
+that mean.
 
-The return bus enters on the west edge and leaves on the east edge in four
-groups of 128 bits. Group g holds bits 128g+127:128g. Groups 0 to 2 run
-through the channels below tile rows 0 to 2 and group 3 runs through the south
-strip, and each group's pins lie within the height of its corridor on both
-edges. ``rb_in_valid`` and ``rb_out_valid`` lie in the south-strip corridor.
-The chip's wiring to the texture filter must therefore fan the bus out to
-four bands on each side, at the positions in the pin order files.
+========  =====  ======  ==============  =============  ===
+Level     Clock  Corner  Liberty min     Mean at port   Run
+                         and max, ps     registers, ps
+========  =====  ======  ==============  =============  ===
+dss_top   clk    SS      339.6, 442.5    374.3          021
+dss_top   clk    TT      261.4, 334.0    288.1          021
+dss_top   clk    FF      216.6, 275.3    239.4          021
+dss_top   hclk   SS      59.7, 64.7      74.5           021
+dss_top   hclk   TT      45.2, 49.3      54.7           021
+dss_top   hclk   FF      36.4, 39.9      43.0           021
+dss_tile  clk    SS      122.9, 141.0    154.4          014
+dss_tile  clk    TT      93.0, 105.7     112.8          014
+dss_tile  clk    FF      75.6, 85.8      89.5           014
+========  =====  ======  ==============  =============  ===
 
-The bus has exactly two cycles of latency and no ready, and no reset of the
-block affects it. Its flops are on the scan chains, so in scan shift it
-carries scan data.
+At SS the top's ``clk`` tree reaches the tiles' clock pins from 200.7 ps and
+the bank clock pins by up to 458.5 ps (clock report of run 021). At sign-off
+the port registers of ``clk`` lay within 28.5 ps of their mean at SS, against
+a limit of 47 ps, and the largest clock slew at a register was 47.3 ps at TT
+(run 021). The top's SS view gives ``clk`` a
+minimum period of 937.3 ps. It was timed on the flow's extraction, on which
+the worst setup slack at SS is +5.7 ps, while the sign-off's own extraction
+gives +12.8 ps (run 021).
+
+3.3 Scan shift clock
+--------------------
+
+In scan shift both ``clk`` and ``hclk`` run at 10 ns (100 MHz) with
+``scan_en`` and ``scan_mode`` at 1 and ``rst_n`` held high. The ``shift``
+constraints give every port half the period outside the block. The worst
+shift slacks at sign-off were +642 ps for setup at SS and +8.0 ps for hold at
+FF (run 021).
+
+4 Ports and budgets
+===================
+
+The budgets below are the delay outside the block, counted from the mean
+clock arrival at the block's port registers (section 3.2). A neighbour whose
+registers are clocked at that mean has the budget for its clock-to-output time
+and its wire. The ready of an interface carries the budget of its data. Every
+minimum delay is 0. Edges, layers and pin counts are those of the top of run
+021.
+
+=================================  =====  ======  ====  =====  ========  ========
+Ports                              Edge   Layers  Pins  Clock  Input     Output
+                                                               budget    budget
+=================================  =====  ======  ====  =====  ========  ========
+``req_valid``, ``req_data``,       north  M5, M7  473   clk    377 ps    377 ps
+``req_ready``
+``fill_``                          north  M5, M7  578   clk    472 ps    472 ps
+``hdr_``                           north  M5, M7  42    clk    472 ps    472 ps
+``res_``                           south  M5, M7  274   clk    424 ps    424 ps
+``rb_in_``                         west   M4, M6  513   clk    472 ps
+``rb_out_``                        east   M4, M6  513   clk              472 ps
+``scan_in[15:0]``, ``scan_en``,    south  M5, M7  34    clk    471.5 ps  471.5 ps
+``scan_mode``, ``scan_out[15:0]``
+``ahb_``                           south  M5, M7  93    hclk   1.25 ns   1.25 ns
+``hresetn``                        south  M7      1     hclk   1.25 ns
+``scan_in[16]``, ``scan_out[16]``  south  M5      2     hclk   1.25 ns   1.25 ns
+``rst_n``                          south  M5      1     clk
+``clk``, ``hclk``                  south  M7, M5  2
+=================================  =====  ======  ====  =====  ========  ========
+
+``rst_n`` is asynchronous. It is bounded by a maximum delay of 943 ps from the
+port, without clock latency and without a hold check, and meets only the
+reset synchronizer's first stage and its scan bypass cell. In ``shift`` every
+port has 5 ns outside the block and ``rst_n`` is held high. The sign-off
+drives every input with ``BUFx2_ASAP7_75t_L`` and loads every output with
+5 fF.
+
+On the north edge the request lanes lie over the column of their tile, the
+request's shared fields and handshake over the west column, ``fill_desc`` and
+the fill handshake over the east column, and the header pins over the spine
+(x 71.3 to 84.2 um). On the south edge ``res_data`` of lanes 0 to 3 lies under
+the west column and of lanes 4 to 7 under the east column, with the rest under
+the spine. The positions of every pin are in ``doc/pins/dss_top.pins``.
+
+5 Resets
+========
+
+5.1 Reset ports
+---------------
+
+Each clock domain has its own reset, listed below. Both resets use
+synchronous flops behind them, so the clocks must run while they are held.
+
+=============  ======  =============================================  ==========================
+Reset          Domain  Entry                                          Shortest assertion
+=============  ======  =============================================  ==========================
+``rst_n``      clk     both edges through a two-stage synchronizer    two ``clk`` edges
+                       on ``clk``, in reset from the second edge
+                       that samples it low
+``hresetn``    hclk    synchronous to ``hclk`` as AHB-Lite requires,  one ``hclk`` edge
+                       used directly
+=============  ======  =============================================  ==========================
+
+No order is needed between the two. In scan mode a library AO22 cell drives
+the core reset from ``rst_n`` directly.
+
+5.2 Core reset alone
+--------------------
+
+With edge E1 the first to sample ``rst_n`` low, ``req_ready``, ``fill_ready``,
+``hdr_ready`` and ``res_valid`` are low from E2, and the core's state is
+cleared at E3. Transfers at E1 and E2 are taken and then lost with the core's
+state, and results not transferred by E2 are discarded. A burst cut by the
+reset is abandoned, and a later beat of it is taken as a stray beat. The line
+banks and the header store keep their contents, except that a header write
+taken at E1 or E2 can still reach the store and a block whose top lines are
+written at E3 keeps its old bottom lines. After the reset the core reloads
+CONTROL and CLEAR_VALUE from the register block, and ``req_ready`` and
+``hdr_ready`` rise once they have arrived. The core-side registers answer
+ERROR for up to about 25 ``hclk`` cycles after that reload. The return bus is
+not affected (interface specification, section 9.1).
+
+5.3 Fabric reset alone
+----------------------
+
+A fabric reset does not disturb sampling or fills, and the core keeps its
+copies of CONTROL and CLEAR_VALUE. The ``hclk``-side registers return to 0
+and are not sent until software writes one of them or a core reset asks for
+a load. A fabric reset during a transfer of the control values leaves the
+core with the old or the new values, never a mix. No transfer starts for 3
+``hclk`` cycles after ``hresetn`` rises (interface specification, section 9.2).
+
+5.4 Power-up
+------------
+
+The reset synchronizer has no reset, so ``req_ready``, ``fill_ready``,
+``hdr_ready`` and ``res_valid`` are undefined from power-up until the second
+``clk`` edge at which ``rst_n`` is sampled low. No neighbour may complete a
+transfer on them in that window. The banks and the header store power up with
+unknown contents, so headers are written and blocks filled before they are
+sampled. The return bus needs no reset (section 7). The core-side registers
+answer ERROR for up to about 25 ``hclk`` cycles after the later of the two
+resets ends.
 
 6 Scan
 ======
 
-The block has 16 ``clk`` chains on ``scan_in[15:0]`` and ``scan_out[15:0]``
-and one ``hclk`` chain on ``scan_in[16]`` and ``scan_out[16]``. Chains 2i and
-2i+1 pass through tile i, and the top's own flops are stitched into the same
-chains by location. Each ``clk`` chain holds 1,636 or 1,637 flops and the
-``hclk`` chain 133.
+The block's chains are listed below, with lengths from the scan shift check of
+run 021, which shifted every chain through the routed netlists.
 
-The test controller holds ``scan_mode`` at 1 throughout test. It takes the
-core reset from ``rst_n`` directly and opens every clock gate. ``scan_en``
-selects shift, at 10 ns on both clocks. The synchronizer stages are not on any
-chain. In functional operation ``scan_mode`` and ``scan_en`` must be 0.
+===========  ======  =================  ===========  ======================================
+Chain        Clock   Ports              Flops        Path
+===========  ======  =================  ===========  ======================================
+0 to 15      clk     ``scan_in[k]``,    1,672;       two chains of tile k/2 rounded down
+                     ``scan_out[k]``    1,673 for    (1,165 flops) and 507 or 508 top
+                                        11 and 15    flops
+16           hclk    ``scan_in[16]``,   133          the register block's ``hclk`` flops
+                     ``scan_out[16]``
+===========  ======  =================  ===========  ======================================
 
-7 Outline and pins
-==================
+Chains 11, 15 and 16 deliver their data inverted at ``scan_out``. Each tile
+has four chains of 582 or 583 flops. The synchronizer stages are on no chain.
+
+The test controller holds ``scan_mode`` at 1 throughout test, which takes the
+core reset from ``rst_n`` and opens every clock gate, and ``scan_en`` at 1
+during shift. Shift runs at 10 ns on both clocks (section 3.3). In functional
+operation ``scan_mode`` and ``scan_en`` must be 0. The ``clk`` chains' pins lie
+on the south edge in the current layout and will move to the west and east
+edges, beside the tile row each chain runs through.
+
+7 Return-bus crossing
+=====================
+
+The return bus enters on the west edge and leaves on the east edge in four
+groups of 128 bits, group g holding bits 128g+127:128g. The groups run through
+the channels below tile rows 0 to 2 and through the south strip, and each
+group's pins lie within its corridor on both edges, as listed below for the
+top of run 021.
+
+=======  =================  ==============================
+Group    Bits               Pin span on both edges, y um
+=======  =================  ==============================
+0        127:0              209.1 to 219.9
+1        255:128            143.2 to 154.0
+2        383:256            77.4 to 88.1
+3        511:384            1.3 to 11.5
+=======  =================  ==============================
+
+``rb_in_valid`` (y 14.3 um) and ``rb_out_valid`` (y 11.3 um) lie with group 3.
+The chip's wiring to the texture filter fans the bus out to these four bands
+on each side.
+
+``rb_out_valid`` and ``rb_out_data`` in cycle k+2 follow ``rb_in_valid`` and
+``rb_in_data`` of cycle k, always. The bus has no ready and belongs to no
+reset. When ``rb_out_valid`` is 0, ``rb_out_data`` holds the last valid beat.
+Once ``rb_in_valid`` is driven to a defined value, ``rb_out_valid`` is defined
+two cycles later, also after power-up. The bus flops are on the scan chains,
+so in scan shift the bus carries scan data. Both sides have a budget of 472 ps
+(section 4), and the crossing measured 2 cycles in the workload run of the
+top's sign-off (run 021).
+
+8 Outline, layers and power
+===========================
+
+8.1 Outline and layers
+----------------------
 
 The outline is a rectangle of 204.714 x 327.510 um (1.600:1), fixed at RTL
-freeze. The six line banks of each set stand in a column on the south strip,
-with wire gaps between them, and the header store beside the column's top.
-The pin sides follow:
+freeze. The block routes signals on M1 to M7, and M8 and M9 carry its power
+grid only. The LEF covers M1 to M9 with one obstruction over the whole
+outline, so the chip routes nothing across the block. The tile is 64.800 x
+54.000 um and routes on M1 to M6.
 
-* north: ``req_``, ``fill_`` and ``hdr_``, on M5 and M7,
-* south: ``res_``, ``ahb_``, clocks, resets and ``scan_``, on M5 and M7,
-* west: ``rb_in_``, on M4 and M6,
-* east: ``rb_out_``, on M4 and M6.
+8.2 Supplies and bumps
+----------------------
 
-The block routes signals on M1 to M7 and blocks those layers over its whole
-area. M8 and M9 carry its power grid only. The chip cannot route signals
-across the block.
+The block has one supply pair, VDD and VSS, at 0.63, 0.70 and 0.77 V by
+corner. The top's grid runs on M8 and M9 and reaches the tiles through M7
+straps on their M6 supply pins. The M9 straps are 1.6 um wide and run north to
+south, each net every 10 um, with the two nets 5 um apart. The grid is fed
+from a flip-chip bump array on M9. The bumps of each rail are assumed on a 50
+um square lattice over the die, with the VSS lattice offset by half a pitch in
+x and y, and have 16 um pads. The sign-off configuration holds 28 VDD and 24
+VSS bumps (``signoff/dss_top.bumps.toml``). These positions are the supply
+sources of the block's static drop analysis. The chip's bump map must provide
+bumps at that pitch over the block, or the analysis is repeated with the real
+positions.
 
-8 Power grid and bumps
-======================
+The LEF gives the top's supply pins as M8 stubs on the west and east edges
+and as shapes on M1, M2 and M6. The M9 straps that the bumps land on are not
+pins in it and lie under its obstruction, so the chip takes them from the DEF
+or the GDS.
 
-The top's grid runs on M8 and M9 from a flip-chip bump array on M9, and
-reaches the tiles through M7 straps on their M6 supply pins. The bumps of each
-rail are assumed on a 50 um square lattice over the die, with the VSS lattice
-offset by half a pitch in x and y, and 16 um pads. These positions are the
-supply sources of the block's static drop analysis. The chip's bump map must
-provide bumps at that pitch over the block, or the drop analysis is repeated
-with the real positions.
+8.3 Static drop
+---------------
 
-The static drop limit is 3% per rail from the bumps to the cells, shared as
-0.6% in each tile and 2.4% in the top. Each macro is counted at 3 mW. Drop in
-the package and above the bumps is outside this budget.
+The static drop limit of 3% per rail, from the bumps to the cells, is shared
+as 0.6% in each tile and 2.4% in the top. Drop in the package and above the
+bumps is outside it. The measured drops are listed below.
+
+=========  ========  ==============================  ==========  =====
+Level      Limit     VDD                             VSS         Run
+=========  ========  ==============================  ==========  =====
+dss_tile   0.6%      0.134% (0.94 mV)                0.131%      014
+dss_top    2.4%      1.45% (10.1 mV) at bank s0_m0   1.47%       021
+                                                     (10.3 mV)
+=========  ========  ==============================  ==========  =====
+
+Both are static, with ideal supplies at the tile's M6 supply pins and at the
+top's bump positions. Each SRAM macro is counted at 3 mW, so the top's figure
+is an estimate.
+
+8.4 Power
+---------
+
+The block draws 124 mW at TT in the sign-off of run 021, of which 1.8 mW is
+leakage, 4.7 mW is in the top's clock network and 97.6 mW is in the tiles and
+SRAM macros. The activity comes from the testbench's workload run (sustained
+fills, then sampling at 8 samples per clock) with ``clk`` at 943 ps and
+``hclk`` at 2.5 ns, over a window of 1,452.7 ns. It is a zero-delay
+simulation, so glitch power is left out. Each tile counts with the 2.41 mW of
+its own sign-off on the same workload (run 014), and each SRAM macro with what its
+Liberty view and the 3 mW of the sign-off configuration state, so the figure
+is an estimate.
 
 9 Expectations of the neighbours
 ================================
@@ -195,17 +437,31 @@ The block relies on its neighbours for the following:
   on, and accepts ``rb_out_`` two cycles after ``rb_in_`` with no back-pressure.
 * The result consumer may hold ``res_ready`` low for any time. The block keeps
   its results and stops taking requests when its ten result credits are used.
-* The requester, the L1 control and the result consumer complete no
-  transfer in the power-up window of section 3.2.
+* The requester, the L1 control and the result consumer complete no transfer
+  in the power-up window of section 5.4.
 * The chip delivers both clocks during reset and meets the port budgets of
   section 4 at the block's pins.
 
-10 Measured figures and estimates
-=================================
+10 Open items
+=============
 
-The measured cell counts, outline, utilization, timing and testbench figures,
-with the runs that gave them, are listed in the specification, section 15.
-The top's utilization is 19.8% against a target of 46% (specification,
-section 14). Timing, power and drop figures
-that involve the macros rest on their typical-only views and are estimates.
-The 50 um bump pitch is an assumption until the chip's bump map is known.
+The items below are open for integration:
+
+* The top will be laid out once more with its ``clk`` scan pins on the west
+  and east edges. Its pins, clock insertion, mean arrivals, skew, slacks, drop
+  and power in this document then change, and ``make pins`` and ``make
+  handoff`` must be run on the new layout after its sign-off.
+* The hand-off cannot name its sign-off run, because neither the sign-off
+  report nor ``runs/signoff.csv`` records one. ``make handoff`` fails on that
+  check until a run number is recorded in one of them.
+* The SRAM macros have typical-only timing views and no layout. Every timing,
+  power and drop figure that involves them is an estimate, and the chip must
+  merge a layout for them.
+* The bump pitch of 50 um is an assumption until the chip's bump map is known,
+  and the LEF has no M9 supply pins (section 8.2).
+* ASAP7 has no LVS deck. The sign-off traced the GDS's metal and vias to the
+  cells' pins, and extracted no devices.
+* Capture in test, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a
+  constrained mode, and is not timed.
+* The top's utilization is 19.8% of the area left by tiles, macros and halos,
+  against a target of 46% (run 021).
