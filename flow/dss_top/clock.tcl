@@ -165,18 +165,28 @@ proc report_clock_groups {path} {
         } elseif {[$master isSequential]} {
             set iterm [$inst findITerm CLK]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            set driver [net_driver [$iterm getNet]]
+            set net [$iterm getNet]
             set gated 0
-            while {$driver ne ""} {
-                set driver_master [[$driver getInst] getMaster]
-                if {[string match {ICG*} [$driver_master getName]]} {
+            while {![llength [$net getBTerms]]} {
+                set driver [net_driver $net]
+                if {$driver eq ""} break
+                set driver_inst [$driver getInst]
+                set driver_master [[$driver_inst getMaster] getName]
+                if {[string match {ICG*} $driver_master]} {
                     set gated 1
+                    set net [[$driver_inst findITerm CLK] getNet]
+                } elseif {[string match {BUF*} $driver_master]} {
+                    set net [[$driver_inst findITerm A] getNet]
+                } else {
                     break
                 }
-                if {![string match {BUF*} [$driver_master getName]]} break
-                set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
             }
-            dict lappend groups [expr {$gated ? "gated registers" : "ungated registers"}] $iterm
+            set root [lindex [$net getBTerms] 0]
+            if {$root ne "" && [$root getName] eq "hclk"} {
+                dict lappend groups "hclk registers" $iterm
+            } else {
+                dict lappend groups [expr {$gated ? "gated registers" : "ungated registers"}] $iterm
+            }
         }
     }
     set report [open $path w]
@@ -347,7 +357,7 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Setup at the slow corner, then hold at both corners.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $load_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
 
 # The gated registers at the ports and in the result queue are clocked 30 to

@@ -40,6 +40,9 @@ foreach corner $repair_corners {
 report_corners $repair_corners $build_dir/5_eco.before
 set setup_before [worst_slack -max]
 set hold_before  [worst_slack -min]
+set slew_before  [sta::max_slew_violation_count]
+set load_before  [sta::max_capacitance_violation_count]
+puts "eco: $slew_before pins over their slew limit and $load_before over their load limit"
 
 # ----------------------------------------------------------------------------
 # Router violations
@@ -63,9 +66,9 @@ foreach line [split [read $report] \n] {
 close $report
 puts "eco: [llength $ripped] nets in router violations lose their wires: [lrange $ripped 0 9]"
 
-# A routed database that meets setup and hold and has no router violation
-# passes through unchanged.
-if {$setup_before >= 0 && $hold_before >= 0 && ![llength $ripped]} {
+# A routed database that meets setup, hold, slew and load limits and has no
+# router violation passes through unchanged.
+if {$setup_before >= 0 && $hold_before >= 0 && !$slew_before && !$load_before && ![llength $ripped]} {
     puts [format "eco: setup %.1f ps and hold %.1f ps met, nothing to repair" $setup_before $hold_before]
     foreach suffix {odb def v spef} {
         file copy -force $build_dir/5_route.$suffix $build_dir/5_eco.$suffix
@@ -94,8 +97,11 @@ foreach region [$block getRegions] {
 # ----------------------------------------------------------------------------
 # Setup may buffer here: the worst late paths left by the route stage are
 # long wires (ports to the far beat copy, chain ends to scan_out ports, cut
-# controls to the far tiles).
+# controls to the far tiles). Slew is repaired first: on extracted wires two
+# lane-field pins of the far tiles came 15 ps over the tile's 320 ps limit
+# (run 025).
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $load_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin

@@ -60,7 +60,7 @@ if {$longest > (1.0 + $scan_balance) * $shortest} {
 # its own buffer tree for shift.
 set_wire_rc -signal -layers $estimate_layers
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin -cap_margin $load_margin
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -31,7 +31,7 @@ report_corners $repair_corners $build_dir/5_route.global
 # Repair on global routes
 # ----------------------------------------------------------------------------
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $load_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin

@@ -152,6 +152,12 @@ set setup_margin      10
 set hold_margin       5
 set route_hold_margin 10
 set port_buffer       BUFx2_ASAP7_75t_L
+
+# Slew and load are repaired 15% inside their limits: sign-off's extraction
+# put two lane-field pins of the far tiles at 335 ps against the tile's
+# 320 ps limit, where the flow's own read 303 ps (run 025).
+set slew_margin       15
+set load_margin       15
 set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
