@@ -12,7 +12,9 @@ show with a failing case. Findings R1 to R20 come from that review and S1 to
 S5 from a second review of the revised plan. Findings C1 to C13 come from a
 review of the changes made after RTL freeze (``LINE_READS`` = 1, the
 synchronized core reset, the beat copies and the floorplan of the top's
-routing runs), made like the first from the requirements and the plan alone.
+routing runs), and O1 to O9 from a review of the outline of the locked
+limits and the clock tree (specification, sections 8.6 and 10.6), each made
+like the first from the requirements and the plan alone.
 Each fix is part of the specification and is stated here as the RTL implements
 it. The covering run is a testbench run (``+test=NAME``) at the commit of the
 README's figures, or a flow step or run record of the run table.
@@ -318,6 +320,77 @@ The findings of the review of the changes are listed below.
      - low
      - Updated in the specification (sections 1, 4, 9.1, 13, 14) and the
        interface specification (section 8).
+     - none
+   * - O1
+     - Attempts A to C dropped the bank gaps. A gapped column on the south
+       edge with tiles of 63.0 x 55.5 um, channels under 6 um and the header
+       store at the west edge over tile 0 fits 176.04 x 295.38 um and was
+       not tried.
+     - high
+     - Laid out as attempt D. It overflowed global route by 135,761 tracks
+       (42.4% utilization), spread over the spine, the 5.8 um channels, the
+       tile columns and the logic strips. The goal stays open.
+     - run 023
+   * - O2
+     - The SRAM lead of 60 ps was not derived with the hold uncertainty and
+       the derates, is taken at SS while the 55 ps hold time does not shrink
+       at FF, and the moved SRAM pins did not reach it (373.3 ps against an
+       aim of 311.6 ps).
+     - high
+     - The lead is derived in section 8.6 and each group's arrival is
+       reported by the clock stage. One pass misses the aim by up to 80 ps;
+       the hold cells that remain at the banks are counted by group.
+     - runs 022 and 025
+   * - O3
+     - Section 8.4 lists no gated input register, yet section 8.6 says the
+       gated registers take the ports; the latest gated register was 19.8
+       ps, not 30 to 50 ps, after the mean; output hold of gated result
+       registers was not checked.
+     - medium
+     - Section 8.4 names the request and return-bus gates; section 8.6
+       gives the measured lateness at FF (42 ps on a first return-bus stage,
+       run 021). Output hold is timed by the flow and the sign-off at FF.
+     - run 025
+   * - O4
+     - Early SRAM clocks cannot break hold on paths out of the SRAMs (at
+       least 196 ps of read delay), so the cause given for the row-base
+       setup miss does not hold.
+     - medium
+     - The cause is withdrawn; the section states the miss as measured.
+     - run 022
+   * - O5
+     - At 52,000 um2 the cells get 42.2%, not 42.9%; a 46% die (50,914 um2)
+       must be at most 172.54 um wide beside the 295.08 um column, outside
+       the ratio; the plan gave three values for the 46% die.
+     - medium
+     - Corrected in section 10.6, which states that no portrait outline
+       meets both, and sections 10.2, 14 and 16 use its figure.
+     - none
+   * - O6
+     - The spine's net groups add to 2,359, not 3,100, and list 512 line-bus
+       nets on a 384-bit bus.
+     - medium
+     - Recounted on the placement of run 025: about 2,750 nets, listed by
+       group in section 10.3.
+     - run 025
+   * - O7
+     - The ungated registers span 81 to 388 ps under a 30 ps skew limit.
+     - low
+     - The early ones are the ``hclk`` registers, which the clock stage's
+       report now counts apart.
+     - run 025
+   * - O8
+     - Sections 3, 10.1 and 10.2 and the sketch place the header store in
+       different places, and the "42 um taller" figure is wrong.
+     - low
+     - Aligned: the store stands beside the top of the set 0 column.
+     - none
+   * - O9
+     - Attempt A's north strip is 31.5 um, not 31.2; the north edge offers
+       7,464 slots, not 7,911; the tile's north edge lists scan 11 pins
+       where its ports give 10.
+     - low
+     - Corrected.
      - none
 
 3 Questions settled

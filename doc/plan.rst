@@ -92,7 +92,7 @@ u_fill.u_decode         dss_fill_decode     north strip      header decode: row 
                                                              ``short`` check
 u_fill.u_finish         dss_fill_finish     north strip      base schedule, three-entry finish queue
 u_fill.u_prefix         dss_row_prefix      north strip      row-base prefix, two block entries
-u_header                dss_sram_header     spine            header store, head of the set 0 column
+u_header                dss_sram_header     north strip      header store, beside the top of the set 0 column
 u_bank_s0_m0..m5        dss_sram_line       spine            set 0 line banks, west macro column
 u_bank_s1_m0..m5        dss_sram_line       spine            set 1 line banks, east macro column
 u_bus                   dss_line_bus        logic strips     bank addresses, write data assembly, bus
@@ -360,8 +360,10 @@ serves the data registers of one stage and is enabled by the valid entering
 that stage, with ``scan_mode`` as test enable. Valid and control flops run on
 the free clock and have a synchronous reset. Data flops have no reset. The
 gated stages are the six lane stages, the window, funnel and decode stages,
-the row-buffer entries and the pixel register in each tile, each result FIFO
-entry, and each return-bus data stage of each group.
+the row-buffer entries and the pixel register in each tile. In the top the
+request register and its copy for a second read, the line-bus registers, each
+result FIFO entry and result stage, and each return-bus data stage of each
+group are gated, 27 gates in all.
 
 A gate enabled by its own stage's valid would close behind a single request
 and leave it stranded, so the enable is always the valid entering the stage.
@@ -401,6 +403,61 @@ short, and the 15-cycle wait is longer than the fabric side takes to finish
 such a load. The first snapshot after ``core_ready`` is seen high may still
 date from before a core reset, so the fabric side treats the copy as valid only
 from the second one.
+
+8.6 Clock tree
+--------------
+
+The ``clk`` tree is built by the router's tree builder from the clock pin on
+the south edge, with a skew limit of 30 ps, and balances the top's registers
+against the tiles' internal latency (118 to 145 ps at SS, from the tile's
+timing view). The SRAM clock pins are taken off the tree while it is built.
+After the tree is built, two groups are moved to tree nets chosen by their
+arrival at the slow corner, one net for each pin from the nets within 60 um:
+
+* Each clock gate is hung on the net that brings its registers 15 ps ahead of
+  the mean arrival of the ungated registers. The request, line-bus and
+  return-bus registers behind gates take the request, fill and return-bus
+  ports, whose hold is counted from that mean arrival, and the builder had
+  ended some gated branches late (a first return-bus stage 42 ps after the
+  mean at FF, run 021).
+* Each SRAM gets a BUFx4 beside its clock pin, fed from the net that aims to
+  clock it 60 ps ahead of the registers. Hung on the nearest leaf, the banks
+  came 75 ps after the registers at SS.
+
+The lead that an SRAM needs follows from its hold check at FF. A register's
+data reaches the SRAM after its clock-to-output delay (about 30 ps) and at
+least one cell, while the SRAM holds 50 ps with 8 ps of uncertainty, less
+about 11 ps of common clock path. Clocked with the registers, a bank input
+therefore lacks about 20 ps, and an SRAM clocked about 15 ps ahead at FF
+(25 ps at SS) needs no delay cell. The 60 ps aim leaves room for the
+estimate, which misses by up to 80 ps in one pass: the banks came 3 ps after
+the registers on average in run 025. A second pass that corrected each
+choice by the arrival it gave brought the SRAMs to their aim, but the
+tile-to-row-base paths then missed setup by 63 ps (run 022), and a second
+pass for the banks alone left hold 15 ps short after the route stage's
+repair, so one pass is kept.
+
+The clock stage reports the latency of each group (``4_cts.latency.rpt``).
+The figures below are the mean (minimum to maximum) at SS of the closing run.
+The tile registers follow their clock pins by the tile's 118 to 145 ps.
+
+======================================  ==========================
+Group                                   Arrival at SS (ps)
+======================================  ==========================
+ungated registers                       see run 026
+gated registers                         see run 026
+tile clock pins                         see run 026
+SRAM clock pins                         see run 026
+hclk registers                          see run 026
+======================================  ==========================
+
+The hold cells that remain sit on port paths, bank inputs and scan links,
+which are short by design. Their count fell from 8,329 in run 021 to 5,412
+in run 025, against an aim of a quarter of run 021's. Port paths keep about
+3,800 of them: the input budgets count from the mean register arrival, and
+the 5% late derate of a capture clock 400 ps into the tree takes 20 ps more
+than the 8 ps uncertainty, which no clock placement inside the tree gives
+back.
 
 9 Tile interface
 ================
@@ -538,10 +595,10 @@ strip over the west logic strip. The sketch below is not to scale.
 .. code-block:: text
 
                north edge: req_ and fill_ over the tile columns, hdr_ over the spine
-         +------------------------------------------------------------------+
-         |  north strip: request stage, fill engine, prefix    +---+        |
-         |  beat copy, 22 rows over each tile column           |HDR|        |
-         +--------------------+----+-------+-------+----+------+---+-------+
+         +-------------------------------------------------------------------+
+         | north strip        +---+ request stage, fill engine, prefix       |
+         | beat copy          |HDR| beat copy                                |
+         +--------------------+---++-------+-------+----+--------------------+
          |  tile 0   R0       | w  |  S0m0 |  S1m0 | e  |  tile 4   MY       |
          |                    |    | ~~~~~~~~~~~~~ |    |                    |
    rb_in =-- channel 0: group 0 ---   S0m1    S1m1  -----------------------= rb_out
@@ -628,8 +685,9 @@ tile stack                                 4 x 54.000 + 3 x 11.856 = 251.568 um,
 north strip over the tile columns          327.510 - 274.416 = 53.094 um
 =========================================  ===============================================
 
-The set 0 column would have been 42 um taller than the outline allows with
-the bank gaps and the store on top, so the store stands beside it. Gaps of
+With the bank gaps and the store on top, the set 0 column would have left
+no north strip above the spine (12.15 + 273.33 + 42 = 327.48 um of 327.51),
+so the store stands beside it. Gaps of
 8.37 um, which the height over the column would allow, put bank s0_m0 beside
 the store and crowded the north end of the west strip (run 019).
 
@@ -665,11 +723,12 @@ each layer's tracks for the detailed router.
 * Logic strips. They hold the bus registers, write-data muxes and hold buffers
   for the macro pins of one set, and carry the line bus, first deltas, row
   bases and lane results on M3, M5 and M7. They are 20.837 um wide.
-* Bank gaps. Only M6 crosses a bank. About 3,100 nets cross the spine at
-  ``LINE_READS`` = 1 (760 row-pixel nets, 512 line-bus nets, 375 of the far
-  set's read data, 328 beat nets, 384 return-bus nets, counted on the
-  placement of run 015) against about 2,540 usable M6 tracks over the six
-  banks. Each 4.05 um gap adds about 250 tracks on M2, M4 and M6.
+* Bank gaps. Only M6 crosses a bank. About 2,750 nets cross the spine at
+  ``LINE_READS`` = 1 on the placement of run 025: 718 row-pixel nets and 341
+  line-bus nets that reach a tile pin across it, and about 1,690 nets of the
+  top's own, among them the far set's read data, the return-bus groups and
+  the beat. About 2,540 usable M6 tracks lie over the six banks, and each
+  4.05 um gap adds about 250 tracks on M2, M4 and M6.
 
 10.4 Track counts per cut
 -------------------------
@@ -690,8 +749,8 @@ logic strip, vertical                  line bus 384, deltas, bases, results,    
 =====================================  =========================================  =======  ===========
 
 M7 over tile 0 is the one cut above three quarters. Its wires run straight
-and drop only at the channels. The spine's counts spread the 3,100 crossing
-nets evenly over the banks' 272 um; without the gaps, about 660 usable M6
+and drop only at the channels. The spine's counts spread about 2,750
+crossing nets evenly over the banks' 272 um; without the gaps, about 660 usable M6
 tracks a row pitch stood against them, and the spine held most of the
 overflow of run 015.
 
@@ -719,7 +778,7 @@ selects) and its handshake lie over the west column, ``fill_desc`` and the fill
 handshake over the east column, and the header pins over the spine. On the
 south edge, the results of lanes 0 to 3 lie under the west column and those of
 lanes 4 to 7 under the east column, and the rest under the spine. The north
-edge offers 7,911 slots, of which 14% are used. A return-bus group's 128 pins
+edge offers 7,464 slots on M5 and M7, of which 15% are used. A return-bus group's 128 pins
 lie within its corridor, and an 11.856 um channel offers 432 slots (30%).
 
 The tile's 1,265 pins at ``LINE_READS`` = 1 are split between two edges as
@@ -731,13 +790,102 @@ Tile edge   Signals                                                          Pin
 spine       line bus 384, row pixels 192, first delta with valid and tag     660      1,971
             26, row base 24, lane result 32, ``base_valid``, ``base_tag``
 north       beat 512, lane fields 57, lane and beat strobes 4, cut controls  605      1,348
-            19, ``pixels_valid``, clock, reset, scan 11
+            19, ``pixels_valid``, clock, reset, scan 10
 ==========  ===============================================================  =======  =======
 
 The spine edge uses M4 and M6 (54.0 um x 36.5 slots per um) and the north
 edge uses M5 (64.8 um x 20.8 per um). The spine edge is 33% used and the
 north edge 45%. The lane result leaves on the spine edge because it is
 collected through the spine strips.
+
+10.6 Outline of the locked limits
+---------------------------------
+
+The locked limits bound the top's die at 52,000 um2 with its long side 1.52
+to 1.68 times its short side. The bound comes from the utilization target.
+In the frozen outline the tiles and macros cover 36,771.6 um2 and their halos
+1,916.8 um2, and the placed cells and taps 5,623.8 um2 (floorplan check, run
+021). At 46% these cells need 12,226 um2 beside the blocks, a die of about
+50,914 um2, and 52,000 um2 leaves them 42.2%. Beside the 295.08 um column
+a 50,914 um2 die is at most 172.54 um wide, 1.71 times as high as wide, so no
+portrait outline meets the utilization target and the locked ratio together.
+
+The bank column sets the height. Six banks of 42 um and the header store make
+294 um, with halos 295.1 um, and the tile stack with its channels is 252 um.
+A die 295.38 um high may be at most 176.04 um wide for the area and must be
+at least 175.8 um wide for the ratio, so every portrait outline in the limits
+is close to 176.04 x 295.38 um (51,998.7 um2, 1.678). The header store must
+head the set 0 column, because beside the column it would cover the pin edge
+of a bank, and above the tile stack the north strip is 31 um high. The logic
+strips then take (176.04 - 2 w - 33.44) / 2 for tiles w um wide.
+
+A landscape outline with the tiles in two rows of four needs the tile's pins
+on its north and south edges instead of its spine edge. With the banks in a
+row between the tile rows (six pairs back to back and the header store, about
+251 um with pin lanes), the line bus and row pixels need strips of about 29 um
+above and below the banks and the fill beat 20 um outside each tile row, so
+the die is about 265 x 248 um (1.07, 66,000 um2). It was not laid out.
+
+The four arrangements that were laid out are listed below (run 023). Each
+keeps the pins by edge of section 10.5, the power grid of section 11, and
+the bump lattice at 50 um over the new outline.
+
+========  =================================================================
+Attempt   Arrangement
+========  =================================================================
+A         Tiles of 64.800 x 54.000 um, logic strips 6.50 um, the column on
+          the south edge without gaps, header store on set 0, tile stack
+          on a 12.15 um south strip, north strip 31.5 um over the tiles
+B         Tiles of 61.776 x 56.700 um (the same core area), logic strips
+          9.52 um, north strip 20.8 um, otherwise as A
+C         As B, with the tile routed on M2 to M5 and its abstract free on
+          M6 but for its supply straps, so that the top routes over the
+          tiles on M6
+D         Tiles of 63.072 x 55.620 um, the column with its 4.05 um gaps on
+          the south edge, channels of 5.82 um, the header store MY at the
+          west edge above tile 0, logic strips 8.23 um, north strip 43.2 um
+========  =================================================================
+
+The busiest cuts of these arrangements are listed below with the usable
+tracks of each attempt, counted as in section 10.4. Without gaps, the wires across the spine have only M6 over the
+banks and the header store, 93% of its usable tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 10 10 20
+
+   * - Cut
+     - Wires
+     - A
+     - B
+     - C
+   * - spine, across the banks and the header store (M6, 294 um)
+     - about 2,750
+     - 2,970
+     - 2,970
+     - 2,970
+   * - both logic strips, vertical (M3, M5 and M7, with M5 and M7 over the
+       banks)
+     - about 1,600
+     - 1,540
+     - 1,830
+     - 1,830
+   * - north strip over a tile column (M4 and M6): beat half and request
+       fields
+     - about 660
+     - 850
+     - 570
+     - 570, and 580 on M6 over tile 0
+
+Every attempt overflowed global route by 135,761 tracks or more, most on M6
+and M7 (run 023). In A to C the tightest spot was the corner of the header
+store beside the fill engine, and C, which doubled the M6 tracks, still
+overflowed M6 by 70,000, with 64% of its congestion in horizontal wires
+across the bank column. D, with the gaps back, moved the worst of it into
+its 5.82 um channels, where the return bus, the beat repeaters and the tiles'
+north pins meet, and left the tile columns' M7 and the strips over as well.
+The top stays in the frozen outline and the outline goal stays open (section
+14).
 
 11 Power grid
 =============
@@ -995,8 +1143,8 @@ top outline                            204.714 x 327.510 um,
                                        67,045.9 um2, 1.600:1
 =====================================  ===================================
 
-An outline that met 46% at 1.6:1 would be about 181.9 x 291.1 um, with
-logic strips of about 8.6 um. The floorplan study tried three such outlines
+An outline that met 46% would be about 50,914 um2, which beside the bank
+column lies outside the locked ratio (section 10.6). The floorplan study tried three such outlines
 at ``LINE_READS`` = 2; none routed (section 10.2 and run 011). In the frozen
 outline the header store now stands beside the bank column (section 10.1),
 and the top's utilization target stays open (section 14).
