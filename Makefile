@@ -231,7 +231,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
 # ----------------------------------------------------------------------------
 .PHONY: sim
 
-SIM_TESTS ?= workload random:1 random:2 fill_edges arbitration isolated resets registers return_bus
+SIM_TESTS ?= workload random:1 random:2 fill_edges arbitration isolated resets registers return_bus test_mode
 SIM_FILES  = tb/dss_tb.f
 SIM_MODELS = $(sort $(wildcard tb/models/*.v))
 

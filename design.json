@@ -78,7 +78,8 @@
       "+test=isolated",
       "+test=resets",
       "+test=registers",
-      "+test=return_bus"
+      "+test=return_bus",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -416,4 +416,4 @@ listed below.
    * - The clear value changing during a burst
      - Each clear or reserved block takes, for all its pixels, the clear
        value that the core holds when the block takes its stream pointer.
-     - not exercised by any run
+     - fill_edges

@@ -635,7 +635,10 @@ with their outcome at the ports.
      - Each clear or reserved block takes, for all its pixels, the core's
        copy of the clear value in the cycle in which the block takes its
        stream pointer. Seen from the bus, a block of an open burst takes the
-       old or the new value. No testbench run exercises this case.
+       old or the new value. Blocks take their pointers in stream order, so
+       no block takes the old value after an earlier block of the same burst
+       has taken the new one. Run ``fill_edges`` exercises this case (section
+       10.4).
    * - Stray beat
      - Accepted, dropped, and the ``stray`` flag is set (section 5.4).
    * - Core reset and return bus
@@ -678,7 +681,10 @@ CONTROL and CLEAR_VALUE as they stand on the ``hclk`` side, and ``req_ready``
 and ``hdr_ready`` rise once they have arrived. ``fill_ready`` rises when a beat
 is offered (section 7.4). Meanwhile the core-side registers answer ERROR
 (section 6.3), while CONTROL and CLEAR_VALUE can be read and written with
-OKAY. A value written during the core reset is the one sent.
+OKAY. The values sent are those that stand when the reload starts. A write
+made during the reload is sent when the reload ends (section 6.3), so clear
+blocks of the first burst after the reset may take the earlier clear value,
+in block order as section 8 states.
 
 9.2 Fabric reset alone
 ----------------------
@@ -724,3 +730,204 @@ complete no transfer on these ports before that edge.
 The line banks and header store hold unknown values after power-up. Headers
 must be written and blocks filled before they are sampled. The return bus
 needs no reset (section 7.6).
+
+10 Test plan
+============
+
+10.1 Testbench and runs
+-----------------------
+
+The top-level testbench (``tb/dss_tb.sv``) drives every port of ``dss_top``
+and checks the outcomes of sections 2 to 9 against the reference model
+(``tb/dss_model_pkg.sv``). Inputs change at the falling edge of their clock
+and outputs are read there. A run is selected with ``+test=NAME`` and
+``+seed=N`` and passes when it ends with ``BENCH PASS``. ``make sim`` and the
+sign-off command's bench check run the ten runs below, at seed 1 unless a
+seed is given. Every figure in this section comes from the run named beside
+it, and each run gives the same figures under both.
+
+The runs are listed below.
+
+==============  ==============================================================
+Run             Content
+==============  ==============================================================
+workload        three fill bursts, 700 requests back to back in the measured
+                window, back-pressure, every texel swept, return-bus traffic
+random          random requests, bursts, header writes and stray beats under
+                random back-pressure (seeds 1 and 2)
+fill_edges      payloads at beat edges, clear, short, reserved and
+                zero-length blocks, stray beats, ``error_clear``, the clear
+                value changed during a burst (section 10.4)
+arbitration     fills offered into request streams, two-read requests, header
+                writes against bursts
+isolated        single requests, every compare function, reference edge
+                values, edge taps, absent samples
+resets          each reset alone in mid-traffic, transfers in the first cycle
+                after each reset, resets during reloads and block writes
+registers       register map, responses, reads across core resets
+return_bus      the return bus in pulses and in a stream, through both resets
+test_mode       test mode with ``scan_en`` at 0 (section 10.3)
+==============  ==============================================================
+
+10.2 Required checks
+--------------------
+
+The checks that the requirements name are listed below with the run that
+makes them, its transfers and its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 40 12 16 8
+
+   * - Item
+     - Run
+     - Check
+     - Ports
+     - Transfers
+     - Result
+   * - Return-bus crossing of exactly two cycles
+     - ``return_bus``, ``workload``
+     - In every cycle ``rb_out_valid`` must equal ``rb_in_valid`` of two
+       cycles earlier. For a valid beat ``rb_out_data`` must equal
+       ``rb_in_data`` of two cycles earlier, and otherwise it must hold. Two
+       assertions check the same at the rising edges, and a marker beat must
+       leave exactly two cycles after it enters (figure ``crossing_cycles``).
+       A bench that sees either port one cycle later, so that the bus looks
+       one or three cycles long, fails each of the three checks.
+     - ``rb_in_*``, ``rb_out_*``
+     - 179 valid beats (``return_bus``) and 1,724 (``workload``), every
+       cycle compared
+     - pass at seed 1, 2 cycles
+   * - Sustained run against the model, bit for bit
+     - ``workload``
+     - Every result is compared with the model in request order, on all 256
+       bits of ``res_data`` (absent samples as +0.0) and on ``res_tag``.
+       Every texel of the 128 blocks is then compared through an equal
+       compare at u = v = 0, which passes only when all 24 bits match.
+       STATUS, REQ_COUNT and BLOCK_COUNT are read over AHB-Lite at the end.
+     - ``req_*``, ``res_*``, ``fill_*``, ``hdr_*``, ``rb_*``, ``ahb_*``
+     - 1,844 requests and results (700 in the window, 1,024 in the sweep),
+       14,752 samples, 128 header writes, 162 fill beats, 1,724 return-bus
+       beats
+     - pass at seed 1, 8.000 samples per clock
+   * - Core reset alone in mid-traffic
+     - ``resets``
+     - ``rst_n`` falls 30 cycles after 80 requests and a burst are queued,
+       with valids held through the reset and ``hresetn`` high. No port may
+       take a transfer from E2 on, and results not transferred by E2 are
+       discarded. During the reset STATUS must answer ERROR and CLEAR_VALUE
+       OKAY with its value. Later results must match the model, the counters
+       must read their new counts, and a clear block must decode to the
+       clear value sent after the reset. Further trials cut a burst while it
+       is open and, six times, while it writes its blocks, where every line
+       must hold its old or its new data.
+     - all ``clk`` ports, ``ahb_*``
+     - 10 requests and 2 fill beats taken before the reset, 6 results
+       discarded, 70 requests after it
+     - pass at seed 1
+   * - Fabric reset alone in mid-traffic
+     - ``resets``
+     - ``hresetn`` is low for 16 ``hclk`` cycles while 60 requests, three
+       header writes and a burst are offered. Results and the burst's texels
+       must match the model, CONTROL and CLEAR_VALUE must read 0 afterwards,
+       and a clear block must still decode to the clear value that the core
+       held. Further trials assert ``hresetn`` during the reload after a core
+       reset (three) and right after a CLEAR_VALUE write (six).
+     - all ports
+     - 16 requests and 1 fill beat taken while ``hresetn`` is low
+     - pass at seed 1
+   * - First cycle after the core reset
+     - ``resets``
+     - A request, a header write and a first beat are each offered, one a
+       trial, in the first cycle after the core reset ends. The ready must be
+       low in that cycle, the transfer must be taken later, and the result,
+       a burst that reads the header, and the burst's blocks must match the
+       model. In the beat's trial CLEAR_VALUE is written during the reset, once
+       STATUS answers ERROR (section 10.5).
+     - ``req_*``, ``hdr_*``, ``fill_*``, ``ahb_*``
+     - one transfer a trial, each taken 4 cycles after its offer
+     - pass at seed 1
+   * - First cycle after the fabric reset
+     - ``resets``
+     - A CLEAR_VALUE write whose address phase lies in the first ``hclk``
+       cycle with ``hresetn`` high is followed at once by a read of
+       CLEAR_VALUE and of ID. All three must answer OKAY without a wait
+       state, the read must return the written bits 23:0, and a clear block
+       must then decode to the written value.
+     - ``ahb_*``
+     - three transfers back to back
+     - pass at seed 1
+
+10.3 Test mode
+--------------
+
+The ``test_mode`` run takes the block into test mode (``scan_mode`` = 1,
+``scan_en`` = 0) and back. ``rst_n`` is held low for three ``clk`` edges, so
+that the synchronized reset and the bypass both hold the core in reset, and
+``scan_mode`` then changes while ``clk`` is high, when the clock gates' latches
+are closed. In test mode ``rst_n`` drives the core reset directly and is
+therefore changed 0.1 to 0.2 ns after a rising edge. The block leaves test
+mode the same way, and a functional burst with a sweep and the register
+reads follow. The checks are listed below.
+
+==================  ==========================================================
+Check               Rule
+==================  ==========================================================
+reset bypass        with ``req_ready``, ``hdr_ready`` and ``res_valid`` high,
+                    ``rst_n`` falls, and all four handshake outputs must read 0
+                    at the next falling edge
+return bus          in a cycle without a valid beat ``rb_out_data`` must equal
+                    ``rb_in_data`` of two cycles earlier, since both data
+                    stages load at every edge (71 cycles checked)
+row bases           pixel 0 of every row written in test mode must equal the
+                    row base of the model
+top rows            rows 0 to 3 of a block must differ from their pixel 0 by
+                    one set of sums
+bottom rows         rows 4 to 7 of a block must differ from their pixel 0 by
+                    one set of sums
+sums                each set must be the prefix sums of a block of the burst
+reload              at least one block must carry other sums in its bottom
+                    rows than in its top rows (7 of 10 blocks)
+==================  ==========================================================
+
+The burst has ten 16-word delta blocks. All rows of a block have one width,
+alternating between 2 and 6 bits from block to block, every row lies in one
+beat, and every stream word is 0xD3B5D3B5. The eight tiles therefore cut alike
+fields in the same cycles. With the clock gates open, the tiles' row entries
+and pixel registers load at every edge, so rows take the sums of a later cut.
+The top rows are written in cycle b+1 and the bottom rows in cycle b+2 of the
+block's base (plan, section 9.3), and each tile's pixel register is loaded
+again between the two. A pixel register that held in test mode would give its
+bottom row the sums of the top rows. The blocks are read back in functional
+mode by successive approximation, 24 less-equal compares a texel.
+
+10.4 Clear value changed during a burst
+---------------------------------------
+
+Run ``fill_edges`` writes CLEAR_VALUE 25 cycles after the first beat of a
+24-block burst is taken. In the burst clear and reserved blocks alternate with
+8-word delta blocks, and each beat follows 10 idle cycles, so the write
+reaches the core while the burst is decoded. Each clear or reserved block is
+then probed with 16 requests of equal compares, which tell for every pixel the
+old value, the new value or neither. A block passes when all its pixels hold
+the same one of the two. Because the blocks take their stream pointers in
+stream order and the core's copy changes once, the run accepts exactly the
+splits in which old values come before new ones. It fails on a block with
+neither value or with both, and on an old block after a new one. It also
+requires one block of each kind, to show that the write fell inside the burst.
+The model then takes the new value from the first new block on, and every
+texel of the burst is compared with it. At seed 1 the six clear and reserved
+blocks up to block 10 hold the old value and the six from block 12 on the new
+one. A burst after the change takes the new value throughout.
+
+10.5 Clear value written during a core reset
+--------------------------------------------
+
+In the first beat's trial of section 10.2, CLEAR_VALUE is written once
+STATUS answers ERROR. The register block has then seen the reset, and its
+reload carries the value that it held before the write. The write is sent
+when that reload ends (section 6.3). The burst offered in the first cycle
+after the reset ends is therefore probed as in section 10.4, with the same
+rule, and a clear block filled afterwards must hold the written value. At seed
+1 seven clear blocks of the burst hold the old value and the last one the new
+value.

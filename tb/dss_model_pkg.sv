@@ -33,6 +33,17 @@ package dss_model_pkg;
     return bits;
   endfunction
 
+  function automatic bit clear_mode(logic [31:0] header);
+    return header[HDR_MODE +: 2] != MODE_DELTA;
+  endfunction
+
+  function automatic block_pixels_t clear_pixels(pixel_t clear_value);
+    block_pixels_t pixels;
+    for (int i = 0; i < 64; i++)
+      pixels[24 * i +: 24] = clear_value;
+    return pixels;
+  endfunction
+
   function automatic block_t decode_block(logic [31:0] header, payload_t payload, pixel_t clear_value);
     block_t   block;
     payload_t clipped;
@@ -47,9 +58,8 @@ package dss_model_pkg;
     length = header_length(header);
 
     // Clear and reserved blocks
-    if (header[HDR_MODE +: 2] != MODE_DELTA) begin
-      for (int i = 0; i < 64; i++)
-        block.pixels[24 * i +: 24] = clear_value;
+    if (clear_mode(header)) begin
+      block.pixels        = clear_pixels(clear_value);
       block.reserved_mode = header[HDR_MODE + 1];
       return block;
     end
@@ -307,6 +317,16 @@ package dss_model_pkg;
         pointer += length;
       end
       return burst_beats(start_word, pointer - start_word);
+    endfunction
+
+    // A clear or reserved block takes the clear value of the cycle in which it
+    // takes its stream pointer. After a change in the course of a burst,
+    // blocks first_new and later of it hold the new value.
+    function void change_clear_value(int block_slot, logic [31:0] headers [$], int first_new, pixel_t value);
+      for (int i = first_new; i < headers.size(); i++)
+        if (clear_mode(headers[i]))
+          write_block((block_slot + i) % 128, clear_pixels(value));
+      clear_value = value;
     endfunction
 
     // Expected result beat; care has a zero for samples whose line is not known

@@ -119,6 +119,7 @@ module dss_tb;
     int           idle;
     logic         window;
     logic         has_override;
+    logic         record_only;
     logic [255:0] override_value;
     logic [255:0] override_alternate;
   } request_item_t;
@@ -183,12 +184,16 @@ module dss_tb;
   bit           core_ready_seen;
   bit           core_in_reset;
   int           last_core_reset_cycle;
+  int           reset_end_cycle;
+  bit           hold_for_reset;
 
   // Requests
   request_item_t request_queue [$];
   request_item_t request_current;
   bit            request_offering;
   int            request_idle;
+  int            request_offer_cycle;
+  int            request_accept_cycle;
   int            request_next_id;
   int unsigned   requests_accepted;
   int            last_two_read_cycle;
@@ -196,6 +201,7 @@ module dss_tb;
   // Results
   expected_t     expected_queue [$];
   int            result_option [int];
+  logic [255:0]  result_data [int];
   ready_mode_t   ready_mode;
   int            ready_percent;
   int            last_ready_low_cycle;
@@ -204,6 +210,9 @@ module dss_tb;
   logic [15:0]   hold_tag;
   int            head_seen_id;
   int            results_taken;
+  int            samples_compared;
+  int            results_discarded;
+  int            requests_at_reset;
   int            latency_max_all;
   int            latency_max_window;
   int            latency_histogram [16];
@@ -220,6 +229,7 @@ module dss_tb;
   header_item_t  header_current;
   bit            header_offering;
   int            header_idle;
+  int            header_offer_cycle;
   int unsigned   header_next_sequence;
   int unsigned   headers_accepted_sequence;
   int            header_accept_cycle [256];
@@ -230,6 +240,7 @@ module dss_tb;
   bit            fill_offering;
   int            fill_idle;
   int            fill_gap;
+  int            fill_offer_cycle;
   int            fill_beat;
   int            fill_beats;
   bit            first_offered;
@@ -241,6 +252,7 @@ module dss_tb;
   bit            burst_beats_done;
   int            open_slots [$];
   int            bursts_closed;
+  int            fill_beats_taken;
   bit            stray_seen;
   bit            core_error_clear;
 
@@ -252,6 +264,7 @@ module dss_tb;
   return_mode_t  return_mode;
   int            return_pulse_gap;
   logic          return_valid_history [4];
+  logic          return_open_history  [4];
   logic [511:0]  return_data_history  [4];
   logic [511:0]  return_out_previous;
   bit            return_marker_request;
@@ -260,6 +273,7 @@ module dss_tb;
   logic [511:0]  return_marker_data;
   int            return_crossing;
   int            return_beats_checked;
+  int            return_open_checked;
 
   // ---------------------------------------------------------------------------
   // Error reporting
@@ -293,7 +307,8 @@ module dss_tb;
   // The core's reset follows rst_n through two clk stages (interface
   // section 9): it enters reset on the second rising edge after rst_n falls
   // and leaves it on the second after rst_n rises. The bench keeps its own
-  // copy of those stages, sampled at the same edges.
+  // copy of those stages, sampled at the same edges. In test mode the bypass
+  // cell drives the core reset from rst_n itself.
   logic [1:0] core_reset_stages;
 
   always @(posedge clk)
@@ -301,7 +316,7 @@ module dss_tb;
 
   property quiet_in_reset;
     @(posedge clk) disable iff (!powered_up)
-      (core_reset_stages[1] !== 1'b1) |-> !(req_valid && req_ready) && !(fill_valid && fill_ready) && !(hdr_valid && hdr_ready);
+      ((scan_mode ? rst_n : core_reset_stages[1]) !== 1'b1) |-> !(req_valid && req_ready) && !(fill_valid && fill_ready) && !(hdr_valid && hdr_ready);
   endproperty
 
   assert property (result_held)
@@ -345,12 +360,16 @@ module dss_tb;
     seen_res_tag      = res_tag;
     seen_return_valid = rb_out_valid;
     seen_return_data  = rb_out_data;
-    in_reset          = (core_reset_stages[1] !== 1'b1);
+    in_reset          = scan_mode ? (rst_n !== 1'b1) : (core_reset_stages[1] !== 1'b1);
     cycle++;
 
     // Core reset bookkeeping
     if (in_reset && !core_in_reset)
       core_reset_begins();
+    if (!in_reset && core_in_reset) begin
+      reset_end_cycle = cycle;
+      hold_for_reset  = 1'b0;
+    end
     core_in_reset = in_reset;
     if (!in_reset && !core_ready_seen &&
         (seen_req_ready === 1'b1 || seen_hdr_ready === 1'b1 || seen_fill_ready === 1'b1)) begin
@@ -374,6 +393,8 @@ module dss_tb;
   endtask
 
   function automatic void core_reset_begins();
+    results_discarded += expected_queue.size();
+    requests_at_reset  = request_next_id;
     expected_queue.delete();
     hold_armed   = 1'b0;
     head_seen_id = -1;
@@ -412,17 +433,26 @@ module dss_tb;
     logic         drive_valid;
     logic [511:0] drive_data;
     int           earlier;
+    int           between;
 
-    // Output in this cycle against the input two cycles back
+    // Output in this cycle against the input two cycles back. In test mode
+    // both data stages load at every edge, and a stage whose gate changed
+    // state between the two edges is not checked.
     if (cycle >= 2) begin
       earlier = (cycle - 2) % 4;
+      between = (cycle - 1) % 4;
       if (seen_valid !== return_valid_history[earlier])
         report_error($sformatf("rb_out_valid %b, expected %b", seen_valid, return_valid_history[earlier]));
       if (return_valid_history[earlier] === 1'b1) begin
         return_beats_checked++;
         if (seen_data !== return_data_history[earlier])
           report_error("rb_out_data differs from rb_in_data two cycles earlier");
-      end else if (cycle >= 3 && seen_data !== return_out_previous) begin
+      end else if (return_open_history[earlier] && return_open_history[between]) begin
+        return_open_checked++;
+        if (seen_data !== return_data_history[earlier])
+          report_error("test mode: rb_out_data does not follow rb_in_data of two cycles earlier");
+      end else if (cycle >= 3 && !return_open_history[earlier] && !return_open_history[between] &&
+                   seen_data !== return_out_previous) begin
         report_error("rb_out_data changed without a valid input beat");
       end
     end
@@ -453,6 +483,7 @@ module dss_tb;
     rb_in_valid <= drive_valid;
     rb_in_data  <= drive_data;
     return_valid_history[cycle % 4] = drive_valid;
+    return_open_history[cycle % 4]  = (scan_mode === 1'b1);
     return_data_history[cycle % 4]  = drive_data;
   endfunction
 
@@ -536,6 +567,8 @@ module dss_tb;
 
     void'(expected_queue.pop_front());
     results_taken++;
+    result_data[expected.id] = seen_data;
+    samples_compared += $countones(expected.care);
     if (seen_tag !== expected.tag)
       report_error($sformatf("result tag %h, expected %h (request %0d)", seen_tag, expected.tag, expected.id));
     if (beat_matches(seen_data, expected.value, expected.care)) begin
@@ -571,9 +604,10 @@ module dss_tb;
     if (!header_offering) begin
       if (header_idle > 0)
         header_idle--;
-      else if (header_queue.size() > 0) begin
-        header_current  = header_queue.pop_front();
-        header_offering = 1'b1;
+      else if (header_queue.size() > 0 && !hold_for_reset) begin
+        header_current     = header_queue.pop_front();
+        header_offering    = 1'b1;
+        header_offer_cycle = cycle;
       end
     end
 
@@ -617,9 +651,10 @@ module dss_tb;
     if (!request_offering) begin
       if (request_idle > 0)
         request_idle--;
-      else if (request_queue.size() > 0) begin
-        request_current  = request_queue.pop_front();
-        request_offering = 1'b1;
+      else if (request_queue.size() > 0 && !hold_for_reset) begin
+        request_current     = request_queue.pop_front();
+        request_offering    = 1'b1;
+        request_offer_cycle = cycle;
       end
     end
 
@@ -650,7 +685,9 @@ module dss_tb;
     for (int s = 0; s < 8; s++)
       present[s] = request_sample_present(request_current.data, s);
     expected = '0;
-    if (request_current.has_override) begin
+    if (request_current.record_only) begin
+      expected.care          = '0;
+    end else if (request_current.has_override) begin
       expected.value         = request_current.override_value;
       expected.alternate     = request_current.override_alternate;
       expected.has_alternate = 1'b1;
@@ -674,6 +711,7 @@ module dss_tb;
     if (expected.two_reads)
       last_two_read_cycle = cycle;
     expected_queue.push_back(expected);
+    request_accept_cycle = cycle;
     request_next_id++;
     requests_accepted++;
     request_offering = 1'b0;
@@ -713,14 +751,15 @@ module dss_tb;
     if (!fill_offering) begin
       if (fill_idle > 0)
         fill_idle--;
-      else if (fill_queue.size() > 0 && headers_accepted_sequence >= fill_queue[0].header_sequence &&
+      else if (fill_queue.size() > 0 && !hold_for_reset && headers_accepted_sequence >= fill_queue[0].header_sequence &&
                (fill_queue[0].race_header || (!header_offering && header_queue.size() == 0))) begin
-        fill_current  = fill_queue.pop_front();
-        fill_offering = 1'b1;
-        fill_beat     = 0;
-        fill_gap      = 0;
-        first_offered = 1'b0;
-        fill_beats    = 1;
+        fill_current     = fill_queue.pop_front();
+        fill_offering    = 1'b1;
+        fill_offer_cycle = cycle;
+        fill_beat        = 0;
+        fill_gap         = 0;
+        first_offered    = 1'b0;
+        fill_beats       = 1;
         fill_current.accept_cycles.delete();
       end
     end
@@ -763,6 +802,7 @@ module dss_tb;
     end
 
     fill_current.accept_cycles.push_back(cycle);
+    fill_beats_taken++;
     if (fill_current.stray) begin
       if (!core_error_clear)
         stray_seen = 1'b1;
@@ -1262,6 +1302,59 @@ module dss_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Clear value split in a burst
+  // ---------------------------------------------------------------------------
+  // Probes every clear and reserved block of a finished burst for the old and
+  // the new clear value in all its pixels. The blocks take their stream
+  // pointers in order and the core's copy changes once, so old values may
+  // only come before new ones. Returns the first block that holds the new
+  // value, or the block count when none does.
+  task automatic probe_clear_split(dss_burst burst, pixel_t old_value, pixel_t new_value,
+                                   output int first_new, output int olds, output int news);
+    int clear_blocks [$];
+    int first_ids [$];
+    int option;
+    int held;
+    int slot;
+
+    foreach (burst.used_headers[i]) begin
+      if (!clear_mode(burst.used_headers[i]))
+        continue;
+      slot = (burst.block_slot + i) % 128;
+      clear_blocks.push_back(i);
+      first_ids.push_back(next_id());
+      for (int q = 0; q < 4; q++)
+        queue_line_either(4 * slot + q, block_line(clear_pixels(old_value), q % 2, q / 2),
+                          block_line(clear_pixels(new_value), q % 2, q / 2));
+    end
+    wait_idle();
+
+    first_new = burst.used_headers.size();
+    olds      = 0;
+    news      = 0;
+    foreach (clear_blocks[k]) begin
+      held = -2;
+      for (int j = 0; j < 16; j++) begin
+        option = result_option.exists(first_ids[k] + j) ? result_option[first_ids[k] + j] : -1;
+        held   = (held == -2 || held == option) ? option : -1;
+      end
+      if (held < 0) begin
+        report_error($sformatf("burst %s block %0d holds neither the old nor the new clear value in every pixel",
+                               burst.name, clear_blocks[k]));
+      end else if (held == 0) begin
+        olds++;
+        if (first_new < clear_blocks[k])
+          report_error($sformatf("burst %s block %0d holds the old clear value after block %0d took the new one",
+                                 burst.name, clear_blocks[k], first_new));
+      end else begin
+        news++;
+        if (first_new > clear_blocks[k])
+          first_new = clear_blocks[k];
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Old-or-new line probe
   // ---------------------------------------------------------------------------
   // Four requests on one line, u = v = 0 and an equal compare. Samples 0-3
@@ -1291,6 +1384,76 @@ module dss_tb;
       queue_request_either(request, value_old, value_new);
     end
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Line readback
+  // ---------------------------------------------------------------------------
+  // Recovers every texel of the given lines by successive approximation, one
+  // bit a round from bit 23 down, with a less-equal compare at u = v = 0. A
+  // request covers four texels of each of two lines.
+  function automatic int next_id();
+    return request_next_id + request_queue.size() + (request_offering ? 1 : 0);
+  endfunction
+
+  task automatic read_texels(int lines [$], output pixel_t texels [$]);
+    request_t      request;
+    request_item_t item;
+    int            ids [$];
+    int            pair [2];
+    int            texel;
+    logic [255:0]  data;
+
+    texels.delete();
+    for (int i = 0; i < 16 * lines.size(); i++)
+      texels.push_back('0);
+
+    for (int b = 23; b >= 0; b--) begin
+      ids.delete();
+      for (int l = 0; l < lines.size(); l += 2) begin
+        pair[0] = l;
+        pair[1] = (l + 1 < lines.size()) ? l + 1 : l;
+        for (int part = 0; part < 4; part++) begin
+          request = '0;
+          request = request_set_lines(request, 16'(next_id()), CMP_LESS_EQUAL,
+                                      9'(lines[pair[0]]), 1'b1, 9'(lines[pair[1]]), 1'b1);
+          for (int s = 0; s < 8; s++) begin
+            texel   = 4 * part + s % 4;
+            request = request_set_sample(request, s, 1'b1, s / 4,
+                                         stimulus.reference_exact(texels[16 * pair[s / 4] + texel] | (24'd1 << b)),
+                                         8'd0, 8'd0, 2'(texel % 4), 2'(texel / 4));
+          end
+          ids.push_back(next_id());
+          item             = '0;
+          item.data        = request;
+          item.record_only = 1'b1;
+          request_queue.push_back(item);
+        end
+      end
+      wait_idle();
+
+      foreach (ids[k]) begin
+        pair[0] = 2 * (k / 4);
+        pair[1] = (pair[0] + 1 < lines.size()) ? pair[0] + 1 : pair[0];
+        if (!result_data.exists(ids[k])) begin
+          report_error($sformatf("readback request %0d has no result", ids[k]));
+          continue;
+        end
+        data = result_data[ids[k]];
+        for (int s = 0; s < 8; s++) begin
+          texel = 4 * (k % 4) + s % 4;
+          if (data[32 * s +: 32] === 32'h3F80_0000)
+            texels[16 * pair[s / 4] + texel] |= 24'd1 << b;
+          else if (data[32 * s +: 32] !== 32'h0000_0000)
+            report_error($sformatf("readback request %0d sample %0d: %h is neither 0.0 nor 1.0", ids[k], s, data[32 * s +: 32]));
+        end
+      end
+    end
+  endtask
+
+  // Pixel (row, column) of block b of a readback that holds whole blocks
+  function automatic pixel_t readback_pixel(pixel_t texels [$], int b, int row, int column);
+    return texels[16 * (4 * b + column / 4 + 2 * (row / 4)) + 4 * (row % 4) + column % 4];
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Model self-test
@@ -1514,6 +1677,11 @@ module dss_tb;
     wait_clk(20);
     ready_mode = READY_ALWAYS;
     wait_idle();
+
+    // Every texel of the three bursts, each against the model with an equal compare
+    foreach (bursts[i])
+      sweep_burst(bursts[i]);
+    wait_idle();
     return_mode = RETURN_IDLE;
     check_core_registers();
 
@@ -1532,6 +1700,9 @@ module dss_tb;
       report_error("the return-bus marker beat never came out");
     else
       $display("FIGURE crossing_cycles %0d", return_crossing);
+    $display("workload: %0d requests, %0d results compared with %0d of %0d samples, %0d fill beats, %0d blocks, %0d return-bus beats",
+             request_next_id, results_taken, samples_compared, 8 * results_taken, fill_beats_taken,
+             model.blocks_written, return_beats_checked);
     $display("FIGURE workload_start_ns %0.3f", window_start_ns);
     $display("FIGURE workload_end_ns %0.3f", window_end_ns);
   endtask
@@ -1743,6 +1914,64 @@ module dss_tb;
     headers.delete();
     headers.push_back(make_header(2'd3, 0, widths));
     fill_and_sweep(stimulus.make_burst("reserved after error_clear", 0, 63, 61, headers));
+    check_core_registers();
+
+    clear_value_in_burst();
+  endtask
+
+  // Clear value written while a burst is open. Clear and reserved blocks
+  // alternate with 8-word delta blocks, beats come with gaps, and the write
+  // lands while the burst is decoded.
+  task automatic clear_value_in_burst();
+    localparam int HEADER_SLOT = 150;
+    localparam int BLOCK_SLOT  = 70;
+    logic [31:0]   headers [$];
+    logic [2:0]    widths [8];
+    dss_burst      burst;
+    pixel_t        old_value;
+    pixel_t        new_value;
+    int            first_new;
+    int            olds;
+    int            news;
+
+    old_value = 24'h2A_5C3E;
+    new_value = 24'hC7_19E4;
+    set_clear_value(old_value);
+    for (int r = 0; r < 8; r++)
+      widths[r] = 3'(random.range(0, 7));
+    for (int i = 0; i < 24; i++)
+      case (i % 4)
+        0:       headers.push_back(make_header(MODE_CLEAR, i % 3, widths));
+        2:       headers.push_back(make_header((i % 8 == 2) ? 2'd2 : MODE_CLEAR, 4, widths));
+        default: headers.push_back(stimulus.delta_header(8, 8));
+      endcase
+    burst          = stimulus.make_burst("clear value changed", 3, HEADER_SLOT, BLOCK_SLOT, headers);
+    burst.beat_gap = 10;
+    queue_burst(burst);
+    while (!burst_open)
+      @(posedge clk);
+    wait_clk(25);
+    write_register(ADDR_CLEAR_VALUE, {8'd0, new_value}, "CLEAR_VALUE during a burst");
+    if (!burst_open || burst_beats_done)
+      report_error("bench: the CLEAR_VALUE write ended after the last beat of the burst");
+    wait_idle();
+
+    probe_clear_split(burst, old_value, new_value, first_new, olds, news);
+    $display("clear value changed during a burst: %0d clear or reserved blocks hold the old value, %0d the new, first new block %0d",
+             olds, news, first_new);
+    if (olds == 0 || news == 0)
+      report_error("bench: the CLEAR_VALUE write did not fall between two clear blocks of the burst");
+
+    // Every block against the model, which now holds the probed split
+    model.change_clear_value(BLOCK_SLOT, burst.used_headers, first_new, new_value);
+    sweep_burst(burst);
+    wait_idle();
+
+    // A later burst takes the new value throughout
+    headers.delete();
+    for (int i = 0; i < 6; i++)
+      headers.push_back((i % 2) ? stimulus.delta_header(12) : make_header(MODE_CLEAR, i, widths));
+    fill_and_sweep(stimulus.make_burst("clear after the change", 5, 180, 100, headers));
     check_core_registers();
   endtask
 
@@ -2056,6 +2285,9 @@ module dss_tb;
     line_t       old_lines [32];
     line_t       new_lines [32];
     int          held;
+    int          first_id;
+    int          discarded;
+    int          beats;
 
     // Power-up with rst_n released before hresetn
     power_up(1'b1);
@@ -2071,6 +2303,8 @@ module dss_tb;
     wait_idle();
 
     // Core reset alone in mid-traffic, valids held through it
+    first_id  = request_next_id;
+    discarded = results_discarded;
     for (int i = 0; i < 80; i++)
       queue_request(stimulus.random_request(next_tag(), 1'b0, 1'b0));
     burst = stimulus.random_burst("cut by reset", 4, 20, 12);
@@ -2082,10 +2316,14 @@ module dss_tb;
     check_error(result, "STATUS during core reset");
     register_read(ADDR_CLEAR_VALUE, data, result);
     check_okay(result, "CLEAR_VALUE during core reset");
+    if (result.resp === 1'b0 && data !== expected_register(ADDR_CLEAR_VALUE))
+      report_error($sformatf("CLEAR_VALUE reads %h during a core reset, expected %h", data, expected_register(ADDR_CLEAR_VALUE)));
     wait_clk(10);
     core_reset_release();
     wait_core_ready();
     wait_idle();
+    $display("core reset in mid-traffic: %0d of 80 requests taken before it, %0d results discarded, %0d of %0d beats of the burst taken",
+             requests_at_reset - first_id, results_discarded - discarded, burst.accept_cycles.size(), fill_beats);
     check_core_registers();
 
     // Then the clear-block case (R15)
@@ -2113,13 +2351,21 @@ module dss_tb;
     // Fabric reset alone in mid-traffic: the core keeps its copies
     for (int i = 0; i < 60; i++)
       queue_request(stimulus.random_request(next_tag(), 1'b0, 1'b0));
-    queue_burst(stimulus.random_burst("under fabric reset", 3, 70, 64));
     wait_clk(20);
     fabric_reset_assert();
-    wait_hclk(4);
+    first_id = request_next_id;
+    beats    = fill_beats_taken;
+    burst = stimulus.random_burst("under fabric reset", 3, 70, 64);
+    queue_burst(burst);
+    wait_hclk(16);
     fabric_reset_release();
+    $display("fabric reset in mid-traffic: %0d requests and %0d fill beats taken while hresetn was low",
+             request_next_id - first_id, fill_beats_taken - beats);
+    wait_idle();
+    sweep_burst(burst);
     wait_idle();
     check_register(ADDR_CLEAR_VALUE, "CLEAR_VALUE after fabric reset");
+    check_register(ADDR_CONTROL, "CONTROL after fabric reset");
     probe_clear_value(70, 80, 24'h80_0000, 24'h00_0000, held);
     if (held != 0)
       report_error("after a fabric reset alone the core lost its clear value");
@@ -2137,6 +2383,7 @@ module dss_tb;
     ahb_run(items, results, 1'b1);
     check_okay(results[0], "write in the first cycle after hresetn");
     check_okay(results[1], "read behind it");
+    check_okay(results[2], "ID read behind them");
     if (results[1].rdata !== 32'h002C_5A11)
       report_error($sformatf("CLEAR_VALUE written in the first cycle after hresetn reads %h", results[1].rdata));
     if (results[2].rdata !== ID_VALUE)
@@ -2264,8 +2511,107 @@ module dss_tb;
       wait_idle();
     end
 
+    // Offers in the first cycle after a core reset ends, one port a trial
+    first_cycle_offers();
+
     // Counters and flags after all of it
     check_core_registers();
+  endtask
+
+  task automatic check_first_offer(string port, int offer_cycle, int accept_cycle);
+    if (offer_cycle != reset_end_cycle)
+      report_error($sformatf("bench: %s offered in cycle %0d, the core reset ended in cycle %0d", port, offer_cycle, reset_end_cycle));
+    else if (accept_cycle <= offer_cycle)
+      report_error($sformatf("%s offered in the first cycle after the core reset was taken in that cycle", port));
+    else
+      $display("first cycle after a core reset: %s offered in cycle %0d, taken %0d cycles later", port, offer_cycle,
+               accept_cycle - offer_cycle);
+  endtask
+
+  // A request, header write or first beat offered in the first cycle after a
+  // core reset ends waits with its ready low until the control values have
+  // arrived, and is then taken. In the beat's trial CLEAR_VALUE is written
+  // once the register block answers ERROR, that is after it has seen the
+  // reset and started the reload with the old value. The write is sent when
+  // the reload ends, so the clear blocks of that burst take the old or the
+  // new value in stream order, and a later burst the new one.
+  task automatic first_cycle_offers();
+    logic [31:0] headers [$];
+    logic [31:0] header;
+    logic [2:0]  widths [8];
+    dss_burst    burst;
+    logic [31:0] data;
+    ahb_result_t result;
+    pixel_t      old_value;
+    pixel_t      new_value;
+    int          first_new;
+    int          olds;
+    int          news;
+    int          held;
+    int          tries;
+
+    old_value = hclk_clear_value[23:0];
+    new_value = old_value ^ 24'h5A_C3_96;
+    header    = stimulus.delta_header(14);
+    for (int r = 0; r < 8; r++)
+      widths[r] = 3'(random.range(0, 7));
+    for (int i = 0; i < 12; i++)
+      headers.push_back((i % 3 == 1) ? stimulus.delta_header(16, 16) : make_header(MODE_CLEAR, i % 4, widths));
+    for (int i = 0; i < headers.size(); i++)
+      void'(queue_header(232 + i, headers[i]));
+    wait_idle();
+
+    for (int trial = 0; trial < 3; trial++) begin
+      wait_clk(12);
+      hold_for_reset = 1'b1;
+      core_reset_assert(0.15);
+      wait_clk(4);
+      case (trial)
+        0: queue_request(stimulus.random_request(next_tag(), 1'b0, 1'b1));
+        1: void'(queue_header(230, header));
+        default: begin
+          tries = 0;
+          do begin
+            register_read(ADDR_STATUS, data, result);
+            tries++;
+          end while (result.resp !== 1'b1 && tries < 8);
+          if (result.resp !== 1'b1)
+            report_error("bench: STATUS did not answer ERROR during the core reset");
+          write_register(ADDR_CLEAR_VALUE, {8'd0, new_value}, "CLEAR_VALUE during the core reset");
+          burst = stimulus.make_burst("first cycle after reset", 6, 232, 120, headers);
+          queue_burst(burst, 1'b0);
+        end
+      endcase
+      wait_clk(24);
+      core_reset_release();
+      wait_core_ready();
+      wait_idle();
+
+      case (trial)
+        0: check_first_offer("request", request_offer_cycle, request_accept_cycle);
+        1: check_first_offer("header write", header_offer_cycle, header_accept_cycle[230]);
+        default: begin
+          check_first_offer("first beat", fill_offer_cycle, burst.accept_cycles[0]);
+          probe_clear_split(burst, old_value, new_value, first_new, olds, news);
+          $display("first cycle after a core reset: %0d clear blocks hold the old value, %0d the new", olds, news);
+          model.change_clear_value(burst.block_slot, burst.used_headers, first_new, new_value);
+          sweep_burst(burst);
+          wait_idle();
+        end
+      endcase
+    end
+
+    // The header taken after the reset, and the clear value sent after the reload
+    headers.delete();
+    headers.push_back(header);
+    burst = stimulus.make_burst("header after reset", 1, 230, 119, headers);
+    queue_burst(burst, 1'b0);
+    wait_idle();
+    sweep_burst(burst);
+    wait_idle();
+    probe_clear_value(118, 229, new_value, old_value, held);
+    if (held != 0)
+      report_error("after the reload the core does not hold the CLEAR_VALUE written during the core reset");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2501,6 +2847,161 @@ module dss_tb;
     $display("return bus: %0d beats checked", return_beats_checked);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // test_mode
+  // ---------------------------------------------------------------------------
+  // scan_mode changes only after rst_n has held the core in reset through both
+  // the synchronizer and the bypass, and only while clk is high, so that
+  // neither the core reset nor a gated clock can glitch.
+  task automatic switch_test_mode(bit value);
+    if (rst_n !== 1'b0)
+      core_reset_assert(0.1);
+    wait_clk(3);
+    @(posedge clk);
+    #(0.1);
+    scan_mode = value;
+    wait_clk(2);
+    core_reset_release();
+    wait_core_ready();
+  endtask
+
+  function automatic logic [167:0] readback_sums(pixel_t texels [$], int b, int row);
+    logic [167:0] sums;
+    for (int column = 1; column < 8; column++)
+      sums[24 * (column - 1) +: 24] = readback_pixel(texels, b, row, column) - readback_pixel(texels, b, row, 0);
+    return sums;
+  endfunction
+
+  function automatic pixel_t model_pixel(int slot, int row, int column);
+    return line_texel(model.line_data[4 * slot + column / 4 + 2 * (row / 4)], column % 4, row % 4);
+  endfunction
+
+  function automatic bit pattern_known(logic [167:0] sums, logic [167:0] patterns [$]);
+    foreach (patterns[i])
+      if (sums === patterns[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [167:0] model_sums(int slot);
+    logic [167:0] sums;
+    for (int column = 1; column < 8; column++)
+      sums[24 * (column - 1) +: 24] = model_pixel(slot, 0, column) - model_pixel(slot, 0, 0);
+    return sums;
+  endfunction
+
+  task automatic run_test_mode();
+    localparam int BLOCKS = 10;
+    localparam int SLOT   = 0;
+    logic [31:0]   headers [$];
+    logic [2:0]    widths [8];
+    dss_burst      burst;
+    request_item_t item;
+    int            lines [$];
+    pixel_t        texels [$];
+    logic [167:0]  patterns [$];
+    logic [167:0]  top;
+    logic [167:0]  bottom;
+    logic [167:0]  sums;
+    int            reloads;
+    int            waited;
+
+    power_up(1'b0);
+    ready_mode  = READY_ALWAYS;
+    return_mode = RETURN_RANDOM;
+    set_clear_value(24'h35_1A2B);
+
+    // Every row of a block has one width and lies in one beat, and the stream
+    // repeats a 16-bit word, so all eight tiles cut alike fields in the same
+    // cycles. Widths alternate between blocks.
+    for (int i = 0; i < BLOCKS; i++) begin
+      for (int r = 0; r < 8; r++)
+        widths[r] = (i % 2) ? 3'd3 : 3'd1;
+      headers.push_back(make_header(MODE_DELTA, 16, widths));
+    end
+    fill_and_sweep(stimulus.make_burst("functional, same shape", 0, 20, 20, headers));
+
+    // Test-mode burst, headers written beforehand
+    burst = stimulus.make_burst("test mode", 0, SLOT, SLOT, headers);
+    foreach (burst.stream[w])
+      burst.stream[w] = 32'hD3B5_D3B5;
+    for (int i = 0; i < BLOCKS; i++)
+      void'(queue_header(SLOT + i, headers[i]));
+    wait_idle();
+    wait_clk(12);
+
+    // Test mode: the fill burst, return-bus traffic throughout
+    switch_test_mode(1'b1);
+    queue_burst(burst, 1'b0);
+    wait_idle();
+    wait_clk(60);
+    for (int i = 0; i < BLOCKS; i++)
+      patterns.push_back(model_sums(SLOT + i));
+
+    // Reset bypass: readies and res_valid fall in the cycle in which rst_n falls
+    ready_mode       = READY_NEVER;
+    item             = '0;
+    item.data        = stimulus.random_request(next_tag(), 1'b1, 1'b1);
+    item.record_only = 1'b1;
+    request_queue.push_back(item);
+    waited = 0;
+    while (res_valid !== 1'b1 && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (res_valid !== 1'b1 || req_ready !== 1'b1 || hdr_ready !== 1'b1)
+      report_error($sformatf("bench: test mode: res_valid %b, req_ready %b, hdr_ready %b before rst_n falls",
+                             res_valid, req_ready, hdr_ready));
+    core_reset_assert(0.1);
+    @(negedge clk);
+    if (req_ready !== 1'b0 || hdr_ready !== 1'b0 || fill_ready !== 1'b0 || res_valid !== 1'b0)
+      report_error($sformatf("test mode: req_ready %b, hdr_ready %b, fill_ready %b, res_valid %b in the cycle in which rst_n fell",
+                             req_ready, hdr_ready, fill_ready, res_valid));
+    ready_mode = READY_ALWAYS;
+    switch_test_mode(1'b0);
+
+    // Blocks written in test mode, read back in functional mode. The open
+    // gates let the row entries and pixel registers load at every edge, so
+    // rows carry the sums of a later cut, and the bottom rows, written one
+    // cycle after the top rows, come from a second load of the pixel
+    // registers. Tiles fed alike must still agree within each half.
+    for (int i = 0; i < BLOCKS; i++)
+      for (int q = 0; q < 4; q++)
+        lines.push_back(4 * (SLOT + i) + q);
+    read_texels(lines, texels);
+    reloads = 0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      for (int row = 0; row < 8; row++)
+        if (readback_pixel(texels, b, row, 0) !== model_pixel(SLOT + b, row, 0))
+          report_error($sformatf("test mode: block %0d row %0d starts at %h, expected its row base %h",
+                                 b, row, readback_pixel(texels, b, row, 0), model_pixel(SLOT + b, row, 0)));
+      top    = readback_sums(texels, b, 0);
+      bottom = readback_sums(texels, b, 4);
+      for (int row = 1; row < 8; row++) begin
+        sums = readback_sums(texels, b, row);
+        if (sums !== ((row < 4) ? top : bottom))
+          report_error($sformatf("test mode: block %0d row %0d differs from the other %s rows", b, row,
+                                 (row < 4) ? "top" : "bottom"));
+      end
+      if (!pattern_known(top, patterns) || !pattern_known(bottom, patterns))
+        report_error($sformatf("test mode: block %0d holds sums of no block of the burst", b));
+      if (top !== bottom)
+        reloads++;
+      model.forget_block(SLOT + b);
+    end
+    $display("test mode: %0d of %0d blocks show their bottom rows reloaded after the top write, %0d return-bus cycles without a valid beat checked",
+             reloads, BLOCKS, return_open_checked);
+    if (reloads == 0)
+      report_error("test mode: no block shows its bottom rows reloaded after the top write");
+    if (return_open_checked == 0)
+      report_error("bench: test mode: no return-bus cycle without a valid beat was checked");
+
+    // Functional again
+    small_traffic(40, 40);
+    return_mode = RETURN_IDLE;
+    check_core_registers();
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -2550,7 +3051,12 @@ module dss_tb;
     core_reset_stages         = 2'b00;
     core_in_reset             = 1'b1;
     last_core_reset_cycle     = 0;
+    reset_end_cycle           = 0;
+    hold_for_reset            = 1'b0;
     request_offering          = 1'b0;
+    request_offer_cycle       = 0;
+    request_accept_cycle      = 0;
+    header_offer_cycle        = 0;
     request_idle              = 0;
     request_next_id           = 0;
     requests_accepted         = 0;
@@ -2561,6 +3067,9 @@ module dss_tb;
     hold_armed                = 1'b0;
     head_seen_id              = -1;
     results_taken             = 0;
+    samples_compared          = 0;
+    results_discarded         = 0;
+    requests_at_reset         = 0;
     latency_max_all           = 0;
     latency_max_window        = 0;
     latency_max_two_reads     = 0;
@@ -2583,6 +3092,7 @@ module dss_tb;
     fill_offering             = 1'b0;
     fill_idle                 = 0;
     fill_gap                  = 0;
+    fill_offer_cycle          = 0;
     fill_beat                 = 0;
     fill_beats                = 1;
     first_offered             = 1'b0;
@@ -2592,6 +3102,7 @@ module dss_tb;
     burst_open                = 1'b0;
     burst_beats_done          = 1'b0;
     bursts_closed             = 0;
+    fill_beats_taken          = 0;
     stray_seen                = 1'b0;
     core_error_clear          = 1'b0;
     hclk_control              = 32'd0;
@@ -2605,9 +3116,11 @@ module dss_tb;
     return_marker_data        = '0;
     return_crossing           = -1;
     return_beats_checked      = 0;
+    return_open_checked       = 0;
     return_armed              = 1'b0;
     for (int i = 0; i < 4; i++) begin
       return_valid_history[i] = 1'b0;
+      return_open_history[i]  = 1'b0;
       return_data_history[i]  = '0;
     end
 
@@ -2660,6 +3173,7 @@ module dss_tb;
       "resets":       run_resets();
       "registers":    run_registers();
       "return_bus":   run_return_bus();
+      "test_mode":    run_test_mode();
       default:        report_error($sformatf("unknown run %s", test_name));
     endcase
 
