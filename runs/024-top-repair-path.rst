@@ -3,9 +3,11 @@
 =========================================================
 
 The repair stage on the routed top (``eco.tcl``) used to extract the routed
-database in memory before it repaired it, and extraction drops the router's
-patches from that database, so the repair path wrote a database without
-them. From commit 4ba458c the route stage extracts after it has written its
+database in memory before it repaired it, on the belief that extraction
+drops the router's patches from that database, so that the repair path would
+write a database without them. A later check wrote the DEF of a routed top
+before and after extraction in one session and found them byte for byte the
+same (124,180 patches, run 026), so that belief was wrong. From commit 4ba458c the route stage extracts after it has written its
 database and DEF and leaves its SPEF, and the repair stage reads that SPEF
 instead of extracting. The repair path then writes its database and DEF
 before its own extraction. Every passing build since takes the stage's
@@ -55,6 +57,5 @@ corner in that floorplan, which runs 019 and 020 moved.
 =============
 
 The database written by the repair path was not taken through sign-off,
-because its floorplan is not the committed one. That the router's patches of
-untouched nets survive was not measured shape by shape; the stage no longer
-extracts before it writes the database.
+because its floorplan is not the committed one. The stage's rounds of repair, added
+after run 026, were not run on this database.

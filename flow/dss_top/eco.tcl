@@ -17,6 +17,7 @@ source flow/dss_top/corners.tcl
 # cost 113 ps of setup (run 021).
 set eco_setup_margin 5
 set eco_hold_margin  -0.5
+set eco_rounds       3
 
 set_thread_count $threads
 load_corners $repair_corners $build_dir/5_route.odb
@@ -31,9 +32,7 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # ----------------------------------------------------------------------------
 # Timing on extracted wires before the repair
 # ----------------------------------------------------------------------------
-# The route stage's SPEF is read, not made here: extraction would drop the
-# router's patches from the database in memory, and the repair path writes
-# that database.
+# The route stage's SPEF is read, not made again here.
 foreach corner $repair_corners {
     read_spef -corner $corner $build_dir/5_route.spef
 }
@@ -47,24 +46,42 @@ puts "eco: $slew_before pins over their slew limit and $load_before over their l
 # ----------------------------------------------------------------------------
 # Router violations
 # ----------------------------------------------------------------------------
-# Each net that the route stage's report names gives up its wires.
+# Each net that a router report names gives up its wires.
 set block [ord::get_db_block]
-set ripped {}
-set report [open $build_dir/5_route.drc.rpt]
-foreach line [split [read $report] \n] {
-    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [lsearch -exact $ripped $name] >= 0} continue
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+proc violation_nets {report_path} {
+    set names {}
+    set report [open $report_path]
+    foreach line [split [read $report] \n] {
+        foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+            if {[lsearch -exact $names $name] < 0} {
+                lappend names $name
+            }
         }
-        lappend ripped $name
     }
+    close $report
+    return $names
 }
-close $report
-puts "eco: [llength $ripped] nets in router violations lose their wires: [lrange $ripped 0 9]"
+
+proc rip_violations {report_path} {
+    set ripped {}
+    set report [open $report_path]
+    foreach line [split [read $report] \n] {
+        foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$::block findNet $name]
+            if {$net eq "NULL" || [lsearch -exact $ripped $name] >= 0} continue
+            if {[$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            lappend ripped $name
+        }
+    }
+    close $report
+    puts "eco: [llength $ripped] nets in router violations lose their wires: [lrange $ripped 0 9]"
+    return $ripped
+}
+set ripped [rip_violations $build_dir/5_route.drc.rpt]
 
 # A routed database that meets setup, hold, slew and load limits and has no
 # router violation passes through unchanged.
@@ -93,41 +110,52 @@ foreach region [$block getRegions] {
 }
 
 # ----------------------------------------------------------------------------
-# Repair
+# Repair rounds
 # ----------------------------------------------------------------------------
 # Setup may buffer here: the worst late paths left by the route stage are
 # long wires (ports to the far beat copy, chain ends to scan_out ports, cut
 # controls to the far tiles). Slew is repaired first: on extracted wires two
 # lane-field pins of the far tiles came 15 ps over the tile's 320 ps limit
-# (run 025).
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $load_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-set_dont_use $hold_cells
-detailed_placement
-check_legal_placement
-global_route -end_incremental -allow_congestion
+# (run 025). Each round routes what it changed and is judged on a new
+# extraction; a round can leave a detoured wire over its slew limit, as the
+# first round did on two return-bus nets of run 026's trial build, so the
+# next one repairs what is left.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    if {$round > 1} {
+        rip_violations $build_dir/5_eco.drc.rpt
+    }
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $load_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    set_dont_use $hold_cells
+    detailed_placement
+    check_legal_placement
+    global_route -end_incremental -allow_congestion
 
-# ----------------------------------------------------------------------------
-# Detailed route of what the repair and the rip-up left open
-# ----------------------------------------------------------------------------
-detailed_route -output_drc $build_dir/5_eco.drc.rpt \
-    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+    detailed_route -output_drc $build_dir/5_eco.drc.rpt \
+        -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build_dir/5_eco.spef
+    foreach corner $repair_corners {
+        read_spef -corner $corner $build_dir/5_eco.spef
+    }
+    report_corners $repair_corners $build_dir/5_eco
+    set setup [worst_slack -max]
+    set hold  [worst_slack -min]
+    set slew  [sta::max_slew_violation_count]
+    set load  [sta::max_capacitance_violation_count]
+    set faults [llength [violation_nets $build_dir/5_eco.drc.rpt]]
+    puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d slew and %d load violations, %d router faults" \
+        $round $setup $hold $slew $load $faults]
+    if {$setup >= 0 && $hold >= 0 && !$slew && !$load && !$faults} break
+}
 
 set antennas [check_antennas -report_file $build_dir/5_eco.antenna.rpt]
 puts "antenna: $antennas nets over the ratio"
 
-# The database and DEF are written ahead of extraction.
+# Extraction leaves the routed shapes as they are: a DEF written before and
+# after it matched byte for byte (run 026).
 save_stage $build_dir/5_eco
-
-# ----------------------------------------------------------------------------
-# Timing on extracted wires after the repair
-# ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/5_eco.spef
-foreach corner $repair_corners {
-    read_spef -corner $corner $build_dir/5_eco.spef
-}
-report_corners $repair_corners $build_dir/5_eco

@@ -28,8 +28,6 @@ detailed_route -check_only -output_drc $build_dir/6_final.drc.rpt
 set antennas [check_antennas -report_file $build_dir/6_final.antenna.rpt]
 puts "antenna: $antennas nets over the ratio"
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
 save_stage $build_dir/6_final
 
 # ----------------------------------------------------------------------------

@@ -60,8 +60,7 @@ save_stage $build_dir/5_route
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
-# Extraction comes after the database is written, because it drops the
-# router's patches from the one in memory. The repair stage reads this SPEF.
+# The repair stage reads this SPEF.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/5_route.spef
 foreach corner $repair_corners {
