@@ -1,6 +1,6 @@
-====================================
+=====================================
 022 Clock structure of the top, study
-====================================
+=====================================
 
 Run 021 added 4,487 hold cells at the clock stage and 3,842 at the route
 stage, 8,329 in all. Its tree clocked the top's registers about 372 ps after

@@ -1,6 +1,6 @@
-=========================================================
+======================================================
 024 The routed top's repair stage on a missed database
-=========================================================
+======================================================
 
 The repair stage on the routed top (``eco.tcl``) used to extract the routed
 database in memory before it repaired it, on the belief that extraction

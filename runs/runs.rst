@@ -57,4 +57,16 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
                                             global route                                                    counted
 021    2026-12-21  top     sign-off         +12.8 sign-off   0 sign-off         +8.0 FF    6,953     0      6,766.8     SIGNOFF PASS in the frozen outline; channel
                                                                                                                         repeaters, macro clock buffers
+022    2026-12-21  top     clock tree       +12.5 placed     0 placed           +6.5 FF    not run   not    not         clock gates and SRAM clock pins hung by
+                                                                                                     run    counted     arrival: 2,560 hold cells at the clock stage
+                                                                                                                        against 4,487; twelve trials
+023    2026-12-21  top     global route     -155.9 to        not read           not run    135,761   not    not         four arrangements in the locked outline
+                                            -310.6 at                                      to        run    counted     (176.040 x 295.380 um); none routable
+                                            global route                                   253,395
+024    2026-12-21  top     repair stage     -70.3 before,    not read           +7.2 FF    not run   1      not         repair path on run 018's routed database;
+                                            +15.6 after                                                     counted     one fault at a bank pin stayed
+025    2026-12-21  both    sign-off         +1.3 sign-off    0 sign-off         +3.2 FF    3,443     0      6,635.3     make signoff from a clean checkout; top
+                                                                                                                        SIGNOFF FAIL on two pins 15 ps over slew
+026    2026-12-21  top     sign-off groups  +8.2 repaired    0 repaired         +4.1 FF    3,030     0      not         slew margins and repair rounds; the first
+                                                                                                            counted     round left two detoured nets over slew
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================
