@@ -133,13 +133,16 @@ proc mean_arrival {iterms} {
 
 # The tree net near a point whose arrival, plus the wire to the point and an
 # optional buffer, comes nearest a target time
-proc net_for_arrival {nets x y target extra} {
+proc net_for_arrival {nets x y target extra {reach ""}} {
+    if {$reach eq ""} {
+        set reach $::clock_reach
+    }
     set best ""
     set best_cost 1e18
     foreach net $nets {
         lassign [net_origin $net] net_x net_y
         set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($::dbu)}]
-        if {$distance > $::clock_reach} continue
+        if {$distance > $reach} continue
         set arrival [expr {$::net_arrivals($net) + $extra + $::clock_wire_delay * $distance}]
         set cost [expr {abs($arrival - $target) + 0.1 * $distance}]
         if {$cost < $best_cost} {
@@ -289,8 +292,15 @@ for {set pass 1} {$pass <= max($gate_passes, $memory_passes)} {incr pass} {
         if {$pass > $passes} continue
         lassign [$inst getLocation] x y
         set net [net_for_arrival $tree_nets $x $y $aim 0.0]
+
+        # A gate with no tree net in reach stays where the tree put it; an
+        # SRAM's buffer then takes the best net at any distance.
+        if {$net eq "" && [$input getNet] ne "NULL"} {
+            puts "clock: no tree net within $clock_reach um of [$inst getName], left as built"
+            continue
+        }
         if {$net eq ""} {
-            error "clock: no tree net within $clock_reach um of [$inst getName]"
+            set net [net_for_arrival $tree_nets $x $y $aim 0.0 1e9]
         }
         if {[$input getNet] ne $net} {
             if {[$input getNet] ne "NULL"} {
