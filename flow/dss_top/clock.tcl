@@ -302,23 +302,43 @@ for {set pass 1} {$pass <= max($gate_passes, $memory_passes)} {incr pass} {
         if {$net eq ""} {
             set net [net_for_arrival $tree_nets $x $y $aim 0.0 1e9]
         }
-        if {[$input getNet] ne $net} {
-            if {[$input getNet] ne "NULL"} {
+        set built [$input getNet]
+        if {$built ne $net} {
+            if {$built ne "NULL"} {
                 $input disconnect
             }
             $input connect $net
         }
-        lappend next [list $inst $input $sinks $target $aim]
+        lappend next [list $inst $input $sinks $target $aim $built]
     }
     estimate_parasitics -placement
+
+    # A gate whose registers land further than gate_tolerance from their aim
+    # goes back to the net the tree gave it: the port registers must stay
+    # within 47 ps of their mean, and one gate moved 76 ps ahead of it
+    # failed sign-off's port skew (run 027).
+    set restored 0
+    foreach move $next {
+        lassign $move inst input sinks target aim built
+        if {![string match {ICG*} [[$inst getMaster] getName]]} continue
+        if {abs([mean_arrival $sinks] - $target) > $gate_tolerance && [$input getNet] ne $built} {
+            $input disconnect
+            $input connect $built
+            incr restored
+        }
+    }
+    if {$restored} {
+        estimate_parasitics -placement
+    }
     set moves {}
     foreach move $next {
-        lassign $move inst input sinks target aim
+        lassign $move inst input sinks target aim built
         set error [expr {[mean_arrival $sinks] - $target}]
         puts [format "clock: pass %d %-44s %4d pins aimed at %6.1f ps, at %6.1f ps" $pass [$inst getName] \
             [llength $sinks] $target [expr {$target + $error}]]
         lappend moves [list $inst $input $sinks $target [expr {$aim - $error}]]
     }
+    puts "clock: $restored gates put back on the nets the tree gave them"
 }
 
 global_connect

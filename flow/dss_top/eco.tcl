@@ -33,8 +33,13 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # Timing on extracted wires before the repair
 # ----------------------------------------------------------------------------
 # The route stage's SPEF is read, not made again here.
-foreach corner $repair_corners {
-    read_spef -corner $corner $build_dir/5_route.spef
+if {[file exists $build_dir/5_route.spef]} {
+    foreach corner $repair_corners {
+        read_spef -corner $corner $build_dir/5_route.spef
+    }
+} else {
+    puts "eco: the route stage left router faults and no SPEF; timing on global routes"
+    estimate_parasitics -global_routing
 }
 report_corners $repair_corners $build_dir/5_eco.before
 set setup_before [worst_slack -max]
@@ -137,7 +142,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     detailed_route -output_drc $build_dir/5_eco.drc.rpt \
         -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
 
-    extract_parasitics -ext_model_file $extraction_rules
+    set faults [llength [violation_nets $build_dir/5_eco.drc.rpt]]
+    if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+        puts "eco: round $round left router faults, no extraction: $message"
+        continue
+    }
     write_spef $build_dir/5_eco.spef
     foreach corner $repair_corners {
         read_spef -corner $corner $build_dir/5_eco.spef
@@ -147,7 +156,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set hold  [worst_slack -min]
     set slew  [sta::max_slew_violation_count]
     set load  [sta::max_capacitance_violation_count]
-    set faults [llength [violation_nets $build_dir/5_eco.drc.rpt]]
     puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d slew and %d load violations, %d router faults" \
         $round $setup $hold $slew $load $faults]
     if {$setup >= 0 && $hold >= 0 && !$slew && !$load && !$faults} break

@@ -60,10 +60,15 @@ save_stage $build_dir/5_route
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
-# The repair stage reads this SPEF.
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/5_route.spef
-foreach corner $repair_corners {
-    read_spef -corner $corner $build_dir/5_route.spef
+# The repair stage reads this SPEF. Extraction refuses a layout with router
+# faults; the repair stage then times the global routes and routes again.
+file delete -force $build_dir/5_route.spef
+if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+    puts "route: no extraction, the layout has router faults: $message"
+} else {
+    write_spef $build_dir/5_route.spef
+    foreach corner $repair_corners {
+        read_spef -corner $corner $build_dir/5_route.spef
+    }
+    report_corners $repair_corners $build_dir/5_route.extracted
 }
-report_corners $repair_corners $build_dir/5_route.extracted

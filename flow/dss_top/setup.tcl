@@ -125,14 +125,15 @@ set memory_clock_pin  clk
 set memory_clock_buffer BUFx4_ASAP7_75t_L
 
 # Clock arrivals aimed at after the tree is built, in ps at the slow corner:
-# gated registers this far ahead of the ungated ones, the SRAMs ahead by
-# their 55 ps hold time less a register's clock-to-output delay, with about
-# 20 ps for the buffer at each macro. A tree net serves a pin within
-# clock_reach um, at an estimated 0.2 ps a micron of wire. One choice is
-# made for each pin: a second pass for the SRAMs brought them to their aim,
-# but the header store's read data then took hold cells on the row bases,
-# and the tile-to-row-base paths missed setup by 63 ps.
+# gated registers this far ahead of the ungated ones and the SRAMs this far
+# ahead of the registers, with about 20 ps for the buffer at each macro
+# (specification, section 8.6). A tree net serves a pin within clock_reach
+# um, at an estimated 0.2 ps a micron of wire. A gate whose registers land
+# more than gate_tolerance from their aim is put back. One choice is made for
+# each pin: a second pass brought the SRAMs to their aim, but the
+# tile-to-row-base paths then missed setup by 63 ps (run 022).
 set gate_lead           15
+set gate_tolerance      20
 set memory_clock_lead   60
 set memory_buffer_delay 20
 set clock_reach         60
@@ -144,13 +145,13 @@ set memory_passes       1
 # Timing repair
 # ----------------------------------------------------------------------------
 # Setup is repaired at the slow corner, hold at both. Margins in ps. The
-# route stage repairs hold again on the global routes and sets the margin
-# that extraction takes back; the clock stage aims lower, because every hold
-# cell it adds crowds the strips that the routes have to cross.
+# route stage repairs hold again on the global routes with the same margin
+# as the clock stage: at 10 ps it added 4,451 hold cells (run 027), and the
+# repair stage mends what extraction then finds short.
 set repair_corners    {SS FF}
 set setup_margin      10
 set hold_margin       5
-set route_hold_margin 10
+set route_hold_margin 5
 set port_buffer       BUFx2_ASAP7_75t_L
 
 # Slew and load are repaired 15% inside their limits: sign-off's extraction
