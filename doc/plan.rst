@@ -435,29 +435,35 @@ the registers on average in run 025. A second pass that corrected each
 choice by the arrival it gave brought the SRAMs to their aim, but the
 tile-to-row-base paths then missed setup by 63 ps (run 022), and a second
 pass for the banks alone left hold 15 ps short after the route stage's
-repair, so one pass is kept.
+repair, so one pass is kept. A gate whose registers land more than 20 ps
+from their aim is put back on the net the tree gave it, because the port
+registers must stay within 47 ps of their mean (run 027).
 
 The clock stage reports the latency of each group (``4_cts.latency.rpt``).
-The figures below are the mean (minimum to maximum) at SS of the closing run.
-The tile registers follow their clock pins by the tile's 118 to 145 ps.
+The figures below are the mean (minimum to maximum) at SS of the closing
+run (run 029). The tile registers follow their clock pins by the tile's 118
+to 145 ps, so they land at about 369 to 396 ps on average.
 
 ======================================  ==========================
 Group                                   Arrival at SS (ps)
 ======================================  ==========================
-ungated registers                       see run 026
-gated registers                         see run 026
-tile clock pins                         see run 026
-SRAM clock pins                         see run 026
-hclk registers                          see run 026
+ungated ``clk`` registers               392.5 (375.9 to 418.0)
+gated registers                         377.6 (349.1 to 407.4)
+clock gates                             284.5 (166.5 to 356.6)
+tile clock pins                         251.0 (242.6 to 264.9)
+SRAM clock pins                         379.3 (326.2 to 403.5)
+``hclk`` registers                      75.3 (74.9 to 75.8)
 ======================================  ==========================
 
 The hold cells that remain sit on port paths, bank inputs and scan links,
-which are short by design. Their count fell from 8,329 in run 021 to 5,412
-in run 025, against an aim of a quarter of run 021's. Port paths keep about
-3,800 of them: the input budgets count from the mean register arrival, and
-the 5% late derate of a capture clock 400 ps into the tree takes 20 ps more
-than the 8 ps uncertainty, which no clock placement inside the tree gives
-back.
+which are short by design. Run 021 inserted 8,329 of them (4,487 at the
+clock stage and 3,842 at the route stage); run 029 inserted 5,996 (3,383,
+2,609 and 4 at the repair stage), 28% fewer, against an aim of a quarter of
+run 021's count. Port paths keep most of them: the input budgets count from
+the mean register arrival, and the 5% late derate of a capture clock about
+390 ps into the tree takes about 20 ps beyond the 8 ps uncertainty, which no
+placement of a gate inside the tree gives back. The trials that removed more
+broke setup, hold or the port skew limit elsewhere (runs 022 and 027).
 
 9 Tile interface
 ================
