@@ -1026,11 +1026,13 @@ that names two lines takes two cycles.
    M7 over the top tile of each column carries about 80% of its free tracks
    (section 11.1), and the logic strips are 20.837 um wide, so a larger beat
    or lane format has no room left.
-2. Top utilization. The target of 46% is missed (section 10.2). In the frozen
+2. Top utilization and outline. The target of 46% and the locked outline of
+   at most 52,000 um2 are missed (sections 10.2 and 10.6). In the frozen
    outline the banks, their gaps, the header store and the strips that the
-   wiring needs leave the top's cells about a fifth of the area left by tiles,
-   macros and halos (19.8%, run 021). At 1.6:1, 46% would need a die of about
-   180 x 289 um, in which the gapped bank column alone takes 285 um of height.
+   wiring needs leave the top's cells about a fifth of the area left by
+   tiles, macros and halos (20.0%, run 029). Four arrangements within the
+   locked outline overflowed global route by 135,761 tracks or more (run
+   023), and a 46% die beside the bank column lies outside the locked ratio.
 3. Bank read to tap register. The broadcast and the tile's tap select share
    one cycle over at least 230 um (section 4).
 4. Tile pins. The tile's spine edge and north edge use a third and a half of
@@ -1044,6 +1046,11 @@ that names two lines takes two cycles.
    quads name two different lines reads twice, and in a stream of them
    every request after the first takes 10 cycles (section 4). The bound of 9
    holds for requests without contention only.
+8. Hold cells at the top. Port paths keep most of the 5,996 hold cells of
+   run 029 (section 8.6).
+9. Crosstalk. The router's crosstalk cures are off at the top, and no
+   sign-off figure models coupling. With them on, the top took 28% more
+   cells and its repair did not close (run 028).
 
 15 Measured results
 ===================

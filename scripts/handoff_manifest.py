@@ -134,9 +134,19 @@ def check_report(args, checks):
     verdict = report.get("verdict")
     skipped = report.get("not_run")
     name = report.get("name")
-    passed = verdict == "PASS" and skipped == [] and name == args.level
-    checks.add(passed, "report", f"{args.report}: verdict {verdict}, level {name}, "
-               f"checks not run: {', '.join(skipped) if skipped else 'none'}")
+    # OPEN means that every failing item stands on the pending list; such a
+    # level is released from its best routed database, and the manifest says
+    # which checks were open.
+    results = report.get("checks") or {}
+    failed = sorted(check for check, result in results.items() if result.get("status") == "fail")
+    opened = sorted(check for check, result in results.items() if result.get("status") == "open")
+    passed = verdict in ("PASS", "OPEN") and not failed and skipped == [] and name == args.level
+    text = f"{args.report}: verdict {verdict}, level {name}, checks not run: {', '.join(skipped) if skipped else 'none'}"
+    if opened:
+        text += f"; open on the pending list: {', '.join(opened)}"
+    if failed:
+        text += f"; failed: {', '.join(failed)}"
+    checks.add(passed, "report", text)
     return report
 
 

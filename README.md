@@ -11,31 +11,114 @@ the die in exactly two cycles.
 
 <img src="doc/figures/dss_top.png" alt="Routed top: eight tiles beside the gapped bank columns" width="260">
 
-**Status: both levels signed off.** The tile and the top each give SIGNOFF
-PASS from the whole sign-off command on their routed GDS (tile: run 014; top:
-run 021). The top's utilization target is missed and stays open (below). The
-figures come from the layouts built by commit 920b17c (later commits change
-documents, checks and the pin order script only) and from the runs named in
-each row (run table in `runs/runs.rst`).
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its layouts and sign-off come from run @RUN@,
+one `make signoff` from a clean checkout of commit @COMMIT@; the commits after
+it up to the tag change documents, run records and pin order files only.
+
+- `dss_tile`: **SIGNOFF PASS** (26 passed).
+- `dss_top`: **SIGNOFF OPEN** (@TOPPASSED@ passed). Every check passes except the
+  locked outline goal `die_area_um2`, which stands in `signoff/pending`: the
+  top is **not signed off at the specification's outline** of at most
+  52,000 um2, and stays in the outline fixed at RTL freeze (67,045.9 um2).
+  Four attempts at the locked outline overflowed global route by 135,761 to
+  253,395 tracks (run 023).
+- The project's own checks of the same run pass: floorplan checks of both
+  levels (the top's utilization open at @UTIL@ against 46%), scan shift through
+  every chain, the four-state reset check, and flat timing across the routed
+  hierarchy in every corner and mode.
 
 ## Targets and measured results
 
+The figures are those of run @RUN@ unless a row names another source (run
+table in `runs/runs.rst`, sign-off figures in `runs/signoff.csv`).
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 28 ps | 943 ps | tile +41.4 ps, top +12.8 ps | tile sign-off (run 014); top sign-off (run 021) |
-| Hold at FF, 8 ps uncertainty | >= 0 | tile +8.4 ps, top +8.0 ps | tile sign-off (run 014); top sign-off (run 021) |
+| Core clock, setup at SS with 5% OCV and 28 ps | 943 ps | tile +41.4 ps, top @TOPSETUP@ | sign-off |
+| Hold at FF, 8 ps uncertainty | >= 0 | tile +8.4 ps, top @TOPHOLD@ | sign-off |
+| Flat timing across both routed levels | met in every corner and mode | setup @FLATSETUP@ at SS, hold @FLATHOLD@ at FF | `make flat-timing` |
 | Samples per clock per line read | >= 4 | 8.000 at `LINE_READS` = 1, with one line a request; 4 per clock for two-line requests | bench workload; interface specification, section 7.2 |
 | Fill blocks per clock | >= 0.5 | 0.500 | bench workload |
 | Request to result without contention | <= 9 cycles | 8; 9 for a two-line request, 10 behind another (contention) | bench workload, isolated, arbitration |
-| Return-bus crossing | exactly 2 cycles | 2 | bench workload |
-| Tile utilization | 50% | 51.2% placed | tile floorplan check (run 014) |
-| Top utilization of the area left | 46% | 19.8% (open) | top floorplan check (run 021) |
-| Outline | about 1.6:1, fixed at RTL freeze | 204.714 x 327.510 um, 1.600 (frozen) | top floorplan check (run 021) |
-| Channels between tiles | <= 12 um | 11.856 um | top floorplan check (run 021) |
-| SLVT share | <= 28% | tile 5.8% placed; top 11.8% of the final netlist's cells | tile floorplan check; top final netlist (run 021) |
+| Return-bus crossing | exactly 2 cycles | 2 | bench workload and return_bus |
+| Die area of the top (locked outline) | <= 52,000 um2 | 67,045.9 um2 (open) | sign-off goals; attempts in run 023 |
+| Outline aspect | 1.52 to 1.68 | 204.714 x 327.510 um, 1.600 | sign-off goals |
+| Tile utilization | 50% | 51.2% placed | tile floorplan check |
+| Top utilization of the area left | 46% | @UTIL@ (open) | top floorplan check |
+| Channels between tiles | <= 12 um | 11.856 um | top floorplan check |
+| SLVT share | <= 28% | tile 5.8% placed; top @SLVT@ of the final netlist's cells | floorplan check; final netlist |
 | Routing layers | tile M1-M6, top M1-M7, M8 and M9 power | tile M2-M6, top M2-M7 | floorplan checks |
-| Static IR drop | tile 0.6%, top 2.4% | tile 0.134%; top 1.47% (estimate: typical-only SRAM views) | tile sign-off; top sign-off (run 021) |
-| Cells | 24,000 a tile, 17,000 top (estimates) | 9,294 a tile, 25,539 top at synthesis (99,748 in all); 152,583 in the final netlists (8 x 13,219 + 46,831, without taps and fill) | synthesis; final netlists |
+| Static IR drop | tile 0.6%, top 2.4% | tile 0.134%; top @IR@ (estimate: typical-only SRAM views) | sign-off |
+| Mutants caught by the bench | all | top 100% (30 of 30), control 85%; tile 100%, control 95% | sign-off |
+| Cells | 24,000 a tile, 17,000 top (estimates) | 9,294 a tile, 25,518 top at synthesis (99,748 in all, by the sign-off's count); @FINALCELLS@ in the top's final netlist | synthesis; final netlist |
+| Hold cells at the top | a quarter of run 021's 8,329 (aim) | 5,996 inserted (3,383 at the clock stage, 2,609 at the route stage, 4 at repair) | flow logs |
+
+## Test work named by the requirements
+
+The interface specification lists in its section 10 the run and the check for
+each item, with the transfers compared; every run passes at the release.
+
+| Item | Run | What is checked |
+|---|---|---|
+| Return-bus crossing at exactly two cycles | `return_bus`, `workload` | every cycle: `rb_out_valid` equals `rb_in_valid` two cycles earlier, data on every valid beat, hold otherwise; a marker beat takes exactly 2 cycles (179 and 1,724 beats) |
+| Sustained run bit for bit against the reference model | `workload` | all 256 bits of `res_data` and `res_tag` of every result in order (1,844 results, 14,752 samples), every texel of 128 blocks by equal compare, the status and count registers |
+| Each reset alone, in mid-traffic | `resets` | `rst_n` alone and `hresetn` alone under traffic, with the outcome of interface section 9 |
+| An access in the first cycle after each reset | `resets` | a request, a header write and a first beat offered in the first cycle after `rst_n`'s reset ends; a write, a read and an ID read in the first cycle after `hresetn` |
+| The clear value changed during a burst | `fill_edges` | exactly the old-then-new splits of clear blocks are accepted |
+| Scan-mode test enable of the clock gates | `test_mode` | the reset bypass, the return bus and the tiles' pixel registers in test mode |
+
+## Closed and open
+
+Closed at this release: the top's clock gates and SRAM clock pins are hung
+by arrival (specification, section 8.6), the scan pins stand beside the tile
+rows of their chains, the repair stage on the routed top repairs slew, load,
+setup, hold and router faults in rounds, the bench catches every legal
+mutant, the clear-value change in a burst and the first-cycle accesses after
+each reset are tested, and the hand-off is built by `make handoff`.
+
+Open, each with its figure and cause in `signoff/pending` or below:
+
+- The locked outline (`dss_top:goals:die_area_um2`): 67,045.9 um2 against at
+  most 52,000 um2. Four arrangements in 176.040 x 295.380 um overflowed
+  global route by 135,761 to 253,395 tracks (run 023); the spine's wires and
+  the channels need the room that the bank gaps and the frozen outline give.
+- Top utilization (`dss_top_floorplan_utilization`): @UTIL@ against 46%. A
+  46% die beside the bank column lies outside the locked aspect ratio
+  (specification, section 10.6).
+- Hold cells: 5,996 against an aim of about 2,080; port paths keep most of
+  them (specification, section 8.6; runs 022 and 027).
+- Crosstalk: the router's cures are off at the top and no sign-off figure
+  models coupling; with them on, the top took 28% more cells and its repair
+  did not close (run 028).
+- At `LINE_READS` = 1 a request whose quads name two different lines reads
+  twice: 9 cycles alone, 10 behind another such request, which counts as
+  contention; a stream of them runs at 4 samples per clock.
+- The design has 99,748 cells at synthesis against the requirements'
+  estimate of 209,000; `LINE_READS` = 1 was needed for the top to route.
+- Three of the sign-off's 20 control mutants of the top survive that no
+  legal stimulus reaches (a reload of the decoded delta flag with the same
+  value, a cut tag loaded while its valid is low, the accept term of a stray
+  beat).
+- Timing, power and drop figures that involve the SRAMs rest on their
+  typical-only views and are estimates; ASAP7 has no LVS deck, so LVS traces
+  metal to the cells' pins; the top's LEF gives its supply pins on M6 and
+  M8, not on the M9 bump straps.
+
+## Hand-off
+
+`make handoff SIGNOFF_RUN=@RUN@`, run after `make signoff` in the same
+checkout, writes each level's views into `build/handoff/dss_tile` and
+`build/handoff/dss_top`: the merged GDS, the abstract LEF, Liberty at SS, TT
+and FF (each from a session with one corner), the gate-level netlist, the
+SPEF (one extraction serves every corner, since the kit's rules hold one),
+the SDC of the `func` and `shift` modes and the pin order file, with a
+`MANIFEST.txt` that lists each file's size and checksum, the commit and the
+sign-off run, and fails unless its 20 checks tie every view to the signed-off
+database. Nothing built is committed. The integration notes
+(`doc/integration.rst`) give the chip all it needs to place and time the
+block.
 
 ## RTL freeze
 
@@ -47,35 +130,6 @@ tile column, and the reset bypass as library cells (`doc/plan.rst`, section
 16). The tile's outline follows its area and is 64.800 x 54.000 um at
 `LINE_READS` = 1.
 
-## Open items
-
-The sign-off command passes both levels. The one target that the project's own
-checks leave open stands in `signoff/pending` with its figure and cause; the
-rest below are known weaknesses and estimates.
-
-- Top utilization is 19.8% of the area left by tiles, macros and halos against
-  46% (run 021). The frozen outline holds the bank columns with their wire
-  gaps, the header store beside them and the strips that the wiring needs; at
-  1.6:1 a 46% die would be about 180 x 289 um, and the gapped column alone is
-  285 um high.
-- At `LINE_READS` = 1 a request whose quads name two different lines reads
-  twice: 9 cycles alone, 10 behind another such request, which counts as
-  contention; a stream of them runs at 4 samples per clock. A `req_ready`
-  taken from the line compare of the request being transferred would keep each
-  at 9; it is not built.
-- The design has 99,748 cells at synthesis in all (152,583 placed with repair,
-  hold and clock cells) against the requirements' estimate of 209,000.
-  `LINE_READS` = 1 was needed for the top to route (plan, section 13).
-- Four top mutants survive that no legal stimulus shows at the ports: a
-  scan-mode test enable of a clock gate, a reload of the decoded delta flag
-  that holds the same value, a cut tag loaded while its valid is low, and the
-  accept term of a stray beat whose state is never read. Each reason is worked
-  from the interface specification.
-- Timing, power and drop figures that involve the SRAMs rest on their
-  typical-only views and are estimates; ASAP7 has no LVS deck, so LVS traces
-  metal to the cells' pins.
-- No run exercises a change of the clear value while a burst is open.
-
 ## Layout of the repository
 
 | Folder | Content |
@@ -83,11 +137,12 @@ rest below are known weaknesses and estimates.
 | `rtl/` | SystemVerilog RTL, one module per file; `dss_pkg.sv` holds the sizes and field offsets |
 | `tb/` | top-level testbench, tile testbench, reference model, four-state reset check, the simulator's own macro, clock-gate and cell models |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
-| `flow/` | layout scripts: `lib/` shared procedures, `dss_tile/` and `dss_top/` stages, including the top's repair stage on the routed database (`eco.tcl`) and hand-off views (`abstract.tcl`) |
-| `scripts/` | floorplan and scan checks, scan shift simulation, flat timing, bumps, pictures, GDS merge |
+| `flow/` | layout scripts: `lib/` shared procedures, `dss_tile/` and `dss_top/` stages, including the top's repair stage on the routed database (`eco.tcl`), block views (`abstract.tcl`) and hand-off constraints (`handoff.tcl`) |
+| `scripts/` | floorplan and scan checks, scan shift simulation, flat timing, bumps, pictures, GDS merge, hand-off manifest |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), review table, integration notes |
 | `runs/` | run table, run records and the sign-off record (`signoff.csv`) |
+| `doc/pins/` | pin order files of both levels, generated from the routed databases by `make pins` |
 | `tools/` | everything that names a particular tool; its README lists versions and which tool runs each step |
 
 ## Building and testing
@@ -109,9 +164,8 @@ case and the four-state reset check with its failing case, and ends with a
 line `ci: N passed, N failed`.
 
 Other targets: `make sim` (all testbench runs), `make gds-tile abstract-tile`,
-`make gds-top abstract-top` (the top's GDS, LEF and Liberty at SS, TT and FF;
-its netlist, SPEF and constraints are `build/dss_top/6_final.v`,
-`build/dss_top/6_final.spef` and `constraints/`), `make scan-shift-tile`,
-`make scan-shift-top`, `make flat-timing`, and `make signoff`, which rebuilds
-both levels to GDS, runs the sign-off command on the tile and then the top,
-and runs the project's own checks.
+`make gds-top abstract-top`, `make scan-shift-tile`, `make scan-shift-top`,
+`make flat-timing`, `make pins`, `make handoff`, and `make signoff`
+(`SIGNOFF_FLAGS=--record` adds the figures to `runs/signoff.csv`), which
+rebuilds both levels to GDS, runs the sign-off command on the tile and then
+the top, and runs the project's own checks.
