@@ -15,9 +15,14 @@ source flow/dss_top/corners.tcl
 # only: at a margin of 0 or more the repair also pads every end that meets
 # hold narrowly, which put 711 hold cells on a route whose hold was met and
 # cost 113 ps of setup (run 021).
-set eco_setup_margin 5
+set eco_setup_margin 25
 set eco_hold_margin  -0.5
 set eco_rounds       3
+
+# Sign-off's extraction read a port path 21 ps slower than the flow's (run
+# 029's trial build), so a database passes through only with this much setup
+# slack on the flow's own extraction.
+set eco_pass_setup   20
 
 set_thread_count $threads
 load_corners $repair_corners $build_dir/5_route.odb
@@ -90,7 +95,7 @@ set ripped [rip_violations $build_dir/5_route.drc.rpt]
 
 # A routed database that meets setup, hold, slew and load limits and has no
 # router violation passes through unchanged.
-if {$setup_before >= 0 && $hold_before >= 0 && !$slew_before && !$load_before && ![llength $ripped]} {
+if {$setup_before >= $eco_pass_setup && $hold_before >= 0 && !$slew_before && !$load_before && ![llength $ripped]} {
     puts [format "eco: setup %.1f ps and hold %.1f ps met, nothing to repair" $setup_before $hold_before]
     foreach suffix {odb def v spef} {
         file copy -force $build_dir/5_route.$suffix $build_dir/5_eco.$suffix
@@ -130,7 +135,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         rip_violations $build_dir/5_eco.drc.rpt
     }
     global_route -start_incremental
-    repair_design -slew_margin $slew_margin -cap_margin $load_margin
+    repair_design -case_ports -slew_margin $slew_margin -cap_margin $load_margin
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
