@@ -340,7 +340,7 @@ The findings of the review of the changes are listed below.
      - The lead is derived in section 8.6 and each group's arrival is
        reported by the clock stage. One pass misses the aim by up to 80 ps;
        the hold cells that remain at the banks are counted by group.
-     - runs 022 and 029
+     - runs 022 and 030
    * - O3
      - Section 8.4 lists no gated input register, yet section 8.6 says the
        gated registers take the ports; the latest gated register was 19.8
@@ -352,7 +352,7 @@ The findings of the review of the changes are listed below.
        run 021). Output hold is timed by the flow and the sign-off at FF,
        and a gate that lands more than 20 ps from its aim is put back
        (run 027).
-     - run 029
+     - run 030
    * - O4
      - Early SRAM clocks cannot break hold on paths out of the SRAMs (at
        least 196 ps of read delay), so the cause given for the row-base
@@ -380,7 +380,7 @@ The findings of the review of the changes are listed below.
      - low
      - The early ones are the ``hclk`` registers, which the clock stage's
        report now counts apart.
-     - run 029
+     - run 030
    * - O8
      - Sections 3, 10.1 and 10.2 and the sketch place the header store in
        different places, and the "42 um taller" figure is wrong.

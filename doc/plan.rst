@@ -441,7 +441,7 @@ registers must stay within 47 ps of their mean (run 027).
 
 The clock stage reports the latency of each group (``4_cts.latency.rpt``).
 The figures below are the mean (minimum to maximum) at SS of the closing
-run (run 029). The tile registers follow their clock pins by the tile's 118
+run (run 030). The tile registers follow their clock pins by the tile's 118
 to 145 ps, so they land at about 369 to 396 ps on average.
 
 ======================================  ==========================
@@ -457,7 +457,7 @@ SRAM clock pins                         379.3 (326.2 to 403.5)
 
 The hold cells that remain sit on port paths, bank inputs and scan links,
 which are short by design. Run 021 inserted 8,329 of them (4,487 at the
-clock stage and 3,842 at the route stage); run 029 inserted 5,996 (3,383,
+clock stage and 3,842 at the route stage); run 030 inserted 5,996 (3,383,
 2,609 and 4 at the repair stage), 28% fewer, against an aim of a quarter of
 run 021's count. Port paths keep most of them: the input budgets count from
 the mean register arrival, and the 5% late derate of a capture clock about
@@ -1030,7 +1030,7 @@ that names two lines takes two cycles.
    at most 52,000 um2 are missed (sections 10.2 and 10.6). In the frozen
    outline the banks, their gaps, the header store and the strips that the
    wiring needs leave the top's cells about a fifth of the area left by
-   tiles, macros and halos (20.0%, run 029). Four arrangements within the
+   tiles, macros and halos (20.0%, run 030). Four arrangements within the
    locked outline overflowed global route by 135,761 tracks or more (run
    023), and a 46% die beside the bank column lies outside the locked ratio.
 3. Bank read to tap register. The broadcast and the tile's tap select share
@@ -1047,7 +1047,7 @@ that names two lines takes two cycles.
    every request after the first takes 10 cycles (section 4). The bound of 9
    holds for requests without contention only.
 8. Hold cells at the top. Port paths keep most of the 5,996 hold cells of
-   run 029 (section 8.6).
+   run 030 (section 8.6).
 9. Crosstalk. The router's crosstalk cures are off at the top, and no
    sign-off figure models coupling. With them on, the top took 28% more
    cells and its repair did not close (run 028).

@@ -34,8 +34,7 @@ period) of their mean arrival. The clock stage had hung the gate of group 2's
 first return-bus stage on a tree net that clocked its 128 registers 76 ps
 ahead of that mean, where it aimed at 15 ps: one choice from the estimate,
 not corrected. The stage now puts a gate back on the net the tree gave it
-when its registers land more than 20 ps from their aim (commit after
-2d4c33c).
+when its registers land more than 20 ps from their aim (commit ada6200).
 
 3 Figures
 =========

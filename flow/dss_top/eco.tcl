@@ -49,7 +49,18 @@ if {[file exists $build_dir/5_route.spef]} {
 report_corners $repair_corners $build_dir/5_eco.before
 set setup_before [worst_slack -max]
 set hold_before  [worst_slack -min]
-set slew_before  [sta::max_slew_violation_count]
+# The test controls are held by case analysis, so the timer gives their nets
+# no slew; sign-off judges them all the same. They are counted and repaired
+# with the case analysis lifted (run 029's trial build: 358 ps at a tile's
+# scan_mode pin).
+set test_controls [get_ports {scan_en scan_mode}]
+proc slew_faults {} {
+    unset_case_analysis $::test_controls
+    set count [sta::max_slew_violation_count]
+    set_case_analysis 0 $::test_controls
+    return $count
+}
+set slew_before  [slew_faults]
 set load_before  [sta::max_capacitance_violation_count]
 puts "eco: $slew_before pins over their slew limit and $load_before over their load limit"
 
@@ -135,7 +146,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         rip_violations $build_dir/5_eco.drc.rpt
     }
     global_route -start_incremental
-    repair_design -case_ports -slew_margin $slew_margin -cap_margin $load_margin
+    unset_case_analysis $test_controls
+    repair_design -slew_margin $slew_margin -cap_margin $load_margin
+    set_case_analysis 0 $test_controls
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
@@ -159,7 +172,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     report_corners $repair_corners $build_dir/5_eco
     set setup [worst_slack -max]
     set hold  [worst_slack -min]
-    set slew  [sta::max_slew_violation_count]
+    set slew  [slew_faults]
     set load  [sta::max_capacitance_violation_count]
     puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d slew and %d load violations, %d router faults" \
         $round $setup $hold $slew $load $faults]
