@@ -6,9 +6,7 @@ Two trial builds of the top took the flow of run 027 with the clock gates
 that miss their aim by over 20 ps put back on the nets the tree gave them,
 each from run 027's synthesis and tile views in a checkout of its own. The
 sign-off command then judged the clocks, electrical and slack groups of the
-second. A clean-checkout ``make signoff`` of commit ada6200, which holds the
-second trial's flow, was stopped in the tile's sign-off once the trial had
-failed.
+second.
 
 1 Figures
 =========
@@ -53,8 +51,33 @@ buffers the nets of case ports too, aims 25 ps past zero for setup and
 passes a database through only with 20 ps of setup on the flow's extraction
 (commit 08fa06b).
 
-3 Not checked
-=============
+3 Clock skew at the ports
+=========================
 
-The clocks group of trial 2 was not read before this record was written;
-the closing run (run 030) judges the same clock tree.
+The clocks group of trial 2 failed too: one register of the request stage,
+behind the gate that drives 471 of them, was clocked 65 ps after the mean of
+the port registers at SS, against 47 ps.
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 16 items passed, 2286 s
+           fail port_skew/func/SS/clk: 0.065026 ns (at most 0.04715),
+           u_request.request[169]$_DFF_P_/CLK at 0.4273, mean 0.3622; 2 of
+           3314 port registers over
+
+The spread comes from inside the request gate's own subtree (its registers
+span about 60 ps on the placement's estimate), not from where the gate hangs.
+The flow has no check of port skew; it was found only by the sign-off.
+
+4 Repair stage with the test controls
+=====================================
+
+The repair stage of commit a157aa8, run again on trial 2's routed database,
+counted 3 pins over their slew limit with the case analysis of ``scan_en``
+and ``scan_mode`` lifted, and one round left none, with +28.1 ps of setup and
++4.1 ps of hold at FF on the flow's extraction. The sign-off then passed
+slack and found one pin over its slew limit, the input of the kept buffer of
+``rb_in_data[30]`` at 321.2 ps against 320 ps; ``scan_mode`` was no longer
+among them. Clean-checkout runs of
+commits ada6200 and 08fa06b were stopped once trial 2 had shown their
+faults.
