@@ -1090,17 +1090,18 @@ Figure                                Value                            Source
 tile cells at synthesis               9,294, 2,330 of them flops       run 014
 tile cell area after the scan swap    1,614.3 um2                      run 014
 tile outline                          64.800 x 54.000 um               run 014
-tile setup and hold at sign-off       +41.4 ps SS, +8.4 ps FF          run 014
-top cells of its own at synthesis     25,539, 8,259 of them registers  run 021
-total cells before placement          about 99,900                     synthesis
-top outline                           204.714 x 327.510 um, 1.600:1    run 021
-top utilization, placed               19.8%, target 46%                run 021
-top setup and hold at sign-off        +12.8 ps SS, +8.0 ps FF          run 021
-flat timing, both levels routed       setup +14.7 ps SS, hold +8.1     run 021
-                                      ps FF
-top static drop                       1.47% (estimate)                 run 021
-top router violations                 0                                run 021
-top scan chains                       16 ``clk`` chains of 1,672 or    run 021
+tile setup and hold at sign-off       +41.4 ps SS, +8.4 ps FF          runs 014
+                                                                       and 030
+top cells of its own at synthesis     25,518, 8,259 of them registers  run 030
+total cells before placement          99,748 by the sign-off's count   run 030
+top outline                           204.714 x 327.510 um, 1.600:1    run 030
+top utilization, placed               20.0%, target 46%                run 030
+top setup and hold at sign-off        +9.0 ps SS, +4.8 ps FF           run 030
+flat timing, both levels routed       setup +1.16 ps SS, hold          run 030
+                                      +1.40 ps FF
+top static drop                       1.44% (estimate)                 run 030
+top router violations                 0                                run 030
+top scan chains                       16 ``clk`` chains of 1,672 or    run 030
                                       1,673 flops, one ``hclk`` chain
                                       of 133
 ====================================  ===============================  ==========

@@ -69,4 +69,13 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
                                                                                                                         SIGNOFF FAIL on two pins 15 ps over slew
 026    2026-12-21  top     sign-off groups  +8.2 repaired    0 repaired         +4.1 FF    3,030     0      not         slew margins and repair rounds; the first
                                                                                                             counted     round left two detoured nets over slew
+027    2026-12-21  both    sign-off         +14.9 sign-off   0 sign-off         +1.8 FF    not read  0      not         make signoff from a clean checkout; top
+                                                                                                            counted     SIGNOFF FAIL on port skew (one gate 76 ps early)
+028    2026-12-21  top     repair stage     +14.3 route      not read           -50.6 FF   8,624     3,427  not         crosstalk cures on: 12,420 more cells; the
+                                            stage                                                           counted     repair did not close
+029    2026-12-21  top     sign-off groups  -5.1 sign-off,   -10.1 sign-off     +4.8 FF    not read  0      not         gates put back; scan_mode slew, a port path
+                                            then 0                                                          counted     and port skew failed, then the repair stage
+                                                                                                                        fixed the first two
+030    2026-12-21  both    sign-off         +9.0 sign-off    0 sign-off         +4.8 FF    not read  0      not         make signoff from a clean checkout at a157aa8;
+                                                                                                            counted     top SIGNOFF FAIL on port skew and one slew pin
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================

@@ -13,32 +13,40 @@ the die in exactly two cycles.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its layouts and sign-off come from run @RUN@,
-one `make signoff` from a clean checkout of commit @COMMIT@; the commits after
-it up to the tag change documents, run records and pin order files only.
+Release 1.0 is tagged `v1.0`. Its layouts and sign-off come from run 030,
+one `make signoff` from a clean checkout of commit a157aa8; the commits after
+it up to the tag change documents, run records, the pending list and the pin
+order files only. **The top is not signed off.**
 
 - `dss_tile`: **SIGNOFF PASS** (26 passed).
-- `dss_top`: **SIGNOFF OPEN** (@TOPPASSED@ passed). Every check passes except the
-  locked outline goal `die_area_um2`, which stands in `signoff/pending`: the
-  top is **not signed off at the specification's outline** of at most
-  52,000 um2, and stays in the outline fixed at RTL freeze (67,045.9 um2).
-  Four attempts at the locked outline overflowed global route by 135,761 to
-  253,395 tracks (run 023).
+- `dss_top`: **SIGNOFF FAIL** in run 030 (26 passed; failed: clocks, electrical;
+  open: goals). Two items miss their limits by a little: one `clk` port
+  register of the request stage is clocked 65.0 ps from the port registers'
+  mean at SS against 47.15 ps, and one port buffer's input sees 321.2 ps of
+  slew against 320 ps. Both now stand in `signoff/pending` with their cause;
+  the flow has no check of port skew, and its own extraction reads that slew
+  inside the limit (runs 025 to 030). The release is the best routed
+  database, and it is released as such.
+- The top is also **not signed off at the specification's outline**: the
+  locked goal `die_area_um2` (at most 52,000 um2) is open, and the top stays
+  in the outline fixed at RTL freeze (67,045.9 um2). Four attempts at the
+  locked outline overflowed global route by 135,761 to 253,395 tracks (run
+  023).
 - The project's own checks of the same run pass: floorplan checks of both
-  levels (the top's utilization open at @UTIL@ against 46%), scan shift through
+  levels (the top's utilization open at 20.0% against 46%), scan shift through
   every chain, the four-state reset check, and flat timing across the routed
   hierarchy in every corner and mode.
 
 ## Targets and measured results
 
-The figures are those of run @RUN@ unless a row names another source (run
+The figures are those of run 030 unless a row names another source (run
 table in `runs/runs.rst`, sign-off figures in `runs/signoff.csv`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 28 ps | 943 ps | tile +41.4 ps, top @TOPSETUP@ | sign-off |
-| Hold at FF, 8 ps uncertainty | >= 0 | tile +8.4 ps, top @TOPHOLD@ | sign-off |
-| Flat timing across both routed levels | met in every corner and mode | setup @FLATSETUP@ at SS, hold @FLATHOLD@ at FF | `make flat-timing` |
+| Core clock, setup at SS with 5% OCV and 28 ps | 943 ps | tile +41.4 ps, top +9.0 ps | sign-off |
+| Hold at FF, 8 ps uncertainty | >= 0 | tile +8.4 ps, top +4.8 ps | sign-off |
+| Flat timing across both routed levels | met in every corner and mode | setup +1.16 ps at SS, hold +1.40 ps at FF | `make flat-timing` |
 | Samples per clock per line read | >= 4 | 8.000 at `LINE_READS` = 1, with one line a request; 4 per clock for two-line requests | bench workload; interface specification, section 7.2 |
 | Fill blocks per clock | >= 0.5 | 0.500 | bench workload |
 | Request to result without contention | <= 9 cycles | 8; 9 for a two-line request, 10 behind another (contention) | bench workload, isolated, arbitration |
@@ -46,13 +54,13 @@ table in `runs/runs.rst`, sign-off figures in `runs/signoff.csv`).
 | Die area of the top (locked outline) | <= 52,000 um2 | 67,045.9 um2 (open) | sign-off goals; attempts in run 023 |
 | Outline aspect | 1.52 to 1.68 | 204.714 x 327.510 um, 1.600 | sign-off goals |
 | Tile utilization | 50% | 51.2% placed | tile floorplan check |
-| Top utilization of the area left | 46% | @UTIL@ (open) | top floorplan check |
+| Top utilization of the area left | 46% | 20.0% (open) | top floorplan check |
 | Channels between tiles | <= 12 um | 11.856 um | top floorplan check |
-| SLVT share | <= 28% | tile 5.8% placed; top @SLVT@ of the final netlist's cells | floorplan check; final netlist |
+| SLVT share | <= 28% | tile 5.8% placed; top 9.4% of the final netlist's cells | floorplan check; final netlist |
 | Routing layers | tile M1-M6, top M1-M7, M8 and M9 power | tile M2-M6, top M2-M7 | floorplan checks |
-| Static IR drop | tile 0.6%, top 2.4% | tile 0.134%; top @IR@ (estimate: typical-only SRAM views) | sign-off |
+| Static IR drop | tile 0.6%, top 2.4% | tile 0.134%; top 1.44% (estimate: typical-only SRAM views) | sign-off |
 | Mutants caught by the bench | all | top 100% (30 of 30), control 85%; tile 100%, control 95% | sign-off |
-| Cells | 24,000 a tile, 17,000 top (estimates) | 9,294 a tile, 25,518 top at synthesis (99,748 in all, by the sign-off's count); @FINALCELLS@ in the top's final netlist | synthesis; final netlist |
+| Cells | 24,000 a tile, 17,000 top (estimates) | 9,294 a tile, 25,518 top at synthesis (99,748 in all, by the sign-off's count); 42,610 in the top's final netlist | synthesis; final netlist |
 | Hold cells at the top | a quarter of run 021's 8,329 (aim) | 5,996 inserted (3,383 at the clock stage, 2,609 at the route stage, 4 at repair) | flow logs |
 
 ## Test work named by the requirements
@@ -80,11 +88,14 @@ each reset are tested, and the hand-off is built by `make handoff`.
 
 Open, each with its figure and cause in `signoff/pending` or below:
 
+- Port skew of the `clk` port registers (`dss_top:clocks:port_skew*`) and the
+  slew at one port buffer's input (`dss_top:electrical:slew*`), which failed
+  the top's sign-off in run 030.
 - The locked outline (`dss_top:goals:die_area_um2`): 67,045.9 um2 against at
   most 52,000 um2. Four arrangements in 176.040 x 295.380 um overflowed
   global route by 135,761 to 253,395 tracks (run 023); the spine's wires and
   the channels need the room that the bank gaps and the frozen outline give.
-- Top utilization (`dss_top_floorplan_utilization`): @UTIL@ against 46%. A
+- Top utilization (`dss_top_floorplan_utilization`): 20.0% against 46%. A
   46% die beside the bank column lies outside the locked aspect ratio
   (specification, section 10.6).
 - Hold cells: 5,996 against an aim of about 2,080; port paths keep most of
@@ -108,7 +119,7 @@ Open, each with its figure and cause in `signoff/pending` or below:
 
 ## Hand-off
 
-`make handoff SIGNOFF_RUN=@RUN@`, run after `make signoff` in the same
+`make handoff SIGNOFF_RUN=030`, run after `make signoff` in the same
 checkout, writes each level's views into `build/handoff/dss_tile` and
 `build/handoff/dss_top`: the merged GDS, the abstract LEF, Liberty at SS, TT
 and FF (each from a session with one corner), the gate-level netlist, the
@@ -116,7 +127,10 @@ SPEF (one extraction serves every corner, since the kit's rules hold one),
 the SDC of the `func` and `shift` modes and the pin order file, with a
 `MANIFEST.txt` that lists each file's size and checksum, the commit and the
 sign-off run, and fails unless its 20 checks tie every view to the signed-off
-database. Nothing built is committed. The integration notes
+database. At release 1.0 the top's manifest fails its report check, because
+run 030's verdict for the top is FAIL; its views are written all the same,
+from the database that run 030 judged. Nothing built is committed. The
+integration notes
 (`doc/integration.rst`) give the chip all it needs to place and time the
 block.
 
