@@ -51,39 +51,7 @@ check_legal_placement
 # ----------------------------------------------------------------------------
 # The nets of the ungated tree are those reached from the clock port through
 # buffers only. Arrivals are read at the slow corner on placement estimates.
-proc ungated_tree {net} {
-    set nets [list $net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match {BUF*} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets {*}[ungated_tree [$output getNet]]
-                }
-            }
-        }
-    }
-    return $nets
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc pin_arrival {iterm} {
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    set arrival [get_property [get_pins $name] arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} {
-        error "clock: no arrival at $name"
-    }
-    return $arrival
-}
+source flow/dss_top/clocktree.tcl
 
 proc net_arrival {net} {
     set driver [net_driver $net]
@@ -121,14 +89,6 @@ proc sinks_below {net} {
         }
     }
     return $sinks
-}
-
-proc mean_arrival {iterms} {
-    set sum 0.0
-    foreach iterm $iterms {
-        set sum [expr {$sum + [pin_arrival $iterm]}]
-    }
-    expr {$sum / max(1, [llength $iterms])}
 }
 
 # The tree net near a point whose arrival, plus the wire to the point and an
@@ -356,6 +316,14 @@ estimate_parasitics -placement
 report_clock_skew -digits 1 > $build_dir/4_cts.skew.rpt
 report_clock_latency -digits 1 >> $build_dir/4_cts.skew.rpt
 report_clock_groups $build_dir/4_cts.latency.rpt
+
+# Registers on port paths, against sign-off's limit of 5% of the period from
+# their mean (47.15 ps). On placement estimates the spread does not show
+# what extraction finds: moves aimed here at 25 ps from the mean made it
+# wider (the first trial build after run 030), so the repair stage holds it.
+set port_pins [port_registers $block [concat $clock_ports $test_control_ports]]
+file delete -force $build_dir/4_cts.port_skew.rpt
+report_port_skew $port_pins $port_skew_aim $build_dir/4_cts.port_skew.rpt
 report_corners $repair_corners $build_dir/4_cts.tree
 
 # ----------------------------------------------------------------------------

@@ -10,6 +10,7 @@ source flow/lib/design.tcl
 source flow/lib/checks.tcl
 source flow/dss_top/setup.tcl
 source flow/dss_top/corners.tcl
+source flow/dss_top/clocktree.tcl
 
 # Setup aims a little past zero, in ps. Hold is repaired where it fails
 # only: at a margin of 0 or more the repair also pads every end that meets
@@ -23,6 +24,13 @@ set eco_rounds       3
 # 029's trial build), so a database passes through only with this much setup
 # slack on the flow's own extraction.
 set eco_pass_setup   20
+
+# Sign-off read the slew at a port buffer's input 7% over the flow's
+# extraction (321.2 against 299.5 ps, run 030) and the port registers'
+# spread a third wider (65.0 against 49.2 ps), so both are held here with
+# room: slew within 90% of each limit, port registers within port_skew_aim
+# of their mean.
+set eco_slew_aim     10
 
 set_thread_count $threads
 load_corners $repair_corners $build_dir/5_route.odb
@@ -53,22 +61,41 @@ set hold_before  [worst_slack -min]
 # no slew; sign-off judges them all the same. They are counted and repaired
 # with the case analysis lifted (run 029's trial build: 358 ps at a tile's
 # scan_mode pin).
-set test_controls [get_ports {scan_en scan_mode}]
+set test_controls [get_ports $test_control_ports]
 proc slew_faults {} {
     unset_case_analysis $::test_controls
-    set count [sta::max_slew_violation_count]
+    with_output_to_variable text {
+        report_check_types -max_slew -max_count 1000 -digits 1
+    }
     set_case_analysis 0 $::test_controls
+    set count 0
+    set rows 0
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]} {
+            incr rows
+            if {$slew > (1.0 - $::eco_slew_aim / 100.0) * $limit} {
+                puts [format "eco: slew %.1f ps at %s against %.1f" $slew $pin $limit]
+                incr count
+            }
+        }
+    }
+    if {!$rows} {
+        error "eco: no slew rows in the timer's report"
+    }
     return $count
 }
 set slew_before  [slew_faults]
 set load_before  [sta::max_capacitance_violation_count]
-puts "eco: $slew_before pins over their slew limit and $load_before over their load limit"
+puts "eco: $slew_before pins over $eco_slew_aim% inside their slew limit and $load_before over their load limit"
+set block [ord::get_db_block]
+set port_pins [port_registers $block [concat $clock_ports $test_control_ports]]
+file delete -force $build_dir/5_eco.port_skew.rpt
+set skew_before [report_port_skew $port_pins $port_skew_aim $build_dir/5_eco.port_skew.rpt]
 
 # ----------------------------------------------------------------------------
 # Router violations
 # ----------------------------------------------------------------------------
 # Each net that a router report names gives up its wires.
-set block [ord::get_db_block]
 proc violation_nets {report_path} {
     set names {}
     set report [open $report_path]
@@ -106,7 +133,8 @@ set ripped [rip_violations $build_dir/5_route.drc.rpt]
 
 # A routed database that meets setup, hold, slew and load limits and has no
 # router violation passes through unchanged.
-if {$setup_before >= $eco_pass_setup && $hold_before >= 0 && !$slew_before && !$load_before && ![llength $ripped]} {
+if {$setup_before >= $eco_pass_setup && $hold_before >= 0 && !$slew_before && !$load_before && ![llength $ripped]
+    && $skew_before <= $port_skew_aim} {
     puts [format "eco: setup %.1f ps and hold %.1f ps met, nothing to repair" $setup_before $hold_before]
     foreach suffix {odb def v spef} {
         file copy -force $build_dir/5_route.$suffix $build_dir/5_eco.$suffix
@@ -141,11 +169,25 @@ foreach region [$block getRegions] {
 # extraction; a round can leave a detoured wire over its slew limit, as the
 # first round did on two return-bus nets of run 026's trial build, so the
 # next one repairs what is left.
+# Port registers further than port_skew_aim from their mean move within
+# their branch; a move that the next extraction finds worse goes back.
+set skew $skew_before
+set moves {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$round > 1} {
         rip_violations $build_dir/5_eco.drc.rpt
     }
     global_route -start_incremental
+    if {[llength $moves]} {
+        puts "eco: round $round put back [undo_worse_moves $block $moves $port_pins] port-register moves"
+        set moves {}
+    }
+    if {$skew > $port_skew_aim} {
+        set moves [repair_port_skew $block $port_pins $port_skew_aim $port_skew_reach $port_skew_slew \
+            $clock_wire_delay $port_skew_buffer $port_skew_buffer_delay]
+        puts "eco: round $round moved [llength $moves] port registers or their leaves"
+        global_connect
+    }
     unset_case_analysis $test_controls
     repair_design -slew_margin $slew_margin -cap_margin $load_margin
     set_case_analysis 0 $test_controls
@@ -174,9 +216,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set hold  [worst_slack -min]
     set slew  [slew_faults]
     set load  [sta::max_capacitance_violation_count]
-    puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d slew and %d load violations, %d router faults" \
-        $round $setup $hold $slew $load $faults]
-    if {$setup >= 0 && $hold >= 0 && !$slew && !$load && !$faults} break
+    set skew  [report_port_skew $port_pins $port_skew_aim $build_dir/5_eco.port_skew.rpt]
+    puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d slew and %d load faults, %d router faults, port skew %.1f ps" \
+        $round $setup $hold $slew $load $faults $skew]
+    if {$setup >= 0 && $hold >= 0 && !$slew && !$load && !$faults && $skew <= $port_skew_aim} break
 }
 
 set antennas [check_antennas -report_file $build_dir/5_eco.antenna.rpt]

@@ -59,7 +59,7 @@ $(TOP)/4_groute.odb: $(TOP)/4_groute.inputs
 
 $(TOP)/4_groute.congestion.rpt: $(TOP)/4_groute.odb
 
-TOP_TIMING_FLOW = $(TOP_FLOW) flow/dss_top/corners.tcl $(TILE)/dss_tile_ff.lib
+TOP_TIMING_FLOW = $(TOP_FLOW) flow/dss_top/corners.tcl flow/dss_top/clocktree.tcl $(TILE)/dss_tile_ff.lib
 
 $(TOP)/4_cts.inputs: $(TOP)/4_groute.odb FORCE
 	$(call content_stamp,$(TOP)/4_groute.def $(TOP)/4_groute.v $(TOP_SDC) $(TOP_TIMING_FLOW) flow/dss_top/clock.tcl)

@@ -138,6 +138,20 @@ set memory_clock_lead   60
 set memory_buffer_delay 20
 set clock_reach         60
 set clock_wire_delay    0.2
+
+# Registers on port paths are held within port_skew_aim of their mean, in ps
+# at the slow corner on extracted wires (sign-off's limit is 47.15 ps, and
+# its extraction read the spread a third wider than the flow's in run 030).
+# The repair stage moves a register or its leaf buffer to a net of its own
+# branch within port_skew_reach um whose pins have at most port_skew_slew of
+# slew; a late register with no such net gets a buffer of its own.
+set clock_ports             {clk hclk}
+set test_control_ports      {scan_en scan_mode}
+set port_skew_aim           30
+set port_skew_reach         40
+set port_skew_slew          50
+set port_skew_buffer        BUFx4_ASAP7_75t_L
+set port_skew_buffer_delay  20
 set gate_passes         1
 set memory_passes       1
 
