@@ -15,8 +15,8 @@ interface specification. This document gives what the chip needs to place and
 time the block.
 
 The figures below come from the final layouts of both levels: the top of
-run 030 and the tile of run 014 (run table, ``runs/runs.rst``). The full
-sign-off of the top ran from a clean checkout in run 030, and the
+run 032 and the tile of run 014 (run table, ``runs/runs.rst``). The full
+sign-off of both levels ran from a clean checkout in run 032, and the
 figures that only it gives name that run.
 
 2 Hand-off views
@@ -119,7 +119,7 @@ sign-off run        ``SIGNOFF_RUN``, the sign-off report or ``runs/signoff.csv``
 
 The sign-off command writes no run number into its report or into
 ``runs/signoff.csv``, so the run is named on the command line from the run
-table (``make handoff SIGNOFF_RUN=030``). Without ``SIGNOFF_RUN``
+table (``make handoff SIGNOFF_RUN=032``). Without ``SIGNOFF_RUN``
 the manifest says "sign-off run: not found" and ``make handoff`` fails on that
 check. Each check has been seen to fail on a changed copy of its input.
 
@@ -160,19 +160,19 @@ The Liberty views carry the block's own clock insertion as
 chip's clock tree balances the block's clock pins with them. The values below
 are read from the views at a rising clock with 20 ps at the pin, beside the
 mean arrival at the port registers that the sign-off measured with the port
-driven by ``BUFx2_ASAP7_75t_L`` (for the top in run 030). The port
+driven by ``BUFx2_ASAP7_75t_L`` (for the top in run 032). The port
 budgets of section 4 count from that mean.
 
 ========  =====  ======  ==============  ===============  ===
 Level     Clock  Corner  Liberty min     Mean at port     Run
                          and max, ps     registers, ps
 ========  =====  ======  ==============  ===============  ===
-dss_top   clk    SS      274.6, 396.3    362.2    030
-dss_top   clk    TT      209.5, 314.0    275.9    030
-dss_top   clk    FF      172.2, 266.6    227.6    030
-dss_top   hclk   SS      56.8, 61.4      67.5   030
-dss_top   hclk   TT      43.1, 46.5      49.6   030
-dss_top   hclk   FF      34.8, 37.6      39.2   030
+dss_top   clk    SS      277.5, 378.3    365.6            032
+dss_top   clk    TT      211.6, 290.2    278.5            032
+dss_top   clk    FF      173.9, 243.0    229.7            032
+dss_top   hclk   SS      56.8, 61.4      67.5             032
+dss_top   hclk   TT      43.1, 46.5      49.6             032
+dss_top   hclk   FF      34.8, 37.6      39.2             032
 dss_tile  clk    SS      122.9, 141.0    154.4            014
 dss_tile  clk    TT      93.0, 105.7     112.8            014
 dss_tile  clk    FF      75.6, 85.8      89.5             014
@@ -185,7 +185,8 @@ back on the net the tree gave it if its registers land more than 20 ps from
 that aim. Each SRAM clock pin gets a ``BUFx4_ASAP7_75t_L`` fed from the net
 aimed to clock it 60 ps ahead of the registers (plan, section 8.6). The clock
 stage reports the arrival of each group at SS in ``4_cts.latency.rpt``, on
-its estimated parasitics. The figures of run 030 are listed below.
+its estimated parasitics. The figures of run 032, whose clock stage equals
+run 030's, are listed below.
 
 =====================  =====  ==========================
 Group                  Pins   Arrival at SS, mean (min
@@ -199,14 +200,18 @@ SRAM clock pins        13     379.3 (326.2 to 403.5)
 ``hclk`` registers     139    75.3 (74.9 to 75.8)
 =====================  =====  ==========================
 
-On the extracted routes at SS the ``clk`` tree reaches the tiles' clock pins
-from 183.4 ps and the registers by up to 410.6 ps (clock report of the SS
-view, run 030). At sign-off the port registers of ``clk`` lay within
-65.0 ps of their mean at SS, against a limit of 47 ps, and the
-largest clock slew at a register was 51.7 ps (run 030). The
-top's SS view gives ``clk`` a minimum period of 914.9 ps. It was timed on the
-flow's extraction, on which the worst setup slack at SS is +28.1 ps, while the
-sign-off's own extraction gives +9.0 ps on an ``rb_in_data`` input (run 030).
+After the route, the repair stage moves any port register that lies more
+than 30 ps from the port registers' mean on the flow's extraction, or its
+leaf buffer, to a nearer net of its own branch (plan, section 8.6). On the
+extracted routes at SS the ``clk`` tree reaches the tiles' clock pins from
+186.0 ps and the registers by up to 391.7 ps (clock report of the SS view,
+run 032). At sign-off the port registers of ``clk`` lay within 33.6 ps of
+their mean at SS, 32.5 ps at TT and 31.8 ps at FF, against a limit of
+47.15 ps, and the largest clock slew at a register was 46.3 ps (run 032).
+The top's SS view gives ``clk`` a minimum period of 901.4 ps. It was timed on
+the flow's extraction, on which the worst setup slack at SS is +41.6 ps,
+while the sign-off's own extraction gives +42.9 ps, from a tile's
+``first_delta`` output to a row-base register (run 032).
 
 3.3 Scan shift clock
 --------------------
@@ -214,8 +219,8 @@ sign-off's own extraction gives +9.0 ps on an ``rb_in_data`` input (run 030).
 In scan shift both ``clk`` and ``hclk`` run at 10 ns (100 MHz) with
 ``scan_en`` and ``scan_mode`` at 1 and ``rst_n`` held high. The ``shift``
 constraints give every port half the period outside the block. The worst
-shift slacks at sign-off were +627.7 ps for setup at SS and +4.8 ps for hold at
-FF (run 030).
+shift slacks at sign-off were +635.3 ps for setup at SS and +4.0 ps for hold at
+FF (run 032).
 
 4 Ports and budgets
 ===================
@@ -225,7 +230,7 @@ clock arrival at the block's port registers (section 3.2). A neighbour whose
 registers are clocked at that mean has the budget for its clock-to-output time
 and its wire. The ready of an interface carries the budget of its data. Every
 minimum delay is 0. Edges, layers and pin counts are those of the top of run
-030 (``doc/pins/dss_top.pins``).
+032 (``doc/pins/dss_top.pins``).
 
 =================================  =====  ======  ====  =====  ========  ========
 Ports                              Edge   Layers  Pins  Clock  Input     Output
@@ -330,7 +335,7 @@ resets ends.
 
 The block's chains are listed below. Each ``clk`` chain takes the top flops
 that placement stitched into it (507, or 508 for chains 11 and 15, in run
-030) and two chains of its tile.
+032) and two chains of its tile.
 
 ===========  ======  =================  ===========  ======================================
 Chain        Clock   Ports              Flops        Path
@@ -344,7 +349,7 @@ Chain        Clock   Ports              Flops        Path
 
 Chains 11, 15 and 16 deliver their data inverted at ``scan_out``. Each tile
 has four chains of 582 or 583 flops. The synchronizer stages are on no chain.
-The scan shift check of run 030 shifted every chain through the
+The scan shift check of run 032 shifted every chain through the
 routed netlists (all 17 chains of the top shifted without a wrong bit).
 
 The pins of ``clk`` chain k stand on the west edge for k below 8 and on the
@@ -352,7 +357,7 @@ east edge for k from 8, on M4 and M6, in the band just above the tile row that
 the chain runs through. For row 0 this is the north strip, and for rows 1 to 3
 it is the channel above the row, which the chain shares with return-bus group
 0, 1 or 2 (section 7). ``scan_in[16]``, ``scan_out[16]``, ``scan_en`` and
-``scan_mode`` stay on the south edge. The pin bands of run 030 are listed
+``scan_mode`` stay on the south edge. The pin bands of run 032 are listed
 below.
 
 ======  =====  ====  =====  ==================
@@ -383,7 +388,8 @@ The return bus enters on the west edge and leaves on the east edge in four
 groups of 128 bits, group g holding bits 128g+127:128g. The groups run through
 the channels below tile rows 0 to 2 and through the south strip, and each
 group's pins lie within its corridor on both edges, as listed below for the
-top of run 030.
+top of run 032. The wires from these pins to their port buffers are held
+near their straight length (plan, section 8.6).
 
 =======  =================  ==============================
 Group    Bits               Pin span on both edges, y um
@@ -406,7 +412,7 @@ Once ``rb_in_valid`` is driven to a defined value, ``rb_out_valid`` is defined
 two cycles later, also after power-up. The bus flops are on the scan chains,
 so in scan shift the bus carries scan data. Both sides have a budget of 472 ps
 (section 4), and the crossing measured 2 cycles in the
-workload run of the top's sign-off (run 030).
+workload run of the top's sign-off (run 032).
 
 8 Outline, layers and power
 ===========================
@@ -419,7 +425,7 @@ fixed at RTL freeze. The locked limits ask for a die of at most 52,000 um2,
 but none of the four arrangements laid out within them could be routed (run
 023), so the top stays in this outline and the area goal is open (plan,
 section 10.6). The placed cells and taps fill 20.0% of the area left by tiles,
-macros and halos (floorplan check on the placed top of run 030). The block
+macros and halos (floorplan check on the placed top of run 032). The block
 routes signals on M1 to M7, and M8 and M9 carry its power grid only. The LEF
 covers M1 to M9 with one obstruction over the whole outline, so the chip
 routes nothing across the block. The tile is 64.800 x 54.000 um and routes on
@@ -456,7 +462,7 @@ bumps is outside it. The measured drops are listed below.
 Level      Limit     VDD                             VSS         Run
 =========  ========  ==============================  ==========  =====
 dss_tile   0.6%      0.134% (0.94 mV)                0.131%      014
-dss_top    2.4%      1.43% (10 mV)                        1.44%    030
+dss_top    2.4%      1.43% (10 mV)                   1.44%       032
 =========  ========  ==============================  ==========  =====
 
 Both are static, with ideal supplies at the tile's M6 supply pins and at the
@@ -466,14 +472,14 @@ is an estimate.
 8.4 Power
 ---------
 
-The block draws 114.1 mW at TT in the sign-off of run 030, of which
+The block draws 114.5 mW at TT in the sign-off of run 032, of which
 1.8 mW is leakage, 5.0 mW is in the top's clock network and
 91.0 mW is in the tiles and SRAM macros. The activity comes from
 the testbench's workload run (sustained fills, then sampling at 8 samples per
 clock) with ``clk`` at 943 ps and ``hclk`` at 2.5 ns, over a window of
 3389.6 ns. It is a zero-delay simulation, so glitch power is left out.
-Each tile counts with the 2.41 mW of its own sign-off on the same workload
-(run 014), and each SRAM macro with what its Liberty view and the 3 mW of the
+Each tile counts with the 1.58 mW of its own sign-off on the tile's workload
+run (run 032), and each SRAM macro with what its Liberty view and the 3 mW of the
 sign-off configuration state, so the figure is an estimate.
 
 9 Expectations of the neighbours
@@ -501,23 +507,18 @@ The block relies on its neighbours for the following:
 10 Open items
 =============
 
-The sign-off of the top in run 030 gave ``SIGNOFF FAIL dss_top``, and the tile's
-gave ``SIGNOFF PASS``. The items below are open for integration:
+The sign-off of the top in run 032 gave ``SIGNOFF OPEN dss_top``, open on
+its die-area goal alone, and the tile's gave ``SIGNOFF PASS``. Only PASS is
+signed off. The items below are open for integration:
 
-* Port skew. One ``clk`` port register of the request stage is clocked
-  65.0 ps from the mean of the port registers at SS, against a limit of
-  47.15 ps (5% of the period). The spread lies inside the subtree of the gate
-  that clocks 471 request registers.
-* Port slew. The input of the kept buffer of ``rb_in_data[30]`` sees 321.2 ps
-  at SS against a limit of 320 ps, with the port driven by
-  ``BUFx2_ASAP7_75t_L``.
 * The top is not signed off at the locked outline. The die area goal of at
   most 52,000 um2 is open, and the top stays in 204.714 x 327.510 um with its
   cells at 20.0% of the area left by tiles, macros and halos, against a
   target of 46% (section 8.1).
-* The top carries 5,996 hold cells (run 030), which the specification
-  accounts for in its section 8.6. The worst hold slack at FF is +4.8 ps at
-  sign-off.
+* The top carries 7,374 hold cells (run 032), which the specification
+  accounts for in its section 8.6. The worst hold slack at FF is +4.0 ps at
+  sign-off and +0.83 ps in flat timing across both routed levels, on the
+  ``res_data`` outputs against their zero minimum output delay.
 * The top's LEF has no M9 supply pins. The bumps land on M9 straps that lie
   under its obstruction, so the chip takes them from the DEF or the GDS
   (section 8.2).

@@ -441,8 +441,9 @@ registers must stay within 47 ps of their mean (run 027).
 
 The clock stage reports the latency of each group (``4_cts.latency.rpt``).
 The figures below are the mean (minimum to maximum) at SS of the closing
-run (run 030). The tile registers follow their clock pins by the tile's 118
-to 145 ps, so they land at about 369 to 396 ps on average.
+run (run 032, whose clock stage equals run 030's byte for byte). The tile
+registers follow their clock pins by the tile's 118 to 145 ps, so they land
+at about 369 to 396 ps on average.
 
 ======================================  ==========================
 Group                                   Arrival at SS (ps)
@@ -459,11 +460,36 @@ The hold cells that remain sit on port paths, bank inputs and scan links,
 which are short by design. Run 021 inserted 8,329 of them (4,487 at the
 clock stage and 3,842 at the route stage); run 030 inserted 5,996 (3,383,
 2,609 and 4 at the repair stage), 28% fewer, against an aim of a quarter of
-run 021's count. Port paths keep most of them: the input budgets count from
+run 021's count. Run 032 inserted 7,374 (3,383, 3,985 and 6), 11% fewer than
+run 021: its port wires are held straight (below), and the input paths that
+their detours had slowed take that delay from cells. Port paths keep most of them: the input budgets count from
 the mean register arrival, and the 5% late derate of a capture clock about
 390 ps into the tree takes about 20 ps beyond the 8 ps uncertainty, which no
 placement of a gate inside the tree gives back. The trials that removed more
 broke setup, hold or the port skew limit elsewhere (runs 022 and 027).
+
+Registers on port paths must lie within 5% of the period (47.15 ps) of
+their mean arrival at every corner. The tree builder serves sparse registers
+from far leaves: in run 030 two registers of the request stage hung on leaf
+buffers 72 and 77 um from their driver, whose input slew of 118 to 133 ps at
+SS put them 37 to 49 ps after the mean on the flow's extraction and 65 ps on
+sign-off's. Placement estimates do not show that spread, and moves aimed on
+them made it wider (run 031, trial 1), so the clock stage only reports it
+(``4_cts.port_skew.rpt``). The repair stage measures it on the route stage's
+extraction and moves each register more than 30 ps from the mean, or its
+leaf buffer, to a net of its own branch within 40 um whose pins see at most
+50 ps of slew; a late register with no such net gets a buffer of its own,
+and a move that the next extraction finds worse goes back
+(``5_eco.port_skew.rpt``). The 30 ps leave room for sign-off's extraction,
+which read the spread 1.3 to 1.4 times the flow's (runs 030 and 031).
+
+The wires from the ports to their kept buffers are routed first and held
+near their straight length. Left to the router, the first return-bus
+group's inputs, whose pins stand in the 11.9 um channel at the west edge,
+ran about 150 um round the tile above to buffers 12 to 23 um away, and one
+buffer input read 321.2 ps of slew against 320 at sign-off (run 030). The
+straight wires take that delay off the input paths, and the route stage
+then pads them with more hold cells (run 031).
 
 9 Tile interface
 ================
@@ -1030,7 +1056,7 @@ that names two lines takes two cycles.
    at most 52,000 um2 are missed (sections 10.2 and 10.6). In the frozen
    outline the banks, their gaps, the header store and the strips that the
    wiring needs leave the top's cells about a fifth of the area left by
-   tiles, macros and halos (20.0%, run 030). Four arrangements within the
+   tiles, macros and halos (20.0%, run 032). Four arrangements within the
    locked outline overflowed global route by 135,761 tracks or more (run
    023), and a 46% die beside the bank column lies outside the locked ratio.
 3. Bank read to tap register. The broadcast and the tile's tap select share
@@ -1046,8 +1072,8 @@ that names two lines takes two cycles.
    quads name two different lines reads twice, and in a stream of them
    every request after the first takes 10 cycles (section 4). The bound of 9
    holds for requests without contention only.
-8. Hold cells at the top. Port paths keep most of the 5,996 hold cells of
-   run 030 (section 8.6).
+8. Hold cells at the top. Port paths keep most of the 7,374 hold cells of
+   run 032 (section 8.6).
 9. Crosstalk. The router's crosstalk cures are off at the top, and no
    sign-off figure models coupling. With them on, the top took 28% more
    cells and its repair did not close (run 028).
@@ -1091,17 +1117,17 @@ tile cells at synthesis               9,294, 2,330 of them flops       run 014
 tile cell area after the scan swap    1,614.3 um2                      run 014
 tile outline                          64.800 x 54.000 um               run 014
 tile setup and hold at sign-off       +41.4 ps SS, +8.4 ps FF          runs 014
-                                                                       and 030
-top cells of its own at synthesis     25,518, 8,259 of them registers  run 030
-total cells before placement          99,748 by the sign-off's count   run 030
-top outline                           204.714 x 327.510 um, 1.600:1    run 030
-top utilization, placed               20.0%, target 46%                run 030
-top setup and hold at sign-off        +9.0 ps SS, +4.8 ps FF           run 030
-flat timing, both levels routed       setup +1.16 ps SS, hold          run 030
-                                      +1.40 ps FF
-top static drop                       1.44% (estimate)                 run 030
-top router violations                 0                                run 030
-top scan chains                       16 ``clk`` chains of 1,672 or    run 030
+                                                                       and 032
+top cells of its own at synthesis     25,518, 8,259 of them registers  run 032
+total cells before placement          99,748 by the sign-off's count   run 032
+top outline                           204.714 x 327.510 um, 1.600:1    run 032
+top utilization, placed               20.0%, target 46%                run 032
+top setup and hold at sign-off        +42.9 ps SS, +4.0 ps FF          run 032
+flat timing, both levels routed       setup +38.33 ps SS, hold         run 032
+                                      +0.83 ps FF
+top static drop                       1.44% (estimate)                 run 032
+top router violations                 0                                run 032
+top scan chains                       16 ``clk`` chains of 1,672 or    run 032
                                       1,673 flops, one ``hclk`` chain
                                       of 133
 ====================================  ===============================  ==========

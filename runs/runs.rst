@@ -78,4 +78,9 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
                                                                                                                         fixed the first two
 030    2026-12-21  both    sign-off         +9.0 sign-off    0 sign-off         +4.8 FF    not read  0      not         make signoff from a clean checkout at a157aa8;
                                                                                                             counted     top SIGNOFF FAIL on port skew and one slew pin
+031    2026-12-21  top     sign-off groups  +41.6 repaired   0 repaired         +5.1 FF    not read  0      not         port wires held straight, port-skew repair
+                                                                                                            counted     on extraction; port skew 33.6 ps and slew
+                                                                                                                        270 ps at sign-off
+032    2026-12-21  both    sign-off         +42.9 sign-off   0 sign-off         +4.0 FF    not read  0      6,640.6     make signoff from a clean checkout at dbf5b37;
+                                                                                                                        top SIGNOFF OPEN on the die-area goal alone
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================

@@ -11,27 +11,27 @@ the die in exactly two cycles.
 
 <img src="doc/figures/dss_top.png" alt="Routed top: eight tiles beside the gapped bank columns" width="260">
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tagged `v1.0`. Its layouts and sign-off come from run 030,
-one `make signoff` from a clean checkout of commit a157aa8; the commits after
-it up to the tag change documents, run records, the pending list and the pin
-order files only. **The top is not signed off.**
+Release 1.1 is tagged `v1.1`. Its layouts and sign-off come from run 032,
+one `make signoff` from a clean checkout of commit dbf5b37; the commits after
+it up to the tag change documents, run records, the wording of the pending
+list and the layout picture only. **The top is not signed off**: the
+sign-off command gives OPEN for it, not PASS, on the die-area goal alone.
 
 - `dss_tile`: **SIGNOFF PASS** (26 passed).
-- `dss_top`: **SIGNOFF FAIL** in run 030 (26 passed; failed: clocks, electrical;
-  open: goals). Two items miss their limits by a little: one `clk` port
-  register of the request stage is clocked 65.0 ps from the port registers'
-  mean at SS against 47.15 ps, and one port buffer's input sees 321.2 ps of
-  slew against 320 ps. Both now stand in `signoff/pending` with their cause;
-  the flow has no check of port skew, and its own extraction reads that slew
-  inside the limit (runs 025 to 030). The release is the best routed
-  database, and it is released as such.
-- The top is also **not signed off at the specification's outline**: the
-  locked goal `die_area_um2` (at most 52,000 um2) is open, and the top stays
-  in the outline fixed at RTL freeze (67,045.9 um2). Four attempts at the
-  locked outline overflowed global route by 135,761 to 253,395 tracks (run
-  023).
+- `dss_top`: **SIGNOFF OPEN** in run 032 (28 passed; open: goals). Every check
+  passes; the only open item is the locked goal `die_area_um2` (at most
+  52,000 um2), in `signoff/pending`. The top stays in the outline fixed at RTL
+  freeze (67,045.9 um2): four attempts at the locked outline overflowed
+  global route by 135,761 to 253,395 tracks (run 023).
+- The two items that failed release 1.0's sign-off of the top now pass: the
+  port skew of the `clk` port registers is 33.6 ps at SS against 47.15 ps
+  (65.0 ps in run 030), and the worst slew is 270 ps against 320 ps (321.2 ps
+  at a port buffer in run 030). The wires from the ports to their buffers are
+  held near their straight length, and the repair stage holds the port
+  registers within 30 ps of their mean and the slew within 90% of each limit
+  on its own extraction (specification, section 8.6; run 031).
 - The project's own checks of the same run pass: floorplan checks of both
   levels (the top's utilization open at 20.0% against 46%), scan shift through
   every chain, the four-state reset check, and flat timing across the routed
@@ -39,14 +39,16 @@ order files only. **The top is not signed off.**
 
 ## Targets and measured results
 
-The figures are those of run 030 unless a row names another source (run
+The figures are those of run 032 unless a row names another source (run
 table in `runs/runs.rst`, sign-off figures in `runs/signoff.csv`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 28 ps | 943 ps | tile +41.4 ps, top +9.0 ps | sign-off |
-| Hold at FF, 8 ps uncertainty | >= 0 | tile +8.4 ps, top +4.8 ps | sign-off |
-| Flat timing across both routed levels | met in every corner and mode | setup +1.16 ps at SS, hold +1.40 ps at FF | `make flat-timing` |
+| Core clock, setup at SS with 5% OCV and 28 ps | 943 ps | tile +41.4 ps, top +42.9 ps | sign-off |
+| Hold at FF, 8 ps uncertainty | >= 0 | tile +8.4 ps, top +4.0 ps | sign-off |
+| Port registers' skew from their mean, every corner | sign-off's rule: 5% of the period (47.15 ps) | 33.6 ps at SS, 32.5 at TT, 31.8 at FF | sign-off |
+| Slew at every pin | Liberty's limits (320 ps) | 270 ps at SS | sign-off |
+| Flat timing across both routed levels | met in every corner and mode | setup +38.33 ps at SS, hold +0.83 ps at FF | `make flat-timing` |
 | Samples per clock per line read | >= 4 | 8.000 at `LINE_READS` = 1, with one line a request; 4 per clock for two-line requests | bench workload; interface specification, section 7.2 |
 | Fill blocks per clock | >= 0.5 | 0.500 | bench workload |
 | Request to result without contention | <= 9 cycles | 8; 9 for a two-line request, 10 behind another (contention) | bench workload, isolated, arbitration |
@@ -56,12 +58,12 @@ table in `runs/runs.rst`, sign-off figures in `runs/signoff.csv`).
 | Tile utilization | 50% | 51.2% placed | tile floorplan check |
 | Top utilization of the area left | 46% | 20.0% (open) | top floorplan check |
 | Channels between tiles | <= 12 um | 11.856 um | top floorplan check |
-| SLVT share | <= 28% | tile 5.8% placed; top 9.4% of the final netlist's cells | floorplan check; final netlist |
+| SLVT share | <= 28% | tile 5.8% placed; top 13.0% of the final netlist's cells | floorplan check; final netlist |
 | Routing layers | tile M1-M6, top M1-M7, M8 and M9 power | tile M2-M6, top M2-M7 | floorplan checks |
 | Static IR drop | tile 0.6%, top 2.4% | tile 0.134%; top 1.44% (estimate: typical-only SRAM views) | sign-off |
 | Mutants caught by the bench | all | top 100% (30 of 30), control 85%; tile 100%, control 95% | sign-off |
-| Cells | 24,000 a tile, 17,000 top (estimates) | 9,294 a tile, 25,518 top at synthesis (99,748 in all, by the sign-off's count); 42,610 in the top's final netlist | synthesis; final netlist |
-| Hold cells at the top | a quarter of run 021's 8,329 (aim) | 5,996 inserted (3,383 at the clock stage, 2,609 at the route stage, 4 at repair) | flow logs |
+| Cells | 24,000 a tile, 17,000 top (estimates) | 9,294 a tile, 25,518 top at synthesis (99,748 in all, by the sign-off's count); 44,665 in the top's final netlist | synthesis; final netlist |
+| Hold cells at the top | a quarter of run 021's 8,329 (aim) | 7,374 inserted (3,383 at the clock stage, 3,985 at the route stage, 6 at repair; 5,996 in run 030) | flow logs |
 
 ## Test work named by the requirements
 
@@ -79,18 +81,17 @@ each item, with the transfers compared; every run passes at the release.
 
 ## Closed and open
 
-Closed at this release: the top's clock gates and SRAM clock pins are hung
-by arrival (specification, section 8.6), the scan pins stand beside the tile
-rows of their chains, the repair stage on the routed top repairs slew, load,
-setup, hold and router faults in rounds, the bench catches every legal
+Closed at this release: every check of the top's sign-off passes, the port
+skew and port-buffer slew that failed release 1.0 included (runs 031 and
+032); the top's clock gates and SRAM clock pins are hung by arrival
+(specification, section 8.6), the scan pins stand beside the tile rows of
+their chains, the repair stage on the routed top repairs slew, load, setup,
+hold, port skew and router faults in rounds, the bench catches every legal
 mutant, the clear-value change in a burst and the first-cycle accesses after
 each reset are tested, and the hand-off is built by `make handoff`.
 
 Open, each with its figure and cause in `signoff/pending` or below:
 
-- Port skew of the `clk` port registers (`dss_top:clocks:port_skew*`) and the
-  slew at one port buffer's input (`dss_top:electrical:slew*`), which failed
-  the top's sign-off in run 030.
 - The locked outline (`dss_top:goals:die_area_um2`): 67,045.9 um2 against at
   most 52,000 um2. Four arrangements in 176.040 x 295.380 um overflowed
   global route by 135,761 to 253,395 tracks (run 023); the spine's wires and
@@ -98,8 +99,11 @@ Open, each with its figure and cause in `signoff/pending` or below:
 - Top utilization (`dss_top_floorplan_utilization`): 20.0% against 46%. A
   46% die beside the bank column lies outside the locked aspect ratio
   (specification, section 10.6).
-- Hold cells: 5,996 against an aim of about 2,080; port paths keep most of
-  them (specification, section 8.6; runs 022 and 027).
+- Hold cells: 7,374 against an aim of about 2,080; port paths keep most of
+  them, and the straight port wires of release 1.1 gave 1,378 more than
+  release 1.0's 5,996 (specification, section 8.6; runs 022, 027 and 031).
+- Flat hold at FF is +0.83 ps, on the `res_data` outputs against their zero
+  minimum output delay: the thinnest margin of the release.
 - Crosstalk: the router's cures are off at the top and no sign-off figure
   models coupling; with them on, the top took 28% more cells and its repair
   did not close (run 028).
@@ -119,7 +123,7 @@ Open, each with its figure and cause in `signoff/pending` or below:
 
 ## Hand-off
 
-`make handoff SIGNOFF_RUN=030`, run after `make signoff` in the same
+`make handoff SIGNOFF_RUN=032`, run after `make signoff` in the same
 checkout, writes each level's views into `build/handoff/dss_tile` and
 `build/handoff/dss_top`: the merged GDS, the abstract LEF, Liberty at SS, TT
 and FF (each from a session with one corner), the gate-level netlist, the
@@ -127,10 +131,7 @@ SPEF (one extraction serves every corner, since the kit's rules hold one),
 the SDC of the `func` and `shift` modes and the pin order file, with a
 `MANIFEST.txt` that lists each file's size and checksum, the commit and the
 sign-off run, and fails unless its 20 checks tie every view to the signed-off
-database. At release 1.0 the top's manifest fails its report check, because
-run 030's verdict for the top is FAIL; its views are written all the same,
-from the database that run 030 judged. Nothing built is committed. The
-integration notes
+database. Nothing built is committed. The integration notes
 (`doc/integration.rst`) give the chip all it needs to place and time the
 block.
 
