@@ -131,7 +131,9 @@ SPEF (one extraction serves every corner, since the kit's rules hold one),
 the SDC of the `func` and `shift` modes and the pin order file, with a
 `MANIFEST.txt` that lists each file's size and checksum, the commit and the
 sign-off run, and fails unless its 20 checks tie every view to the signed-off
-database. Nothing built is committed. The integration notes
+database. At release 1.1 both manifests pass all 20 checks (written at
+commit 131fdb8 from run 032's build, verdicts PASS for the tile and OPEN for
+the top). Nothing built is committed. The integration notes
 (`doc/integration.rst`) give the chip all it needs to place and time the
 block.
 
