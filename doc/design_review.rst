@@ -14,7 +14,9 @@ review of the changes made after RTL freeze (``LINE_READS`` = 1, the
 synchronized core reset, the beat copies and the floorplan of the top's
 routing runs), and O1 to O9 from a review of the outline of the locked
 limits and the clock tree (specification, sections 8.6 and 10.6), each made
-like the first from the requirements and the plan alone.
+like the first from the requirements and the plan alone. Findings L1 to L8
+come from the review of the landscape arrangement (specification, section
+10.7), made the same way before it was laid out.
 Each fix is part of the specification and is stated here as the RTL implements
 it. The covering run is a testbench run (``+test=NAME``) at the commit of the
 README's figures, or a flow step or run record of the run table.
@@ -394,6 +396,68 @@ The findings of the review of the changes are listed below.
      - low
      - Corrected.
      - none
+   * - L1
+     - The area left for the top's cells counts halos of 2,940 um2 where the
+       frozen outline measured 1,916.8 um2; with run 021's cells the top
+       would stand at 42.4%, outside the 46% band.
+     - high
+     - The check measures the halos of the floorplan (2,605 um2) and the
+       cells of this arrangement, whose four beat copies add about 280 um2:
+       48.8% on the first trial and 48.6% on the last.
+     - run 033, floorplan check
+   * - L2
+     - The north half carries the fill beat to the copies (512), return-bus
+       group 0 (129), lane and cut controls (150) and first deltas and row
+       bases (200), about 991 wires against 899 usable tracks.
+     - high
+     - The die is 282.096 x 184.140 um, so the north strip grows to 16.3
+       um; the return bus crosses below the bank row; first deltas and row
+       bases leave the tile's bank edge, so the row prefix stands by the
+       bank row.
+     - run 033, global route
+   * - L3
+     - The bank row's M6 (about 492 usable tracks) takes the line bus (384)
+       and about 119 return-bus bits of groups 1 and 2 and the bank
+       controls.
+     - medium
+     - The return bus is moved to the band below the bank row; the bank
+       controls and the row prefix have the inner strips.
+     - run 033, global route
+   * - L4
+     - The longest-wire table leaves out the fill pins to the far copy
+       (about 212 um on a port path with 443 ps) and the south row's lane
+       fields and controls, which run about 159 um from the north strip.
+     - medium
+     - Both are added to section 10.7 with their budgets.
+     - run 033, timing at global route
+   * - L5
+     - The lane-result budget of 465 ps is the tile's own share; the top
+       has the tile's 450 ps output delay less uncertainty and setup.
+     - medium
+     - Corrected in section 10.7.
+     - none
+   * - L6
+     - The top's pin counts by edge do not add up from the port list, and
+       "129 a quarter" gives 516 return-bus pins, not 513.
+     - medium
+     - Recounted; the valid pins stand in group 3's quarter.
+     - floorplan check, pin sides
+   * - L7
+     - The outline changes after RTL freeze, and the four beat copies are
+       an RTL change missing from section 16.
+     - medium
+     - The four copies stand in the attempt's patch; the outline and RTL
+       stay the frozen ones, since the arrangement did not route (section
+       10.7).
+     - run 033
+   * - L8
+     - No channel reaches the bank row, so the line bus can have no
+       repeater in a channel there, and its 255 um leaves out the drops to
+       both tile rows.
+     - low
+     - Repeaters of the line bus stand in the pair gaps and inner strips;
+       the length is given with the drops.
+     - run 033, timing at global route
 
 3 Questions settled
 ===================

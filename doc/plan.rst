@@ -856,7 +856,9 @@ on its north and south edges instead of its spine edge. With the banks in a
 row between the tile rows (six pairs back to back and the header store, about
 251 um with pin lanes), the line bus and row pixels need strips of about 29 um
 above and below the banks and the fill beat 20 um outside each tile row, so
-the die is about 265 x 248 um (1.07, 66,000 um2). It was not laid out.
+the die is about 265 x 248 um (1.07, 66,000 um2). An arrangement of that
+kind in the locked outline, with narrower strips, was laid out as the fifth
+attempt (section 10.7).
 
 The four arrangements that were laid out are listed below (run 023). Each
 keeps the pins by edge of section 10.5, the power grid of section 11, and
@@ -917,7 +919,217 @@ across the bank column. D, with the gaps back, moved the worst of it into
 its 5.82 um channels, where the return bus, the beat repeaters and the tiles'
 north pins meet, and left the tile columns' M7 and the strips over as well.
 The top stays in the frozen outline and the outline goal stays open (section
-14).
+14). The fifth attempt, in a landscape arrangement, is given in section
+10.7.
+
+10.7 Landscape arrangement
+--------------------------
+
+This arrangement replaces the bank column by a bank row, so that no bus
+crosses the banks between the tiles and their pins. It was laid out as the
+fifth attempt at the locked outline (run 033) and did not reach a routable
+global route, so the top keeps the frozen outline of section 10.2. The
+arrangement below is the one that was reviewed and laid out first; the
+outcome at the end of this section gives the changes of the later trials.
+The die is 282.096 x 184.140 um (51,945 um2, 1.532:1). The tiles stand in two rows of four: tile k in
+column k of the north row, placed R0, and tile k+4 below it in the south
+row, placed MX, so that both tiles of a column turn their south edge (the
+bank edge) towards the bank row and write the same quadrant row (line bits
+96k+95:96k). The sketch below is not to scale.
+
+.. code-block:: text
+
+        north edge: req_ lanes over their columns, fill_ over column 0, hdr_ over the store
+     +--------------------------------------------------------------------------+
+     | north strip 16.28 um: beat copies 0 to 3 over their columns, request     |
+     | stage, fill engine                                                       |
+     +--+-----------+--+-----------+--+-----------+--+-----------+--+
+   w |  |  tile 0   |c | tile 1    |c | tile 2    |c | tile 3    |  | e
+   e |  |  R0       |h |           |h |           |h |           |  | a
+   s |  +-----------+  +-----------+  +-----------+  +-----------+  | s
+   t |   inner strip, pin lane of the tiles' bank edges               | t
+     |  |s0 m0|s1 m0|s0 m1|s1 m1|s0 m2|s1 m2|HDR|s0 m3|s1 m3| ...    |
+     |   inner strip                                                   |
+   c |  +-----------+  +-----------+  +-----------+  +-----------+  | c
+   o |  |  tile 4   |c | tile 5    |c | tile 6    |c | tile 7    |  | o
+   l |  |  MX       |h |           |h |           |h |           |  | l
+     +--+-----------+--+-----------+--+-----------+--+-----------+--+
+     | south strip 9.02 um: return-bus stages at the ends, result stage,        |
+     | register block                                                           |
+     +--------------------------------------------------------------------------+
+        south edge: res_ lanes under their columns, ahb_, clocks, resets, scan
+
+The positions below are those of the floorplan script, on the 0.192 um block
+grid.
+
+=========================================  ===============================================
+Item                                       Value
+=========================================  ===============================================
+die                                        282.096 x 184.140 um, 51,945 um2, 1.532:1
+tile columns                               x 4.800 + 69.312 k, channels 4.512 um, edge
+                                           columns 4.800 and 4.560 um
+south row, bank row, north row             y 9.024, 67.392 and 113.856 um
+strips                                     south 9.024 um, inner 3.288 and 3.384 um
+                                           between the halos, north 16.284 um
+bank pairs                                 set 0 MY (pins east) facing set 1 R0 (pins
+                                           west) across a 9.2 um gap, pairs abutting
+                                           back to back; pairs 0 to 2 from the west edge
+                                           column and 3 to 5 from the east one
+header store                               R0 at x 136.896 um, pins west, between pairs
+                                           2 and 3
+=========================================  ===============================================
+
+Column k writes line bits 96k+95:96k, in pairs 1.5k to 1.5k+1.5. Pair 0
+lies under column 0, pair 2 under column 1, pair 3 under column 2 and pair 5
+under column 3, and pairs 1 and 4 lie under channels 0 and 2 and serve the
+columns on both sides. Each pair's gap holds its read select, bus register
+and write data, next to the pins of both sets.
+
+The top's data flows as follows.
+
+* Line bus. Each bus register stands in the gap of its pair and drives all
+  eight tiles. Its wire runs along the bank row on M6 over the macros, or
+  in the inner strips, and drops on M5 and M7 to the tiles' bank edges.
+  Its repeaters stand in the pair gaps and inner strips, since no channel
+  reaches the bank row.
+* Row pixels drop from each tile's bank edge to the pairs of its column.
+* First deltas and row bases use the bank edge too, so that the row prefix
+  stands by the bank row between the two tile rows.
+* Fill beat. The attempt's RTL keeps four copies of the fill input
+  register, one for each tile column, where the frozen RTL keeps two. Copy k stands in a band of 22 rows of
+  the north strip over column k, each flop at the x of the pin that it
+  drives, with an INVx8 beside it that drives both tiles of the column. Its
+  bits are spread evenly along the bank edge, so each runs straight down on
+  M7 over the north tile to its bank edge and across the bank row to the
+  south tile's. With one copy for each tile row, 1,024 beat wires would run
+  along the rows instead of 512.
+* Lane fields and cut controls use the tiles' north edge. Those of the
+  south row run down over the north tile and the bank row on M7.
+* Lane results leave the bank edge and run to the result stage in the
+  south strip.
+* Return bus. It crosses below the bank row, whose M6 the line bus takes.
+  Group g (bits 128g+127:128g) enters in the g-th quarter of the band from
+  the bank row's halo down to the south edge, counted from the north, and
+  the valids in group 3's quarter. The first stages of all groups share a
+  fence of the west edge column and the south strip's west end, the second
+  stages one of the east side, sized at density 0.5 for their cells and
+  the hold cells of the ``rb_in`` paths. The bits cross on M6 over the
+  south tiles and on M2 to M6 in the strips, with repeaters in the channels
+  and strips. ``rb_out_valid`` comes from group 3's second stage.
+
+The tile's pins are split between its edges as follows. The bank edge uses
+M3 and M5 (62.6 um at 27.8 and 20.8 slots per um, less the M5 straps) and the
+north edge M5. The tile routes on M2 to M5 and its abstract leaves M6 free
+but for its supply straps.
+
+==========  ===============================================================  =======  =======
+Tile edge   Signals                                                          Pins     Slots
+==========  ===============================================================  =======  =======
+bank        line bus 384, row pixels 192, lane result 32, beat 512,          1,173    2,950
+(south)     ``beat_load``, first delta with valid and tag 26, row base with
+            valid and tag 26
+north       lane fields 57, lane strobes 3, cut controls 19,                 92       1,300
+            ``pixels_valid``, clock, reset, scan 10
+==========  ===============================================================  =======  =======
+
+The top's pins by edge are listed below. The request lanes of samples s and
+s+4 stand over column s mod 4 and their results under it, the scan pins of
+the chains through a tile over or under its column on the edge that the
+tile's scan pins face, and the request's shared fields and the result
+handshake over and under columns 1 and 2.
+
+========  ===================================================  =====  =======  ======
+Edge      Interfaces                                           Pins   Layers   Slots
+========  ===================================================  =====  =======  ======
+north     ``req_``, ``fill_`` (over column 0), ``hdr_``, scan  1,109  M5, M7   10,280
+          of chains 0 to 7
+south     ``res_``, ``ahb_``, clocks, resets, scan of chains   391    M5, M7   10,280
+          8 to 16
+west      ``rb_in_``, 128 a quarter and the valid in group     513    M4, M6   2,430
+          3's quarter, below the bank row
+east      ``rb_out_``, likewise                                513    M4, M6   2,430
+========  ===================================================  =====  =======  ======
+
+Over column 0 the north edge takes about 690 pins of its 2,360 slots.
+
+The busiest cuts are counted below as in section 10.4, with three quarters
+of the tracks usable. Over a tile only M6 runs east-west (less 13% for the
+tile's straps) and only M7 north-south (less 6% for the top's straps). Over
+a bank M5 to M7 are free but for the top's straps. Each band is counted on
+its own.
+
+=====================================  ===========================================  ======  =======
+Cut                                    Wires                                        Count   Usable
+                                                                                            tracks
+=====================================  ===========================================  ======  =======
+across the north band (north strip,    fill beat to the copies 512, lane and cut    about   1,150
+north tiles, inner strip) over column  controls 150                                 660
+1
+across the bank row and inner strips   line bus 384, first deltas and row           about   800
+                                       bases 200, bank controls 100                 680
+across the south band (inner strip,    return bus 513, lane results 128, others     about   1,100
+south tiles, south strip)              50                                           690
+down one column over its north tile    beat 512, the south tile's lane fields 61,   about   710, and
+(M7 over the tile, M3, M5 and M7 in    cut controls 19, scan and reset 6            600     220 in
+the channel beside it)                                                                      a channel
+down the bank row (M5 and M7 over the  beat 2,048, the south row's lane and cut     about   8,300
+macros, M3 to M7 in the gaps)          wires 320, the north row's results 128       2,500
+=====================================  ===========================================  ======  =======
+
+The bank row is the tightest band: the line bus alone takes 90% of the
+usable M6 tracks over the macros, and the row prefix and bank controls use
+the inner strips. The beat takes 72% of the usable M7 tracks over a north
+tile.
+
+The longest wires are these, against the budgets of the tile's constraints
+and the period.
+
+=========================================  =========  =======================================
+Path                                       Length     Budget
+=========================================  =========  =======================================
+bus register in pair 0 to the line-bus     about      the tile's 350 ps input delay, about
+pins of tiles 3 and 7, with the drops      310 um     150 ps of wire and repeaters
+``fill_data`` pins over column 0 to copy   about      472 ps input delay, 443 ps left
+3                                          260 um     before uncertainty and setup
+request stage to a south tile's lane       about      the tile's 300 ps input delay
+fields                                     175 um
+beat copy to the south tile's bank edge    120 um     the tile's 300 ps input delay, one
+                                                      INVx8 on M7
+return bus, first to second stage          272 um     one cycle, about 200 ps with repeaters
+                                                      in the channels and strips
+north tile's lane result to the result     about      the tile's 450 ps output delay less
+stage                                      250 um     28 ps and the setup of the stage
+=========================================  =========  =======================================
+
+The bank read data are registered in the gap beside the pair, as before, so
+the macro's 218 ps access and its wire to the register stay within one
+cycle as in section 4.
+
+The power grid keeps the structure of section 11 over the new outline: M5
+and M6 straps over the top's rows and the macros, M7 straps every 10.8 um
+that land on the tiles' M6 straps, and M8 and M9 at 10 um under the bump
+lattice of section 11.3, which the bump script places anew over the die. The
+clock tree keeps the groups of section 8.6 from the ``clk`` pin under the
+middle of the south edge.
+
+At 46% of the area left the band runs from 43% to 49%. The tiles and macros
+cover 36,771.6 um2 and their halos, as the floorplan check measures them,
+about 2,600 um2, which leaves about 12,570 um2. The four beat copies add
+about 280 um2 of cells to the 5,624 um2 of the frozen outline, and the first
+trial placed 6,135 um2 with its taps, 48.8% (floorplan check, run 033).
+
+The arrangement routed no better than the portrait attempts of section
+10.6. Its first global route overflowed by 83,508 tracks, and the best of
+eight trials by 56,912, against 968 in the frozen outline (run 033). That
+trial held the fill inputs and the return bus to M6 and M7, moved the return
+bus over the south tiles with its stages in 8.64 um edge columns (die
+289.116 x 179.820 um, 1.608:1), and thinned the M6 straps of the top and
+the tile to 10.8 um. It placed at 48.6% of the area left, within the
+utilization band, and met setup within 13.3 ps at global route. Over the
+tiles and banks only M6 runs east-west, and this arrangement lays the fill
+inputs, the line bus and the return bus all along that axis: its M6 stood at
+89% and its horizontal layers at 78% of the tracks that global routing may
+use, against 68% for the vertical layers.
 
 11 Power grid
 =============
