@@ -1120,16 +1120,16 @@ trial placed 6,135 um2 with its taps, 48.8% (floorplan check, run 033).
 
 The arrangement routed no better than the portrait attempts of section
 10.6. Its first global route overflowed by 83,508 tracks, and the best of
-eight trials by 56,912, against 968 in the frozen outline (run 033). That
+nine trials by 48,387, against 968 in the frozen outline (run 033). That
 trial held the fill inputs and the return bus to M6 and M7, moved the return
 bus over the south tiles with its stages in 8.64 um edge columns (die
-289.116 x 179.820 um, 1.608:1), and thinned the M6 straps of the top and
-the tile to 10.8 um. It placed at 48.6% of the area left, within the
-utilization band, and met setup within 13.3 ps at global route. Over the
+289.116 x 179.820 um, 1.608:1), and thinned the M6 straps of the top to
+10.8 um, the tile's M6 straps to 21.6 um and the top's M7 straps to 21.6 um.
+It placed at 48.6% of the area left, within the utilization band. Over the
 tiles and banks only M6 runs east-west, and this arrangement lays the fill
-inputs, the line bus and the return bus all along that axis: its M6 stood at
-89% and its horizontal layers at 78% of the tracks that global routing may
-use, against 68% for the vertical layers.
+inputs, the line bus and the return bus all along that axis: its M6 stood
+at 87% and its horizontal layers at 77% of the tracks that global routing
+may use, against 66% for the vertical layers.
 
 11 Power grid
 =============

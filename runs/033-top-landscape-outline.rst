@@ -6,7 +6,7 @@ The fifth attempt at the locked outline lays the top out in the landscape
 arrangement of the specification's section 10.7: two tile rows of four with
 a row of banks between them, in place of the bank column that the four
 attempts of run 023 kept. It was taken from synthesis to the judged global
-route (``groute.tcl``) in eight trials. The patch beside this record holds
+route (``groute.tcl``) in nine trials. The patch beside this record holds
 the arrangement as it stood after the last trial and applies to commit
 9759e5c; the router settings of the trials are in the tool folder
 (``tools/landscape_hooks.patch``). Each trial used 7 to 10 threads.
@@ -56,28 +56,31 @@ F      E without the prefix fence              71,648     35%, 144%, 10,503   -2
 G      F with inner strips of 1.08 um          118,023    48%, 158%, 27,993   -167.5, -77.8
 H      F with the tile's M6 straps every       56,912     29%, 145%, 7,466    -211.5, -13.3
        10.8 um
+I      H with the tile's M6 straps and the     48,387     25%, 146%, 6,430    -234.8, -57.3
+       top's M7 straps every 21.6 um
 =====  ======================================  =========  ==================  ==================
 
 For comparison, the frozen outline's stage (run 034, as run 032) reads 968
 tracks of overflow, with 28% of the die over what detailed routing can fill
 and 38,006 tracks beyond 115%.
 
-The overflow of H by layer is listed below.
+The overflow of I, the last and best trial, by layer is listed below.
 
 =======  =========  =========  ======  =========
 Layer    Tracks     Demand     Usage   Overflow
 =======  =========  =========  ======  =========
-M2       333,343    204,053    61.2%   8,373
-M3       512,121    307,498    60.0%   462
-M4       380,107    260,177    68.5%   8,773
-M5       585,022    363,462    62.1%   332
-M6       843,392    752,979    89.3%   28,815
-M7       879,256    663,934    75.5%   10,157
+M2       332,834    203,362    61.1%   7,338
+M3       512,121    296,728    57.9%   344
+M4       380,107    257,362    67.7%   8,019
+M5       585,022    351,707    60.1%   254
+M6       858,932    748,462    87.1%   23,028
+M7       917,386    671,221    73.2%   9,404
 =======  =========  =========  ======  =========
 
-The floorplan check of H's placement passes every item but utilization,
-which reads 48.6% (within its band) and fails only because the pending list
-holds it. The die of H is 289.116 x 179.820 um, 51,988.8 um2, 1.608:1.
+The floorplan check of the placement of H, which I shares, passes every item
+but utilization, which reads 48.6% (within its band) and fails only because
+the pending list holds it. The die of H and I is 289.116 x 179.820 um,
+51,988.8 um2, 1.608:1.
 
 3 Cause
 =======
@@ -88,9 +91,9 @@ three long buses on that axis: the fill inputs to the four beat copies
 (512 wires across three column pitches, 208 um), the line bus (384 along the
 bank row) and the return bus (513 across the die). The stage's wires are
 1.42 m long against 1.19 m in the frozen outline, and M6 carries twice the
-wire (363 mm against 190 mm). In H, the horizontal layers carry 78% of the
+wire (363 mm against 190 mm). In I, the horizontal layers carry 77% of the
 tracks that global routing may use after the quarter it leaves to detailed
-routing, and the vertical layers 68%, so even a perfect spread would leave
+routing, and the vertical layers 66%, so even a perfect spread would leave
 the horizontal layers little room, and the buses gather in the bands beside
 the blocks.
 
@@ -100,16 +103,16 @@ over the tiles almost free; D held them to M6 and M7, and they then climbed
 to the tiles' M6 on M7 over the north tiles, where the beat already takes
 512 tracks of each column. F moved the return bus over the south tiles and
 cleared the south strip, and the north strip, 14.8 um high in that outline,
-became the tightest band. H opened M6 over the tiles and left the line bus
-in the bank row and the beat and fill jogs over the north tiles as the
-largest overflow. A lower placement density (A, B), thinner inner strips
+became the tightest band. H and I opened M6 and M7 over the tiles by
+thinning the straps, and left the line bus in the bank row and the beat and
+fill jogs over the north tiles as the largest overflow. A lower placement density (A, B), thinner inner strips
 (G) and the row prefix beside the bank row (E) made it worse: the prefix's
 logic stayed by the fill engine, and its registers pulled 72,000 tracks of
 vertical overflow over the north tiles.
 
-The overflow fell by a third over the trials, but H still stands 59 times
-above the frozen outline's, and the largest cuts left (the beat, the line
-bus and the fill inputs) are set by the arrangement itself. None of the
+The overflow fell by 42% over the trials, but I still stands 50 times above
+the frozen outline's, and the largest cuts left (the beat, the line bus and
+the fill inputs) are set by the arrangement itself. None of the
 trials was taken to detailed routing, which run 015 showed fails at this
 overflow, and the top stays in the frozen outline (specification, section
 10.7).
@@ -121,8 +124,9 @@ The tile with its bank-side pins on the south edge and the beat on the north
 edge went through the sign-off command at -j 6: 26 items passed, and the
 ``record`` item failed on power (1.54 mW against 1.58 mW recorded for
 release 1.1, 2.6% apart), with setup +27.5 ps at SS and hold +9.8 ps at FF.
-The final pin split (the beat on the bank edge) and the M6 straps of H
-passed the tile's floorplan check and flow but were not signed off. The RTL
+The final pin split (the beat on the bank edge) passed the tile's floorplan
+check and flow but was not signed off, and the sparser straps of H and I
+were not signed off nor judged for drop at either level. The RTL
 with four beat copies passed the sign-off command's lock, design, bench,
 coverage and mutants items; the three control mutants of release 1.1
 survive as before. The top's equivalence proof was not run on it.
@@ -134,4 +138,4 @@ No trial reached the clock stage, so port skew, hold cells and the clock
 groups of the arrangement were not measured. The bump lattice and grid of
 the new outline were built by the floorplan stage but not judged for drop.
 The pictures beside this record are the placements of the base
-(``as-specified.png``) and of H (``best.png``).
+(``as-specified.png``) and of I (``best.png``).

@@ -83,7 +83,7 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
                                                                                                                         270 ps at sign-off
 032    2026-12-21  both    sign-off         +42.9 sign-off   0 sign-off         +4.0 FF    not read  0      6,640.6     make signoff from a clean checkout at dbf5b37;
                                                                                                                         top SIGNOFF OPEN on the die-area goal alone
-033    2026-12-21  top     global route     -13.3 at         -34.2 at           not run    56,912    not    not         landscape arrangement, eight trials; the best
-                                            global route     global route                  to        run    counted     (shown) in 289.116 x 179.820 um; none
-                                                                                           289,239                      routable (frozen outline: 968)
+033    2026-12-21  top     global route     -13.3 to -156.3  -34.2 to           not run    48,387    not    not         landscape arrangement, nine trials, the
+                                            at global route  -13,290.1 at                  to        run    counted     last in 289.116 x 179.820 um; none
+                                                             global route                  289,239                      routable (frozen outline: 968)
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================
