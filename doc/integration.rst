@@ -16,8 +16,9 @@ time the block.
 
 The figures below come from the final layouts of both levels: the top of
 run 032 and the tile of run 014 (run table, ``runs/runs.rst``). The full
-sign-off of both levels ran from a clean checkout in run 032, and the
-figures that only it gives name that run.
+sign-off of both levels ran from a clean checkout in run 032 and again in
+run 034, which rebuilt the same layouts and gave the same figures, and the
+figures that only it gives name run 032.
 
 2 Hand-off views
 ================
@@ -119,7 +120,7 @@ sign-off run        ``SIGNOFF_RUN``, the sign-off report or ``runs/signoff.csv``
 
 The sign-off command writes no run number into its report or into
 ``runs/signoff.csv``, so the run is named on the command line from the run
-table (``make handoff SIGNOFF_RUN=032``). Without ``SIGNOFF_RUN``
+table (``make handoff SIGNOFF_RUN=034``). Without ``SIGNOFF_RUN``
 the manifest says "sign-off run: not found" and ``make handoff`` fails on that
 check. Each check has been seen to fail on a changed copy of its input.
 
@@ -422,13 +423,13 @@ workload run of the top's sign-off (run 032).
 
 The outline is a rectangle of 204.714 x 327.510 um (1.600:1, 67,046 um2),
 fixed at RTL freeze. The locked limits ask for a die of at most 52,000 um2,
-but none of the four arrangements laid out within them could be routed (run
-023), so the top stays in this outline and the area goal is open (plan,
-section 10.6). The placed cells and taps fill 20.0% of the area left by tiles,
+but none of the five arrangements laid out within them could be routed
+(runs 023 and 033), so the top stays in this outline and the area goal is
+open (plan, sections 10.6 and 10.7). The placed cells and taps fill 20.0% of the area left by tiles,
 macros and halos (floorplan check on the placed top of run 032). The block
 routes signals on M1 to M7, and M8 and M9 carry its power grid only. The LEF
-covers M1 to M9 with one obstruction over the whole outline, so the chip
-routes nothing across the block. The tile is 64.800 x 54.000 um and routes on
+covers M1 to M8 with one obstruction over the whole outline and M9 beside its
+supply straps, so the chip routes nothing across the block. The tile is 64.800 x 54.000 um and routes on
 M1 to M6.
 
 8.2 Supplies and bumps
@@ -446,10 +447,10 @@ sources of the block's static drop analysis. The chip's bump map must provide
 bumps at that pitch over the block, or the analysis is repeated with the real
 positions.
 
-The LEF gives the top's supply pins as M8 stubs on the west and east edges
-and as shapes on M1, M2 and M6. The M9 straps that the bumps land on are not
-pins in it and lie under its obstruction, so the chip takes them from the DEF
-or the GDS.
+The LEF gives the top's supply pins as its M9 straps, where the bumps land:
+20 straps of VDD and 20 of VSS, 1.6 um wide, each a port of its net. Its M9
+obstruction covers the rest of the outline and leaves the straps free; the
+lower layers are covered whole.
 
 8.3 Static drop
 ---------------
@@ -519,9 +520,6 @@ signed off. The items below are open for integration:
   accounts for in its section 8.6. The worst hold slack at FF is +4.0 ps at
   sign-off and +0.83 ps in flat timing across both routed levels, on the
   ``res_data`` outputs against their zero minimum output delay.
-* The top's LEF has no M9 supply pins. The bumps land on M9 straps that lie
-  under its obstruction, so the chip takes them from the DEF or the GDS
-  (section 8.2).
 * The SRAM macros have typical-only timing views and no layout. Every timing,
   power and drop figure that involves them is an estimate, and the chip must
   merge a layout for them.
