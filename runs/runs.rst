@@ -86,4 +86,6 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
 033    2026-12-21  top     global route     -13.3 to -156.3  -34.2 to           not run    48,387    not    not         landscape arrangement, nine trials, the
                                             at global route  -13,290.1 at                  to        run    counted     last in 289.116 x 179.820 um; none
                                                              global route                  289,239                      routable (frozen outline: 968)
+034    2026-12-21  both    sign-off         +42.9 sign-off   0 sign-off         +4.0 FF    968       0      6,640.6     make signoff from a clean checkout at 9759e5c;
+                                                                                                                        layouts equal run 032's, M9 supply pins
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================

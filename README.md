@@ -11,27 +11,31 @@ the die in exactly two cycles.
 
 <img src="doc/figures/dss_top.png" alt="Routed top: eight tiles beside the gapped bank columns" width="260">
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is tagged `v1.1`. Its layouts and sign-off come from run 032,
-one `make signoff` from a clean checkout of commit dbf5b37; the commits after
-it up to the tag change documents, run records, the wording of the pending
-list and the layout picture only. **The top is not signed off**: the
-sign-off command gives OPEN for it, not PASS, on the die-area goal alone.
+Release 1.2's layouts and sign-off come from run 034, one `make signoff`
+from a clean checkout of commit 9759e5c, the last commit that any layout or
+sign-off input reads. The later commits change documents, run records, the
+wording of the pending list, the router settings kept beside the hooks for
+run 033 and the abstract script of the top, which writes a hand-off view
+only and rewrote it from run 034's database. Earlier releases are commit
+6451414 (release 1.1) and commit 66a3c6f (release 1.0). Releases are named
+by commit, since a clone of the repository holds no tags. **The top is not
+signed off**: the sign-off command gives OPEN for it, not PASS, on the
+die-area goal alone.
 
 - `dss_tile`: **SIGNOFF PASS** (26 passed).
-- `dss_top`: **SIGNOFF OPEN** in run 032 (28 passed; open: goals). Every check
+- `dss_top`: **SIGNOFF OPEN** in run 034 (28 passed; open: goals). Every check
   passes; the only open item is the locked goal `die_area_um2` (at most
   52,000 um2), in `signoff/pending`. The top stays in the outline fixed at RTL
-  freeze (67,045.9 um2): four attempts at the locked outline overflowed
-  global route by 135,761 to 253,395 tracks (run 023).
-- The two items that failed release 1.0's sign-off of the top now pass: the
-  port skew of the `clk` port registers is 33.6 ps at SS against 47.15 ps
-  (65.0 ps in run 030), and the worst slew is 270 ps against 320 ps (321.2 ps
-  at a port buffer in run 030). The wires from the ports to their buffers are
-  held near their straight length, and the repair stage holds the port
-  registers within 30 ps of their mean and the slew within 90% of each limit
-  on its own extraction (specification, section 8.6; run 031).
+  freeze (67,045.9 um2). Four portrait arrangements at the locked outline
+  overflowed global route by 135,761 to 253,395 tracks (run 023), and a fifth,
+  landscape arrangement with the tiles in two rows around a row of banks by
+  48,387 tracks at best, against 968 in the frozen outline (run 033,
+  specification, section 10.7).
+- The design is release 1.1's: run 034 rebuilt the same layouts, and its
+  figures below equal run 032's. The top's abstract now gives its supply pins
+  as the M9 straps under the bumps, where the chip connects to them.
 - The project's own checks of the same run pass: floorplan checks of both
   levels (the top's utilization open at 20.0% against 46%), scan shift through
   every chain, the four-state reset check, and flat timing across the routed
@@ -39,7 +43,7 @@ sign-off command gives OPEN for it, not PASS, on the die-area goal alone.
 
 ## Targets and measured results
 
-The figures are those of run 032 unless a row names another source (run
+The figures are those of run 034 unless a row names another source (run
 table in `runs/runs.rst`, sign-off figures in `runs/signoff.csv`).
 
 | Target | Specification | Measured | Source |
@@ -53,7 +57,7 @@ table in `runs/runs.rst`, sign-off figures in `runs/signoff.csv`).
 | Fill blocks per clock | >= 0.5 | 0.500 | bench workload |
 | Request to result without contention | <= 9 cycles | 8; 9 for a two-line request, 10 behind another (contention) | bench workload, isolated, arbitration |
 | Return-bus crossing | exactly 2 cycles | 2 | bench workload and return_bus |
-| Die area of the top (locked outline) | <= 52,000 um2 | 67,045.9 um2 (open) | sign-off goals; attempts in run 023 |
+| Die area of the top (locked outline) | <= 52,000 um2 | 67,045.9 um2 (open) | sign-off goals; attempts in runs 023 and 033 |
 | Outline aspect | 1.52 to 1.68 | 204.714 x 327.510 um, 1.600 | sign-off goals |
 | Tile utilization | 50% | 51.2% placed | tile floorplan check |
 | Top utilization of the area left | 46% | 20.0% (open) | top floorplan check |
@@ -81,9 +85,11 @@ each item, with the transfers compared; every run passes at the release.
 
 ## Closed and open
 
-Closed at this release: every check of the top's sign-off passes, the port
-skew and port-buffer slew that failed release 1.0 included (runs 031 and
-032); the top's clock gates and SRAM clock pins are hung by arrival
+Closed at this release: the top's abstract gives its supply pins on the M9
+bump straps, and each release is named by its commit. Closed at release
+1.1 and kept: every check of the top's sign-off passes, the port skew and
+port-buffer slew that failed release 1.0 included (runs 031 and 032); the
+top's clock gates and SRAM clock pins are hung by arrival
 (specification, section 8.6), the scan pins stand beside the tile rows of
 their chains, the repair stage on the routed top repairs slew, load, setup,
 hold, port skew and router faults in rounds, the bench catches every legal
@@ -93,12 +99,17 @@ each reset are tested, and the hand-off is built by `make handoff`.
 Open, each with its figure and cause in `signoff/pending` or below:
 
 - The locked outline (`dss_top:goals:die_area_um2`): 67,045.9 um2 against at
-  most 52,000 um2. Four arrangements in 176.040 x 295.380 um overflowed
-  global route by 135,761 to 253,395 tracks (run 023); the spine's wires and
-  the channels need the room that the bank gaps and the frozen outline give.
+  most 52,000 um2. Four portrait arrangements in 176.040 x 295.380 um
+  overflowed global route by 135,761 to 253,395 tracks (run 023); the spine's
+  wires and the channels need the room that the bank gaps and the frozen
+  outline give. The landscape arrangement of run 033 placed at 48.6% in
+  289.116 x 179.820 um but overflowed by 48,387 tracks at best: over the
+  tiles and banks only M6 runs east-west, and it carries the fill inputs to
+  the four beat copies, the line bus and the return bus along the die.
 - Top utilization (`dss_top_floorplan_utilization`): 20.0% against 46%. A
   46% die beside the bank column lies outside the locked aspect ratio
-  (specification, section 10.6).
+  (specification, section 10.6), and the landscape arrangement that met it
+  did not route (run 033).
 - Hold cells: 7,374 against an aim of about 2,080; port paths keep most of
   them, and the straight port wires of release 1.1 gave 1,378 more than
   release 1.0's 5,996 (specification, section 8.6; runs 022, 027 and 031).
@@ -118,12 +129,11 @@ Open, each with its figure and cause in `signoff/pending` or below:
   beat).
 - Timing, power and drop figures that involve the SRAMs rest on their
   typical-only views and are estimates; ASAP7 has no LVS deck, so LVS traces
-  metal to the cells' pins; the top's LEF gives its supply pins on M6 and
-  M8, not on the M9 bump straps.
+  metal to the cells' pins.
 
 ## Hand-off
 
-`make handoff SIGNOFF_RUN=032`, run after `make signoff` in the same
+`make handoff SIGNOFF_RUN=034`, run after `make signoff` in the same
 checkout, writes each level's views into `build/handoff/dss_tile` and
 `build/handoff/dss_top`: the merged GDS, the abstract LEF, Liberty at SS, TT
 and FF (each from a session with one corner), the gate-level netlist, the
@@ -131,11 +141,10 @@ SPEF (one extraction serves every corner, since the kit's rules hold one),
 the SDC of the `func` and `shift` modes and the pin order file, with a
 `MANIFEST.txt` that lists each file's size and checksum, the commit and the
 sign-off run, and fails unless its 20 checks tie every view to the signed-off
-database. At release 1.1 both manifests pass all 20 checks (written at
-commit 131fdb8 from run 032's build, verdicts PASS for the tile and OPEN for
-the top). Nothing built is committed. The integration notes
-(`doc/integration.rst`) give the chip all it needs to place and time the
-block.
+database. The top's LEF gives its supply pins as the 20 VDD and 20 VSS M9
+straps under the bumps. Nothing built is committed. The
+integration notes (`doc/integration.rst`) give the chip all it needs to place
+and time the block.
 
 ## RTL freeze
 
