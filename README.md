@@ -13,16 +13,17 @@ the die in exactly two cycles.
 
 ## Release 1.2
 
-Release 1.2's layouts and sign-off come from run 034, one `make signoff`
-from a clean checkout of commit 9759e5c, the last commit that any layout or
-sign-off input reads. The later commits change documents, run records, the
-wording of the pending list, the router settings kept beside the hooks for
-run 033 and the abstract script of the top, which writes a hand-off view
-only and rewrote it from run 034's database. Earlier releases are commit
-6451414 (release 1.1) and commit 66a3c6f (release 1.0). Releases are named
-by commit, since a clone of the repository holds no tags. **The top is not
-signed off**: the sign-off command gives OPEN for it, not PASS, on the
-die-area goal alone.
+Release 1.2 is commit b6ce21a; the commit after it records this name and the
+hand-off in the README only. Its layouts and sign-off come from run 034, one
+`make signoff` from a clean checkout of commit 9759e5c, the last commit that
+any layout or sign-off input reads. The later commits change documents, run
+records, the wording of the pending list, the router settings kept beside
+the hooks for run 033 and the abstract script of the top, which writes a
+hand-off view only and rewrote it from run 034's database. Earlier releases
+are commit 6451414 (release 1.1) and commit 66a3c6f (release 1.0). Releases
+are named by commit, since a clone of the repository holds no tags. **The
+top is not signed off**: the sign-off command gives OPEN for it, not PASS,
+on the die-area goal alone.
 
 - `dss_tile`: **SIGNOFF PASS** (26 passed).
 - `dss_top`: **SIGNOFF OPEN** in run 034 (28 passed; open: goals). Every check
@@ -140,11 +141,13 @@ and FF (each from a session with one corner), the gate-level netlist, the
 SPEF (one extraction serves every corner, since the kit's rules hold one),
 the SDC of the `func` and `shift` modes and the pin order file, with a
 `MANIFEST.txt` that lists each file's size and checksum, the commit and the
-sign-off run, and fails unless its 20 checks tie every view to the signed-off
-database. The top's LEF gives its supply pins as the 20 VDD and 20 VSS M9
-straps under the bumps. Nothing built is committed. The
-integration notes (`doc/integration.rst`) give the chip all it needs to place
-and time the block.
+sign-off run, and fails unless its 20 checks tie every view to the signed-
+off database. The top's LEF gives its supply pins as the 20 VDD and 20 VSS
+M9 straps under the bumps. At release 1.2 both manifests pass all 20 checks
+(written at commit b6ce21a from run 034's build, verdicts PASS for the tile
+and OPEN for the top). Nothing built is committed. The integration notes
+(`doc/integration.rst`) give the chip all it needs to place and time the
+block.
 
 ## RTL freeze
 
