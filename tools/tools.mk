@@ -39,6 +39,10 @@ PNR_TOOL_FILES = tools/tools.mk
 # Settings of laypnr's own for the top, read by each of its layout stages
 PNR_TOP_HOOKS = tools/pnr_top_hooks.tcl
 
+# Timing states of laypnr's sign-off aim (plain, coupled, full) for the
+# crosstalk checks and the layout stages
+PNR_TIMING_AIM = tools/timing_aim.tcl
+
 # pnr_run: script, log, environment settings
 define pnr_run
 	@mkdir -p $(dir $(2))
