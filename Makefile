@@ -455,6 +455,76 @@ flat-timing-case:
 	@echo "flat-timing-case: setup fails with clk at $(FLAT_CASE_PERIOD) ps, as it must"
 
 # ----------------------------------------------------------------------------
+# Crosstalk timing
+# ----------------------------------------------------------------------------
+# Each level and the flat hierarchy are timed on their routed wires and the
+# router's extraction, one corner and mode a session, as the flow and
+# sign-off time them (plain) and with the router's coupling model
+# (coupled), and fail on negative setup or hold slack in the coupled state.
+# The nets whose delay the model changes most are traced through the routed
+# DEFs. The case takes the hold repair of one victim out of the tile and
+# must fail.
+.PHONY: crosstalk-timing crosstalk-timing-case
+
+XT              = build/checks/crosstalk
+XT_OUT         ?= $(XT)
+XT_LEVELS      ?= dss_tile dss_top flat
+XT_CORNERS     ?= SS TT FF
+XT_MODES       ?= func shift
+XT_STATES      ?= plain coupled
+XT_TILE_LAYOUT ?= $(TILE)/6_final.odb
+XT_TILE_DEF    ?= $(TILE)/6_final.def
+XT_TILE_SPEF   ?= $(TILE)/6_final.spef
+XT_TOP_SPEF    ?= $(TOP)/6_final.spef
+
+xt_env_dss_tile = XT_LAYOUT=$(XT_TILE_LAYOUT) XT_SPEF=$(XT_TILE_SPEF)
+xt_env_dss_top  = $(TOP_MACRO_ENV) XT_LAYOUT=$(TOP)/6_final.odb XT_SPEF=$(XT_TOP_SPEF)
+XT_SRAM_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+xt_env_flat     = MACRO_LEFS="$(XT_SRAM_LEFS)" MACRO_LIBS_$(1)="$(FLAT_SRAM_LIBS)" \
+    XT_FLAT_DEF=$(XT_OUT)/flat.def XT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+xt_defs_dss_tile = --tile-def $(XT_TILE_DEF)
+xt_defs_dss_top  = --top-def $(TOP)/6_final.def $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef))
+xt_defs_flat     = $(xt_defs_dss_top) $(xt_defs_dss_tile)
+
+# xt_session: level, corner, mode
+xt_session = $(call xt_env_$(1),$(2)) XT_LEVEL=$(1) XT_CORNER=$(2) XT_MODE=$(3) XT_OUT=$(XT_OUT) \
+    XT_AIM=$(PNR_TIMING_AIM) XT_STATES="$(XT_STATES)" FLOW_THREADS=$(THREADS) \
+    $(PNR) scripts/crosstalk_timing.tcl > $(XT_OUT)/$(1)_$(2)_$(3).log 2>&1 || failed=1; \
+    grep -h -E '^(PASS|FAIL) crosstalk' $(XT_OUT)/$(1)_$(2)_$(3).log \
+    || { failed=1; echo "FAIL crosstalk timing $(1) $(2) $(3): no verdict in $(XT_OUT)/$(1)_$(2)_$(3).log"; }; \
+    if [ -f $(XT_OUT)/$(1)_$(2)_$(3).nets.rpt ]; then \
+        python3 scripts/net_routes.py $(xt_defs_$(1)) --report $(XT_OUT)/$(1)_$(2)_$(3).nets.rpt \
+            > $(XT_OUT)/$(1)_$(2)_$(3).routes.rpt || failed=1; \
+    fi;
+
+crosstalk-timing crosstalk-timing-case: THREADS = $(CHECK_THREADS)
+
+crosstalk-timing:
+	@mkdir -p $(XT_OUT) && rm -f $(XT_OUT)/*.rpt $(XT_OUT)/*.log $(XT_OUT)/flat.def
+	$(if $(filter flat,$(XT_LEVELS)),python3 scripts/flat_def.py --top $(TOP)/6_final.def --tile $(XT_TILE_DEF) \
+	    --tile-lef $(TILE)/dss_tile.lef --tile-master dss_tile -o $(XT_OUT)/flat.def)
+	@failed=0; \
+	$(foreach level,$(XT_LEVELS),$(foreach corner,$(XT_CORNERS),$(foreach mode,$(XT_MODES), \
+	    $(call xt_session,$(level),$(corner),$(mode))))) \
+	cat $(foreach level,$(XT_LEVELS),$(foreach corner,$(XT_CORNERS),$(foreach mode,$(XT_MODES), \
+	    $(XT_OUT)/$(level)_$(corner)_$(mode).groups.rpt))) 2>/dev/null \
+	    | awk 'NR == 1 || !/^level/' > $(XT_OUT)/summary.rpt || failed=1; \
+	awk '$$2 == "coupled" && $$7 < 0' $(XT_OUT)/summary.rpt; \
+	test $$failed -eq 0
+
+crosstalk-timing-case:
+	@rm -rf $(XT)/case
+	$(call pnr_run,tests/cases/crosstalk_victim.tcl,$(XT)/case/victim.log,CASE_OUT=$(XT)/case XT_AIM=$(PNR_TIMING_AIM))
+	@if $(MAKE) --no-print-directory crosstalk-timing XT_LEVELS=dss_tile XT_CORNERS=FF XT_MODES=func \
+	    XT_TILE_LAYOUT=$(XT)/case/6_final.odb XT_TILE_SPEF=$(XT)/case/6_final.spef XT_OUT=$(XT)/case/timing \
+	    > $(XT)/case/timing.log 2>&1; then \
+	    echo "crosstalk-timing-case: the check passed a tile without its victim's hold repair"; exit 1; fi
+	@grep -h '^FAIL crosstalk' $(XT)/case/timing/dss_tile_FF_func.log
+	@grep -q '^FAIL crosstalk timing dss_tile FF func: negative slack in state coupled: hold' \
+	    $(XT)/case/timing/dss_tile_FF_func.log
+	@echo "crosstalk-timing-case: hold fails without the victim's repair, as it must"
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level is rebuilt to GDS from the committed sources, the sign-off
@@ -465,7 +535,7 @@ flat-timing-case:
 # SIGNOFF_FLAGS=--record adds each level's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = signoff-tile signoff-top reset-check scan-shift-tile scan-shift-top flat-timing \
-                check-floorplan-tile check-floorplan-top
+                crosstalk-timing crosstalk-timing-case check-floorplan-tile check-floorplan-top
 
 signoff:
 	@passed=0; failed=0; \
