@@ -263,6 +263,24 @@ port has 5 ns outside the block and ``rst_n`` is held high. The sign-off
 drives every input with ``BUFx2_ASAP7_75t_L`` and loads every output with
 5 fF.
 
+The slack that the top leaves at its ports is listed below for the
+functional mode (run 035, router's extraction, one corner a session). The
+plain column is timed as the sign-off times. The coupled column adds the
+router's coupling model (plan, section 17), under which the port paths do
+not meet their budgets, so a chip that times the block with coupling has no
+margin at these ports.
+
+=====================  ==============  ==============  ==============  ==============
+Ports                  Setup SS plain  Setup SS        Hold FF plain   Hold FF
+                                       coupled                         coupled
+=====================  ==============  ==============  ==============  ==============
+inputs                 +61.0 ps        -195.4 ps       +6.3 ps         -16.4 ps
+outputs                +79.2 ps        -125.7 ps       -2.7 ps         -5.7 ps
+=====================  ==============  ==============  ==============  ==============
+
+The plain hold of -2.7 ps is on the ``res_data`` outputs with the fast corner
+alone loaded; the sign-off's own extraction reads +4.0 ps there.
+
 On the north edge the request lanes lie over the column of their tile, the
 request's shared fields and handshake over the west column, ``fill_desc`` and
 the fill handshake over the east column, and the header pins over the spine
@@ -524,8 +542,12 @@ signed off. The items below are open for integration:
   power and drop figure that involves them is an estimate, and the chip must
   merge a layout for them.
 * The bump pitch of 50 um is an assumption until the chip's bump map is known.
-* The router's crosstalk cures are off at the top, and no figure of this
-  document covers crosstalk (run 028).
+* Crosstalk. The router's cures are off at the top (run 028). Under the
+  router's coupling model the top misses setup by 195.4 ps at SS and hold by
+  42.7 ps at FF, and the flat hierarchy by 193.6 and 42.5 ps (run 035, plan
+  section 17). The tile closes under the model with the flow of run 036,
+  the top does not, and the release keeps the layouts that the sign-off
+  judged. No figure of sections 3 and 4 includes coupling.
 * ASAP7 has no LVS deck. The sign-off traced the GDS's metal and vias to the
   cells' pins, and extracted no devices.
 * Capture in test, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a

@@ -1288,7 +1288,9 @@ that names two lines takes two cycles.
    run 032 (section 8.6).
 9. Crosstalk. The router's crosstalk cures are off at the top, and no
    sign-off figure models coupling. With them on, the top took 28% more
-   cells and its repair did not close (run 028).
+   cells and its repair did not close (run 028). Under the router's
+   coupling model the top misses setup by 195.4 ps and hold by 42.7 ps
+   (section 17).
 
 15 Measured results
 ===================
@@ -1400,3 +1402,67 @@ column lies outside the locked ratio (section 10.6). The floorplan study tried t
 at ``LINE_READS`` = 2; none routed (section 10.2 and run 011). In the frozen
 outline the header store now stands beside the bank column (section 10.1),
 and the top's utilization target stays open (section 14).
+
+17 Crosstalk
+============
+
+17.1 Method
+-----------
+
+Neither the sign-off command nor the flow of release 1.2 models coupling.
+Timing with coupling is taken with the router's coupling model: late edges
+are put off and early ones hastened by each net's share of coupled wire,
+read from the routed wires of the database, and by the timing windows of
+its neighbours, at the model's default factor and with no other term of the
+router's sign-off aim. Each level is timed on its routed database and the
+router's extraction, and the flat hierarchy on one flat copy of both routed
+layouts, so that its extraction also sees the top's wires over the tiles'
+wires. Every corner and mode is timed in a session of its own, once as the
+sign-off times (plain) and once with the model (coupled), with the port
+budgets of the plain state. ``make signoff`` runs this check
+(``crosstalk-timing``) beside the sign-off command; it fails on negative
+setup or hold slack in the coupled state, and its failing case removes the
+hold buffers of one victim path from the routed tile.
+
+17.2 Figures of release 1.2
+---------------------------
+
+The worst slack of release 1.2 in the functional mode is listed below (run
+035), in ps, with the failing endpoints in the coupled state.
+
+========  ===============  ===============  ===============  ===============
+Level     Setup SS plain   Setup SS         Hold FF plain    Hold FF
+                           coupled                           coupled
+========  ===============  ===============  ===============  ===============
+tile      +36.2            -14.8 (32)       +9.0             -3.5 (4)
+top       +41.6            -195.4 (1,013)   -2.7 (11)        -42.7 (348)
+flat      +40.0            -193.6 (2,598)   +4.7             -42.5 (425)
+========  ===============  ===============  ===============  ===============
+
+At the top the misses lie on the port paths, whose budgets count from a
+register's clock pin and which carry most of the hold cells on long wires,
+on register outputs whose scan links run several millimetres, on the
+broadcasts to the tiles and the return bus, and at the banks' inputs, whose
+hold requirement the model raises. Setup at TT is met by 1.1 ps at the top.
+
+17.3 Closure
+------------
+
+With the model on in every layout stage, the tile meets setup by 33.2 ps at
+SS and hold by 5.8 ps at FF under the model, for 317 more cells (run 036).
+The top did not close in four trials: the coupled repairs added 4,600 to
+5,800 hold cells at the clock stage and left setup 92 ps short or worse, and
+clock rules on every clock net were mostly tapered near pins or congested
+the strips. The release therefore keeps the layouts of release 1.2, and
+``crosstalk-timing`` is an open item of the sign-off run. Closing the top
+needs shorter wires on the classes above: a scan order that keeps links
+local, a repeater pitch on the broadcasts and the return bus, and port
+paths that need fewer hold cells.
+
+17.4 Not modelled
+-----------------
+
+The model gives delay only, so glitch noise on quiet nets is not judged.
+Level timing does not see a top wire coupling to the tile's wires beneath
+it; the flat copy does. The SRAMs have a typical view only and their
+internal coupling is not modelled.

@@ -88,4 +88,15 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
                                                              global route                  289,239                      routable (frozen outline: 968)
 034    2026-12-21  both    sign-off         +42.9 sign-off   0 sign-off         +4.0 FF    968       0      6,640.6     make signoff from a clean checkout at 9759e5c;
                                                                                                                         layouts equal run 032's, M9 supply pins
+035    2026-12-21  both    timing with      coupled SS:      coupled SS:        coupled    968       0      not         release 1.2 under the router's coupling model:
+                           coupling         tile -14.8, top  tile -214.0,       FF: tile                    counted     misses at both levels and flat; plain figures
+                                            -195.4, flat     top -52,170.8      -3.5, top                               equal the flow's of run 034
+                                            -193.6                              -42.7,
+                                                                                flat
+                                                                                -42.5
+036    2026-12-21  both    tile routed,     coupled: tile    not read           coupled    11,231    tile   2,017 tile  coupling model in every stage: the tile closes
+                           top route        +33.2; top                          FF: tile   (top,     0                  for 317 more cells; four top trials do not,
+                           stage            -91.9 to                            +5.8, top  trial D)                     and release 1.2's layouts are kept
+                                            -345.8                              -68.2 to
+                                                                                +1.8
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================
