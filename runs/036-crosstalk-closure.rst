@@ -46,7 +46,27 @@ cell area                                   1,979 um2       2,017 um2
 ==========================================  ==============  ==============
 
 The repairs resized 3,219 cells at the clock stage, 1,873 of them to another
-threshold voltage. The check's failing case was run on this tile: the worst
+threshold voltage. The sign-off command (``make signoff-tile`` in the
+trial's checkout) passed every item of this tile but ``record``, whose
+figures it compares with release 1.2's; none of them is a limit:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dss_tile (not signed off): 26 passed; failed: record
+           fail setup_slack_ns: 0.07286, recorded as 0.041394 (within 0.0189)
+           fail wire_length_um: 73277, recorded as 70694 (within 1.41e+03)
+
+==========================================  ==============  ==============
+Sign-off figure                             Release 1.2     Coupled flow
+==========================================  ==============  ==============
+setup at SS / hold at FF                    +41.4 / +8.4    +72.9 / +10.7
+cell area                                   1,962.6 um2     2,000.3 um2
+power (estimate)                            1.582 mW        1.589 mW
+static drop                                 0.13%           0.24%
+wire length                                 70,694 um       73,277 um
+router violations / DRC                     0 / 0           0 / 0
+==========================================  ==============  ==============
+ The check's failing case was run on this tile: the worst
 hold path under the model (``window_cur[134]``, +5.78 ps at FF) without its
 three hold buffers reads -21.83 ps, and the check fails as it must.
 
@@ -106,13 +126,13 @@ repeater pitch on the broadcasts and the return bus, and fewer hold cells on
 the port paths), which is a new floorplan and clock plan rather than a
 repair.
 
-Release 1.2's layouts stay in main: the tile of this run is not better on
-every sign-off figure (more cells and hold cells), and no top of this run
-reached a final database. The crosstalk check of ``make signoff`` fails on
+Release 1.2's layouts stay in main: the tile of this run is better on setup
+and hold but not on every sign-off figure (cell area, power, drop and wire
+length grow), and no top of this run reached a final database. The crosstalk check of ``make signoff`` fails on
 the release's layouts, with the figures of run 035.
 
 5 Not checked
 =============
 
 No trial top reached a final database, so no sign-off, flat or power figure
-exists for it. The coupled tile's sign-off run is given in the run table.
+exists for it.
