@@ -95,7 +95,10 @@ D      C, leaf clusters of at most 50 um,    -91.9 / +1.8     -345.8 / -67.3   4
 
 Release 1.2's flow, timed plain, reads +27.3 ps and +5.4 ps at the clock
 stage with 3,383 hold cells, and +51.4 ps and +6.5 ps after detailed
-routing with 3,985 more.
+routing with 3,985 more. The top's netlist held 44,298 cells after the
+clock stage in trials A and B, 44,373 in C and 43,319 in D, against 40,540
+in release 1.2, and 45,348 (A) and 45,143 (B) after the route stage,
+against 44,656.
 
 * In trial A the clock stage's setup repair judged its target out of reach,
   and its hold repair stopped with no room left in the rows (5,622 hold
