@@ -1218,8 +1218,8 @@ FIGURE crossing_cycles           the return bus's measured delay in cycles
 The project's own scripts check the targets that the sign-off command does not
 measure: utilization, SLVT share, channel widths, pin sides, macro
 orientation, scan chains, the four-state reset simulation, flat timing across
-the hierarchy and the outline's aspect. A scan shift simulation runs through
-every chain.
+the hierarchy, timing under the router's coupling model (section 17) and the
+outline's aspect. A scan shift simulation runs through every chain.
 
 13 Sizing parameter LINE_READS
 ==============================
