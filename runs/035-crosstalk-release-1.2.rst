@@ -1,6 +1,6 @@
-====================================================
+======================================================
 035 Release 1.2 timed with the router's coupling model
-====================================================
+======================================================
 
 Release 1.2 was rebuilt from commit 2320c6e, whose layout inputs equal those
 of commit b6ce21a (``make final-top gds-tile abstract-tile THREADS=12`` in a

@@ -66,7 +66,8 @@ static drop                                 0.13%           0.24%
 wire length                                 70,694 um       73,277 um
 router violations / DRC                     0 / 0           0 / 0
 ==========================================  ==============  ==============
- The check's failing case was run on this tile: the worst
+
+The check's failing case was run on this tile: the worst
 hold path under the model (``window_cur[134]``, +5.78 ps at FF) without its
 three hold buffers reads -21.83 ps, and the check fails as it must.
 

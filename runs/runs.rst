@@ -99,4 +99,7 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
                            stage            -91.9 to                            +5.8, top  trial D)                     and release 1.2's layouts are kept
                                             -345.8                              -68.2 to
                                                                                 +1.8
+037    2026-12-21  both    sign-off         +42.9 sign-off   0 sign-off         +4.0 FF    968       0      6,640.6     make signoff from a clean checkout at 0e3edc0:
+                                                                                                                        9 passed, the crosstalk check failed as in
+                                                                                                                        run 035; layouts equal release 1.2's
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================

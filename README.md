@@ -19,7 +19,11 @@ hand-off in the README only. Its layouts and sign-off come from run 034, one
 any layout or sign-off input reads. The later commits change documents, run
 records, the wording of the pending list, the router settings kept beside
 the hooks for run 033 and the abstract script of the top, which writes a
-hand-off view only and rewrote it from run 034's database. Earlier releases
+hand-off view only and rewrote it from run 034's database. The commits
+after it add the crosstalk check to `make signoff` and its run records (runs
+035 to 037) and change no layout input: `make signoff` from a clean checkout
+of commit 0e3edc0 rebuilt the same layouts byte for byte and gave the same
+verdicts, with the crosstalk check as its only failed step (run 037). Earlier releases
 are commit 6451414 (release 1.1) and commit 66a3c6f (release 1.0). Releases
 are named by commit, since a clone of the repository holds no tags. **The
 top is not signed off**: the sign-off command gives OPEN for it, not PASS,
@@ -41,6 +45,12 @@ on the die-area goal alone.
   levels (the top's utilization open at 20.0% against 46%), scan shift through
   every chain, the four-state reset check, and flat timing across the routed
   hierarchy in every corner and mode.
+- **Timing with coupling is not met.** Under the router's coupling model the
+  release misses setup by 14.8 ps in the tile, 195.4 ps at the top and
+  193.6 ps flat, and hold by 3.5, 42.7 and 42.5 ps (run 035). Repairing with
+  the model on closed the tile but not the top (run 036), so the release
+  keeps its signed-off layouts, and `make signoff` ends with
+  `signoff: 9 passed, 1 failed`, the crosstalk check failed (run 037).
 
 ## Targets and measured results
 
@@ -54,6 +64,7 @@ table in `runs/runs.rst`, sign-off figures in `runs/signoff.csv`).
 | Port registers' skew from their mean, every corner | sign-off's rule: 5% of the period (47.15 ps) | 33.6 ps at SS, 32.5 at TT, 31.8 at FF | sign-off |
 | Slew at every pin | Liberty's limits (320 ps) | 270 ps at SS | sign-off |
 | Flat timing across both routed levels | met in every corner and mode | setup +38.33 ps at SS, hold +0.83 ps at FF | `make flat-timing` |
+| Setup and hold with coupling (router's coupling model), both levels and flat | met in every corner and mode | not met: setup at SS tile -14.8 ps, top -195.4 ps, flat -193.6 ps; hold at FF -3.5, -42.7 and -42.5 ps | `make crosstalk-timing`, run 035 |
 | Samples per clock per line read | >= 4 | 8.000 at `LINE_READS` = 1, with one line a request; 4 per clock for two-line requests | bench workload; interface specification, section 7.2 |
 | Fill blocks per clock | >= 0.5 | 0.500 | bench workload |
 | Request to result without contention | <= 9 cycles | 8; 9 for a two-line request, 10 behind another (contention) | bench workload, isolated, arbitration |
@@ -116,9 +127,17 @@ Open, each with its figure and cause in `signoff/pending` or below:
   release 1.0's 5,996 (specification, section 8.6; runs 022, 027 and 031).
 - Flat hold at FF is +0.83 ps, on the `res_data` outputs against their zero
   minimum output delay: the thinnest margin of the release.
-- Crosstalk: the router's cures are off at the top and no sign-off figure
-  models coupling; with them on, the top took 28% more cells and its repair
-  did not close (run 028).
+- Crosstalk: the sign-off models no coupling, and under the router's
+  coupling model the release misses setup and hold at both levels and flat
+  (run 035; specification, section 17). With the model on in every layout
+  stage the tile met it (+33.2 ps setup, +5.8 ps hold, 317 more cells), but
+  the top's four trials did not: the repairs added 4,600 to 5,800 hold cells
+  at the clock stage alone and left setup 92 ps short or worse (run 036).
+  The misses lie on port paths with long hold-cell wires, register outputs
+  with scan links of several millimetres, the broadcasts over the tiles, the
+  return bus and the banks' hold. The router's blanket cures stay off (run
+  028). On the router's extraction with the fast corner alone the top's
+  plain hold is -2.7 ps on `res_data`, where the sign-off reads +4.0 ps.
 - At `LINE_READS` = 1 a request whose quads name two different lines reads
   twice: 9 cycles alone, 10 behind another such request, which counts as
   contention; a stream of them runs at 4 samples per clock.
@@ -167,7 +186,7 @@ tile column, and the reset bypass as library cells (`doc/plan.rst`, section
 | `tb/` | top-level testbench, tile testbench, reference model, four-state reset check, the simulator's own macro, clock-gate and cell models |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | layout scripts: `lib/` shared procedures, `dss_tile/` and `dss_top/` stages, including the top's repair stage on the routed database (`eco.tcl`), block views (`abstract.tcl`) and hand-off constraints (`handoff.tcl`) |
-| `scripts/` | floorplan and scan checks, scan shift simulation, flat timing, bumps, pictures, GDS merge, hand-off manifest |
+| `scripts/` | floorplan and scan checks, scan shift simulation, flat timing, crosstalk timing and its flat layout, bumps, pictures, GDS merge, hand-off manifest |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), review table, integration notes |
 | `runs/` | run table, run records and the sign-off record (`signoff.csv`) |
@@ -194,7 +213,8 @@ line `ci: N passed, N failed`.
 
 Other targets: `make sim` (all testbench runs), `make gds-tile abstract-tile`,
 `make gds-top abstract-top`, `make scan-shift-tile`, `make scan-shift-top`,
-`make flat-timing`, `make pins`, `make handoff`, and `make signoff`
-(`SIGNOFF_FLAGS=--record` adds the figures to `runs/signoff.csv`), which
-rebuilds both levels to GDS, runs the sign-off command on the tile and then
-the top, and runs the project's own checks.
+`make flat-timing`, `make crosstalk-timing`, `make pins`, `make handoff`,
+and `make signoff` (`SIGNOFF_FLAGS=--record` adds the figures to
+`runs/signoff.csv`), which rebuilds both levels to GDS, runs the sign-off
+command on the tile and then the top, and runs the project's own checks,
+the crosstalk check and its failing case among them.
