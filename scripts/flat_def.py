@@ -470,56 +470,61 @@ def parse_points(words, index, where, special, elements):
     return index
 
 
-def parse_regular_wiring(words, index, where):
+def regular_head(words, index):
+    layer = words[index]
+    index += 1
+    head = []
+    while index < len(words) and words[index] in ("TAPER", "TAPERRULE", "STYLE"):
+        if words[index] == "TAPER":
+            head.append(("TAPER",))
+            index += 1
+        else:
+            head.append((words[index], words[index + 1]))
+            index += 2
+    return layer, None, head, index
+
+
+def special_head(words, index, where):
+    layer, width = words[index], words[index + 1]
+    number(width, where)
+    index += 2
+    head = []
+    while index + 1 < len(words) and words[index] == "+" and words[index + 1] in ("SHAPE", "STYLE", "MASK"):
+        head.append((words[index + 1], words[index + 2]))
+        index += 3
+    return layer, width, head, index
+
+
+def parse_wiring(words, index, where, special):
     """One '+ ROUTED ...' statement starting at words[index] (the status)."""
     status = words[index]
-    elements = []
     index += 1
-    while True:
-        if index >= len(words):
-            fail("%s: wiring runs past the record" % where)
-        layer = words[index]
-        index += 1
-        head = []
-        while index < len(words) and words[index] in ("TAPER", "TAPERRULE", "STYLE"):
-            if words[index] == "TAPER":
-                head.append(("TAPER",))
-                index += 1
-            else:
-                head.append((words[index], words[index + 1]))
-                index += 2
-        elements.append((layer, head, None, []))
-        index = parse_points(words, index, where, False, elements)
-        if not elements[-1][3]:
-            fail("%s: wire on %s has no point" % (where, layer))
-        if index < len(words) and words[index] == "NEW":
-            index += 1
-            continue
-        return (status, elements), index
-
-
-def parse_special_wiring(words, index, where):
-    status = words[index]
-    index += 1
-    if status == "SHIELD":
+    if special and status == "SHIELD":
         fail("%s: shield wiring cannot be mapped" % where)
     elements = []
     while True:
-        layer, width = words[index], words[index + 1]
-        number(width, where)
-        index += 2
-        head = []
-        while index + 1 < len(words) and words[index] == "+" and words[index + 1] in ("SHAPE", "STYLE", "MASK"):
-            head.append((words[index + 1], words[index + 2]))
-            index += 3
+        if index >= len(words):
+            fail("%s: wiring runs past the record" % where)
+        if special:
+            layer, width, head, index = special_head(words, index, where)
+        else:
+            layer, width, head, index = regular_head(words, index)
         elements.append((layer, head, width, []))
-        index = parse_points(words, index, where, True, elements)
+        index = parse_points(words, index, where, special, elements)
         if not elements[-1][3]:
-            fail("%s: special wire on %s has no point" % (where, layer))
+            fail("%s: %s on %s has no point" % (where, "special wire" if special else "wire", layer))
         if index < len(words) and words[index] == "NEW":
             index += 1
             continue
         return (status, elements), index
+
+
+def parse_regular_wiring(words, index, where):
+    return parse_wiring(words, index, where, False)
+
+
+def parse_special_wiring(words, index, where):
+    return parse_wiring(words, index, where, True)
 
 
 def parse_polygon_points(words, index, where):
