@@ -13,21 +13,20 @@ the die in exactly two cycles.
 
 ## Release 1.2
 
-Release 1.2 is commit b6ce21a; the commit after it records this name and the
-hand-off in the README only. Its layouts and sign-off come from run 034, one
-`make signoff` from a clean checkout of commit 9759e5c, the last commit that
-any layout or sign-off input reads. The later commits change documents, run
-records, the wording of the pending list, the router settings kept beside
-the hooks for run 033 and the abstract script of the top, which writes a
-hand-off view only and rewrote it from run 034's database. The commits
-after it add the crosstalk check to `make signoff` and its run records (runs
-035 to 037) and change no layout input: `make signoff` from a clean checkout
-of commit 0e3edc0 rebuilt the same layouts byte for byte and gave the same
-verdicts, with the crosstalk check as its only failed step (run 037). Earlier releases
-are commit 6451414 (release 1.1) and commit 66a3c6f (release 1.0). Releases
-are named by commit, since a clone of the repository holds no tags. **The
-top is not signed off**: the sign-off command gives OPEN for it, not PASS,
-on the die-area goal alone.
+Release 1.2 is commit b6ce21a. Its layouts and sign-off come from run 034,
+one `make signoff` from a clean checkout of commit 9759e5c, the last commit
+that any layout or sign-off input of the release reads; the commits between
+change documents, run records, the wording of the pending list, the router
+settings kept beside the hooks for run 033 and the top's abstract script,
+which writes a hand-off view only. The commits after the release record its
+name and hand-off, and add the crosstalk check to `make signoff` with its
+run records (runs 035 to 037). None of them changes the layouts: `make
+signoff` from a clean checkout of commit 0e3edc0 rebuilt them byte for byte
+with the same verdicts, the crosstalk check its only failed step (run 037).
+Earlier releases are commit 6451414 (release 1.1) and commit 66a3c6f
+(release 1.0). Releases are named by commit, since a clone of the
+repository holds no tags. **The top is not signed off**: the sign-off
+command gives OPEN for it, not PASS, on the die-area goal alone.
 
 - `dss_tile`: **SIGNOFF PASS** (26 passed).
 - `dss_top`: **SIGNOFF OPEN** in run 034 (28 passed; open: goals). Every check
