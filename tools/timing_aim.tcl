@@ -38,3 +38,37 @@ proc xt_describe {} {
     }
     return "aim $aim; parts [get_signoff_parts]"
 }
+
+# The layout stages read their constraints with the aim lifted, so that
+# port budgets count from the clock arrivals that sign-off reads; these
+# give the aim and its parts back as they were.
+proc timing_state_lift {} {
+    set saved [list [get_signoff_aim] [get_signoff_parts]]
+    if {[lindex $saved 0] ne ""} {
+        set_signoff_aim -off
+    }
+    return $saved
+}
+
+proc timing_state_restore {saved} {
+    lassign $saved aim parts
+    if {$aim eq ""} {
+        return
+    }
+    set_signoff_parts -reset
+    if {$parts ne "" && $parts ne "none"} {
+        set_signoff_parts {*}$parts
+    }
+    set_signoff_aim {*}$aim
+}
+
+# The state that a stage asks for: PNR_TIMING_STATE, else 'coupled'. The
+# views and hand-off sessions ask for 'plain', as sign-off times.
+proc stage_timing_state {} {
+    set state coupled
+    if {[info exists ::env(PNR_TIMING_STATE)] && $::env(PNR_TIMING_STATE) ne ""} {
+        set state $::env(PNR_TIMING_STATE)
+    }
+    xt_state $state
+    puts "hooks: timing state $state: [xt_describe]"
+}

@@ -34,10 +34,11 @@ LINT = $(SYNTH) lint --rules chip --empty-blackboxes
 # Place and route (laypnr, OpenROAD commands)
 # ----------------------------------------------------------------------------
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
-PNR_TOOL_FILES = tools/tools.mk
+PNR_TOOL_FILES = tools/tools.mk tools/timing_aim.tcl
 
-# Settings of laypnr's own for the top, read by each of its layout stages
-PNR_TOP_HOOKS = tools/pnr_top_hooks.tcl
+# Settings of laypnr's own for each level, read by its layout stages
+PNR_TOP_HOOKS  = tools/pnr_top_hooks.tcl
+PNR_TILE_HOOKS = tools/pnr_tile_hooks.tcl
 
 # Timing states of laypnr's sign-off aim (plain, coupled, full) for the
 # crosstalk checks and the layout stages
