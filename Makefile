@@ -58,6 +58,9 @@ TOP  = build/dss_top
 
 include tools/tools.mk
 
+# The tile's layout stages read the router settings of tools/ from placement on
+TILE_HOOKS_ENV = PNR_HOOKS="$(PNR_TILE_HOOKS)"
+
 .DEFAULT_GOAL := ci-flow
 
 # ----------------------------------------------------------------------------
@@ -114,28 +117,28 @@ $(TILE)/2_floorplan.odb: $(TILE)/2_floorplan.inputs
 	$(call pnr_run,flow/dss_tile/floorplan.tcl,$(TILE)/2_floorplan.log)
 
 $(TILE)/3_place.inputs: $(TILE)/2_floorplan.odb FORCE
-	$(call content_stamp,$(TILE)/2_floorplan.def $(TILE)/2_floorplan.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/place.tcl $(PNR_TOOL_FILES),$(call setup_part,flow/dss_tile/setup.tcl,Floorplan|Scan|Placement))
+	$(call content_stamp,$(TILE)/2_floorplan.def $(TILE)/2_floorplan.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/place.tcl $(PNR_TOOL_FILES) $(PNR_TILE_HOOKS),$(call setup_part,flow/dss_tile/setup.tcl,Floorplan|Scan|Placement))
 
 $(TILE)/3_place.odb: $(TILE)/3_place.inputs
-	$(call pnr_run,flow/dss_tile/place.tcl,$(TILE)/3_place.log)
+	$(call pnr_run,flow/dss_tile/place.tcl,$(TILE)/3_place.log,$(TILE_HOOKS_ENV))
 
 $(TILE)/4_cts.inputs: $(TILE)/3_place.odb FORCE
-	$(call content_stamp,$(TILE)/3_place.def $(TILE)/3_place.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/clock.tcl flow/dss_tile/corners.tcl $(PNR_TOOL_FILES),$(call setup_part,flow/dss_tile/setup.tcl,Placement|Clock tree|Timing repair))
+	$(call content_stamp,$(TILE)/3_place.def $(TILE)/3_place.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/clock.tcl flow/dss_tile/corners.tcl $(PNR_TOOL_FILES) $(PNR_TILE_HOOKS),$(call setup_part,flow/dss_tile/setup.tcl,Placement|Clock tree|Timing repair))
 
 $(TILE)/4_cts.odb: $(TILE)/4_cts.inputs
-	$(call pnr_run,flow/dss_tile/clock.tcl,$(TILE)/4_cts.log)
+	$(call pnr_run,flow/dss_tile/clock.tcl,$(TILE)/4_cts.log,$(TILE_HOOKS_ENV))
 
 $(TILE)/5_route.inputs: $(TILE)/4_cts.odb FORCE
-	$(call content_stamp,$(TILE)/4_cts.def $(TILE)/4_cts.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/route.tcl flow/dss_tile/corners.tcl $(PNR_TOOL_FILES),$(call setup_part,flow/dss_tile/setup.tcl,Placement|Timing repair|Routing))
+	$(call content_stamp,$(TILE)/4_cts.def $(TILE)/4_cts.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/route.tcl flow/dss_tile/corners.tcl $(PNR_TOOL_FILES) $(PNR_TILE_HOOKS),$(call setup_part,flow/dss_tile/setup.tcl,Placement|Timing repair|Routing))
 
 $(TILE)/5_route.odb: $(TILE)/5_route.inputs
-	$(call pnr_run,flow/dss_tile/route.tcl,$(TILE)/5_route.log)
+	$(call pnr_run,flow/dss_tile/route.tcl,$(TILE)/5_route.log,$(TILE_HOOKS_ENV))
 
 $(TILE)/6_final.inputs: $(TILE)/5_route.odb FORCE
-	$(call content_stamp,$(TILE)/5_route.def $(TILE)/5_route.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/final.tcl flow/dss_tile/corners.tcl $(PNR_TOOL_FILES),$(call setup_part,flow/dss_tile/setup.tcl,Timing repair|Routing))
+	$(call content_stamp,$(TILE)/5_route.def $(TILE)/5_route.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/final.tcl flow/dss_tile/corners.tcl $(PNR_TOOL_FILES) $(PNR_TILE_HOOKS),$(call setup_part,flow/dss_tile/setup.tcl,Timing repair|Routing))
 
 $(TILE)/6_final.odb: $(TILE)/6_final.inputs
-	$(call pnr_run,flow/dss_tile/final.tcl,$(TILE)/6_final.log)
+	$(call pnr_run,flow/dss_tile/final.tcl,$(TILE)/6_final.log,$(TILE_HOOKS_ENV))
 
 # The routed DEF merged with the cell layouts of both threshold voltages
 TILE_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
@@ -156,13 +159,13 @@ doc/figures/dss_tile.png: $(TILE)/6_final.odb scripts/routed_picture.tcl
 # Views for the top, from the routed tile: the timing views come from the
 # functional SDC without its driving cells, one corner a session.
 $(TILE)/abstract.inputs: $(TILE)/6_final.odb FORCE
-	$(call content_stamp,$(TILE)/6_final.def $(TILE)/6_final.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/abstract.tcl $(PNR_TOOL_FILES),$(call setup_part,flow/dss_tile/setup.tcl,))
+	$(call content_stamp,$(TILE)/6_final.def $(TILE)/6_final.v $(TILE_SDC) $(FLOW_LIB) flow/dss_tile/abstract.tcl $(PNR_TOOL_FILES) $(PNR_TILE_HOOKS),$(call setup_part,flow/dss_tile/setup.tcl,))
 
 $(TILE)/abstract.sdc: $(TILE)/abstract.inputs
 	grep -v '^set_driving_cell' constraints/dss_tile.func.sdc > $@
 
 $(TILE)/dss_tile_%.lib: $(TILE)/abstract.sdc
-	$(call pnr_run,flow/dss_tile/abstract.tcl,$(TILE)/abstract_$*.log,CORNER=$(shell echo $* | tr a-z A-Z))
+	$(call pnr_run,flow/dss_tile/abstract.tcl,$(TILE)/abstract_$*.log,CORNER=$(shell echo $* | tr a-z A-Z) $(TILE_HOOKS_ENV) PNR_TIMING_STATE=plain)
 
 $(TILE)/dss_tile.lef: $(TILE)/dss_tile_ss.lib
 
@@ -610,10 +613,10 @@ handoff:
 	test $$failed -eq 0
 
 handoff-tile:
-	$(call handoff_level,dss_tile,$(TILE_SDC),)
+	$(call handoff_level,dss_tile,$(TILE_SDC),$(TILE_HOOKS_ENV) PNR_TIMING_STATE=plain)
 
 handoff-top:
-	$(call handoff_level,dss_top,$(TOP_SDC),$(TOP_MACRO_ENV) PNR_HOOKS="$(PNR_TOP_HOOKS)")
+	$(call handoff_level,dss_top,$(TOP_SDC),$(TOP_MACRO_ENV) PNR_HOOKS="$(PNR_TOP_HOOKS)" PNR_TIMING_STATE=plain)
 
 # Committed pin order files, rewritten from the routed databases
 # pin_page: level

@@ -11,6 +11,7 @@ set view $build_dir/${design}_[string tolower $corner].lib
 
 set_thread_count $threads
 load_stage $corner $build_dir/6_final.odb
+stage_hooks
 set ::clock_tree_built 1
 read_constraints $build_dir/abstract.sdc
 set_propagated_clock [all_clocks]

@@ -9,6 +9,7 @@ source flow/dss_tile/corners.tcl
 
 set_thread_count $threads
 load_corners $repair_corners $build_dir/3_place.odb
+stage_hooks
 read_constraints $sdc_func
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -26,7 +27,9 @@ check_legal_placement
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree
 # ----------------------------------------------------------------------------
+# The budgets' reference registers are taken on the estimated wires.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -14,6 +14,7 @@ set corners {SS TT FF}
 
 set_thread_count $threads
 load_corners $corners $build_dir/6_final.odb
+stage_hooks
 
 # ----------------------------------------------------------------------------
 # Copies of the database's own views

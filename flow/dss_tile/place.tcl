@@ -9,6 +9,7 @@ source flow/dss_tile/setup.tcl
 
 set_thread_count $threads
 load_stage SS $build_dir/2_floorplan.odb
+stage_hooks
 read_constraints $sdc_func
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers

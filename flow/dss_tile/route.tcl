@@ -9,6 +9,7 @@ source flow/dss_tile/corners.tcl
 
 set_thread_count $threads
 load_corners $repair_corners $build_dir/4_cts.odb
+stage_hooks
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]

@@ -84,13 +84,14 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 set repair_corners  {SS FF}
 set setup_margin    10
-set hold_margin     10
+set hold_margin     6
 set port_buffer     BUFx2_ASAP7_75t_L
 
-# Margins are in ps. Setup is repaired at the slow corner, hold at both. The
-# global routes read hold about 5 ps better at FF than extraction does, so
-# the repair after global route aims further.
-set route_hold_margin 15
+# Margins are in ps. Setup is repaired at the slow corner, hold at both,
+# under the router's coupling model, which carries the coupling part of the
+# margin. The global routes read hold about 5 ps better at FF than extraction
+# does, so the repair after global route aims further.
+set route_hold_margin 10
 
 # ----------------------------------------------------------------------------
 # Routing

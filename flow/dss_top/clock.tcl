@@ -308,7 +308,9 @@ check_legal_placement
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree
 # ----------------------------------------------------------------------------
+# The budgets' reference registers are taken on the estimated wires.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

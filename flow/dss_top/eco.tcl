@@ -35,6 +35,14 @@ set eco_slew_aim     10
 set_thread_count $threads
 load_corners $repair_corners $build_dir/5_route.odb
 stage_hooks
+
+# The budgets' reference registers are taken on the route stage's extracted
+# wires, as in sign-off.
+if {[file exists $build_dir/5_route.spef]} {
+    foreach corner $repair_corners {
+        read_spef -corner $corner $build_dir/5_route.spef
+    }
+}
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]

@@ -10,9 +10,6 @@ source flow/dss_top/corners.tcl
 set_thread_count $threads
 load_corners $repair_corners $build_dir/5_eco.odb
 stage_hooks
-set ::clock_tree_built 1
-read_constraints $sdc_func
-set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -35,6 +32,15 @@ save_stage $build_dir/6_final
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/6_final.spef
+foreach corner $repair_corners {
+    read_spef -corner $corner $build_dir/6_final.spef
+}
+
+# The budgets' reference registers are taken on the extracted wires, as in
+# sign-off, and the SPEF is read again for the constraints' output loads.
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
 foreach corner $repair_corners {
     read_spef -corner $corner $build_dir/6_final.spef
 }

@@ -150,7 +150,7 @@ $(TOP)/abstract.sdc: $(TOP)/abstract.inputs
 	grep -v '^set_driving_cell' constraints/dss_top.func.sdc > $@
 
 $(TOP)/dss_top_%.lib: $(TOP)/abstract.sdc
-	$(call pnr_run,flow/dss_top/abstract.tcl,$(TOP)/abstract_$*.log,$(TOP_MACRO_ENV) PNR_HOOKS="$(PNR_TOP_HOOKS)" CORNER=$(shell echo $* | tr a-z A-Z))
+	$(call pnr_run,flow/dss_top/abstract.tcl,$(TOP)/abstract_$*.log,$(TOP_MACRO_ENV) PNR_HOOKS="$(PNR_TOP_HOOKS)" PNR_TIMING_STATE=plain CORNER=$(shell echo $* | tr a-z A-Z))
 
 $(TOP)/dss_top.lef: $(TOP)/dss_top_ss.lib
 

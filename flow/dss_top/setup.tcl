@@ -4,13 +4,6 @@
 
 set design     dss_top
 
-# Settings that only one router takes stand in the file that PNR_HOOKS names
-# (tools/), read once the design is loaded in each stage.
-proc stage_hooks {} {
-    if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
-        source $::env(PNR_HOOKS)
-    }
-}
 set build_dir  build/dss_top
 set sdc_func   constraints/dss_top.func.sdc
 set threads    $::env(FLOW_THREADS)
