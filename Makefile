@@ -268,12 +268,14 @@ LINT_MODELS = $(sort $(wildcard tb/models/*.v))
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-.PHONY: ci-flow ci ci-lock ci-function-tile ci-function-top ci-early-tile ci-early-top ci-floorplan-case ci-reset-check ci-reset-check-case
+.PHONY: ci-flow ci ci-lock ci-function-tile ci-function-top ci-early-tile ci-early-top ci-floorplan-case ci-reset-check ci-reset-check-case \
+        ci-net-routes-case
 
 ci-flow: place-tile equivalence-tile check-floorplan-tile
 
 # Each step passes or fails on its own, and the last line counts them.
-CI_STEPS = lock function-tile function-top flow early-tile early-top floorplan-case reset-check reset-check-case
+CI_STEPS = lock function-tile function-top flow early-tile early-top floorplan-case reset-check reset-check-case \
+           net-routes-case
 SIGNOFF  = signoff
 
 ci:
@@ -302,6 +304,8 @@ ci-early-top: synth-top
 	$(SIGNOFF) run signoff/dss_top.toml --early $(TOP)/1_synth.v -j $(THREADS) --out build/signoff/ci_top_early
 
 ci-floorplan-case: check-floorplan-case
+
+ci-net-routes-case: net-routes-case
 
 # ----------------------------------------------------------------------------
 # dss_top layout stages
@@ -487,7 +491,7 @@ xt_env_flat     = MACRO_LEFS="$(XT_SRAM_LEFS)" MACRO_LIBS_$(1)="$(FLAT_SRAM_LIBS
     XT_FLAT_DEF=$(XT_OUT)/flat.def XT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 xt_defs_dss_tile = --tile-def $(XT_TILE_DEF)
 xt_defs_dss_top  = --top-def $(TOP)/6_final.def $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef))
-xt_defs_flat     = $(xt_defs_dss_top) $(xt_defs_dss_tile)
+xt_defs_flat     = --flat-def $(XT_OUT)/flat.def $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef))
 
 # xt_session: level, corner, mode
 xt_session = $(call xt_env_$(1),$(2)) XT_LEVEL=$(1) XT_CORNER=$(2) XT_MODE=$(3) XT_OUT=$(XT_OUT) \
@@ -526,6 +530,15 @@ crosstalk-timing-case:
 	@grep -q '^FAIL crosstalk timing dss_tile FF func: negative slack in state coupled: hold' \
 	    $(XT)/case/timing/dss_tile_FF_func.log
 	@echo "crosstalk-timing-case: hold fails without the victim's repair, as it must"
+
+# The route tracer must give the hand-counted lengths of a small routed DEF
+# with patches, a virtual point and extensions, and refuse words it does not read.
+.PHONY: net-routes-case
+
+NET_ROUTES ?= scripts/net_routes.py
+
+net-routes-case:
+	python3 tests/cases/net_routes_check.py $(NET_ROUTES) $(XT)/net_routes_case
 
 # ----------------------------------------------------------------------------
 # Sign-off
