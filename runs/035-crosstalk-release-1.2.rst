@@ -149,3 +149,28 @@ The figures are on the router's extraction; the sign-off command's
 extraction was not timed with the coupling model. The nets list ranks nets
 by the change of their stage delay, which also counts the change of the
 driving cell's arc.
+
+6 Correction
+============
+
+Run 038 found two faults in this run's measurement. The route tracer read
+wire patches as routing points, so the lengths of ``nets.txt`` and of
+section 3 are up to 56 times too long, and the crosstalk check picked the
+port budgets' reference register before the SPEF was read. The coupling
+deltas of the nets come from the router and stand.
+
+* Request register outputs: 2.2 to 8.4 mm mostly on M5, with long scan
+  links, became 79 to 224 um (``request[335]``: 138.1 um, 59.8 um of it on
+  M7 over tile 0), with scan branches of 0 to 4 um. The delta lies on the
+  functional wire.
+* ``hold49067`` drives 63.0 um in the north strip, not 1.5 mm; return-bus
+  group 0's inputs run 43 to 59 um in channel 0, not 1.3 to 3.2 mm; the
+  ``cut_bits`` net to tile 2 runs 63.0 um, not 650 um. The tile's
+  ``window_cur`` nets run 25 to 32 um, not 110 to 850 um, with scan branches
+  under 4 um.
+* With the constraints read after the SPEF, the top's port inputs miss setup
+  by 212.0 ps (622 endpoints) where this run gave 195.4 ps (487), the scan
+  ports by 63.2 ps (46.6), the port outputs by 111.9 ps (125.7), and the
+  port inputs miss hold at FF by 28.8 ps (16.4). The port outputs meet hold:
+  +9.0 ps plain and +6.1 ps under the model, where this run gave -2.7 and
+  -5.7 ps. The other groups keep this run's figures.

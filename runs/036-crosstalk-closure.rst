@@ -140,3 +140,16 @@ the release's layouts, with the figures of run 035.
 
 No trial top reached a final database, so no sign-off, flat or power figure
 exists for it.
+
+6 Correction
+============
+
+The cause given in section 4 rests on run 035's net lengths, which run 038
+found up to 56 times too long. No scan link of several millimetres exists:
+the request register outputs run 79 to 224 um with scan branches under
+4 um, so a new scan order was not the remedy. The corrected paths (run 038)
+name weak cells on the north strip's wires, the fill engine's decode logic
+and the SRAM pins' raised hold times. The router's coupling model also
+leaves clock stages unchanged on every failing path, so the clock rules of
+trials B to D aimed at no part of the miss. The figures of this run's
+trials are the flow's own and stand.

@@ -102,4 +102,10 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
 037    2026-12-21  both    sign-off         +42.9 sign-off   0 sign-off         +4.0 FF    968       0      6,640.6     make signoff from a clean checkout at 0e3edc0:
                                                                                                                         9 passed, the crosstalk check failed as in
                                                                                                                         run 035; layouts equal release 1.2's
+038    2026-12-21  both    timing with      coupled SS:      coupled SS: tile   coupled    968       0      not         release 1.2 measured again: the tracer reads
+                           coupling         tile -14.0, top  -190.8, top        FF: tile                    counted     wire patches, port budgets are picked on
+                                            -212.0, flat     -61,155.2          -2.8, top                               extracted wires
+                                            -210.0                              -42.7,
+                                                                                flat
+                                                                                -41.6
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================
