@@ -491,7 +491,7 @@ xt_env_flat     = MACRO_LEFS="$(XT_SRAM_LEFS)" MACRO_LIBS_$(1)="$(FLAT_SRAM_LIBS
     XT_FLAT_DEF=$(XT_OUT)/flat.def XT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 xt_defs_dss_tile = --tile-def $(XT_TILE_DEF)
 xt_defs_dss_top  = --top-def $(TOP)/6_final.def $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef))
-xt_defs_flat     = --flat-def $(XT_OUT)/flat.def $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef))
+xt_defs_flat     = --flat-def $(XT_OUT)/flat.def $(xt_defs_dss_top)
 
 # xt_session: level, corner, mode
 xt_session = $(call xt_env_$(1),$(2)) XT_LEVEL=$(1) XT_CORNER=$(2) XT_MODE=$(3) XT_OUT=$(XT_OUT) \
