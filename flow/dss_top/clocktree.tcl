@@ -238,7 +238,9 @@ proc report_port_skew {pins aim {path ""}} {
 # sign-off's (run 030). A register further than aim from the mean moves to
 # another net of its own branch, or its leaf buffer does, or it gets a buffer
 # of its own, whichever estimate lands nearest the mean. Candidate pins have
-# at most slew_guard of slew, so that a register clock pin keeps its limit.
+# at most slew_guard of slew, so that a register clock pin keeps its limit,
+# and a net takes at most net_moves moves in one call, since the slew that
+# they add shows only on the next extraction.
 proc net_points {net slew_guard} {
     set points {}
     foreach iterm [$net getITerms] {
@@ -265,9 +267,10 @@ proc arrival_at {points x y wire_delay dbu} {
     list $best $best_distance
 }
 
-proc repair_port_skew {block pins aim reach slew_guard wire_delay buffer_cell buffer_delay} {
+proc repair_port_skew {block pins aim reach slew_guard net_moves wire_delay buffer_cell buffer_delay} {
     set dbu [$block getDbUnitsPerMicron]
     set moves {}
+    set taken [dict create]
     set points [dict create]
     set branches [dict create]
     set moved_leaves [dict create]
@@ -298,6 +301,7 @@ proc repair_port_skew {block pins aim reach slew_guard wire_delay buffer_cell bu
                 set leaf_delay [expr {$arrival - [pin_arrival $leaf_input]}]
             }
             foreach candidate $candidates {
+                if {[dict exists $taken $candidate] && [dict get $taken $candidate] >= $net_moves} continue
                 if {![dict exists $points $candidate]} {
                     dict set points $candidate [net_points $candidate $slew_guard]
                 }
@@ -331,6 +335,7 @@ proc repair_port_skew {block pins aim reach slew_guard wire_delay buffer_cell bu
                 set chosen ""
                 set chosen_cost 1e18
                 foreach candidate $candidates {
+                    if {[dict exists $taken $candidate] && [dict get $taken $candidate] >= $net_moves} continue
                     lassign [arrival_at [dict get $points $candidate] $x $y $wire_delay $dbu] estimate distance
                     set cost [expr {abs($estimate - $target) + 0.1 * $distance}]
                     if {$cost < $chosen_cost} {
@@ -347,6 +352,7 @@ proc repair_port_skew {block pins aim reach slew_guard wire_delay buffer_cell bu
 
             lassign $best kind moved target_net estimate
             set from [$moved getNet]
+            dict incr taken $target_net
             if {$kind eq "buffer"} {
                 set name [string map {. _ / _ [ _ ] _ $ _} [[$pin getInst] getName]]
                 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] skewbuf_$name]

@@ -191,7 +191,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         set moves {}
     }
     if {$skew > $port_skew_aim} {
-        set moves [repair_port_skew $block $port_pins $port_skew_aim $port_skew_reach $port_skew_slew \
+        set moves [repair_port_skew $block $port_pins $port_skew_aim $port_skew_reach $port_skew_slew $port_skew_net_moves \
             $clock_wire_delay $port_skew_buffer $port_skew_buffer_delay]
         puts "eco: round $round moved [llength $moves] port registers or their leaves"
         global_connect

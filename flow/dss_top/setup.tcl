@@ -137,12 +137,17 @@ set clock_wire_delay    0.2
 # its extraction read the spread a third wider than the flow's in run 030).
 # The repair stage moves a register or its leaf buffer to a net of its own
 # branch within port_skew_reach um whose pins have at most port_skew_slew of
-# slew; a late register with no such net gets a buffer of its own.
+# slew; a late register with no such net gets a buffer of its own. A net
+# takes at most port_skew_net_moves moves a round: in a build on the coupled
+# tile one round put 47 early registers on one leaf net, whose 65 clock pins
+# then saw 92 ps of slew at TT against sign-off's 60 ps. With 8 a round the
+# spread stayed at 46 ps after three rounds; 16 brought it to 30 ps.
 set clock_ports             {clk hclk}
 set test_control_ports      {scan_en scan_mode}
 set port_skew_aim           30
 set port_skew_reach         40
 set port_skew_slew          50
+set port_skew_net_moves     16
 set port_skew_buffer        BUFx4_ASAP7_75t_L
 set port_skew_buffer_delay  20
 set gate_passes         1
