@@ -483,6 +483,22 @@ and a move that the next extraction finds worse goes back
 (``5_eco.port_skew.rpt``). The 30 ps leave room for sign-off's extraction,
 which read the spread 1.3 to 1.4 times the flow's (runs 030 and 031).
 
+The repair stage's moves are judged on the next extraction, so the slew
+that they add to a net shows only then. In a build on the coupled tile one
+round put 47 early registers on one leaf net, whose 65 clock pins then saw
+92 ps of slew at TT against sign-off's 60 ps (run 040), so a net takes at
+most a fixed number of moves in one round.
+
+Port budgets count from the register whose clock arrival lies nearest the
+mean, which the constraints pick as they are read. Sign-off reads them after
+extraction with one corner loaded. A flow session with both corners picked
+one register for the two, 10.8 ps before the mean at FF and 15.1 ps at SS on
+release 1.2's top, and its repair targets on port paths were off by that
+much (run 038). In sessions with several corners the flow therefore counts
+setup budgets from the slow corner's own register and hold budgets from the
+fast corner's, and the clock stage, the repair stage and the final reports
+read the constraints after the parasitics that they time.
+
 The wires from the ports to their kept buffers are routed first and held
 near their straight length. Left to the router, the first return-bus
 group's inputs, whose pins stand in the 11.9 um channel at the west edge,

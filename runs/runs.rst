@@ -108,4 +108,12 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
                                             -210.0                              -42.7,
                                                                                 flat
                                                                                 -41.6
+039    2026-12-21  top     clock stage;     coupled: -65.0   not read           coupled    5,792     not    not         second coupled attempt, trials E-H: hold cells
+                           global route     to -76.6 clock                      FF: -49.7  (F);      run    counted     fill the north strip, fill decode and line bus
+                                            stage; -234.8                       to 0.0     5,868                        miss; not adopted
+                                            global route                        clock      (H)
+                                                                                stage;
+                                                                                -70.3
+                                                                                global
+                                                                                route
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================
