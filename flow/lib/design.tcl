@@ -83,7 +83,8 @@ proc read_constraints {sdc} {
 # corner's own mean. With the slow and fast corners loaded the two picks
 # lay 23 ps apart at the fast corner on the top. Setup budgets (-max) are
 # therefore counted from the slow corner's register and hold budgets (-min)
-# from the fast corner's, as sign-off counts them.
+# from the fast corner's, as sign-off counts them. Constraints that name
+# their reference registers, as the timer writes them, stay as written.
 set budget_corners {max SS min FF}
 
 proc nearest_register {clock corner} {
@@ -108,7 +109,7 @@ proc nearest_register {clock corner} {
 
 proc budget_delay {command args} {
     set at [lsearch -exact $args -reference_pin]
-    if {$at < 0} {
+    if {$at < 0 || ![llength [info commands ::clock_arrival::sinks]]} {
         return [budget_$command {*}$args]
     }
     set clock [lindex $args [lsearch -exact $args -clock]+1]
