@@ -19,16 +19,8 @@ import os
 import re
 import sys
 
-ORIENTS = {
-    "N": (1, 0, 0, 1),
-    "S": (-1, 0, 0, -1),
-    "W": (0, -1, 1, 0),
-    "E": (0, 1, -1, 0),
-    "FN": (-1, 0, 0, 1),
-    "FS": (1, 0, 0, -1),
-    "FW": (0, 1, 1, 0),
-    "FE": (0, -1, -1, 0),
-}
+# Placement orientations as in the flat layout script
+from flat_def import ORIENTS
 
 # Net options and the number of words after each (None: name-value pairs)
 NET_OPTIONS = {"USE": 1, "SOURCE": 1, "WEIGHT": 1, "NONDEFAULTRULE": 1, "ESTCAP": 1, "PATTERN": 1,
