@@ -14,11 +14,12 @@ edge in exactly two cycles. Its function and ports are specified in the
 interface specification. This document gives what the chip needs to place and
 time the block.
 
-The figures below come from the final layouts of both levels: the top of
-run 032 and the tile of run 014 (run table, ``runs/runs.rst``). The full
-sign-off of both levels ran from a clean checkout in run 032 and again in
-run 034, which rebuilt the same layouts and gave the same figures, and the
-figures that only it gives name run 032.
+The figures below come from the layouts of release 1.3, which run 040
+built and signed off from a clean checkout (run table, ``runs/runs.rst``).
+In this release the tile is laid out under the router's coupling model, and
+the top is laid out on that tile with its port budgets set per corner and
+with a limit on the port-register moves that one clock net takes in the
+repair stage (sections 2.2 and 3.2).
 
 2 Hand-off views
 ================
@@ -76,10 +77,12 @@ again with the same rules and also uses one file for all three corners.
 The constraint files of the levels find the mean clock arrival at the port
 registers with a procedure of the sign-off installation. The SDC of each mode
 is therefore written by the timer from a session that has read them on the
-routed database at all three corners, so it needs nothing else. Its port
-budgets refer to a register clock pin near that mean (``-reference_pin``). It
-keeps the driving cell ``BUFx2_ASAP7_75t_L`` on every input and 5 fF on every
-output. Times are in ps and capacitances in fF.
+routed database at all three corners, so it needs nothing else. Its setup
+budgets refer to the register clock pin nearest the mean at SS and its hold
+budgets to the one nearest the mean at FF (``-reference_pin``), as the
+sign-off picks them one corner a session. It keeps the driving cell
+``BUFx2_ASAP7_75t_L`` on every input and 5 fF on every output. Times are in
+ps and capacitances in fF.
 
 2.3 Checks
 ----------
@@ -120,7 +123,7 @@ sign-off run        ``SIGNOFF_RUN``, the sign-off report or ``runs/signoff.csv``
 
 The sign-off command writes no run number into its report or into
 ``runs/signoff.csv``, so the run is named on the command line from the run
-table (``make handoff SIGNOFF_RUN=034``). Without ``SIGNOFF_RUN``
+table (``make handoff SIGNOFF_RUN=040``). Without ``SIGNOFF_RUN``
 the manifest says "sign-off run: not found" and ``make handoff`` fails on that
 check. Each check has been seen to fail on a changed copy of its input.
 
@@ -132,6 +135,12 @@ The committed pin order files ``doc/pins/dss_tile.pins`` and
 pins``. Their first line names the script and the target. After a new layout,
 ``make pins`` refreshes both. Supply pins appear with their first shape only,
 and their full shapes are in the LEF.
+
+The top's pins of release 1.3 keep the edges and bands of release 1.2, but
+most of them moved along their edge (by 1.8 um at the median and 74.4 um at
+most, on the AHB write data) because the top was synthesized against the
+views of the new tile. A few pins of the south edge also changed layer
+(section 4).
 
 3 Clocks
 ========
@@ -161,22 +170,22 @@ The Liberty views carry the block's own clock insertion as
 chip's clock tree balances the block's clock pins with them. The values below
 are read from the views at a rising clock with 20 ps at the pin, beside the
 mean arrival at the port registers that the sign-off measured with the port
-driven by ``BUFx2_ASAP7_75t_L`` (for the top in run 032). The port
+driven by ``BUFx2_ASAP7_75t_L`` (run 040). The port
 budgets of section 4 count from that mean.
 
 ========  =====  ======  ==============  ===============  ===
 Level     Clock  Corner  Liberty min     Mean at port     Run
                          and max, ps     registers, ps
 ========  =====  ======  ==============  ===============  ===
-dss_top   clk    SS      277.5, 378.3    365.6            032
-dss_top   clk    TT      211.6, 290.2    278.5            032
-dss_top   clk    FF      173.9, 243.0    229.7            032
-dss_top   hclk   SS      56.8, 61.4      67.5             032
-dss_top   hclk   TT      43.1, 46.5      49.6             032
-dss_top   hclk   FF      34.8, 37.6      39.2             032
-dss_tile  clk    SS      122.9, 141.0    154.4            014
-dss_tile  clk    TT      93.0, 105.7     112.8            014
-dss_tile  clk    FF      75.6, 85.8      89.5             014
+dss_top   clk    SS      367.7, 478.9    439.3            040
+dss_top   clk    TT      276.9, 358.5    333.8            040
+dss_top   clk    FF      224.7, 289.7    274.7            040
+dss_top   hclk   SS      52.6, 58.8      65.3             040
+dss_top   hclk   TT      40.3, 45.2      48.2             040
+dss_top   hclk   FF      32.8, 37.1      38.3             040
+dss_tile  clk    SS      111.3, 138.8    148.1            040
+dss_tile  clk    TT      82.2, 104.4     107.9            040
+dss_tile  clk    FF      65.0, 86.1      85.8             040
 ========  =====  ======  ==============  ===============  ===
 
 The top's ``clk`` tree is built from the clock pin with the SRAM clock pins
@@ -186,33 +195,36 @@ back on the net the tree gave it if its registers land more than 20 ps from
 that aim. Each SRAM clock pin gets a ``BUFx4_ASAP7_75t_L`` fed from the net
 aimed to clock it 60 ps ahead of the registers (plan, section 8.6). The clock
 stage reports the arrival of each group at SS in ``4_cts.latency.rpt``, on
-its estimated parasitics. The figures of run 032, whose clock stage equals
-run 030's, are listed below.
+its estimated parasitics. The figures of run 040 are listed below.
 
 =====================  =====  ==========================
 Group                  Pins   Arrival at SS, mean (min
                               to max), ps
 =====================  =====  ==========================
-ungated registers      3,344  392.5 (375.9 to 418.0)
-gated registers        4,776  377.6 (349.1 to 407.4)
-clock gates            27     284.5 (166.5 to 356.6)
-tile clock pins        8      251.0 (242.6 to 264.9)
-SRAM clock pins        13     379.3 (326.2 to 403.5)
-``hclk`` registers     139    75.3 (74.9 to 75.8)
+ungated registers      3,344  446.7 (439.1 to 456.9)
+gated registers        4,776  442.2 (413.5 to 466.8)
+clock gates            27     350.1 (214.3 to 417.8)
+tile clock pins        8      297.3 (291.7 to 302.1)
+SRAM clock pins        13     435.6 (391.0 to 477.1)
+``hclk`` registers     139    72.9 (72.5 to 73.8)
 =====================  =====  ==========================
 
 After the route, the repair stage moves any port register that lies more
 than 30 ps from the port registers' mean on the flow's extraction, or its
-leaf buffer, to a nearer net of its own branch (plan, section 8.6). On the
-extracted routes at SS the ``clk`` tree reaches the tiles' clock pins from
-186.0 ps and the registers by up to 391.7 ps (clock report of the SS view,
-run 032). At sign-off the port registers of ``clk`` lay within 33.6 ps of
-their mean at SS, 32.5 ps at TT and 31.8 ps at FF, against a limit of
-47.15 ps, and the largest clock slew at a register was 46.3 ps (run 032).
-The top's SS view gives ``clk`` a minimum period of 901.4 ps. It was timed on
-the flow's extraction, on which the worst setup slack at SS is +41.6 ps,
-while the sign-off's own extraction gives +42.9 ps, from a tile's
-``first_delta`` output to a row-base register (run 032).
+leaf buffer, to a nearer net of its own branch (plan, section 8.6). One clock
+net takes at most 16 such moves in a round, because the slew that they add
+shows only on the next extraction. In run 040 three rounds brought the port
+registers of ``clk`` from 34.5 ps to 29.9 ps of their mean on the flow's
+extraction (``5_eco.port_skew.rpt``). On the extracted routes at SS the
+``clk`` tree reaches the tiles' clock pins from 251.6 ps and its last pin, an
+SRAM clock pin, at 496.8 ps (clock report of the SS view, run 040). At
+sign-off the port registers of ``clk`` lay within 29.7 ps of their mean at
+SS, 21.9 ps at TT and 18.2 ps at FF, against a limit of 47.15 ps, and the
+largest clock slew at a register was 45.2 ps (run 040). The top's SS view
+gives ``clk`` a minimum period of 892.9 ps. It was timed on the flow's
+extraction, on which the worst setup slack at SS is +50.1 ps, while the
+sign-off's own extraction gives +55.5 ps, from a tile's ``first_delta``
+output to a row-base register (run 040).
 
 3.3 Scan shift clock
 --------------------
@@ -220,8 +232,8 @@ while the sign-off's own extraction gives +42.9 ps, from a tile's
 In scan shift both ``clk`` and ``hclk`` run at 10 ns (100 MHz) with
 ``scan_en`` and ``scan_mode`` at 1 and ``rst_n`` held high. The ``shift``
 constraints give every port half the period outside the block. The worst
-shift slacks at sign-off were +635.3 ps for setup at SS and +4.0 ps for hold at
-FF (run 032).
+shift slacks at sign-off were +581.3 ps for setup at SS and +0.44 ps for hold
+at FF (run 040).
 
 4 Ports and budgets
 ===================
@@ -231,7 +243,7 @@ clock arrival at the block's port registers (section 3.2). A neighbour whose
 registers are clocked at that mean has the budget for its clock-to-output time
 and its wire. The ready of an interface carries the budget of its data. Every
 minimum delay is 0. Edges, layers and pin counts are those of the top of run
-032 (``doc/pins/dss_top.pins``).
+040 (``doc/pins/dss_top.pins``).
 
 =================================  =====  ======  ====  =====  ========  ========
 Ports                              Edge   Layers  Pins  Clock  Input     Output
@@ -248,12 +260,12 @@ Ports                              Edge   Layers  Pins  Clock  Input     Output
 ``scan_out[7:0]``
 ``scan_in[15:8]``,                 east   M4, M6  16    clk    471.5 ps  471.5 ps
 ``scan_out[15:8]``
-``scan_en``, ``scan_mode``         south  M7      2     clk    471.5 ps
+``scan_en``, ``scan_mode``         south  M5      2     clk    471.5 ps
 ``ahb_``                           south  M5, M7  93    hclk   1.25 ns   1.25 ns
 ``hresetn``                        south  M5      1     hclk   1.25 ns
-``scan_in[16]``, ``scan_out[16]``  south  M5      2     hclk   1.25 ns   1.25 ns
+``scan_in[16]``, ``scan_out[16]``  south  M5, M7  2     hclk   1.25 ns   1.25 ns
 ``rst_n``                          south  M5      1     clk
-``clk``, ``hclk``                  south  M5      2
+``clk``, ``hclk``                  south  M5, M7  2
 =================================  =====  ======  ====  =====  ========  ========
 
 ``rst_n`` is asynchronous. It is bounded by a maximum delay of 943 ps from the
@@ -264,27 +276,24 @@ drives every input with ``BUFx2_ASAP7_75t_L`` and loads every output with
 5 fF.
 
 The slack that the top leaves at its ports is listed below for the
-functional mode (run 035, router's extraction, one corner a session). The
+functional mode (run 040, router's extraction, one corner a session). The
 plain column is timed as the sign-off times. The coupled column adds the
-router's coupling model (plan, section 17), under which the port paths do
-not meet their budgets, so a chip that times the block with coupling has no
-margin at these ports.
+router's coupling model (plan, section 17). Under it every port path misses
+its setup budget and the inputs miss their hold budget, so a chip that times
+the block with coupling has no margin at these ports.
 
 =====================  ==============  ==============  ==============  ==============
 Ports                  Setup SS plain  Setup SS        Hold FF plain   Hold FF
                                        coupled                         coupled
 =====================  ==============  ==============  ==============  ==============
-inputs                 +61.0 ps        -195.4 ps       +6.3 ps         -16.4 ps
-outputs                +79.2 ps        -125.7 ps       -2.7 ps         -5.7 ps
+inputs                 +59.5 ps        -143.4 ps       +2.3 ps         -27.4 ps
+outputs                +81.7 ps        -70.7 ps        +21.8 ps        +18.4 ps
 =====================  ==============  ==============  ==============  ==============
-
-The plain hold of -2.7 ps is on the ``res_data`` outputs with the fast corner
-alone loaded; the sign-off's own extraction reads +4.0 ps there.
 
 On the north edge the request lanes lie over the column of their tile, the
 request's shared fields and handshake over the west column, ``fill_desc`` and
 the fill handshake over the east column, and the header pins over the spine
-(x 71.5 to 83.9 um). On the south edge ``res_data`` of lanes 0 to 3 lies under
+(x 71.4 to 84.4 um). On the south edge ``res_data`` of lanes 0 to 3 lies under
 the west column and of lanes 4 to 7 under the east column, with the rest under
 the spine. The ``clk`` scan pins lie on the west and east edges (section 6).
 The positions of every pin are in ``doc/pins/dss_top.pins``.
@@ -354,7 +363,7 @@ resets ends.
 
 The block's chains are listed below. Each ``clk`` chain takes the top flops
 that placement stitched into it (507, or 508 for chains 11 and 15, in run
-032) and two chains of its tile.
+040) and two chains of its tile.
 
 ===========  ======  =================  ===========  ======================================
 Chain        Clock   Ports              Flops        Path
@@ -368,7 +377,7 @@ Chain        Clock   Ports              Flops        Path
 
 Chains 11, 15 and 16 deliver their data inverted at ``scan_out``. Each tile
 has four chains of 582 or 583 flops. The synchronizer stages are on no chain.
-The scan shift check of run 032 shifted every chain through the
+The scan shift check of run 040 shifted every chain through the
 routed netlists (all 17 chains of the top shifted without a wrong bit).
 
 The pins of ``clk`` chain k stand on the west edge for k below 8 and on the
@@ -376,20 +385,20 @@ east edge for k from 8, on M4 and M6, in the band just above the tile row that
 the chain runs through. For row 0 this is the north strip, and for rows 1 to 3
 it is the channel above the row, which the chain shares with return-bus group
 0, 1 or 2 (section 7). ``scan_in[16]``, ``scan_out[16]``, ``scan_en`` and
-``scan_mode`` stay on the south edge. The pin bands of run 032 are listed
+``scan_mode`` stay on the south edge. The pin bands of run 040 are listed
 below.
 
 ======  =====  ====  =====  ==================
 Chains  Tile   Row   Edge   Pin span, y um
 ======  =====  ====  =====  ==================
 0, 1    0      0     west   274.96 to 275.05
-2, 3    1      1     west   211.84 to 211.92
-4, 5    2      2     west   144.44 to 144.53
-6, 7    3      3     west   78.06 to 78.16
+2, 3    1      1     west   212.32 to 212.41
+4, 5    2      2     west   143.25 to 143.34
+6, 7    3      3     west   77.92 to 78.01
 8, 9    4      0     east   274.96 to 275.02
-10, 11  5      1     east   209.10 to 209.23
-12, 13  6      2     east   144.34 to 144.40
-14, 15  7      3     east   77.90 to 77.97
+10, 11  5      1     east   209.15 to 209.23
+12, 13  6      2     east   143.24 to 143.31
+14, 15  7      3     east   77.71 to 77.78
 ======  =====  ====  =====  ==================
 
 The test controller holds ``scan_mode`` at 1 throughout test, which takes the
@@ -407,22 +416,22 @@ The return bus enters on the west edge and leaves on the east edge in four
 groups of 128 bits, group g holding bits 128g+127:128g. The groups run through
 the channels below tile rows 0 to 2 and through the south strip, and each
 group's pins lie within its corridor on both edges, as listed below for the
-top of run 032. The wires from these pins to their port buffers are held
+top of run 040. The wires from these pins to their port buffers are held
 near their straight length (plan, section 8.6).
 
 =======  =================  ==============================
 Group    Bits               Pin span on both edges, y um
 =======  =================  ==============================
 0        127:0              209.1 to 219.9
-1        255:128            143.2 to 154.0
+1        255:128            144.5 to 152.7
 2        383:256            77.4 to 88.1
-3        511:384            1.7 to 12.0
+3        511:384            1.4 to 11.6
 =======  =================  ==============================
 
-``rb_in_valid`` (y 13.5 um) and ``rb_out_valid`` (y 12.2 um) lie with group 3.
+``rb_in_valid`` (y 14.3 um) and ``rb_out_valid`` (y 11.6 um) lie with group 3.
 The chip's wiring to the texture filter fans the bus out to these four bands
-on each side. The scan pins of the ``clk`` chains of tile rows 1 to 3 share
-the bands of groups 0 to 2 (section 6).
+on each side. The scan pins of the ``clk`` chains of tile rows 1 to 3 lie in
+the channels of groups 0 to 2 (section 6).
 
 ``rb_out_valid`` and ``rb_out_data`` in cycle k+2 follow ``rb_in_valid`` and
 ``rb_in_data`` of cycle k, always. The bus has no ready and belongs to no
@@ -431,7 +440,7 @@ Once ``rb_in_valid`` is driven to a defined value, ``rb_out_valid`` is defined
 two cycles later, also after power-up. The bus flops are on the scan chains,
 so in scan shift the bus carries scan data. Both sides have a budget of 472 ps
 (section 4), and the crossing measured 2 cycles in the
-workload run of the top's sign-off (run 032).
+workload run of the top's sign-off (run 040).
 
 8 Outline, layers and power
 ===========================
@@ -444,7 +453,7 @@ fixed at RTL freeze. The locked limits ask for a die of at most 52,000 um2,
 but none of the five arrangements laid out within them could be routed
 (runs 023 and 033), so the top stays in this outline and the area goal is
 open (plan, sections 10.6 and 10.7). The placed cells and taps fill 20.0% of the area left by tiles,
-macros and halos (floorplan check on the placed top of run 032). The block
+macros and halos (floorplan check on the placed top of run 040). The block
 routes signals on M1 to M7, and M8 and M9 carry its power grid only. The LEF
 covers M1 to M8 with one obstruction over the whole outline and M9 beside its
 supply straps, so the chip routes nothing across the block. The tile is 64.800 x 54.000 um and routes on
@@ -480,8 +489,8 @@ bumps is outside it. The measured drops are listed below.
 =========  ========  ==============================  ==========  =====
 Level      Limit     VDD                             VSS         Run
 =========  ========  ==============================  ==========  =====
-dss_tile   0.6%      0.134% (0.94 mV)                0.131%      014
-dss_top    2.4%      1.43% (10 mV)                   1.44%       032
+dss_tile   0.6%      0.237% (1.66 mV)                0.236%      040
+dss_top    2.4%      1.43% (10 mV)                   1.44%       040
 =========  ========  ==============================  ==========  =====
 
 Both are static, with ideal supplies at the tile's M6 supply pins and at the
@@ -491,14 +500,14 @@ is an estimate.
 8.4 Power
 ---------
 
-The block draws 114.5 mW at TT in the sign-off of run 032, of which
-1.8 mW is leakage, 5.0 mW is in the top's clock network and
+The block draws 114.3 mW at TT in the sign-off of run 040, of which
+1.8 mW is leakage, 4.9 mW is in the top's clock network and
 91.0 mW is in the tiles and SRAM macros. The activity comes from
 the testbench's workload run (sustained fills, then sampling at 8 samples per
 clock) with ``clk`` at 943 ps and ``hclk`` at 2.5 ns, over a window of
 3389.6 ns. It is a zero-delay simulation, so glitch power is left out.
-Each tile counts with the 1.58 mW of its own sign-off on the tile's workload
-run (run 032), and each SRAM macro with what its Liberty view and the 3 mW of the
+Each tile counts with the 1.60 mW of its own sign-off on the tile's workload
+run (run 040), and each SRAM macro with what its Liberty view and the 3 mW of the
 sign-off configuration state, so the figure is an estimate.
 
 9 Expectations of the neighbours
@@ -526,7 +535,7 @@ The block relies on its neighbours for the following:
 10 Open items
 =============
 
-The sign-off of the top in run 032 gave ``SIGNOFF OPEN dss_top``, open on
+The sign-off of the top in run 040 gave ``SIGNOFF OPEN dss_top``, open on
 its die-area goal alone, and the tile's gave ``SIGNOFF PASS``. Only PASS is
 signed off. The items below are open for integration:
 
@@ -534,20 +543,25 @@ signed off. The items below are open for integration:
   most 52,000 um2 is open, and the top stays in 204.714 x 327.510 um with its
   cells at 20.0% of the area left by tiles, macros and halos, against a
   target of 46% (section 8.1).
-* The top carries 7,374 hold cells (run 032), which the specification
-  accounts for in its section 8.6. The worst hold slack at FF is +4.0 ps at
-  sign-off and +0.83 ps in flat timing across both routed levels, on the
-  ``res_data`` outputs against their zero minimum output delay.
+* The top carries 5,615 hold cells (run 040, against 7,374 in release 1.2),
+  which the specification accounts for in its section 8.6. The worst hold
+  slack at FF is +0.44 ps at sign-off, on the ``fill_data`` inputs against
+  their zero minimum input delay. In flat timing across both routed levels
+  these inputs and ``req_data`` miss hold at FF by up to 4.72 ps (51.1 ps
+  summed over the failing endpoints), so the flat timing check of run 040
+  fails.
 * The SRAM macros have typical-only timing views and no layout. Every timing,
   power and drop figure that involves them is an estimate, and the chip must
   merge a layout for them.
 * The bump pitch of 50 um is an assumption until the chip's bump map is known.
-* Crosstalk. The router's cures are off at the top (run 028). Under the
-  router's coupling model the top misses setup by 195.4 ps at SS and hold by
-  42.7 ps at FF, and the flat hierarchy by 193.6 and 42.5 ps (run 035, plan
-  section 17). The tile closes under the model with the flow of run 036,
-  the top does not, and the release keeps the layouts that the sign-off
-  judged. No figure of sections 3 and 4 includes coupling.
+* Crosstalk. The router's cures are off at the top (run 028). The tile is
+  laid out under the router's coupling model and meets it, with +37.5 ps of
+  setup at SS and +8.4 ps of hold at FF. Under the model the top misses
+  setup by 172.8 ps at SS and hold by 30.2 ps at FF, and the flat hierarchy
+  by 199.4 and 32.5 ps (run 040, plan section 17). The top did not close
+  under the model with its own flow (run 039), and the release keeps the top
+  that the sign-off judged. Apart from the coupled columns of section 4, no
+  figure of sections 3 and 4 includes coupling.
 * ASAP7 has no LVS deck. The sign-off traced the GDS's metal and vias to the
   cells' pins, and extracted no devices.
 * Capture in test, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a

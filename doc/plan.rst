@@ -409,10 +409,11 @@ from the second one.
 
 The ``clk`` tree is built by the router's tree builder from the clock pin on
 the south edge, with a skew limit of 30 ps, and balances the top's registers
-against the tiles' internal latency (118 to 145 ps at SS, from the tile's
-timing view). The SRAM clock pins are taken off the tree while it is built.
-After the tree is built, two groups are moved to tree nets chosen by their
-arrival at the slow corner, one net for each pin from the nets within 60 um:
+against the tiles' internal latency (111 to 139 ps at SS in release 1.3, from
+the tile's timing view). The SRAM clock pins are taken off the tree while it
+is built. After the tree is built, two groups are moved to tree nets chosen
+by their arrival at the slow corner, one net for each pin from the nets
+within 60 um:
 
 * Each clock gate is hung on the net that brings its registers 15 ps ahead of
   the mean arrival of the ungated registers. The request, line-bus and
@@ -440,20 +441,21 @@ from their aim is put back on the net the tree gave it, because the port
 registers must stay within 47 ps of their mean (run 027).
 
 The clock stage reports the latency of each group (``4_cts.latency.rpt``).
-The figures below are the mean (minimum to maximum) at SS of the closing
-run (run 032, whose clock stage equals run 030's byte for byte). The tile
-registers follow their clock pins by the tile's 118 to 145 ps, so they land
-at about 369 to 396 ps on average.
+The figures below are the mean (minimum to maximum) at SS of release 1.3
+(run 040). The tile registers follow their clock pins by the tile's 111 to
+139 ps, so they land at about 408 to 436 ps on average. The tree of release
+1.3 is one level deeper than release 1.2's (14 against 13) and reaches the
+registers about 55 ps later, which run 040 did not analyse further.
 
 ======================================  ==========================
 Group                                   Arrival at SS (ps)
 ======================================  ==========================
-ungated ``clk`` registers               392.5 (375.9 to 418.0)
-gated registers                         377.6 (349.1 to 407.4)
-clock gates                             284.5 (166.5 to 356.6)
-tile clock pins                         251.0 (242.6 to 264.9)
-SRAM clock pins                         379.3 (326.2 to 403.5)
-``hclk`` registers                      75.3 (74.9 to 75.8)
+ungated ``clk`` registers               446.7 (439.1 to 456.9)
+gated registers                         442.2 (413.5 to 466.8)
+clock gates                             350.1 (214.3 to 417.8)
+tile clock pins                         297.3 (291.7 to 302.1)
+SRAM clock pins                         435.6 (391.0 to 477.1)
+``hclk`` registers                      72.9 (72.5 to 73.8)
 ======================================  ==========================
 
 The hold cells that remain sit on port paths, bank inputs and scan links,
@@ -462,7 +464,10 @@ clock stage and 3,842 at the route stage); run 030 inserted 5,996 (3,383,
 2,609 and 4 at the repair stage), 28% fewer, against an aim of a quarter of
 run 021's count. Run 032 inserted 7,374 (3,383, 3,985 and 6), 11% fewer than
 run 021: its port wires are held straight (below), and the input paths that
-their detours had slowed take that delay from cells. Port paths keep most of them: the input budgets count from
+their detours had slowed take that delay from cells. Release 1.3 inserted
+5,615 (3,180, 2,299 and 136, run 040), since its input hold budgets count
+from the fast corner's own reference register, where the two-corner
+sessions of release 1.2 had counted them from one 10.8 ps earlier. Port paths keep most of them: the input budgets count from
 the mean register arrival, and the 5% late derate of a capture clock about
 390 ps into the tree takes about 20 ps beyond the 8 ps uncertainty, which no
 placement of a gate inside the tree gives back. The trials that removed more
@@ -1300,13 +1305,13 @@ that names two lines takes two cycles.
    quads name two different lines reads twice, and in a stream of them
    every request after the first takes 10 cycles (section 4). The bound of 9
    holds for requests without contention only.
-8. Hold cells at the top. Port paths keep most of the 7,374 hold cells of
-   run 032 (section 8.6).
+8. Hold cells at the top. Port paths keep most of the 5,615 hold cells of
+   release 1.3 (section 8.6).
 9. Crosstalk. The router's crosstalk cures are off at the top, and no
    sign-off figure models coupling. With them on, the top took 28% more
    cells and its repair did not close (run 028). Under the router's
-   coupling model the top misses setup by 195.4 ps and hold by 42.7 ps
-   (section 17).
+   coupling model the tile meets timing, but the top misses setup by
+   172.8 ps and hold by 30.2 ps (section 17).
 
 15 Measured results
 ===================
@@ -1346,18 +1351,18 @@ Figure                                Value                            Source
 tile cells at synthesis               9,294, 2,330 of them flops       run 014
 tile cell area after the scan swap    1,614.3 um2                      run 014
 tile outline                          64.800 x 54.000 um               run 014
-tile setup and hold at sign-off       +41.4 ps SS, +8.4 ps FF          runs 014
-                                                                       and 032
-top cells of its own at synthesis     25,518, 8,259 of them registers  run 032
-total cells before placement          99,748 by the sign-off's count   run 032
-top outline                           204.714 x 327.510 um, 1.600:1    run 032
-top utilization, placed               20.0%, target 46%                run 032
-top setup and hold at sign-off        +42.9 ps SS, +4.0 ps FF          run 032
-flat timing, both levels routed       setup +38.33 ps SS, hold         run 032
-                                      +0.83 ps FF
-top static drop                       1.44% (estimate)                 run 032
-top router violations                 0                                run 032
-top scan chains                       16 ``clk`` chains of 1,672 or    run 032
+tile setup and hold at sign-off       +77.8 ps SS, +9.9 ps FF          run 040
+tile under the coupling model         +37.5 ps SS, +8.4 ps FF          run 040
+top cells of its own at synthesis     25,491, 8,259 of them registers  run 040
+total cells before placement          99,721 by the sign-off's count   run 040
+top outline                           204.714 x 327.510 um, 1.600:1    run 040
+top utilization, placed               20.0%, target 46%                run 040
+top setup and hold at sign-off        +55.5 ps SS, +0.4 ps FF          run 040
+flat timing, both levels routed       setup +55.02 ps SS, hold         run 040
+                                      -4.72 ps FF (open)
+top static drop                       1.44% (estimate)                 run 040
+top router violations                 0                                run 040
+top scan chains                       16 ``clk`` chains of 1,672 or    run 040
                                       1,673 flops, one ``hclk`` chain
                                       of 133
 ====================================  ===============================  ==========
@@ -1425,57 +1430,90 @@ and the top's utilization target stays open (section 14).
 17.1 Method
 -----------
 
-Neither the sign-off command nor the flow of release 1.2 models coupling.
-Timing with coupling is taken with the router's coupling model: late edges
-are put off and early ones hastened by each net's share of coupled wire,
-read from the routed wires of the database, and by the timing windows of
-its neighbours, at the model's default factor and with no other term of the
-router's sign-off aim. Each level is timed on its routed database and the
-router's extraction, and the flat hierarchy on one flat copy of both routed
-layouts, so that its extraction also sees the top's wires over the tiles'
-wires. Every corner and mode is timed in a session of its own, once as the
-sign-off times (plain) and once with the model (coupled), with the port
-budgets of the plain state. ``make signoff`` runs this check
-(``crosstalk-timing``) beside the sign-off command; it fails on negative
-setup or hold slack in the coupled state, and its failing case removes the
-hold buffers of one victim path from the routed tile.
+The sign-off command models no coupling. Timing with coupling is taken with
+the router's coupling model: late edges are put off and early ones hastened
+by each net's share of coupled wire, read from the routed wires of the
+database, and by the timing windows of its neighbours, at the model's
+default factor and with no other term of the router's sign-off aim. Each
+level is timed on its routed database and the router's extraction, and the
+flat hierarchy on one flat copy of both routed layouts, so that its
+extraction also sees the top's wires over the tiles' wires. Every corner and
+mode is timed in a session of its own, once as the sign-off times (plain)
+and once with the model (coupled). The constraints are read after the
+parasitics, so that the port budgets count from the register that sign-off
+picks (section 8.6). ``make signoff`` runs this check (``crosstalk-timing``)
+beside the sign-off command; it fails on negative setup or hold slack in the
+coupled state, and its failing case removes the hold buffers of one victim
+path from the routed tile. For each failing group it reports the worst path
+stage by stage in both states, and the 20 nets of largest delta with their
+routes, driver, fan-out and the floorplan structures they cross.
 
-17.2 Figures of release 1.2
----------------------------
+17.2 Release 1.2
+----------------
 
-The worst slack of release 1.2 in the functional mode is listed below (run
-035), in ps, with the failing endpoints in the coupled state.
+The worst slack of release 1.2 is listed below (run 038), in ps, over every
+mode, with the failing endpoints of the functional mode in the coupled
+state.
 
 ========  ===============  ===============  ===============  ===============
 Level     Setup SS plain   Setup SS         Hold FF plain    Hold FF
                            coupled                           coupled
 ========  ===============  ===============  ===============  ===============
-tile      +36.2            -14.8 (32)       +9.0             -3.5 (4)
-top       +41.6            -195.4 (1,013)   -2.7 (11)        -42.7 (348)
-flat      +40.0            -193.6 (2,598)   +4.7             -42.5 (425)
+tile      +38.2            -14.0 (27)       +9.8             -2.8 (2)
+top       +41.6            -212.0 (1,118)   +5.1             -42.7 (262)
+flat      +37.0            -210.0 (2,957)   +3.5             -41.6 (490)
 ========  ===============  ===============  ===============  ===============
 
-At the top the misses lie on the port paths, whose budgets count from a
-register's clock pin and which carry most of the hold cells on long wires,
-on register outputs whose scan links run several millimetres, on the
-broadcasts to the tiles and the return bus, and at the banks' inputs, whose
-hold requirement the model raises. Setup at TT is met by 1.1 ps at the top.
+On every failing path of the top the clock stages keep their delay under the
+model, so the change lies on data, and at FF also in the hold times of the
+SRAM pins and registers, which the model raises by 16 to 25 ps. The deltas
+sit on weak cells that drive the north strip's wires (delay cells of the
+hold repair on the fill inputs, request and cut registers driving their
+broadcasts, the return-bus output buffers in channel 0) and on the fill
+engine's decode logic. No net of the lists is longer than 224 um and no scan
+branch longer than 4 um at the top.
 
 17.3 Closure
 ------------
 
-With the model on in every layout stage, the tile meets setup by 33.2 ps at
-SS and hold by 5.8 ps at FF under the model, for 317 more cells (run 036).
-The top did not close in four trials: the coupled repairs added 4,600 to
-5,800 hold cells at the clock stage and left setup 92 ps short or worse, and
-clock rules on every clock net were mostly tapered near pins or congested
-the strips. The release therefore keeps the layouts of release 1.2, and
-``crosstalk-timing`` is an open item of the sign-off run. Closing the top
-needs shorter wires on the classes above: a scan order that keeps links
-local, a repeater pitch on the broadcasts and the return bus, and port
-paths that need fewer hold cells.
+The tile is laid out with the model on from placement on, with hold margins
+of 6 and 10 ps at the clock and route stages, and meets it at every corner
+(runs 036 and 040). The top was laid out with the model on in every stage in
+eight trials (runs 036 and 039). The best reached -76.4 ps of setup and
+-6.0 ps of hold at FF at the clock stage and -234.8 and -70.3 ps on global
+routes. Under the model the top's hold repair needs 5,900 to 7,800 cells at
+the clock stage, against 3,180 in the plain flow, which crowd the north
+strip round the fill-input registers and the fill engine, and the coupled
+repairs double the global-route overflow. Closing the top needs room in the
+north strip, repeaters on the line bus along the spine and clock arrivals
+skewed for the row-base prefix paths, which is a change of floorplan and
+clock plan. Release 1.3 therefore takes the coupled tile with the top laid
+out in the plain state.
 
-17.4 Not modelled
+17.4 Release 1.3
+----------------
+
+The worst slack of release 1.3 is listed below (run 040), in the same form
+as in section 17.2.
+
+========  ===============  ===============  ===============  ===============
+Level     Setup SS plain   Setup SS         Hold FF plain    Hold FF
+                           coupled                           coupled
+========  ===============  ===============  ===============  ===============
+tile      +71.6            +37.5            +10.1            +8.4
+top       +50.1            -172.8 (1,162)   +1.3             -30.2 (768)
+flat      +41.9            -199.4 (2,984)   -1.8 (8)         -32.5 (1,088)
+========  ===============  ===============  ===============  ===============
+
+The flat copy's plain hold of -1.8 ps lies on eight port inputs, the worst on
+request inputs whose registers the repair stage moved to later clock nets to
+hold the port registers' spread. The flat timing check, on the sign-off's
+extraction of each level, reads -4.72 ps at FF on fill and request inputs
+(section 15), where the top's own sign-off reads +0.4 ps on the same path. In
+the flat hierarchy the constraints take the port budgets' reference register
+among the tiles' registers too, which the top's sign-off leaves out.
+
+17.5 Not modelled
 -----------------
 
 The model gives delay only, so glitch noise on quiet nets is not judged.

@@ -116,4 +116,8 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
                                                                                 -70.3
                                                                                 global
                                                                                 route
+040    2026-12-21  both    sign-off         +55.5 sign-off   0 sign-off         +0.4 FF    260       0      6,535.1     release 1.3: coupled tile, top by its plain
+                                            top; tile +77.8                     top; +9.9                               flow; make signoff at 4f95ca4: 7 passed, flat
+                                                                                tile                                    timing, the crosstalk check and its case
+                                                                                                                        failed; case mended after
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================
