@@ -410,6 +410,24 @@ FLAT_CLK_PERIOD  ?=
 FLAT_CASE_PERIOD  = 700
 FLAT_SRAM_LIBS    = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
 
+# Behind the top's tree the port budgets count from the reference registers
+# that the top's written constraints name, the chip's constraints of each
+# mode as the hand-off writes them. They are written here from the routed
+# top as it stands, so no layout stage is named; a missing file fails.
+TOP_WRITTEN = $(TOP)/written
+FLAT_WRITTEN = $(if $(filter 1,$(FLAT_PROPAGATED)),$(foreach mode,$(FLAT_MODES),$(TOP_WRITTEN)/dss_top.$(mode).sdc))
+
+$(TOP_WRITTEN)/inputs: FORCE
+	$(call content_stamp,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP_SDC) $(FLOW_LIB) \
+	    flow/dss_top/handoff.tcl flow/dss_top/setup.tcl flow/dss_top/corners.tcl $(PNR_TOOL_FILES) $(PNR_TOP_HOOKS) \
+	    $(TILE)/dss_tile_ss.lib $(TILE)/dss_tile_tt.lib $(TILE)/dss_tile_ff.lib,written)
+
+$(TOP_WRITTEN)/dss_top.%.sdc: $(TOP_WRITTEN)/inputs
+	@rm -f $@
+	$(call pnr_run,flow/dss_top/handoff.tcl,$(TOP_WRITTEN)/$*.log,$(TOP_MACRO_ENV) PNR_HOOKS="$(PNR_TOP_HOOKS)" \
+	    PNR_TIMING_STATE=plain HANDOFF_MODE=$* HANDOFF_STEP=write HANDOFF_OUT=$(TOP_WRITTEN) HANDOFF_WORK=$(TOP_WRITTEN))
+	@test -s $@
+
 # flat_spef: level, stage, corner
 flat_spef = $(firstword $(if $(filter 6_final,$(2)),$(wildcard build/signoff/$(1)/parasitics/$(3).spef \
     build/$(1)/6_final.spef)) $(FLAT)/$(1)_$(2).estimated.spef)
@@ -435,14 +453,15 @@ flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(FLAT_OUT) FLAT_MACRO_L
     FLAT_TILE_NETLIST=$(TILE)/$(FLAT_TILE_STAGE).v FLAT_TOP_NETLIST=$(TOP)/$(FLAT_TOP_STAGE).v \
     FLAT_TILE_SPEF=$(call flat_spef,dss_tile,$(FLAT_TILE_STAGE),$(1)) \
     FLAT_TOP_SPEF=$(call flat_spef,dss_top,$(FLAT_TOP_STAGE),$(1)) \
-    FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_CLK_PERIOD=$(FLAT_CLK_PERIOD) FLOW_THREADS=$(THREADS) \
+    FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_REFERENCES=$(TOP_WRITTEN)/dss_top.$(2).sdc \
+    FLAT_CLK_PERIOD=$(FLAT_CLK_PERIOD) FLOW_THREADS=$(THREADS) \
     $(PNR) scripts/flat_timing.tcl > $(FLAT_OUT)/$(1)_$(2).log 2>&1 || failed=1; \
     grep -h -E '^(PASS|FAIL) flat' $(FLAT_OUT)/$(1)_$(2).log \
     || { failed=1; echo "FAIL flat timing $(1) $(2): no verdict in $(FLAT_OUT)/$(1)_$(2).log"; };
 
 flat-timing flat-timing-case: THREADS = $(CHECK_THREADS)
 
-flat-timing:
+flat-timing: $(FLAT_WRITTEN)
 	@mkdir -p $(FLAT_OUT) && rm -f $(FLAT_OUT)/summary_*.rpt
 	$(foreach spef,$(FLAT_ESTIMATES),$(call flat_estimate,$(spef)))
 	@echo "flat timing: tile $(FLAT_TILE_STAGE), top $(FLAT_TOP_STAGE)"
@@ -488,13 +507,14 @@ xt_env_dss_tile = XT_LAYOUT=$(XT_TILE_LAYOUT) XT_SPEF=$(XT_TILE_SPEF)
 xt_env_dss_top  = $(TOP_MACRO_ENV) XT_LAYOUT=$(TOP)/6_final.odb XT_SPEF=$(XT_TOP_SPEF)
 XT_SRAM_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 xt_env_flat     = MACRO_LEFS="$(XT_SRAM_LEFS)" MACRO_LIBS_$(1)="$(FLAT_SRAM_LIBS)" \
-    XT_FLAT_DEF=$(XT_OUT)/flat.def XT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+    XT_FLAT_DEF=$(XT_OUT)/flat.def XT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+    XT_REFERENCES=$(TOP_WRITTEN)/dss_top.$(2).sdc
 xt_defs_dss_tile = --tile-def $(XT_TILE_DEF)
 xt_defs_dss_top  = --top-def $(TOP)/6_final.def $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef))
 xt_defs_flat     = --flat-def $(XT_OUT)/flat.def $(xt_defs_dss_top)
 
 # xt_session: level, corner, mode
-xt_session = $(call xt_env_$(1),$(2)) XT_LEVEL=$(1) XT_CORNER=$(2) XT_MODE=$(3) XT_OUT=$(XT_OUT) \
+xt_session = $(call xt_env_$(1),$(2),$(3)) XT_LEVEL=$(1) XT_CORNER=$(2) XT_MODE=$(3) XT_OUT=$(XT_OUT) \
     XT_AIM=$(PNR_TIMING_AIM) XT_STATES="$(XT_STATES)" FLOW_THREADS=$(THREADS) \
     $(PNR) scripts/crosstalk_timing.tcl > $(XT_OUT)/$(1)_$(2)_$(3).log 2>&1 || failed=1; \
     grep -h -E '^(PASS|FAIL) crosstalk' $(XT_OUT)/$(1)_$(2)_$(3).log \
@@ -506,7 +526,7 @@ xt_session = $(call xt_env_$(1),$(2)) XT_LEVEL=$(1) XT_CORNER=$(2) XT_MODE=$(3) 
 
 crosstalk-timing crosstalk-timing-case: THREADS = $(CHECK_THREADS)
 
-crosstalk-timing:
+crosstalk-timing: $(if $(filter flat,$(XT_LEVELS)),$(foreach mode,$(XT_MODES),$(TOP_WRITTEN)/dss_top.$(mode).sdc))
 	@mkdir -p $(XT_OUT) && rm -f $(XT_OUT)/*.rpt $(XT_OUT)/*.log $(XT_OUT)/flat.def
 	$(if $(filter flat,$(XT_LEVELS)),python3 scripts/flat_def.py --top $(TOP)/6_final.def --tile $(XT_TILE_DEF) \
 	    --tile-lef $(TILE)/dss_tile.lef --tile-master dss_tile -o $(XT_OUT)/flat.def)
@@ -519,9 +539,14 @@ crosstalk-timing:
 	awk '$$2 == "coupled" && $$7 < 0' $(XT_OUT)/summary.rpt; \
 	test $$failed -eq 0
 
+# The case's miss must be clear: at least XT_CASE_MISS ps once the victim's
+# hold buffers are gone.
+XT_CASE_MISS ?= 5
+
 crosstalk-timing-case:
 	@rm -rf $(XT)/case
-	$(call pnr_run,tests/cases/crosstalk_victim.tcl,$(XT)/case/victim.log,CASE_OUT=$(XT)/case XT_AIM=$(PNR_TIMING_AIM))
+	$(call pnr_run,tests/cases/crosstalk_victim.tcl,$(XT)/case/victim.log,CASE_OUT=$(XT)/case XT_AIM=$(PNR_TIMING_AIM) \
+	    CASE_MISS=$(XT_CASE_MISS))
 	@if $(MAKE) --no-print-directory crosstalk-timing XT_LEVELS=dss_tile XT_CORNERS=FF XT_MODES=func \
 	    XT_TILE_LAYOUT=$(XT)/case/6_final.odb XT_TILE_SPEF=$(XT)/case/6_final.spef XT_OUT=$(XT)/case/timing \
 	    > $(XT)/case/timing.log 2>&1; then \
@@ -529,6 +554,10 @@ crosstalk-timing-case:
 	@grep -h '^FAIL crosstalk' $(XT)/case/timing/dss_tile_FF_func.log
 	@grep -q '^FAIL crosstalk timing dss_tile FF func: negative slack in state coupled: hold' \
 	    $(XT)/case/timing/dss_tile_FF_func.log
+	@awk -v wanted=$(XT_CASE_MISS) '/^FAIL crosstalk timing dss_tile FF func: negative slack in state coupled: hold/ { \
+	    for (i = 2; i <= NF; i++) if ($$i == "ps" && (worst == "" || $$(i - 1) + 0 < worst)) worst = $$(i - 1) + 0 } \
+	    END { if (worst == "" || worst > -wanted) { print "crosstalk-timing-case: hold misses by " (-worst) " ps, under the " \
+	    wanted " ps wanted"; exit 1 } }' $(XT)/case/timing/dss_tile_FF_func.log
 	@echo "crosstalk-timing-case: hold fails without the victim's repair, as it must"
 
 # The route tracer must give the hand-counted lengths of a small routed DEF

@@ -87,12 +87,30 @@ if {$mode eq "func" && [info exists ::env(FLAT_CLK_PERIOD)] && $::env(FLAT_CLK_P
     close $channel
     puts "flat: clk period of the func mode set to $::env(FLAT_CLK_PERIOD) ps"
 }
-# Behind a built tree the port budgets count from the mean clock arrival at
-# the registers, as in the flow and the sign-off.
+# Behind a built tree the port budgets count from the registers that the
+# top's written constraints of the mode name (FLAT_REFERENCES): the chip is
+# given those, with the slow corner's register for -max budgets and the fast
+# corner's for -min, at every corner. Picked here instead, the register
+# nearest the mean would be one of all the tiles' registers too, which
+# neither the top's sign-off nor the chip counts from.
 if {$::env(FLAT_PROPAGATED)} {
+    source flow/lib/design.tcl
     set ::clock_tree_built 1
+    set ::written_references [written_references $::env(FLAT_REFERENCES)]
+    dict for {clock sides} $::written_references {
+        dict for {side pin} $sides {
+            puts "flat: $clock -$side budgets from $pin ($::env(FLAT_REFERENCES))"
+        }
+    }
+    budgets_per_corner on
+    set failed [catch {read_sdc $sdc} message options]
+    budgets_per_corner off
+    if {$failed} {
+        return -options $options $message
+    }
+} else {
+    read_sdc $sdc
 }
-read_sdc $sdc
 
 if {$::env(FLAT_PROPAGATED)} {
     set_propagated_clock [all_clocks]

@@ -49,7 +49,7 @@ proc read_constraints {sdc} {
     if {[llength [info procs timing_state_lift]]} {
         set lifted [timing_state_lift]
     }
-    set several [expr {[llength [sta::scenes]] > 1}]
+    set several [expr {[llength [sta::scenes]] > 1 || [info exists ::written_references]}]
     if {$several} {
         budgets_per_corner on
     }
@@ -121,7 +121,12 @@ proc budget_delay {command args} {
     foreach side $sides {
         set corner [dict get $::budget_corners $side]
         set words $args
-        if {$corner in $loaded} {
+        if {[info exists ::written_references]} {
+            if {![dict exists $::written_references $clock $side]} {
+                error "the written constraints name no -$side reference register of $clock"
+            }
+            lset words $at+1 [get_pins [dict get $::written_references $clock $side]]
+        } elseif {$corner in $loaded} {
             lset words $at+1 [nearest_register $clock $corner]
         }
         if {[lsearch -exact $words -$side] < 0} {
@@ -129,6 +134,47 @@ proc budget_delay {command args} {
         }
         budget_$command {*}$words
     }
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets from written constraints
+# ----------------------------------------------------------------------------
+# The chip is given the top's constraints as the timer writes them, which
+# name the reference register of each clock's budgets: the slow corner's for
+# -max and the fast corner's for -min. A session that sets
+# ::written_references to what this returns counts its budgets from those
+# registers at whatever corner it times. Each clock and side must name one
+# register, and every budget line must be read, or this fails.
+proc written_references {sdc} {
+    set found [dict create]
+    set lines 0
+    set channel [open $sdc]
+    set text [read $channel]
+    close $channel
+    foreach line [split $text "\n"] {
+        if {![string match {set_*put_delay *-reference_pin*} $line]} {
+            continue
+        }
+        incr lines
+        if {![regexp {^set_(?:input|output)_delay \S+ -clock \[get_clocks \{?([^\s\}\]]+)\}?\] (?:-rise |-fall )*-(min|max) .*-reference_pin \[get_pins \{?([^\s\}]+)\}?\] } \
+                $line -> clock side pin]} {
+            error "$sdc: unread budget line: $line"
+        }
+        dict set found $clock $side $pin 1
+    }
+    if {!$lines} {
+        error "$sdc: no budget names a reference register"
+    }
+    set references [dict create]
+    dict for {clock sides} $found {
+        dict for {side pins} $sides {
+            if {[dict size $pins] != 1} {
+                error "$sdc: -$side budgets of $clock name [dict size $pins] reference registers"
+            }
+            dict set references $clock $side [lindex [dict keys $pins] 0]
+        }
+    }
+    return $references
 }
 
 proc budgets_per_corner {state} {

@@ -2,8 +2,10 @@
 # crosstalk_victim.tcl   Routed tile with one victim's hold repair taken out
 # ============================================================================
 # The crosstalk timing check must fail on the layout this writes. The victim
-# is the endpoint with the least hold slack at the fast corner under the
-# coupling model whose path holds hold buffers. The hold buffers on its path
+# is the endpoint, among the 500 with the least hold slack at the fast
+# corner under the coupling model, whose hold buffers carry the most delay
+# past its slack: removing them must leave a clear miss (CASE_MISS ps or
+# more), not one of a fraction of a picosecond. The hold buffers on its path
 # are removed; their nets keep the wires that now end at an open.
 
 source flow/lib/design.tcl
@@ -23,30 +25,49 @@ set_propagated_clock [all_clocks]
 read_spef build/dss_tile/6_final.spef
 xt_state coupled
 
-# Hold buffers on the worst path that has any
+# Hold buffers on each path and the delay that they carry: the arrival at
+# a buffer's output less that at the point before it
+set miss_wanted [expr {[info exists ::env(CASE_MISS)] ? $::env(CASE_MISS) : 5.0}]
 set victim ""
-set buffers {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1] {
+set best ""
+foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1] {
+    set found {}
+    set carried 0.0
+    set before ""
     foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
-        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
-            continue
+        set arrival [get_property $point arrival]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+            set cell [get_full_name [get_property $pin instance]]
+            if {[string match hold* $cell] && $before ne ""} {
+                lappend found $cell
+                set carried [expr {$carried + $arrival - $before}]
+            }
         }
-        set cell [get_property $pin instance]
-        if {[string match hold* [get_full_name $cell]]} {
-            lappend buffers [get_full_name $cell]
-        }
+        set before $arrival
     }
-    if {$buffers ne {}} {
+    if {![llength $found]} {
+        continue
+    }
+    set left [expr {[get_property $path_end slack] - $carried}]
+    if {$best eq "" || $left < $best} {
+        set best $left
         set victim [get_full_name [get_property $path_end endpoint]]
-        break
+        set buffers $found
+        set victim_slack [get_property $path_end slack]
+        set victim_carried $carried
     }
 }
-if {$buffers eq {}} {
-    puts "FAIL case: no hold buffer on the 200 worst hold paths"
+if {$victim eq ""} {
+    puts "FAIL case: no hold buffer on the 500 worst hold paths"
     exit 1
 }
-puts "case: victim $victim, slack [format %.2f [get_property $path_end slack]] ps, hold buffers [join $buffers {, }]"
+puts [format "case: victim %s, slack %.2f ps, hold buffers %s carry %.2f ps, %.2f ps left without them" \
+    $victim $victim_slack [join $buffers {, }] $victim_carried $best]
+if {$best > -$miss_wanted} {
+    puts [format "FAIL case: the best victim would miss hold by %.2f ps, under the %.1f ps wanted" [expr {-$best}] $miss_wanted]
+    exit 1
+}
 
 # Removal
 remove_buffers {*}$buffers
