@@ -1242,6 +1242,20 @@ orientation, scan chains, the four-state reset simulation, flat timing across
 the hierarchy, timing under the router's coupling model (section 17) and the
 outline's aspect. A scan shift simulation runs through every chain.
 
+Flat timing links the top with the tile's netlist in all eight places and
+reads each level's parasitics, one corner and mode a session. It holds the
+block to the budgets that its hand-off gives the chip: the port budgets
+count from the reference registers that the top's written constraints of
+the mode name, the slow corner's register for the -max budgets and the fast
+corner's for the -min budgets, at every corner. The written constraints are
+made from the routed top by the hand-off's own writing step. Picked in the
+flat session itself, the register nearest the mean would be one of all the
+tiles' registers too, which neither the top's sign-off nor the chip counts
+from (run 041). The flat session of the crosstalk check counts its budgets
+the same way. Flat timing also reports the mean clock arrival at the top's
+registers and at each tile's registers, which shows how well the top's tree
+meets the tiles' own.
+
 13 Sizing parameter LINE_READS
 ==============================
 

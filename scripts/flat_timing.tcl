@@ -120,6 +120,46 @@ if {$::env(FLAT_PROPAGATED)} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+# The top's tree is built against the tiles' views, whose clock pins carry
+# the tiles' own insertion. Here both trees are timed through, so the mean
+# arrival at the top's registers and at each tile's registers shows how well
+# the two levels meet.
+proc mean_and_span {values} {
+    set values [lsort -real $values]
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    list [expr {$sum / [llength $values]}] [lindex $values 0] [lindex $values end]
+}
+
+if {$::env(FLAT_PROPAGATED)} {
+    set arrivals [dict create]
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        set group [expr {[regexp {^(u_tile_[0-7])/} $name -> tile] ? $tile : "top"}]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+            puts "FAIL flat: no clock arrival at $name"
+            exit 1
+        }
+        dict lappend arrivals $group $arrival
+    }
+    set channel [open $out_dir/clock_${corner}_$mode.rpt w]
+    puts $channel [format "%-8s %6s %8s %8s %8s" registers count mean min max]
+    foreach group [lsort [dict keys $arrivals]] {
+        set values [dict get $arrivals $group]
+        puts $channel [format "%-8s %6d %8.1f %8.1f %8.1f" $group [llength $values] {*}[mean_and_span $values]]
+    }
+    close $channel
+    puts "flat: clk arrivals at the registers, $corner $mode (ps)"
+    puts [read [set channel [open $out_dir/clock_${corner}_$mode.rpt]]]
+    close $channel
+}
+
+# ----------------------------------------------------------------------------
 # Slack and boundary paths
 # ----------------------------------------------------------------------------
 proc slack_of {command} {
