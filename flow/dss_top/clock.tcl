@@ -41,6 +41,30 @@ puts "clock: [llength $memories] SRAM clock pins taken off the tree"
 # nets take the double-spaced rule, which leaves the crowded strips beside
 # the tiles more of their M4 and M6 tracks.
 set_wire_rc -clock -layer M5
+
+# The clk port stands at the south edge under the spine. Fed from it alone,
+# the tree builder took its first branch 186 um north of the port and sent
+# the south half of the die back down from there: one level more and about
+# 55 ps more insertion than release 1.2's tree, with the same registers
+# (run 042). A root buffer of the design's own, hung on the port ahead of
+# the tree, is split by region by the builder, which then builds each half
+# from its own copy: 373 against 442 ps to the ungated registers on the
+# same placement, 11 levels against 14.
+set clock_port_net [[$block findBTerm clk] getNet]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clk_root]
+set clock_root_net [odb::dbNet_create $block clk_root_net]
+$clock_root_net setSigType CLOCK
+foreach iterm [$clock_port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $clock_root_net
+}
+[$root_buffer findITerm A] connect $clock_port_net
+[$root_buffer findITerm Y] connect $clock_root_net
+set port_box [[$block findBTerm clk] getBBox]
+$root_buffer setLocation [$port_box xMin] [expr {[$port_box yMax] + round($halo_y * [$block getDbUnitsPerMicron])}]
+$root_buffer setPlacementStatus PLACED
+detailed_placement
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
     -apply_ndr root_only
 detailed_placement
@@ -100,6 +124,7 @@ proc net_for_arrival {nets x y target extra {reach ""}} {
     set best ""
     set best_cost 1e18
     foreach net $nets {
+        if {[info exists ::hung($net)] && $::hung($net) >= $::hang_net_limit} continue
         lassign [net_origin $net] net_x net_y
         set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($::dbu)}]
         if {$distance > $reach} continue
@@ -204,11 +229,12 @@ report_clock_groups $build_dir/4_cts.latency_built.rpt
 # 55 ps after the edge. Hung on leaves, the banks came 75 ps after the
 # registers at the slow corner and the gated branches up to 40 ps after them
 # at the fast corner, which took 2,295 and about 5,300 hold cells (run 021).
-# Each gate is hung on the tree net that brings its registers a little ahead
-# of the ungated ones, and each SRAM on a buffer of its own fed from the net
-# that clocks it ahead of the registers by its hold time less a register's
-# clock-to-output delay. Further passes correct each choice by the arrival
-# that it gave.
+# Each SRAM is hung on a buffer of its own fed from the net that clocks it
+# ahead of the registers by its hold time less a register's clock-to-output
+# delay, and, where gate_passes asks for it, each gate on the tree net that
+# brings its registers a little ahead of the ungated ones. A net takes at
+# most hang_net_limit of these pins. Further passes correct each choice by
+# the arrival that it gave.
 set moves {}
 foreach inst [$block getInsts] {
     if {![string match {ICG*} [[$inst getMaster] getName]]} continue
@@ -268,6 +294,7 @@ for {set pass 1} {$pass <= max($gate_passes, $memory_passes)} {incr pass} {
                 $input disconnect
             }
             $input connect $net
+            incr hung($net)
         }
         lappend next [list $inst $input $sinks $target $aim $built]
     }
@@ -282,6 +309,7 @@ for {set pass 1} {$pass <= max($gate_passes, $memory_passes)} {incr pass} {
         lassign $move inst input sinks target aim built
         if {![string match {ICG*} [[$inst getMaster] getName]]} continue
         if {abs([mean_arrival $sinks] - $target) > $gate_tolerance && [$input getNet] ne $built} {
+            incr hung([$input getNet]) -1
             $input disconnect
             $input connect $built
             incr restored
@@ -369,7 +397,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}[hold_repair_options clock]
 set_dont_use $hold_cells
 detailed_placement
 check_legal_placement

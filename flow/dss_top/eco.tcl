@@ -12,12 +12,17 @@ source flow/dss_top/setup.tcl
 source flow/dss_top/corners.tcl
 source flow/dss_top/clocktree.tcl
 
-# Setup aims a little past zero, in ps. Hold is repaired where it fails
-# only: at a margin of 0 or more the repair also pads every end that meets
-# hold narrowly, which put 711 hold cells on a route whose hold was met and
-# cost 113 ps of setup (run 021).
+# Setup aims a little past zero, in ps. Hold is repaired up to
+# eco_hold_margin at the ends under it, and a round passes only with hold at
+# that much or more. Repaired where it failed only (a margin of -0.5 ps),
+# release 1.3's top left the last round's port-register moves to decide its
+# margin, and sign-off read +0.44 ps at the fast corner (run 040). Sign-off
+# picks the budgets' reference register on its own extraction and read hold
+# 2.8 and 3.9 ps under the flow's in two trial builds of run 042, so the
+# margin is 10 ps for at least 4 ps at sign-off. The ends above the margin
+# get no padding (the settings file gives the repair that option).
 set eco_setup_margin 25
-set eco_hold_margin  -0.5
+set eco_hold_margin  10
 set eco_rounds       3
 
 # Sign-off's extraction read a port path 21 ps slower than the flow's (run
@@ -141,7 +146,7 @@ set ripped [rip_violations $build_dir/5_route.drc.rpt]
 
 # A routed database that meets setup, hold, slew and load limits and has no
 # router violation passes through unchanged.
-if {$setup_before >= $eco_pass_setup && $hold_before >= 0 && !$slew_before && !$load_before && ![llength $ripped]
+if {$setup_before >= $eco_pass_setup && $hold_before >= $eco_hold_margin && !$slew_before && !$load_before && ![llength $ripped]
     && $skew_before <= $port_skew_aim} {
     puts [format "eco: setup %.1f ps and hold %.1f ps met, nothing to repair" $setup_before $hold_before]
     foreach suffix {odb def v spef} {
@@ -201,7 +206,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set_case_analysis 0 $test_controls
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}[hold_repair_options eco]
     set_dont_use $hold_cells
     detailed_placement
     check_legal_placement
@@ -227,7 +232,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set skew  [report_port_skew $port_pins $port_skew_aim $build_dir/5_eco.port_skew.rpt]
     puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d slew and %d load faults, %d router faults, port skew %.1f ps" \
         $round $setup $hold $slew $load $faults $skew]
-    if {$setup >= 0 && $hold >= 0 && !$slew && !$load && !$faults && $skew <= $port_skew_aim} break
+    if {$setup >= 0 && $hold >= $eco_hold_margin && !$slew && !$load && !$faults && $skew <= $port_skew_aim} break
 }
 
 set antennas [check_antennas -report_file $build_dir/5_eco.antenna.rpt]

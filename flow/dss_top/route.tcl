@@ -34,7 +34,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $load_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin {*}[hold_repair_options route]
 set_dont_use $hold_cells
 detailed_placement
 check_legal_placement

@@ -118,13 +118,24 @@ set memory_clock_pin  clk
 set memory_clock_buffer BUFx4_ASAP7_75t_L
 
 # Clock arrivals aimed at after the tree is built, in ps at the slow corner:
-# gated registers this far ahead of the ungated ones and the SRAMs this far
-# ahead of the registers, with about 20 ps for the buffer at each macro
-# (specification, section 8.6). A tree net serves a pin within clock_reach
-# um, at an estimated 0.2 ps a micron of wire. A gate whose registers land
-# more than gate_tolerance from their aim is put back. One choice is made for
-# each pin: a second pass brought the SRAMs to their aim, but the
-# tile-to-row-base paths then missed setup by 63 ps (run 022).
+# the SRAMs this far ahead of the registers, with about 20 ps for the buffer
+# at each macro (specification, section 8.6), and, where gate_passes is 1 or
+# more, the gated registers this far ahead of the ungated ones. A tree net
+# serves a pin within clock_reach um, at an estimated 0.2 ps a micron of
+# wire, and takes at most hang_net_limit of these pins: each adds its load to
+# the net, and on the tree built from the root buffer five gates and SRAM
+# buffers on one mid-level net put the ungated registers below it up to
+# 32 ps late (run 042). A gate whose registers land more than gate_tolerance
+# from their aim is put back. One choice is made for each pin: a second pass
+# brought the SRAMs to their aim, but the tile-to-row-base paths then missed
+# setup by 63 ps (run 022).
+#
+# The gates stay where the tree builder put them (gate_passes 0). On the
+# tree built from the root buffer the builder's gated and ungated registers
+# lay within 25 ps of each other, and the gates hung 15 ps ahead put the
+# request registers 26 ps before the port registers' mean and spread the
+# port registers to 41 to 50 ps after the route, which the repair stage did
+# not bring back inside its aim in three rounds (run 042, trials 1 and 3).
 set gate_lead           15
 set gate_tolerance      20
 set memory_clock_lead   60
@@ -150,7 +161,8 @@ set port_skew_slew          50
 set port_skew_net_moves     16
 set port_skew_buffer        BUFx4_ASAP7_75t_L
 set port_skew_buffer_delay  20
-set gate_passes         1
+set hang_net_limit      1
+set gate_passes         0
 set memory_passes       1
 
 # ----------------------------------------------------------------------------

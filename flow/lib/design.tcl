@@ -37,6 +37,12 @@ proc stage_hooks {} {
     }
 }
 
+# Options that a stage's hold repair passes beside its margins; the settings
+# file may give some for the stages that it names (clock, route, eco).
+proc hold_repair_options {stage} {
+    return {}
+}
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
