@@ -32,3 +32,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     incr held
 }
 puts "hooks: $held port wires held near their straight length"
+
+# laypnr's hold repair, at a margin of 0 or more, also pads ends that meet
+# the margin narrowly: on the repair stage of a trial build of run 042, one
+# end 0.5 ps under a margin of 6 ps took 1,907 cells. With -hold_missed_only
+# it repairs the ends under the margin alone. The flow's hold repairs of the
+# stages named here take it: at the repair stage alone the top kept 5,059
+# hold cells, at the clock, route and repair stages 3,122, with the same
+# worst hold after the repair stage (run 042, trials 5 and 6).
+proc hold_repair_options {stage} {
+    if {$stage in {clock route eco}} {
+        return {-hold_missed_only}
+    }
+    return {}
+}
