@@ -368,12 +368,18 @@ set_dont_use $port_buffer
 
 # Later repairs may not take a port's buffer away: setup repair on the
 # routed top removed 24 of them, and fill_data pins then met logic directly
-# (run 018).
+# (run 018). A port whose only load was already a buffer from placement's
+# repairs gets no new one, and that buffer is kept the same way: the clock
+# stage's setup repair of a trial build removed 12 of them, and the pins
+# then met logic (run 042, trial 8).
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq $port_buffer
+            || ([llength $iterms] == 1 && [string match {BUF*} [$master getName]])} {
             [$iterm getInst] setDoNotTouch 1
         }
     }
