@@ -14,12 +14,14 @@ edge in exactly two cycles. Its function and ports are specified in the
 interface specification. This document gives what the chip needs to place and
 time the block.
 
-The figures below come from the layouts of release 1.3, which run 040
-built and signed off from a clean checkout (run table, ``runs/runs.rst``).
-In this release the tile is laid out under the router's coupling model, and
-the top is laid out on that tile with its port budgets set per corner and
-with a limit on the port-register moves that one clock net takes in the
-repair stage (sections 2.2 and 3.2).
+The figures below come from the layouts of release 1.4, which run 043
+built and signed off from a clean checkout (run table, ``runs/runs.rst``);
+figures of parts that run 043 rebuilt unchanged (the tile, the floorplan,
+the placement, the scan chains and the pins) keep run 040's source. The tile
+is release 1.3's, laid out under the router's coupling model. The top keeps
+release 1.3's floorplan and placement; its clock tree is built from a root
+buffer, which brings its clock insertion about 70 ps earlier at SS, and its
+hold is repaired to 10 ps on the routed top (section 3.2).
 
 2 Hand-off views
 ================
@@ -123,7 +125,7 @@ sign-off run        ``SIGNOFF_RUN``, the sign-off report or ``runs/signoff.csv``
 
 The sign-off command writes no run number into its report or into
 ``runs/signoff.csv``, so the run is named on the command line from the run
-table (``make handoff SIGNOFF_RUN=040``). Without ``SIGNOFF_RUN``
+table (``make handoff SIGNOFF_RUN=043``). Without ``SIGNOFF_RUN``
 the manifest says "sign-off run: not found" and ``make handoff`` fails on that
 check. Each check has been seen to fail on a changed copy of its input.
 
@@ -136,11 +138,12 @@ pins``. Their first line names the script and the target. After a new layout,
 ``make pins`` refreshes both. Supply pins appear with their first shape only,
 and their full shapes are in the LEF.
 
-The top's pins of release 1.3 keep the edges and bands of release 1.2, but
-most of them moved along their edge (by 1.8 um at the median and 74.4 um at
-most, on the AHB write data) because the top was synthesized against the
-views of the new tile. A few pins of the south edge also changed layer
-(section 4).
+The top's pins of release 1.4 are those of release 1.3: the hand-off of run
+043 found the committed pin order files equal to its databases. Against
+release 1.2 most of them moved along their edge (by 1.8 um at the median and
+74.4 um at most, on the AHB write data), because release 1.3's top was
+synthesized against the views of its new tile, and a few pins of the south
+edge changed layer (section 4).
 
 3 Clocks
 ========
@@ -170,42 +173,44 @@ The Liberty views carry the block's own clock insertion as
 chip's clock tree balances the block's clock pins with them. The values below
 are read from the views at a rising clock with 20 ps at the pin, beside the
 mean arrival at the port registers that the sign-off measured with the port
-driven by ``BUFx2_ASAP7_75t_L`` (run 040). The port
-budgets of section 4 count from that mean.
+driven by ``BUFx2_ASAP7_75t_L`` (run 043 for the top, run 040 for the tile,
+which run 043 rebuilt unchanged). The port budgets of section 4 count from
+that mean.
 
 ========  =====  ======  ==============  ===============  ===
 Level     Clock  Corner  Liberty min     Mean at port     Run
                          and max, ps     registers, ps
 ========  =====  ======  ==============  ===============  ===
-dss_top   clk    SS      367.7, 478.9    439.3            040
-dss_top   clk    TT      276.9, 358.5    333.8            040
-dss_top   clk    FF      224.7, 289.7    274.7            040
-dss_top   hclk   SS      52.6, 58.8      65.3             040
-dss_top   hclk   TT      40.3, 45.2      48.2             040
-dss_top   hclk   FF      32.8, 37.1      38.3             040
+dss_top   clk    SS      289.6, 413.9    365.7            043
+dss_top   clk    TT      213.4, 309.9    277.3            043
+dss_top   clk    FF      170.3, 250.2    227.7            043
+dss_top   hclk   SS      52.6, 58.2      64.9             043
+dss_top   hclk   TT      40.2, 44.7      47.9             043
+dss_top   hclk   FF      32.8, 36.5      38.0             043
 dss_tile  clk    SS      111.3, 138.8    148.1            040
 dss_tile  clk    TT      82.2, 104.4     107.9            040
 dss_tile  clk    FF      65.0, 86.1      85.8             040
 ========  =====  ======  ==============  ===============  ===
 
-The top's ``clk`` tree is built from the clock pin with the SRAM clock pins
-taken off it. Each clock gate is then hung on the tree net that brings its
-registers 15 ps ahead of the mean arrival of the ungated registers, and is put
-back on the net the tree gave it if its registers land more than 20 ps from
-that aim. Each SRAM clock pin gets a ``BUFx4_ASAP7_75t_L`` fed from the net
-aimed to clock it 60 ps ahead of the registers (plan, section 8.6). The clock
-stage reports the arrival of each group at SS in ``4_cts.latency.rpt``, on
-its estimated parasitics. The figures of run 040 are listed below.
+The top's ``clk`` tree is built from a root buffer on the clock pin
+(``clk_root``), which the tree builder copies by region, with the SRAM clock
+pins taken off it; the clock gates stay where the builder puts them. Each
+SRAM clock pin then gets a ``BUFx4_ASAP7_75t_L`` fed from the net aimed to
+clock it 60 ps ahead of the registers, one such buffer a net (plan, section
+8.6). Release 1.3's tree, built from the pin alone, reached the registers
+about 70 ps later at SS on the same placement (run 042). The clock stage
+reports the arrival of each group at SS in ``4_cts.latency.rpt``, on its
+estimated parasitics. The figures of run 043 are listed below.
 
 =====================  =====  ==========================
 Group                  Pins   Arrival at SS, mean (min
                               to max), ps
 =====================  =====  ==========================
-ungated registers      3,344  446.7 (439.1 to 456.9)
-gated registers        4,776  442.2 (413.5 to 466.8)
-clock gates            27     350.1 (214.3 to 417.8)
-tile clock pins        8      297.3 (291.7 to 302.1)
-SRAM clock pins        13     435.6 (391.0 to 477.1)
+ungated registers      3,344  377.2 (367.2 to 398.0)
+gated registers        4,776  374.6 (366.1 to 390.5)
+clock gates            27     282.9 (166.2 to 348.2)
+tile clock pins        8      235.8 (231.6 to 239.2)
+SRAM clock pins        13     365.8 (311.0 to 421.7)
 ``hclk`` registers     139    72.9 (72.5 to 73.8)
 =====================  =====  ==========================
 
@@ -213,18 +218,20 @@ After the route, the repair stage moves any port register that lies more
 than 30 ps from the port registers' mean on the flow's extraction, or its
 leaf buffer, to a nearer net of its own branch (plan, section 8.6). One clock
 net takes at most 16 such moves in a round, because the slew that they add
-shows only on the next extraction. In run 040 three rounds brought the port
-registers of ``clk`` from 34.5 ps to 29.9 ps of their mean on the flow's
-extraction (``5_eco.port_skew.rpt``). On the extracted routes at SS the
-``clk`` tree reaches the tiles' clock pins from 251.6 ps and its last pin, an
-SRAM clock pin, at 496.8 ps (clock report of the SS view, run 040). At
-sign-off the port registers of ``clk`` lay within 29.7 ps of their mean at
-SS, 21.9 ps at TT and 18.2 ps at FF, against a limit of 47.15 ps, and the
-largest clock slew at a register was 45.2 ps (run 040). The top's SS view
-gives ``clk`` a minimum period of 892.9 ps. It was timed on the flow's
-extraction, on which the worst setup slack at SS is +50.1 ps, while the
-sign-off's own extraction gives +55.5 ps, from a tile's ``first_delta``
-output to a row-base register (run 040).
+shows only on the next extraction. In run 043 the port registers of
+``clk`` lay within 21.4 ps of their mean on the flow's extraction after the
+route, and no move was needed (``5_eco.port_skew.rpt``). On the extracted
+routes at SS the ``clk`` tree reaches the tiles' clock pins from 197.4 ps and
+its last pin, an SRAM clock pin, at 428.6 ps (clock report of the SS view,
+run 043). At sign-off the port registers of ``clk`` lay within 17.7 ps of
+their mean at SS, 17.8 ps at TT and 18.2 ps at FF, against a limit of
+47.15 ps, and the largest clock slew at a register was 40.4 ps (run 043).
+The top's SS view gives ``clk`` a minimum period of 895.4 ps. It was timed
+on the flow's extraction, on which the worst setup slack at SS is +41.5 ps,
+while the sign-off's own extraction gives +40.9 ps, from ``rb_in_valid`` to
+the enable of the first return-bus group's clock gate (run 043). In the flat
+hierarchy the tiles' registers are clocked within 8.2 ps of the top's
+registers' mean at SS (run 043).
 
 3.3 Scan shift clock
 --------------------
@@ -232,8 +239,8 @@ output to a row-base register (run 040).
 In scan shift both ``clk`` and ``hclk`` run at 10 ns (100 MHz) with
 ``scan_en`` and ``scan_mode`` at 1 and ``rst_n`` held high. The ``shift``
 constraints give every port half the period outside the block. The worst
-shift slacks at sign-off were +581.3 ps for setup at SS and +0.44 ps for hold
-at FF (run 040).
+shift slacks at sign-off were +635.0 ps for setup at SS and +6.51 ps for hold
+at FF (run 043).
 
 4 Ports and budgets
 ===================
@@ -276,7 +283,7 @@ drives every input with ``BUFx2_ASAP7_75t_L`` and loads every output with
 5 fF.
 
 The slack that the top leaves at its ports is listed below for the
-functional mode (run 040, router's extraction, one corner a session). The
+functional mode (run 043, router's extraction, one corner a session). The
 plain column is timed as the sign-off times. The coupled column adds the
 router's coupling model (plan, section 17). Under it every port path misses
 its setup budget and the inputs miss their hold budget, so a chip that times
@@ -286,9 +293,15 @@ the block with coupling has no margin at these ports.
 Ports                  Setup SS plain  Setup SS        Hold FF plain   Hold FF
                                        coupled                         coupled
 =====================  ==============  ==============  ==============  ==============
-inputs                 +59.5 ps        -143.4 ps       +2.3 ps         -27.4 ps
-outputs                +81.7 ps        -70.7 ps        +21.8 ps        +18.4 ps
+inputs                 +41.5 ps        -212.6 ps       +11.0 ps        -31.2 ps
+outputs                +45.2 ps        -107.3 ps       +21.8 ps        +16.4 ps
 =====================  ==============  ==============  ==============  ==============
+
+Against release 1.3 (run 040: inputs +59.5, -143.4, +2.3 and -27.4 ps,
+outputs +81.7, -70.7, +21.8 and +18.4 ps) the inputs gained 8.7 ps of plain
+hold margin and lost 18.0 ps of plain setup margin, and the outputs lost
+36.5 ps of plain setup margin to the hold cells that they now carry (plan,
+section 17.5).
 
 On the north edge the request lanes lie over the column of their tile, the
 request's shared fields and handshake over the west column, ``fill_desc`` and
@@ -377,7 +390,7 @@ Chain        Clock   Ports              Flops        Path
 
 Chains 11, 15 and 16 deliver their data inverted at ``scan_out``. Each tile
 has four chains of 582 or 583 flops. The synchronizer stages are on no chain.
-The scan shift check of run 040 shifted every chain through the
+The scan shift check of run 043 shifted every chain through the
 routed netlists (all 17 chains of the top shifted without a wrong bit).
 
 The pins of ``clk`` chain k stand on the west edge for k below 8 and on the
@@ -440,7 +453,7 @@ Once ``rb_in_valid`` is driven to a defined value, ``rb_out_valid`` is defined
 two cycles later, also after power-up. The bus flops are on the scan chains,
 so in scan shift the bus carries scan data. Both sides have a budget of 472 ps
 (section 4), and the crossing measured 2 cycles in the
-workload run of the top's sign-off (run 040).
+workload run of the top's sign-off (run 043).
 
 8 Outline, layers and power
 ===========================
@@ -490,7 +503,7 @@ bumps is outside it. The measured drops are listed below.
 Level      Limit     VDD                             VSS         Run
 =========  ========  ==============================  ==========  =====
 dss_tile   0.6%      0.237% (1.66 mV)                0.236%      040
-dss_top    2.4%      1.43% (10 mV)                   1.44%       040
+dss_top    2.4%      1.44% (10.1 mV)                 1.44%       043
 =========  ========  ==============================  ==========  =====
 
 Both are static, with ideal supplies at the tile's M6 supply pins and at the
@@ -500,9 +513,10 @@ is an estimate.
 8.4 Power
 ---------
 
-The block draws 114.3 mW at TT in the sign-off of run 040, of which
-1.8 mW is leakage, 4.9 mW is in the top's clock network and
-91.0 mW is in the tiles and SRAM macros. The activity comes from
+The block draws 114.3 mW at TT in the sign-off of run 043, of which
+1.8 mW is leakage, 4.8 mW is in the top's clock network and
+91.1 mW is in the tiles and SRAM macros (run 040: 114.3, 1.8, 4.9 and
+91.0 mW). The activity comes from
 the testbench's workload run (sustained fills, then sampling at 8 samples per
 clock) with ``clk`` at 943 ps and ``hclk`` at 2.5 ns, over a window of
 3389.6 ns. It is a zero-delay simulation, so glitch power is left out.
@@ -535,7 +549,7 @@ The block relies on its neighbours for the following:
 10 Open items
 =============
 
-The sign-off of the top in run 040 gave ``SIGNOFF OPEN dss_top``, open on
+The sign-off of the top in run 043 gave ``SIGNOFF OPEN dss_top``, open on
 its die-area goal alone, and the tile's gave ``SIGNOFF PASS``. Only PASS is
 signed off. The items below are open for integration:
 
@@ -543,13 +557,12 @@ signed off. The items below are open for integration:
   most 52,000 um2 is open, and the top stays in 204.714 x 327.510 um with its
   cells at 20.0% of the area left by tiles, macros and halos, against a
   target of 46% (section 8.1).
-* The top carries 5,615 hold cells (run 040, against 7,374 in release 1.2),
+* The top carries 3,148 hold cells (run 043, against 5,615 in release 1.3),
   which the specification accounts for in its section 8.6. The worst hold
-  slack at FF is +0.44 ps at sign-off, on the ``fill_data`` inputs against
-  their zero minimum input delay. In flat timing across both routed levels
-  these inputs and ``req_data`` miss hold at FF by up to 4.72 ps (51.1 ps
-  summed over the failing endpoints), so the flat timing check of run 040
-  fails.
+  slack at FF is +6.51 ps at sign-off, on the ``fill_data`` inputs against
+  their zero minimum input delay, and flat timing across both routed levels,
+  with the budgets of the written constraints, meets hold at FF by 6.93 ps
+  and setup at SS by 39.40 ps (run 043).
 * The SRAM macros have typical-only timing views and no layout. Every timing,
   power and drop figure that involves them is an estimate, and the chip must
   merge a layout for them.
@@ -557,8 +570,9 @@ signed off. The items below are open for integration:
 * Crosstalk. The router's cures are off at the top (run 028). The tile is
   laid out under the router's coupling model and meets it, with +37.5 ps of
   setup at SS and +8.4 ps of hold at FF. Under the model the top misses
-  setup by 172.8 ps at SS and hold by 30.2 ps at FF, and the flat hierarchy
-  by 199.4 and 32.5 ps (run 040, plan section 17). The top did not close
+  setup by 241.4 ps at SS and hold by 34.5 ps at FF, and the flat hierarchy
+  by 266.4 and 37.6 ps (run 043, plan section 17; release 1.3: 172.8 and
+  30.2 ps, 199.4 and 32.5 ps). The top did not close
   under the model with its own flow (run 039), and the release keeps the top
   that the sign-off judged. Apart from the coupled columns of section 4, no
   figure of sections 3 and 4 includes coupling.

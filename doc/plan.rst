@@ -407,23 +407,32 @@ from the second one.
 8.6 Clock tree
 --------------
 
-The ``clk`` tree is built by the router's tree builder from the clock pin on
-the south edge, with a skew limit of 30 ps, and balances the top's registers
-against the tiles' internal latency (111 to 139 ps at SS in release 1.3, from
-the tile's timing view). The SRAM clock pins are taken off the tree while it
-is built. After the tree is built, two groups are moved to tree nets chosen
-by their arrival at the slow corner, one net for each pin from the nets
-within 60 um:
+The ``clk`` tree is built by the router's tree builder with a skew limit of
+30 ps, and balances the top's registers against the tiles' internal latency
+(106 to 138 ps at SS in release 1.3's tile view). Before it is built, a
+root buffer of the design's own (``clk_root``) is hung on the clock pin on
+the south edge, and the SRAM clock pins are taken off the tree. The builder
+copies the root buffer by region and builds each half of the die from its
+own copy. Fed from the pin alone, it had taken its first branch 186 um
+north of the pin and sent the south half back down from there, which cost
+release 1.3 one level and about 50 ps against release 1.2 (run 042): on the
+same placement the root buffer gives 373 ps to the ungated registers
+instead of 442 ps, and 11 levels instead of 14.
 
-* Each clock gate is hung on the net that brings its registers 15 ps ahead of
-  the mean arrival of the ungated registers. The request, line-bus and
-  return-bus registers behind gates take the request, fill and return-bus
-  ports, whose hold is counted from that mean arrival, and the builder had
-  ended some gated branches late (a first return-bus stage 42 ps after the
-  mean at FF, run 021).
-* Each SRAM gets a BUFx4 beside its clock pin, fed from the net that aims to
-  clock it 60 ps ahead of the registers. Hung on the nearest leaf, the banks
-  came 75 ps after the registers at SS.
+After the tree is built, each SRAM gets a BUFx4 beside its clock pin, fed
+from the tree net within 60 um that aims to clock it 60 ps ahead of the
+registers at SS; a tree net takes at most one such buffer, since each adds
+its load to the net and delays the registers below it. Hung on the nearest
+leaf, the banks came 75 ps after the registers at SS.
+
+The clock gates stay where the builder puts them. Release 1.3 and earlier
+hung each gate on the net that brought its registers 15 ps ahead of the
+ungated ones, for the port registers behind gates. On the tree built from
+the root buffer the builder keeps gated and ungated registers within 25 ps
+of each other, and the hung gates put the request registers 26 ps before
+the port registers' mean and spread the port registers to 41 to 50 ps after
+the route, which the repair stage could not bring back (run 042, trials 1
+and 3).
 
 The lead that an SRAM needs follows from its hold check at FF. A register's
 data reaches the SRAM after its clock-to-output delay (about 30 ps) and at
@@ -431,47 +440,44 @@ least one cell, while the SRAM holds 50 ps with 8 ps of uncertainty, less
 about 11 ps of common clock path. Clocked with the registers, a bank input
 therefore lacks about 20 ps, and an SRAM clocked about 15 ps ahead at FF
 (25 ps at SS) needs no delay cell. The 60 ps aim leaves room for the
-estimate, which misses by up to 80 ps in one pass: the banks came 3 ps after
-the registers on average in run 025. A second pass that corrected each
-choice by the arrival it gave brought the SRAMs to their aim, but the
-tile-to-row-base paths then missed setup by 63 ps (run 022), and a second
-pass for the banks alone left hold 15 ps short after the route stage's
-repair, so one pass is kept. A gate whose registers land more than 20 ps
-from their aim is put back on the net the tree gave it, because the port
-registers must stay within 47 ps of their mean (run 027).
+estimate, which misses by up to 80 ps in one pass: on the root buffer's tree
+the SRAMs landed 0 to 110 ps after their aim (run 042, trial 9). Aimed 25
+ps ahead they landed 35 to 80 ps after it and the route left a slew fault
+(trial 7). A second pass that corrected each choice by the arrival it gave
+brought the SRAMs to their aim, but the tile-to-row-base paths then missed
+setup by 63 ps (run 022), so one pass is kept.
 
 The clock stage reports the latency of each group (``4_cts.latency.rpt``).
-The figures below are the mean (minimum to maximum) at SS of release 1.3
-(run 040). The tile registers follow their clock pins by the tile's 111 to
-139 ps, so they land at about 408 to 436 ps on average. The tree of release
-1.3 is one level deeper than release 1.2's (14 against 13) and reaches the
-registers about 55 ps later, which run 040 did not analyse further.
+The figures below are the mean (minimum to maximum) at SS of run 042's
+trial 9, whose clock stage release 1.4 repeats (run 043), against release
+1.3's (run 040). The tile registers follow their clock pins by the tile's
+106 to 138 ps.
 
-======================================  ==========================
-Group                                   Arrival at SS (ps)
-======================================  ==========================
-ungated ``clk`` registers               446.7 (439.1 to 456.9)
-gated registers                         442.2 (413.5 to 466.8)
-clock gates                             350.1 (214.3 to 417.8)
-tile clock pins                         297.3 (291.7 to 302.1)
-SRAM clock pins                         435.6 (391.0 to 477.1)
-``hclk`` registers                      72.9 (72.5 to 73.8)
-======================================  ==========================
+======================================  ==========================  ==========================
+Group                                   Release 1.3 (ps)            Release 1.4 (ps)
+======================================  ==========================  ==========================
+ungated ``clk`` registers               446.7 (439.1 to 456.9)      377.2 (367.2 to 398.0)
+gated registers                         442.2 (413.5 to 466.8)      374.6 (366.1 to 390.5)
+clock gates                             350.1 (214.3 to 417.8)      282.9 (166.2 to 348.2)
+tile clock pins                         297.3 (291.7 to 302.1)      235.8 (231.6 to 239.2)
+SRAM clock pins                         435.6 (391.0 to 477.1)      365.8 (311.0 to 421.7)
+``hclk`` registers                      72.9 (72.5 to 73.8)         72.9 (72.5 to 73.8)
+======================================  ==========================  ==========================
 
-The hold cells that remain sit on port paths, bank inputs and scan links,
-which are short by design. Run 021 inserted 8,329 of them (4,487 at the
-clock stage and 3,842 at the route stage); run 030 inserted 5,996 (3,383,
-2,609 and 4 at the repair stage), 28% fewer, against an aim of a quarter of
-run 021's count. Run 032 inserted 7,374 (3,383, 3,985 and 6), 11% fewer than
-run 021: its port wires are held straight (below), and the input paths that
-their detours had slowed take that delay from cells. Release 1.3 inserted
-5,615 (3,180, 2,299 and 136, run 040), since its input hold budgets count
-from the fast corner's own reference register, where the two-corner
-sessions of release 1.2 had counted them from one 10.8 ps earlier. Port paths keep most of them: the input budgets count from
-the mean register arrival, and the 5% late derate of a capture clock about
-390 ps into the tree takes about 20 ps beyond the 8 ps uncertainty, which no
-placement of a gate inside the tree gives back. The trials that removed more
-broke setup, hold or the port skew limit elsewhere (runs 022 and 027).
+The hold cells that remain sit on port paths, which are short by design:
+the input budgets count from the mean register arrival, and the 5% early
+and late derates of the reference and capture clocks, about 230 ps into the
+tree at FF, take about 23 ps beyond the 8 ps uncertainty, which no placement
+of a register inside the tree gives back. Run 021 inserted 8,329 hold cells,
+release 1.2 7,374 and release 1.3 5,615 (3,180 at the clock stage, 2,299 at
+the route stage, 136 at the repair stage). The router's hold repair, at a
+margin of 0 or more, also pads the ends that meet the margin narrowly; the
+clock, route and repair stages now repair only the ends under their margins
+(the option stands in the router's settings file), and release 1.4 inserts
+3,148 (2,333, 430 and 385, run 042 trial 9 and run 043), 62% fewer than run
+021. The repair stage repairs hold up to 10 ps on extracted wires, since
+sign-off, which picks the budgets' reference register on its own
+extraction, read hold 2.8 to 3.9 ps under the flow's figure (run 042).
 
 Registers on port paths must lie within 5% of the period (47.15 ps) of
 their mean arrival at every corner. The tree builder serves sparse registers
@@ -1319,13 +1325,13 @@ that names two lines takes two cycles.
    quads name two different lines reads twice, and in a stream of them
    every request after the first takes 10 cycles (section 4). The bound of 9
    holds for requests without contention only.
-8. Hold cells at the top. Port paths keep most of the 5,615 hold cells of
-   release 1.3 (section 8.6).
+8. Hold cells at the top. Port paths keep most of the 3,148 hold cells of
+   release 1.4 (section 8.6), against an aim of about 2,080.
 9. Crosstalk. The router's crosstalk cures are off at the top, and no
    sign-off figure models coupling. With them on, the top took 28% more
    cells and its repair did not close (run 028). Under the router's
    coupling model the tile meets timing, but the top misses setup by
-   172.8 ps and hold by 30.2 ps (section 17).
+   241.4 ps and hold by 34.5 ps in release 1.4 (section 17).
 
 15 Measured results
 ===================
@@ -1371,11 +1377,16 @@ top cells of its own at synthesis     25,491, 8,259 of them registers  run 040
 total cells before placement          99,721 by the sign-off's count   run 040
 top outline                           204.714 x 327.510 um, 1.600:1    run 040
 top utilization, placed               20.0%, target 46%                run 040
-top setup and hold at sign-off        +55.5 ps SS, +0.4 ps FF          run 040
-flat timing, both levels routed       setup +55.02 ps SS, hold         run 040
-                                      -4.72 ps FF (open)
-top static drop                       1.44% (estimate)                 run 040
-top router violations                 0                                run 040
+top setup and hold at sign-off        +40.9 ps SS, +6.51 ps FF         run 043
+top clk insertion at sign-off         365.7 ps SS, 227.7 ps FF (mean   run 043
+                                      at the port registers)
+top hold cells                        3,148 (2,333 clock stage, 430    run 043
+                                      route stage, 385 repair stage)
+flat timing, both levels routed       setup +39.40 ps SS, hold         run 043
+                                      +6.93 ps FF, every corner and
+                                      mode met
+top static drop                       1.44% (estimate)                 run 043
+top router violations                 0                                run 043
 top scan chains                       16 ``clk`` chains of 1,672 or    run 040
                                       1,673 flops, one ``hclk`` chain
                                       of 133
@@ -1455,7 +1466,9 @@ extraction also sees the top's wires over the tiles' wires. Every corner and
 mode is timed in a session of its own, once as the sign-off times (plain)
 and once with the model (coupled). The constraints are read after the
 parasitics, so that the port budgets count from the register that sign-off
-picks (section 8.6). ``make signoff`` runs this check (``crosstalk-timing``)
+picks (section 8.6); in the flat hierarchy they count from the registers
+that the top's written constraints name, as in flat timing (section 12,
+since run 041). ``make signoff`` runs this check (``crosstalk-timing``)
 beside the sign-off command; it fails on negative setup or hold slack in the
 coupled state, and its failing case removes the hold buffers of one victim
 path from the routed tile. For each failing group it reports the worst path
@@ -1524,10 +1537,37 @@ request inputs whose registers the repair stage moved to later clock nets to
 hold the port registers' spread. The flat timing check, on the sign-off's
 extraction of each level, reads -4.72 ps at FF on fill and request inputs
 (section 15), where the top's own sign-off reads +0.4 ps on the same path. In
-the flat hierarchy the constraints take the port budgets' reference register
-among the tiles' registers too, which the top's sign-off leaves out.
+the flat hierarchy the constraints took the port budgets' reference register
+among the tiles' registers too, which the top's sign-off leaves out; since
+run 041 the flat checks count them from the top's written constraints, and
+on release 1.3's layouts flat timing then reads +1.48 ps at FF.
 
-17.5 Not modelled
+17.5 Release 1.4
+----------------
+
+The worst slack of release 1.4 is listed below (run 043), in the same form
+as in section 17.2, with the flat hierarchy's budgets counted from the top's
+written constraints.
+
+========  ===============  ===============  ===============  ===============
+Level     Setup SS plain   Setup SS         Hold FF plain    Hold FF
+                           coupled                           coupled
+========  ===============  ===============  ===============  ===============
+tile      +71.6            +37.5            +10.1            +8.4
+top       +41.5            -241.4 (1,549)   +10.1            -34.5 (1,051)
+flat      +33.9            -266.4 (3,096)   +8.6             -37.6 (1,364)
+========  ===============  ===============  ===============  ===============
+
+The tile is release 1.3's. The top's plain hold rose to the repair stage's
+10 ps margin, and its setup fell by 8.6 ps, most on port outputs, which now
+carry hold cells. Under the model the top and the flat hierarchy lose more
+than in release 1.3: setup at SS by 68.6 and 67.0 ps more, on internal
+paths, port inputs and scan links, and hold at FF by 4.3 and 5.1 ps more,
+on port inputs, tile-to-top paths and the SRAM inputs (run 043, section 3).
+The clock stage's setup repair of release 1.4 rebuilt much more logic than
+release 1.3's, which is the likeliest source; it was not analysed further.
+
+17.6 Not modelled
 -----------------
 
 The model gives delay only, so glitch noise on quiet nets is not judged.

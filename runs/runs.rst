@@ -120,4 +120,15 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
                                             top; tile +77.8                     top; +9.9                               flow; make signoff at 4f95ca4: 7 passed, flat
                                                                                 tile                                    timing, the crosstalk check and its case
                                                                                                                         failed; case mended after
+041    2026-12-22  flat    flat timing,     +61.63 SS flat   0                  +1.48 FF   not run   not    not         flat checks count port budgets from the
+                           release 1.3      (was +55.02)                        flat (was            run    counted     written constraints registers: all six
+                                                                                -4.72)                                  sessions pass on release 1.3; the crosstalk
+                                                                                                                        case victim misses by 18.76 ps
+042    2026-12-22  top     final stage,     +41.5 (trial 9)  0                  +10.1 FF   not read  not    43,325      later tree explained (first branch 186 um
+                           nine trials                                          (trial 9)            read   flow,       north of the pin) and mended by a root buffer;
+                                                                                                            macros      gates left where the tree puts them; hold
+                                                                                                            included    repaired at misses only: 3,148 hold cells
+043    2026-12-22  both    sign-off         +40.9 sign-off   0 sign-off         +6.51 FF   260       0      6,380.5     release 1.4: make signoff at 5334c93: 9
+                                            top; tile +77.8                     top; +9.9                               passed, the crosstalk check failed (top and
+                                                                                tile                                    flat); flat timing passes; tile unchanged
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================

@@ -25,18 +25,18 @@ dss_top,bench_line_reads,1
 dss_top,bench_samples_per_cycle,8
 dss_top,bench_workload_end_ns,1194.78
 dss_top,bench_workload_start_ns,535.624
-dss_top,cell_area_um2,6535.08
+dss_top,cell_area_um2,6380.46
 dss_top,core_area_um2,67045.9
 dss_top,die_area_um2,67045.9
 dss_top,die_aspect,1.59984
 dss_top,excepted_endpoints,392
 dss_top,exceptions,11
-dss_top,hold_slack_ns,0.000442
+dss_top,hold_slack_ns,0.006512
 dss_top,max_delays_ns,0.943
 dss_top,period_ns,0.943
-dss_top,power_mw,114.26
+dss_top,power_mw,114.258
 dss_top,samples_per_cycle_per_read,8
-dss_top,setup_slack_ns,0.055469
+dss_top,setup_slack_ns,0.040912
 dss_top,synth_cells,25491
 dss_top,timed_endpoints,52694
-dss_top,wire_length_um,1.28928e+06
+dss_top,wire_length_um,1.29747e+06

@@ -11,27 +11,28 @@ the die in exactly two cycles.
 
 <img src="doc/figures/dss_top.png" alt="Routed top: eight tiles beside the gapped bank columns" width="260">
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit f5d1930. Its layouts and sign-off come from run 040,
-one `make signoff` from a clean checkout of commit 4f95ca4. The two commits
-after it mend the crosstalk check's failing case and the hand-off's reading
-of its written constraints; both levels rebuilt at commit f5d1930 equal run
-040's byte for byte, and the hand-off was written there. Later commits
-change documents, run records, the pictures, the sign-off record and, in one
-refactor, the route tracer, whose case and wire sums are unchanged. The
-tile is laid out under the router's coupling model and meets it at every
-corner; the top is laid out as before, on the new tile, and does not. Two
-corrections of the flow came with it: port budgets are set per corner in
-sessions with several corners, and a clock net takes at most 16 port-register
-moves in a repair round (specification, section 8.6). Earlier releases are
-commit b6ce21a (release 1.2), commit 6451414 (release 1.1) and commit 66a3c6f
-(release 1.0). Releases are named by commit, since a clone of the repository
-holds no tags. **The top is not signed off**: the sign-off command gives OPEN
-for it, not PASS, on the die-area goal alone.
+Release 1.4 is commit 5334c93. Its layouts and sign-off come from run 043,
+one `make signoff` from a clean checkout of that commit, and its hand-off was
+written there. Later commits change documents, run records, the top's
+picture and the sign-off record only. The tile is release 1.3's, rebuilt
+byte for byte. The top keeps its floorplan and placement; its clock tree is
+now built from a root buffer on the clock pin, which the tree builder copies
+by region (release 1.3's tree, fed from the pin alone, took its first branch
+186 um north of the pin and came about 55 ps later than release 1.2's), its
+clock gates stay where the builder puts them, and its hold repairs mend only
+the ends under their margins, with 10 ps at the repair stage
+(specification, section 8.6; runs 042 and 043). The flat checks now count the
+port budgets from the registers that the top's written constraints name, as
+the chip counts them (run 041). Earlier releases are commit f5d1930 (release
+1.3), commit b6ce21a (release 1.2), commit 6451414 (release 1.1) and commit
+66a3c6f (release 1.0). Releases are named by commit, since a clone of the
+repository holds no tags. **The top is not signed off**: the sign-off
+command gives OPEN for it, not PASS, on the die-area goal alone.
 
 - `dss_tile`: **SIGNOFF PASS** (26 passed).
-- `dss_top`: **SIGNOFF OPEN** in run 040 (28 passed; open: goals). Every
+- `dss_top`: **SIGNOFF OPEN** in run 043 (28 passed; open: goals). Every
   check passes; the only open item is the locked goal `die_area_um2` (at most
   52,000 um2), in `signoff/pending`. The top stays in the outline fixed at RTL
   freeze (67,045.9 um2). Four portrait arrangements at the locked outline
@@ -39,35 +40,37 @@ for it, not PASS, on the die-area goal alone.
   landscape arrangement with the tiles in two rows around a row of banks by
   48,387 tracks at best, against 968 in the frozen outline (run 033,
   specification, section 10.7).
+- Against release 1.3 the top's sign-off hold at FF rose from +0.44 to
+  +6.51 ps (release 1.2: +4.0), its hold cells fell from 5,615 to 3,148, its
+  clock insertion at SS from 439.3 to 365.7 ps, its cell area from 6,535.1 to
+  6,380.5 um2 and its cells from 42,196 to 41,248; its setup at SS fell from
+  +55.5 to +40.9 ps and its repair buffers rose from 4,241 to 5,902 (run 043).
 - **Timing with coupling is met in the tile only.** Under the router's
-  coupling model the tile meets setup by 37.5 ps and hold by 8.4 ps, where
-  release 1.2 missed by 14.0 and 2.8 ps; the top misses setup by 172.8 ps and
-  hold by 30.2 ps, and the flat hierarchy by 199.4 and 32.5 ps (run 040; run
-  038 gives release 1.2 measured again). The top's second attempt under the
-  model did not close (run 039), so `make signoff` ends with the crosstalk
-  check failed (`signoff: 7 passed, 3 failed` in run 040: the crosstalk check,
-  flat timing and the crosstalk check's failing case, which found no hold
-  buffer on the new tile's worst hold path; the case was mended after the
-  run and then passed on the same build).
-- The project's own checks of run 040: both floorplan checks pass (the
-  top's utilization open at 20.0% against 46%), and so do scan shift through
-  every chain and the four-state reset check. Flat timing fails hold at FF
-  by 4.72 ps (open items below).
+  coupling model the tile meets setup by 37.5 ps and hold by 8.4 ps; the top
+  misses setup by 241.4 ps and hold by 34.5 ps, and the flat hierarchy by
+  266.4 and 37.6 ps (run 043; release 1.3: 172.8 and 30.2 ps, 199.4 and
+  32.5 ps, run 040), so `make signoff` ends with the crosstalk check failed
+  (`signoff: 9 passed, 1 failed` in run 043).
+- The project's own checks of run 043 pass: flat timing in every corner and
+  mode (setup +39.40 ps at SS, hold +6.93 ps at FF), both floorplan checks
+  (the top's utilization open at 20.0% against 46%), scan shift through
+  every chain, the four-state reset check and the crosstalk check's failing
+  case.
 
 ## Targets and measured results
 
-The figures are those of run 040 unless a row names another source (run
+The figures are those of run 043 unless a row names another source (run
 table in `runs/runs.rst`, sign-off figures in `runs/signoff.csv`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 28 ps | 943 ps | tile +77.8 ps, top +55.5 ps | sign-off |
-| Hold at FF, 8 ps uncertainty | >= 0 | tile +9.9 ps, top +0.4 ps | sign-off |
-| Port registers' skew from their mean, every corner | sign-off's rule: 5% of the period (47.15 ps) | 29.7 ps at SS, 21.9 at TT, 18.2 at FF | sign-off |
-| Slew at every pin | Liberty's limits (320 ps) | 275 ps at SS | sign-off |
-| Clock slew at a register, TT | 60 ps | tile 24.8 ps, top 45.2 ps | sign-off |
-| Flat timing across both routed levels | met in every corner and mode | not met: setup +55.02 ps at SS, hold -4.72 ps at FF on fill and request inputs (51.1 ps in all) | `make flat-timing` |
-| Setup and hold with coupling (router's coupling model), both levels and flat | met in every corner and mode | tile met: setup +37.5 ps at SS, hold +8.4 ps at FF; top and flat not met: setup -172.8 and -199.4 ps, hold -30.2 and -32.5 ps | `make crosstalk-timing` |
+| Core clock, setup at SS with 5% OCV and 28 ps | 943 ps | tile +77.8 ps, top +40.9 ps | sign-off |
+| Hold at FF, 8 ps uncertainty | >= 0 | tile +9.9 ps, top +6.51 ps | sign-off |
+| Port registers' skew from their mean, every corner | sign-off's rule: 5% of the period (47.15 ps) | 17.7 ps at SS, 17.8 at TT, 18.2 at FF | sign-off |
+| Slew at every pin | Liberty's limits (320 ps) | 273 ps at SS | sign-off |
+| Clock slew at a register, TT | 60 ps | tile 24.8 ps, top 40.4 ps | sign-off |
+| Flat timing across both routed levels, budgets from the written constraints | met in every corner and mode | met: setup +39.40 ps at SS, hold +6.93 ps at FF | `make flat-timing` |
+| Setup and hold with coupling (router's coupling model), both levels and flat | met in every corner and mode | tile met: setup +37.5 ps at SS, hold +8.4 ps at FF; top and flat not met: setup -241.4 and -266.4 ps, hold -34.5 and -37.6 ps | `make crosstalk-timing` |
 | Samples per clock per line read | >= 4 | 8.000 at `LINE_READS` = 1, with one line a request; 4 per clock for two-line requests | bench workload; interface specification, section 7.2 |
 | Fill blocks per clock | >= 0.5 | 0.500 | bench workload |
 | Request to result without contention | <= 9 cycles | 8; 9 for a two-line request, 10 behind another (contention) | bench workload, isolated, arbitration |
@@ -79,10 +82,10 @@ table in `runs/runs.rst`, sign-off figures in `runs/signoff.csv`).
 | Channels between tiles | <= 12 um | 11.856 um | top floorplan check |
 | SLVT share | <= 28% | tile 6.4% placed; top 12.1% of the final netlist's cells | floorplan check; final netlist |
 | Routing layers | tile M1-M6, top M1-M7, M8 and M9 power | tile M2-M6, top M2-M7 | floorplan checks |
-| Static IR drop | tile 0.6%, top 2.4% | tile 0.237%; top 1.44% (estimate: typical-only SRAM views) | sign-off |
+| Static IR drop | tile 0.6%, top 2.4% | tile 0.237% (run 040, unchanged); top 1.44% (estimate: typical-only SRAM views) | sign-off |
 | Mutants caught by the bench | all | top 100%, control 85%; tile 100%, control 95% | sign-off |
-| Cells | 24,000 a tile, 17,000 top (estimates) | 9,294 a tile, 25,491 top at synthesis (99,721 in all, by the sign-off's count); 13,773 in the tile's and 42,217 in the top's final netlist | synthesis; final netlists |
-| Hold cells at the top | a quarter of run 021's 8,329 (aim) | 5,615 inserted (3,180 at the clock stage, 2,299 at the route stage, 136 at repair; 7,374 in release 1.2) | flow logs |
+| Cells | 24,000 a tile, 17,000 top (estimates) | 9,294 a tile, 25,491 top at synthesis (99,721 in all, by the sign-off's count); 13,773 in the tile's and 41,248 in the top's final netlist (21 blocks besides) | synthesis; final netlists |
+| Hold cells at the top | a quarter of run 021's 8,329 (aim) | 3,148 inserted (2,333 at the clock stage, 430 at the route stage, 385 at repair; 5,615 in release 1.3) | flow logs |
 
 ## Test work named by the requirements
 
@@ -100,18 +103,21 @@ each item, with the transfers compared; every run passes at the release.
 
 ## Closed and open
 
-Closed at this release: the tile meets timing under the router's coupling
-model at every corner (runs 036 and 040); the route tracer of the crosstalk
-check reads the DEF's wiring right, and its sums equal the sign-off's wire
-length (run 038); the port budgets' reference register is picked per
-corner and on extracted wires, as sign-off picks it (run 038); the top's
-port-register repair no longer stacks registers on one clock net (run 040).
-Closed at earlier releases and kept: every check of the top's sign-off
-passes, the top's abstract gives its supply pins on the M9 bump straps, the
-clock gates and SRAM clock pins are hung by arrival (specification, section
-8.6), the repair stage on the routed top repairs slew, load, setup, hold,
-port skew and router faults in rounds, the bench catches every legal mutant,
-and the hand-off is built by `make handoff`.
+Closed at this release: the flat checks count the port budgets from the
+registers that the top's written constraints name, and flat timing passes in
+every corner and mode (runs 041 and 043); the crosstalk check's failing case
+now removes a victim's hold buffers worth a clear miss (18.76 ps, run 041);
+the top's later clock tree is explained and mended (run 042); the top's
+sign-off hold at FF is +6.51 ps and it inserts 3,148 hold cells, against
++0.44 ps and 5,615 in release 1.3 (run 043). Closed at earlier releases and
+kept: every check of the top's sign-off passes, the tile meets timing under
+the router's coupling model at every corner, the route tracer's sums equal
+the sign-off's wire length, the port budgets' reference register is picked
+per corner and on extracted wires, the top's abstract gives its supply pins
+on the M9 bump straps, the SRAM clock pins are hung by arrival
+(specification, section 8.6), the repair stage on the routed top repairs
+slew, load, setup, hold, port skew and router faults in rounds, the bench
+catches every legal mutant, and the hand-off is built by `make handoff`.
 
 Open, each with its figure and cause in `signoff/pending` or below:
 
@@ -128,9 +134,13 @@ Open, each with its figure and cause in `signoff/pending` or below:
   (specification, section 10.6), and the landscape arrangement that met it
   did not route (run 033).
 - Crosstalk at the top: under the router's coupling model the top misses
-  setup by 172.8 ps at SS and hold by 30.2 ps at FF, and the flat hierarchy
-  by 199.4 and 32.5 ps (run 040), so the crosstalk check of `make signoff`
-  fails. The misses lie on data in the north strip: delay cells of the hold
+  setup by 241.4 ps at SS and hold by 34.5 ps at FF, and the flat hierarchy
+  by 266.4 and 37.6 ps (run 043; release 1.3: 172.8 and 30.2 ps, 199.4 and
+  32.5 ps), so the crosstalk check of `make signoff` fails. Release 1.4 lost
+  more under the model than release 1.3 on internal paths, port inputs and
+  scan links; its clock stage's setup repair rebuilt much more logic, which
+  is the likeliest source and was not analysed further (run 043). The misses
+  of release 1.3 lay on data in the north strip: delay cells of the hold
   repair on the fill inputs' wires, the request and cut registers' broadcasts,
   the fill engine's decode and row-base prefix logic, the line bus along the
   spine, and the hold times that the model raises at the SRAM pins (runs 038
@@ -140,18 +150,12 @@ Open, each with its figure and cause in `signoff/pending` or below:
   repeaters on the line bus and skewed clocks for the prefix paths. The
   sign-off models no coupling, and the router's blanket cures stay off (run
   028).
-- Hold cells: 5,615 at the top against an aim of about 2,080; port paths keep
-  most of them (specification, section 8.6).
-- Flat timing across both routed levels misses hold at FF by 4.72 ps on fill
-  and request inputs (`fill_data[291]` to `beat_copy[803]` the worst, 51.1 ps
-  in all), so `make flat-timing` fails. The sign-off reads the same path at
-  +0.4 ps, the thinnest margin of the release (release 1.2: +4.0 ps). The
-  flat check takes its port budgets' reference register among the tiles'
-  registers too, which the top's own sign-off leaves out.
-- The top's clock tree is one level deeper than release 1.2's and reaches its
-  registers about 55 ps later at SS (447 against 392 ps on the clock stage's
-  estimates); the cause was not analysed, and the Liberty views give the new
-  insertion.
+- Hold cells: 3,148 at the top against an aim of about 2,080; port inputs
+  keep 2,556 of them (specification, section 8.6).
+- The top's setup at SS fell from +55.5 to +40.9 ps, and its repair buffers
+  rose from 4,241 to 5,902: with the earlier tree one SRAM comes 63 ps ahead
+  of the registers at the clock stage, and the setup repair that then starts
+  from a 35.8 ps miss at its address pins rebuilt much logic (run 042).
 - At `LINE_READS` = 1 a request whose quads name two different lines reads
   twice: 9 cycles alone, 10 behind another such request, which counts as
   contention; a stream of them runs at 4 samples per clock.
@@ -167,7 +171,7 @@ Open, each with its figure and cause in `signoff/pending` or below:
 
 ## Hand-off
 
-`make handoff SIGNOFF_RUN=040`, run after `make signoff` in the same
+`make handoff SIGNOFF_RUN=043`, run after `make signoff` in the same
 checkout, writes each level's views into `build/handoff/dss_tile` and
 `build/handoff/dss_top`: the merged GDS, the abstract LEF, Liberty at SS, TT
 and FF (each from a session with one corner), the gate-level netlist, the
@@ -176,14 +180,12 @@ the SDC of the `func` and `shift` modes and the pin order file, with a
 `MANIFEST.txt` that lists each file's size and checksum, the commit and the
 sign-off run, and fails unless its 20 checks tie every view to the signed-
 off database. The top's LEF gives its supply pins as the 20 VDD and 20 VSS
-M9 straps under the bumps. At release 1.3 both manifests pass all 20 checks (written at commit
-f5d1930 from run 040's build, verdicts PASS for the tile and OPEN for the
-top). The top's pins keep
-their edges and bands but moved against release 1.2 (by 1.8 um in the
-median and 74.4 um at most), since the top was synthesized against the new
-tile's views. Nothing built is committed. The integration notes
-(`doc/integration.rst`) give the chip all it needs to place and time the
-block.
+M9 straps under the bumps. At release 1.4 both manifests pass all 20 checks
+(written at commit 5334c93 from run 043's build, verdicts PASS for the tile
+and OPEN for the top). No pin moved against release 1.3; the top's view
+gives a clock insertion about 70 ps shorter at SS. Nothing built is
+committed. The integration notes (`doc/integration.rst`) give the chip all
+it needs to place and time the block.
 
 ## RTL freeze
 
@@ -203,7 +205,7 @@ tile column, and the reset bypass as library cells (`doc/plan.rst`, section
 | `tb/` | top-level testbench, tile testbench, reference model, four-state reset check, the simulator's own macro, clock-gate and cell models |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | layout scripts: `lib/` shared procedures, `dss_tile/` and `dss_top/` stages, including the top's repair stage on the routed database (`eco.tcl`), block views (`abstract.tcl`) and hand-off constraints (`handoff.tcl`) |
-| `scripts/` | floorplan and scan checks, scan shift simulation, flat timing, crosstalk timing and its flat layout, bumps, pictures, GDS merge, hand-off manifest |
+| `scripts/` | floorplan and scan checks, scan shift simulation, flat timing, crosstalk timing and its flat layout, the top's hold cells by class, bumps, pictures, GDS merge, hand-off manifest |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), review table, integration notes |
 | `runs/` | run table, run records and the sign-off record (`signoff.csv`) |
