@@ -66,6 +66,11 @@ FF       shift  +739.47      +6.93        +4,814.91 /      +9,479.27 /
                                           +22.66           +8.91
 =======  =====  ===========  ===========  ===============  ================
 
+The check's failing case, run by hand after ``make signoff`` in the same
+checkout (``make flat-timing-case``, clk at 700 ps, SS, func), fails setup
+by 203.60 ps as it must: "flat-timing-case: setup fails with clk at 700 ps,
+as it must".
+
 The clk arrivals in the flat hierarchy (SS, late, derated) meet as the top's
 tree intends: the top's registers at 392.1 ps on average, each tile's
 registers at 383.9 to 399.2 ps. In release 1.3 the top's registers came at
