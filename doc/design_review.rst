@@ -16,7 +16,11 @@ routing runs), and O1 to O9 from a review of the outline of the locked
 limits and the clock tree (specification, sections 8.6 and 10.6), each made
 like the first from the requirements and the plan alone. Findings L1 to L8
 come from the review of the landscape arrangement (specification, section
-10.7), made the same way before it was laid out.
+10.7), made the same way before it was laid out. Findings X1 to X10 come from
+the review of the plan for the third attempt at the top under the coupling
+model (specification, section 17.6), made from the requirements, the plan,
+the run records and the measurements behind the plan, and checked against
+release 1.4's routed top.
 Each fix is part of the specification and is stated here as the RTL implements
 it. The covering run is a testbench run (``+test=NAME``) at the commit of the
 README's figures, or a flow step or run record of the run table.
@@ -458,6 +462,91 @@ The findings of the review of the changes are listed below.
      - Repeaters of the line bus stand in the pair gaps and inner strips;
        the length is given with the drops.
      - run 033, timing at global route
+
+   * - X1
+     - The row-base lag rests on a misreading: the 51.8 ps between launch
+       and capture of the prefix path is the 5% derate. Without it both
+       registers arrive at about 370 ps at SS, and the row-base registers
+       stand 2.8 ps after the port registers' mean, so a lag to 10 ps after
+       the mean gains about 7 ps against a 44.7 ps miss. A shift only
+       trades the paths into them (-94.4 ps under the model) against those
+       out of them (-111.2 ps).
+     - high
+     - The lag is dropped and the text corrected; the prefix paths are left
+       to the repairs under the model.
+     - run 044, trial 2.2
+   * - X2
+     - The 60 um wire cap misses the worst paths, whose longest stages are
+       51.2, 57.4 and 47.9 um. Only 377 of 1,781 ps of the added delay lies
+       in stages over 60 um; the rest sits behind weak drivers.
+     - high
+     - The cap is dropped. In trial 2.1 it added 10,282 buffers at
+       placement and 8,165 at the clock stage, and the global routes
+       overflowed by 23,556 tracks.
+     - run 044, trials 2.1 and 2.2
+   * - X3
+     - The repairs' excluded cells match neither BUFx4f nor any inverter,
+       and the failing paths' repeaters are INVx1, INVx2, INVx3 and BUFx4f.
+     - medium
+     - BUFx4f, INVx1 and INVx2 join the excluded cells of every repair.
+       Placement's repeaters are not protected from later repairs.
+     - run 044, trial 2.2
+   * - X4
+     - The beat band is sized from the flops alone. With the INVx8 drivers
+       it is 68% full at the floorplan and 84 to 88% at the clock stage,
+       and a density of 0.35 gives 31 rows at 48%.
+     - medium
+     - The band counts its drivers and is sized for 0.45, which gives 34
+       rows against 22. The freed sites are not reserved for hold cells.
+     - run 044, trial 2.2
+   * - X5
+     - The taller band helps the beat copies only: 285 of the 625 failing
+       fill-input hold ends under the model are other registers, the worst
+       a ``fir_base`` register at -31.2 ps, outside the band.
+     - medium
+     - Left to the hold repair under the model, which brings them to -0.1
+       ps at the clock stage in trial 2.2. No band is planned for them; in
+       the flat copy the fill inputs still miss hold at FF (run 044).
+     - run 044, trial 2.2
+   * - X6
+     - Trial H of run 039, with the model on and hold margins of 0, lost
+       setup in the route stage's repair (-250.9 to -387.8 ps) with 11,066
+       hold cells and 5,868 tracks of overflow, and the plan leaves the
+       route stage unchanged.
+     - high
+     - Each trial is judged on its global routes against the release
+       flow's overflow before detailed routing. The margins are stated
+       with their state: 0 ps at the clock and route stages and 10 ps at
+       the repair stage, all under the model.
+     - run 044, trial 2.2
+   * - X7
+     - Under the model the SRAMs' hold time rises from 50 to 72 to 76 ps,
+       so bank inputs miss hold at FF by 34.5 ps; the 25 ps lead of section
+       8.6 was derived for a 50 ps hold.
+     - medium
+     - With the stages under the model the SRAMs are aimed 60 ps ahead at
+       SS (about 37 ps at FF), which the mended hanging step reaches.
+     - run 044, trial 2.2
+   * - X8
+     - The line-bus registers' clock arrivals are left out, though the line
+       bus holds 190 of the 256 failing tile pins; a lead of about 14 ps
+       would leave their hold at FF.
+     - low
+     - Not taken; the line bus is repaired under the model.
+     - none
+   * - X9
+     - The cap conflicts with the kept beat nets, whose repeaters drive
+       about 66 um each.
+     - low
+     - The cap is dropped (X2).
+     - none
+   * - X10
+     - The figures behind the plan cite a run without a record, and the
+       repeater pitches rest on one or two stages a cell.
+     - low
+     - Run 044 records the measurements; the pitches are given as
+       estimates.
+     - run 044
 
 3 Questions settled
 ===================

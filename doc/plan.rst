@@ -434,6 +434,18 @@ the port registers' mean and spread the port registers to 41 to 50 ps after
 the route, which the repair stage could not bring back (run 042, trials 1
 and 3).
 
+Run 044 read the step's result on release 1.4's routed top. The SRAMs
+stand 56.5 ps behind to 67.9 ps ahead of the registers at SS, and setup
+into and out of every SRAM keeps 190 ps or more, so only hold at the SRAM
+inputs at FF bounds the lead. The extremes are what the flat timing check
+lists as the top's earliest and latest "registers" (320.2 and 447.7 ps),
+since its report counts the SRAMs' clock pins. The one SRAM that met its
+aim stood 103 ps ahead on an unbuffered address wire at the clock stage,
+and the setup repair, started on that single miss, resized 17,228 cells and
+added 2,706 buffers. A step that times each candidate net at the SRAM's pin
+reached its aim within -29.8 to +10.3 ps at the clock stage (run 044, trial
+1.6); it is recorded in run 044's patch and not part of release 1.4.
+
 The lead that an SRAM needs follows from its hold check at FF. A register's
 data reaches the SRAM after its clock-to-output delay (about 30 ps) and at
 least one cell, while the SRAM holds 50 ps with 8 ps of uncertainty, less
@@ -1331,7 +1343,9 @@ that names two lines takes two cycles.
    sign-off figure models coupling. With them on, the top took 28% more
    cells and its repair did not close (run 028). Under the router's
    coupling model the tile meets timing, but the top misses setup by
-   241.4 ps and hold by 34.5 ps in release 1.4 (section 17).
+   241.4 ps and hold by 34.5 ps in release 1.4 (section 17). Three attempts
+   have missed the top under the model (runs 036, 039 and 044), and no
+   fourth follows.
 
 15 Measured results
 ===================
@@ -1567,7 +1581,63 @@ on port inputs, tile-to-top paths and the SRAM inputs (run 043, section 3).
 The clock stage's setup repair of release 1.4 rebuilt much more logic than
 release 1.3's, which is the likeliest source; it was not analysed further.
 
-17.6 Not modelled
+17.6 Third attempt
+------------------
+
+Two attempts laid out the top with the model on in every stage and changed
+repair settings only (runs 036 and 039). The third (run 044) kept the
+locked outline, RTL, port budgets, channel rule and pin edges, mended the
+SRAM clock step and the route stage's budget references first, and then
+changed structures after a review of its plan (design review, findings X1
+to X10). The plan rested on these measurements of release 1.4 and run
+039's trials.
+
+* The north strip is 53.1 um tall (197 rows, 9,920 um2) and holds 1,850
+  um2 of cells at release 1.4's clock stage and 2,090 to 2,139 um2 in
+  trials F and H, about 21%. The crowding is local: the beat band beside
+  the bank tops is at 57 to 58%, with bins of 10.8 by 5.4 um at 93%.
+* Fitted on release 1.4's coupled stages longer than 30 um, the coupled
+  delay is 2.11 ps/um behind BUFx4f, 1.46 behind BUFx5 and 0.93 behind
+  BUFx6f, estimates from one or two stages each. Most of the added delay
+  sits behind weak drivers on stages under 60 um, not on long wires.
+* The prefix paths' apparent 51.8 ps between launch and capture is the 5%
+  derate. The row-base registers stand 2.8 ps after the port registers'
+  mean, between two coupled misses (into them from the tiles and out of
+  them to the tiles), so no clock shift was kept.
+
+The structures tried are listed below. The first trial took the plan as
+written; the others took the review's fixes.
+
+=================================  ==============================================
+Structure                          Outcome (run 044)
+=================================  ==============================================
+60 um cap on every wire            18,447 buffers, 23,556 tracks of overflow;
+                                   dropped
+row-base clock lag                 no gain (derate, not skew); dropped
+BUFx4f, INVx1, INVx2 left out of   kept in trials 2.2 to 2.9
+the repairs
+beat band counted with its         34 rows instead of 22
+drivers, sized at 0.45
+SRAM lead 60 ps at SS under the    reached within the step's tolerance
+model
+hold margins -10, -10 and 0 ps     3,200 fewer hold cells than margins of 0
+under the model, plain hold to
+10 ps at the repair stage
+repair stage ends after a round    avoids a third round that lost 64 ps
+that gains no setup
+=================================  ==============================================
+
+With these the top alone read -50.3 ps of setup at SS and met hold under
+the model (trial 2.8), and the flat copy -93.8 ps of setup (trial 2.7), all
+within half of release 1.4's misses. The flat copy's hold at FF did not
+come within half: the fill inputs read -32.3 ps there, where the top alone
+meets hold, because the model raises the beat copies' hold time by about 30
+ps and the beat band has no room for more delay cells (a margin of 15 ps
+left router faults). The router's power report reads these layouts 4.9%
+over release 1.4's. No candidate met a rule of the release plan, so
+release 1.4 stays, and no fourth attempt follows.
+
+17.7 Not modelled
 -----------------
 
 The model gives delay only, so glitch noise on quiet nets is not judged.

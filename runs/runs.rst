@@ -131,4 +131,8 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
 043    2026-12-22  both    sign-off         +40.9 sign-off   0 sign-off         +6.51 FF   260       0      6,380.5     release 1.4: make signoff at 5334c93: 9
                                             top; tile +77.8                     top; +9.9                               passed, the crosstalk check failed (top and
                                                                                 tile                                    flat); flat timing passes; tile unchanged
+044    2026-12-22  top     final stage, 16  coupled -50.3    not counted        coupled    2,346     0      not read    third coupled attempt: SRAM clock step and
+                           trials           top (trial                          met top,                                budget references mended; top within half of
+                                            2.8), -93.8                         -32.3 FF                                release 1.4 misses, flat hold on fill inputs
+                                            flat (2.7)                          flat                                    and power not; no rule met, release 1.4 kept
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================

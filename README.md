@@ -51,6 +51,16 @@ command gives OPEN for it, not PASS, on the die-area goal alone.
   266.4 and 37.6 ps (run 043; release 1.3: 172.8 and 30.2 ps, 199.4 and
   32.5 ps, run 040), so `make signoff` ends with the crosstalk check failed
   (`signoff: 9 passed, 1 failed` in run 043).
+- **Three attempts at the top under the coupling model have missed, and no
+  fourth follows.** The third (run 044) laid the top out with the model on
+  and the structures of a reviewed plan: the best trial met the top's hold
+  and read -50.3 ps of setup under the model, and its flat copy -93.8 ps of
+  setup, but the flat copy's hold at FF stayed at -32.3 ps on the fill
+  inputs, short of half of release 1.4's miss, and its power read 4.9% over
+  release 1.4's in the router's report. No candidate met a rule of the
+  release plan, so release 1.4 stays; the trials' flow and router settings
+  are kept as patches (`runs/044-top-coupling-third-attempt/`,
+  `tools/coupling_top_hooks_third_attempt.patch`).
 - The project's own checks of run 043 pass: flat timing in every corner and
   mode (setup +39.40 ps at SS, hold +6.93 ps at FF), both floorplan checks
   (the top's utilization open at 20.0% against 46%), scan shift through
@@ -144,18 +154,31 @@ Open, each with its figure and cause in `signoff/pending` or below:
   repair on the fill inputs' wires, the request and cut registers' broadcasts,
   the fill engine's decode and row-base prefix logic, the line bus along the
   spine, and the hold times that the model raises at the SRAM pins (runs 038
-  and 039). Laid out with the model on, the top reached -76.4 ps of setup and
-  -6.0 ps of hold at the clock stage at best, with its hold cells filling the
-  north strip (run 039); closing it needs more room in the north strip,
-  repeaters on the line bus and skewed clocks for the prefix paths. The
-  sign-off models no coupling, and the router's blanket cures stay off (run
-  028).
+  and 039). Three attempts laid the top out with the model on (runs 036, 039
+  and 044). The third, with the SRAM clock step mended, the beat band sized
+  with its drivers, weak repeaters left out of the repairs and the hold
+  margins set under the model, met the top's hold and read -50.3 ps of
+  setup at SS (trial 2.8), and -93.8 ps of setup in the flat copy; the flat
+  copy's hold at FF stayed at -32.3 ps on the fill inputs, whose hold time
+  the model raises by about 30 ps in a beat band with no room for more
+  delay cells, and the router's power report read 4.9% over release 1.4's.
+  No fourth attempt follows. The sign-off models no coupling, and the
+  router's blanket cures stay off (run 028).
 - Hold cells: 3,148 at the top against an aim of about 2,080; port inputs
   keep 2,556 of them (specification, section 8.6).
 - The top's setup at SS fell from +55.5 to +40.9 ps, and its repair buffers
-  rose from 4,241 to 5,902: with the earlier tree one SRAM comes 63 ps ahead
-  of the registers at the clock stage, and the setup repair that then starts
-  from a 35.8 ps miss at its address pins rebuilt much logic (run 042).
+  rose from 4,241 to 5,902: the clock step that hangs the SRAMs misses its
+  aim by up to 108 ps, one SRAM stood 103 ps ahead on an unbuffered address
+  wire at the clock stage, and the setup repair, started on that one miss,
+  resized 17,228 cells and added 2,706 buffers. The same step puts the
+  SRAMs at the ends of the flat check's clock report (320.2 and 447.7 ps,
+  which counts the SRAMs' clock pins among the registers), and the route
+  stage, reading its budget references before any wire is estimated, put
+  279 hold cells on port outputs that did not need them. Mended in run 044
+  (SRAMs within -29.8 to +10.3 ps of their aim, 4,378 repair buffers, no
+  output hold cell), but that build's setup at SS was 5.9 ps lower and it
+  left two slew faults, so the mends stand as a patch and not in release
+  1.4 (`runs/044-top-coupling-third-attempt/part1.patch`).
 - At `LINE_READS` = 1 a request whose quads name two different lines reads
   twice: 9 cycles alone, 10 behind another such request, which counts as
   contention; a stream of them runs at 4 samples per clock.
