@@ -224,6 +224,87 @@ hold repair leaves these paths alone, since they meet 10 ps plain, and a
 margin of 15 ps under the model (trial 2.9) crowded the beat band until the
 router left faults.
 
+3.1 Per class
+-------------
+
+The crosstalk check's worst slack by class, functional mode, in ps: the top
+at SS (setup) and FF (hold) for release 1.4, part 1's baseline (trial 1.6)
+and trial 2.8, then the flat copy for release 1.4 and trial 2.7.
+
+=============  ========  ========  ========  ========  ========  ========
+Top            Coupled setup SS              Coupled hold FF
+-------------  ----------------------------  ----------------------------
+Class          1.4       1.6       2.8       1.4       1.6       2.8
+=============  ========  ========  ========  ========  ========  ========
+scan           -131.1    -39.7     +31.7     -12.6     -11.5     +0.3
+port_in        -212.6    -191.7    -50.3     -31.2     -37.4     +0.3
+port_out       -107.3    -41.4     +17.2     +16.4     +4.6      +13.5
+tile_to_top    -94.4     -134.3    -9.5      -17.6     -14.3     +0.4
+top_to_tile    -174.4    -149.6    +1.3      +43.7     +46.8     +48.3
+bank_in        -2.4      -165.3    +3.6      -34.5     -30.6     +0.5
+internal       -241.4    -229.5    -4.4      -18.5     -16.7     +0.2
+=============  ========  ========  ========  ========  ========  ========
+
+=============  ========  ========  ========  ========  ========  ========
+Top            Plain setup SS                Plain hold FF
+-------------  ----------------------------  ----------------------------
+Class          1.4       1.6       2.8       1.4       1.6       2.8
+=============  ========  ========  ========  ========  ========  ========
+scan           +96.5     +119.0    +148.4    +10.1     +10.1     +10.1
+port_in        +41.5     +37.1     +76.3     +11.0     +8.9      +10.3
+port_out       +45.2     +109.3    +104.5    +21.8     +11.6     +22.6
+tile_to_top    +51.7     +34.8     +86.3     +10.5     +11.8     +21.8
+top_to_tile    +99.1     +77.6     +126.5    +62.6     +65.9     +66.0
+bank_in        +191.7    +138.3    +111.8    +10.5     +11.6     +27.0
+internal       +47.6     +40.8     +87.4     +10.6     +11.9     +10.5
+=============  ========  ========  ========  ========  ========  ========
+
+=============  ========  ========  ========  ========  ========  ========  ========  ========
+Flat           Coupled setup SS    Coupled hold FF     Plain setup SS      Plain hold FF
+-------------  ------------------  ------------------  ------------------  ------------------
+Class          1.4       2.7       1.4       2.7       1.4       2.7       1.4       2.7
+=============  ========  ========  ========  ========  ========  ========  ========  ========
+scan           -150.1    -4.3      -14.4     -7.6      +87.3     +131.3    +8.6      +2.9
+port_in        -218.0    -60.8     -37.6     -32.3     +33.9     +79.7     +9.2      +3.7
+port_out       -114.7    +1.3      +15.3     +13.2     +40.3     +92.8     +21.6     +18.9
+tile_to_top    -149.6    -93.8     -23.9     -18.2     +45.5     +77.9     +12.2     +20.1
+top_to_tile    -203.7    -58.7     +33.5     +43.0     +90.6     +112.8    +60.9     +64.6
+bank_in        -28.3     -11.1     -36.6     +0.9      +182.4    +102.3    +10.8     +28.6
+internal       -266.4    -14.9     -22.5     -6.4      +44.7     +81.0     +10.5     +6.6
+tile_internal  +12.8     +31.1     +9.4      +9.9      +68.3     +68.1     +12.5     +12.6
+=============  ========  ========  ========  ========  ========  ========  ========  ========
+
+Under the model the layout of trial 2.8 also gains plain setup at SS (+76.3
+ps against +41.5 on port inputs, its worst class), since the repairs size
+for the slower coupled delays. The flat copy's plain hold at FF of trial
+2.7 (+2.9 ps on scan links) predates the plain hold repair of trial 2.8.
+
+3.2 Cost against release 1.4
+----------------------------
+
+The top's final stage of each build, counted by ``scripts/hold_cells.py``
+on its netlist; design area is the flow's (macros and tiles included),
+wire and overflow the route stage's global routes, power the router's
+report at TT.
+
+===========================  ============  ============  ============
+Figure                       Release 1.4   Trial 1.6     Trial 2.8
+===========================  ============  ============  ============
+cells                        41,269        39,819        42,554
+hold cells                   3,158         3,143         4,586
+of which port_in             2,556         2,814         4,028
+of which internal            179           187           355
+of which scan                143           140           198
+of which port_out            279           0             0
+repair buffers               5,902         4,378         5,203
+port buffers                 2,391         2,391         2,369
+clock buffers                517           517           524
+design area (um2)            43,325        43,331        43,520
+global-route wire (um)       1,464,462     1,438,971     1,446,995
+overflow (tracks)            5,119         3,238         2,346
+power, router (mW)           121.8         not read      127.7
+===========================  ============  ============  ============
+
 4 Cause and outcome
 ===================
 
