@@ -15,8 +15,8 @@ the die in exactly two cycles.
 
 Release 1.4 is commit 5334c93. Its layouts and sign-off come from run 043,
 one `make signoff` from a clean checkout of that commit, and its hand-off was
-written there. Later commits change documents, run records, the top's
-picture and the sign-off record only. The tile is release 1.3's, rebuilt
+written there. Later commits change documents, run records, patches that
+the build does not apply, the top's picture and the sign-off record only. The tile is release 1.3's, rebuilt
 byte for byte. The top keeps its floorplan and placement; its clock tree is
 now built from a root buffer on the clock pin, which the tree builder copies
 by region (release 1.3's tree, fed from the pin alone, took its first branch
