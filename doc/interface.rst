@@ -397,7 +397,8 @@ core-side registers are snapshots taken in the ``clk`` domain.
 ======  ===========  ===========  ============  ==============================================
 Offset  Name         Access       Reset         Content
 ======  ===========  ===========  ============  ==============================================
-0x000   ID           RO           0x44535301    constant
+0x000   ID           RO           0x44535301    bits 31:8 constant 0x445353, bits 7:0
+                                                ``REVISION`` (section 6.1.1)
 0x004   CONTROL      RW           0x00000000    bit 0 ``error_clear``: while 1, the core holds
                                                 its error flags clear, bits 31:1 read 0
 0x008   CLEAR_VALUE  RW           0x00000000    bits 23:0 clear value, bits 31:24 read 0
@@ -407,6 +408,29 @@ Offset  Name         Access       Reset         Content
 0x010   REQ_COUNT    RO, core     0x00000000    requests accepted, modulo 2^32
 0x014   BLOCK_COUNT  RO, core     0x00000000    blocks written, modulo 2^32
 ======  ===========  ===========  ============  ==============================================
+
+6.1.1 Revision field
+~~~~~~~~~~~~~~~~~~~~
+
+Bits 7:0 of ID, ``REVISION``, give the metal revision of the die. Each bit
+is wired in the layout to one of a tie-high and a tie-low cell that stand
+side by side in the revision group (``u_regs.u_ahb.u_revision``, with
+``g_bit[i].u_high`` and ``g_bit[i].u_low`` for bit i), and the read
+multiplexer takes the eight bits as signals. A metal revision sets a new
+value by moving each changed bit's wire to the other cell of its pair on
+the lowest metals and vias; the base layers stay. In the RTL the value is
+the parameter ``REVISION`` of ``dss_revision``. Bits 31:8 are constant.
+
+=======  ========  ====================================================
+Release  REVISION  How it is set
+=======  ========  ====================================================
+1.0-1.4  0x01      constant in the read multiplexer (no revision group)
+1.5      0x01      revision group, base layers of release 1.5
+=======  ========  ====================================================
+
+A metal revision of a release 1.5 die reads 0x02 and above. The change is
+made as the scripted metal-only stage of the top's flow, whose dry run is
+specification section 18.
 
 CONTROL and CLEAR_VALUE reset with ``hresetn``. The core-side registers reset
 with ``rst_n``. The error flags are sticky until a core reset or until

@@ -34,7 +34,16 @@ module dss_regs_ahb (
   localparam logic [2:0]  INDEX_REQ_COUNT   = 3'd4;
   localparam logic [2:0]  INDEX_BLOCK_COUNT = 3'd5;
 
-  localparam logic [31:0] ID_VALUE          = 32'h4453_5301;
+  // Bits 31:8 of the ID are constant. Bits 7:0 are the revision, which the
+  // revision group drives from tie cells, so that a metal revision can set it
+  // without new gates (Birr-DSS interface, section 6.1).
+  localparam logic [23:0] ID_BASE           = 24'h44_5353;
+
+  logic [7:0] revision;
+
+  dss_revision u_revision (
+    .revision (revision)
+  );
 
   // --------------------------------------------------------------------------
   // Address phase
@@ -107,7 +116,7 @@ module dss_regs_ahb (
     ahb_rdata = 32'd0;
     if (read_phase) begin
       case (read_index)
-        INDEX_ID:          ahb_rdata = ID_VALUE;
+        INDEX_ID:          ahb_rdata = {ID_BASE, revision};
         INDEX_CONTROL:     ahb_rdata = {31'd0, error_clear};
         INDEX_CLEAR_VALUE: ahb_rdata = {8'd0, clear_value};
         INDEX_STATUS:      ahb_rdata = {28'd0, status_flags, |status_flags};
