@@ -50,6 +50,13 @@ foreach module $::env(SYNTH_BLACKBOX) {
 }
 read_rtl {*}$rtl_options {*}$::env(SYNTH_RTL)
 
+# The revision group's tie cells stay, the unread one of each pair too, and
+# their bits reach the ID register's read mux as signals, not as constants,
+# so that a metal revision can rewire them. Neither pattern matches in the
+# tile, which has no revision group.
+set_dont_touch [get_cells -hierarchical {*u_revision.g_bit*}]
+set_dont_touch [get_nets -hierarchical {*u_revision.revision*}]
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Port budgets count from the mean clock arrival at the registers, but on a
