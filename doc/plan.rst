@@ -1436,6 +1436,10 @@ f8d31d5     A copy of the fill beat for each tile column. One register beside
             a multiplexer, synthesis folded ``rst_n`` into the reset logic
             through a term that ``scan_mode`` held at 0 does not block
             (routed top's setup report, run 017).
+a865efa     Bits 7:0 of ID come from the revision group, tie-cell pairs
+            read as signals, so that a metal revision can set them
+            (release 1.5, section 18.8). Release 1.4's ID was a constant
+            that synthesis folded into the read multiplexer.
 ==========  ===============================================================
 
 The outline frozen with the RTL is kept. It was derived from the measured
@@ -1644,3 +1648,249 @@ The model gives delay only, so glitch noise on quiet nets is not judged.
 Level timing does not see a top wire coupling to the tile's wires beneath
 it; the flat copy does. The SRAMs have a typical view only and their
 internal coupling is not modelled.
+
+18 ECO readiness (release 1.5)
+==============================
+
+18.1 Aim
+--------
+
+A block that is placed many times on a die is mended after tape-out by metal
+revisions: the base layers stay, a few masks above them change, and the ID
+register says which revision a die carries. Release 1.4 has no spare cell
+and an ID register that synthesis folds into the read multiplexer. Release
+1.5 adds spare-cell clusters to both levels and a metal-programmable
+revision field, proves on a dry run that a metal-only change passes the
+flow and sign-off's ``frozen`` check, and changes nothing else: the
+function (ID reads 0x44535301), the limits, both outlines (top 204.714 x
+327.510 um, tile 64.800 x 54.000 um), the port budgets, the pin edges and
+orders and the pending list stay.
+
+18.2 Mix
+--------
+
+The final netlists of release 1.4 (rebuilt from its commit) hold, by kind,
+in the tile BUF 4,245, SDFH 2,330, INV 2,097, AO32 1,163, FA 694, AO221
+483, OA332 351, AO21 269, OR2 256, AND2 221, XOR2 122, NOR2 98, OAI21 83,
+NAND2 74, AO22 72, OAI22 68, XNOR2 45, AOI21 37 and AOI22 25 among others,
+and at the top BUF 9,816, INV 9,330, SDFH 8,247, AO32 3,178, AO21 1,827,
+AND2 1,179, OA332 852, XNOR2 304, XOR2 259, OAI22 221, NOR2 212, OAI21 145,
+NAND2 116, AOI21 98 and AO22 97. The most used drives are INVx1, BUFx2,
+SDFHx1 and, in the tile, BUFx4 (1,248) and INVx2, at the top BUFx4f (4,356)
+and INVx2. Every cluster holds one cell of each of these kinds:
+
+=================  ==========================  ==========================
+Kind               Tile cluster                Top cluster
+=================  ==========================  ==========================
+inverter           INVx1, INVx2                INVx1, INVx2
+buffer             BUFx2, BUFx4                BUFx2, BUFx4f
+NAND2, NOR2        NAND2x1, NOR2x1             NAND2x1, NOR2x1
+AOI, OAI           AOI21x1, OAI21x1,           AOI21x1, OAI21x1,
+                   AOI22x1, OAI22x1            AOI22x1, OAI22x1
+XOR, XNOR          XOR2x1, XNOR2x1             XOR2x1, XNOR2x1
+2:1 multiplexer    AO22x1 with an inverter     AO22x1 with an inverter
+                   of the cluster on the       of the cluster on the
+                   select                      select
+flip-flop          SDFHx1 (the scan swap's     SDFHx1
+                   twin of DFFHQNx1)
+clock gate         none                        ICGx1
+ties               TIEHIx1, TIELOx1            TIEHIx1, TIELOx1
+cells              13 + 2 ties                 14 + 2 ties
+width in one row   7.074 um                    8.100 um
+area               1.910 um2                   2.187 um2
+=================  ==========================  ==========================
+
+The kit has no 2:1 multiplexer cell outside the excluded sizes, so the
+multiplexer is an AO22 with the select inverted by the cluster's INVx1, as
+in the reset synchronizer's bypass. One cluster takes a counter bit (the
+flip-flop, the XOR for the sum, the NAND2 and an inverter for the carry)
+or the fix of one small compare (an XNOR per bit and the NAND2, NOR2 and
+AOI of the reduction for two bits, four across two clusters).
+
+18.3 Count and area
+-------------------
+
+================================  =================  ==================
+Figure                            Tile               Top
+================================  =================  ==================
+clusters                          12 (4 x 3 grid)    37
+spare cells (ties aside)          156                518
+tie cells                         24                 74, and 16 in the
+                                                     revision group
+share of release 1.4's final      1.13% of 13,773    1.26% of 41,248
+cells
+spare and tie area                22.9 um2           80.9 um2
+================================  =================  ==================
+
+The top's count is set by its places (section 18.4): the channels and the
+strips' shape need 37 clusters for the 40 um bound, a quarter more than
+1%. The tile's core is 62.640 x 51.840 um (3,247.3 um2); the clusters add
+0.71% of it, so the project's floorplan check reads about 52.1% against
+its 50% (release 1.4: 51.4%), within its 3%. The clusters go in after the
+outline is computed, so the outline does not grow.
+
+18.4 Places and the bound
+-------------------------
+
+An ECO wire runs on M2 and M3, at 0.032 kohm and 0.173 fF a micron on the
+platform's estimate. At SS an x1 cell's delay rises by about 5.1 ps a fF
+(INVx1, 20 ps input slew) and a BUFx4 or BUFx4f's by about 1.6 ps a fF.
+
+=========  ===========  ==========  ===================  ===============
+Wire       Capacitance  Wire RC     From an x1 cell      From a BUFx4(f)
+=========  ===========  ==========  ===================  ===============
+20 um      3.5 fF       1.1 ps      about 19 ps          about 7 ps
+40 um      6.9 fF       4.5 ps      about 40 ps          about 16 ps
+=========  ===========  ==========  ===================  ===============
+
+An ECO wire is to add no more than 20 ps at SS, about 2% of the 943 ps
+period and well inside the margins of section 18.10. In the tile, whose
+paths have x1 cells, that is 20 um from any cell of the cluster. At the top
+a wire beyond 20 um goes through the cluster's BUFx4f, which keeps 40 um
+within 20 ps. The bound is measured from the origin of a placed logic cell
+to the origin of the nearest spare of each kind, along x plus y.
+
+Tile: the clusters stand at the centres of a 4 x 3 grid over the core, at
+a pitch of 15.66 x 17.28 um; the farthest point of the core lies 16.5 um
+from a centre, and a cell of a cluster lies within 1.4 um of its centre.
+
+Top: the logic regions are the two spine strips (x 68.38 to 82.06 and
+122.66 to 136.32 um between the pin lanes, y 12.2 to 285), the north strip
+over and beside the beat band, the south strip, and the return-bus fences
+at the channels' ends. The channels between the fences carry wires and
+repair buffers only, the beat band and the bank gaps are full, and the
+macro halos and pin lanes are kept out; no cluster stands there. The 37
+places are:
+
+======================================  ======  ==========================
+Where                                   Count   Centres (um)
+======================================  ======  ==========================
+spine strips at each channel's height,  6       x 69.75 and 134.9, y 82.8,
+tile side                                       148.6, 214.5
+spine strips at the bank gaps' heights  10      x 78.0 and 126.7, y 17.0,
+and the south end                               56.7, 102.8, 194.9, 240.9
+return-bus fences (one each)            8       x 7.45 and 197.3 at the
+                                                three channels; x 2.4 and
+                                                202.2, y 11.0 for group 3
+north strip, two rows                   10      x 18, 58, 100, 145, 187 at
+                                                y 287.5 and 313.0
+south strip                             3       (35, 5), (90, 5) on hclk,
+                                                (165, 5)
+======================================  ======  ==========================
+
+On release 1.4's placement no logic cell lies more than 36.3 um from a
+place (the channel repeaters midway between a fence and the spine are the
+farthest). A cluster is laid from its place in rows of 2.7 um over free
+sites, clear of cells, halos and blockages, and stands FIXED before global
+placement; a place with no room within 20 rows stops the floorplan.
+
+18.5 Flip-flops and the clock
+-----------------------------
+
+Each spare flip-flop's clock pin is on its domain's clock net before the
+tree is built, so the tree builder balances it as a sink like any register:
+``clk`` everywhere but the south cluster beside the AHB registers, whose
+flip-flop takes ``hclk``. The flip-flops are not dont_touch, since the tree
+builder reconnects their clock pins. D, SI and SE are tied low in the
+cluster. The spare flip-flops are not on the scan chains: an ECO that uses
+one joins it where its logic goes, and the chains' length and order stay
+release 1.4's. The project's scan-shift check runs on the chains as they
+are; the floorplan check counts the spares apart from the scan flops. The
+top's spare clock gate keeps its clock pin tied low: hung on the tree it
+would be a sink that gates nothing, and a clock-gating ECO needs a new
+branch anyway.
+
+18.6 Ties
+---------
+
+Each cluster has its own TIEHI and TIELO beside its cells. The inputs of
+NAND2, AOI21, AOI22, XNOR2 and AO22 are tied high, all others low, so that
+each tie drives about half the cluster on a wire of a few microns that an
+ECO cuts on M1 or M2. The outputs stay open.
+
+18.7 Protection
+---------------
+
+==================  ======================================================
+Step                How the spares survive
+==================  ======================================================
+synthesis           the spares are not in the RTL; the revision group's
+                    ties and bit nets are kept by the synthesis script
+floorplan           created by ``flow/lib/spares.tcl`` after the scan swap
+                    and the outline, FIXED
+placement, repair   FIXED cells are not moved; combinational spares, ties
+                    and tie nets are dont_touch, so no repair resizes,
+                    buffers or removes them; flip-flops have no load to
+                    repair
+buffer removal      dont_touch buffers are skipped
+scan stitching      cells named ``spare_*`` are left out
+clock tree          flip-flops are sinks; the spare clock gate is left out
+                    of the gate steps
+fill                fillers go only into free sites
+==================  ======================================================
+
+Where a sign-off check must list them, the entry names ``spare_*`` alone,
+with the reason.
+
+18.8 Revision field
+-------------------
+
+Bits 7:0 of ID come from the revision group ``u_regs.u_ahb.u_revision``:
+for each bit a TIEHIx1 (``g_bit[i].u_high``) and a TIELOx1
+(``g_bit[i].u_low``), and the bit wired to one of them by the parameter
+``REVISION`` (0x01). The synthesis script keeps both cells of each pair and
+the bit nets, so the read multiplexer takes the bits as signals. The
+floorplan places the eight pairs side by side, high left of low, from
+(72.5, 10.0) um beside the AHB registers, FIXED and dont_touch. A metal
+revision moves a bit's wire to the other cell of its pair on M1 to M3 and
+their vias. Bits 31:8 stay constant. The interface (section 6.1) names the
+field; the change is listed in section 16.
+
+18.9 Layout
+-----------
+
+Both levels are rebuilt on release 1.4's floorplans with the spares. The
+top also takes run 044's part-1 mends: the clock stage times its choice of
+net for each SRAM's buffer, and the route stage reads its constraints again
+on the global routes. Trial 1.6 of run 044 left two slew faults after its
+repair rounds; they are traced to their cause and mended before the mends
+go in. The top's figures are given with and without the mends at the clock
+stage and at the final stage.
+
+18.10 Checks
+------------
+
+``scripts/check_spares.py`` reads a level's final DEF and reports the
+clusters by kind, their places, the largest distance from a placed logic
+cell to the nearest spare of each kind, the inputs tied in their own
+cluster, the outputs open and the places fixed, and the revision group
+with each bit's pair. It fails on a missing cluster, a loaded spare output,
+a distance over the bound (20 um tile, 40 um top) or a revision bit
+without its pair, and its failing case runs in continuous integration. It
+runs in ``make signoff`` among the project's checks and writes the spare
+map of the hand-off notes.
+
+18.11 Dry run
+-------------
+
+A make-driven stage of the top's flow sets the revision to 0x02 on the
+routed candidate: bit 0 moves from its tie-high to its tie-low and bit 1
+from its tie-low to its tie-high; the old wires of the touched nets are
+removed, the nets routed again incrementally, and DEF, netlist and GDS
+written. A scratch sign-off configuration takes the candidate's routed DEF
+as ``[frozen]`` start, with keep = base_layers, pins, pin_order and outline
+and layers M1 to M3 with their vias, and runs ``frozen``, ``equiv`` against
+the RTL resynthesised at ``REVISION`` = 0x02, ``routing``, ``drc`` and
+``--only slack,electrical``. It is not part of ``make signoff``.
+
+18.12 Release rules
+-------------------
+
+Release 1.5 needs: ``dss_tile`` SIGNOFF PASS; ``dss_top`` open on the
+die-area goal alone, with the pending list unchanged; flat timing passing
+in every corner and mode; plain sign-off setup at SS of +25 ps or more and
+hold at FF of +4.0 ps or more at the top, +50 and +4.0 ps in the tile;
+every other project check passing except the crosstalk check; top power at
+TT within 5% of 114.26 mW; and the dry run's ``frozen`` passing with
+base_layers kept and its equivalence proved. Otherwise release 1.4 stays
+and the work stays on main behind a make variable.
