@@ -179,6 +179,10 @@ set plain {}
 set scan {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        # Spare flops stay off the chains; the spare check reports them
+        continue
+    }
     if {[string match SDF* $master]} {
         lappend scan $inst
     } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $master]} {

@@ -5,6 +5,7 @@
 source flow/lib/design.tcl
 source flow/lib/pins.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source flow/lib/checks.tcl
 source flow/dss_tile/setup.tcl
 
@@ -65,6 +66,24 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # Taps
 # ----------------------------------------------------------------------------
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# The clusters go in after the outline, which stays that of the logic alone,
+# and after the taps, whose places they keep clear of.
+set core [[ord::get_db_block] getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set cluster 0
+for {set row 0} {$row < $spare_rows} {incr row} {
+    for {set column 0} {$column < $spare_columns} {incr column} {
+        set x [expr {$core_x + ($column + 0.5) * $core_width / $spare_columns - $spare_width / 2}]
+        set y [expr {$core_y + ($row + 0.5) * $core_height / $spare_rows - 0.4}]
+        insert_spare_cluster $cluster $spare_masters $spare_clock $x $y $spare_width
+        incr cluster
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Supply grid

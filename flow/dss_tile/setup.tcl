@@ -66,6 +66,26 @@ set scan_chains     4
 set scan_band       5.4
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Twelve clusters at the centres of a 4 x 3 grid over the core (specification,
+# section 18), each of one cell of every kind below and a tie pair of its own,
+# laid in rows of spare_width um. At a pitch of 15.66 x 17.28 um no point of
+# the core lies more than 16.5 um from a cluster's centre, within the bound of
+# spare_bound um that the spare check applies.
+set spare_masters {
+    INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L
+    AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L
+    AO22x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+}
+set spare_columns   4
+set spare_rows      3
+set spare_width     2.7
+set spare_clock     clk
+set spare_bound     20
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set signal_layers   M2-M6

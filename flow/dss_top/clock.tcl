@@ -149,6 +149,8 @@ proc report_clock_groups {path} {
         } elseif {$name in $::memory_masters} {
             dict lappend groups "SRAM clock pins" [$inst findITerm $::memory_clock_pin]
         } elseif {[string match {ICG*} $name]} {
+            # A spare clock gate's clock pin is tied, off the tree
+            if {[string match spare_* [$inst getName]]} continue
             dict lappend groups "clock gates" [$inst findITerm CLK]
         } elseif {[$master isSequential]} {
             set iterm [$inst findITerm CLK]
@@ -238,6 +240,7 @@ report_clock_groups $build_dir/4_cts.latency_built.rpt
 set moves {}
 foreach inst [$block getInsts] {
     if {![string match {ICG*} [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
     set output ""
     foreach iterm [$inst getITerms] {

@@ -4,6 +4,7 @@
 
 source flow/lib/design.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source flow/lib/checks.tcl
 source flow/dss_top/setup.tcl
 
@@ -689,5 +690,20 @@ foreach inst [concat $tiles [instances_of fakeram_256x64] $headers] {
     create_blockage -soft -region [list $x_low [expr {max(0.0, [microns [$box yMin]] - $halo_y)}] \
         $x_high [expr {min($die_height, [microns [$box yMax]] + $halo_y)}]]
 }
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Last, so that every keep-out, fence and fixed band is in place and each
+# cluster is laid clear of them.
+set cluster 0
+foreach place $spare_places {
+    lassign $place x y clock region
+    insert_spare_cluster $cluster $spare_masters $clock [expr {$x - $spare_width / 2}] \
+        [expr {$y - 0.4}] $spare_width $region
+    incr cluster
+}
+place_revision_pairs $revision_cells {*}$revision_place $revision_width
+global_connect
 
 save_stage $build_dir/2_floorplan

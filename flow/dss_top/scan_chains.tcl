@@ -120,7 +120,8 @@ proc scan_flops_of {clock} {
     set flops {}
     foreach cell [all_registers -clock [get_clocks $clock] -cells] {
         set inst [$block findInst [get_full_name $cell]]
-        if {[string match SDF* [[$inst getMaster] getName]]} {
+        # Spare flops stay off the chains (flow/lib/spares.tcl)
+        if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lappend flops $inst
         }
     }

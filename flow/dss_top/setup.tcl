@@ -87,6 +87,74 @@ set tile_chain_flops  583
 set scan_balance      0.10
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Each cluster holds one cell of every kind below and a tie pair of its own,
+# laid from its place in rows of spare_width um (specification, section 18).
+# A place is the cluster's centre in um, its clock net and the return-bus
+# fence that holds it, if any. In the spine strips one cluster stands at the
+# height of each channel, at the strip's tile side, so that it and the
+# cluster in the fence at the channel's outer end reach every repeater in
+# the channel, and the others at the heights of the bank gaps. Ten stand in
+# the north strip over and beside the beat band and three in the south
+# strip, of which the one beside the AHB registers takes hclk. On release
+# 1.4's placement no logic cell lies more than 36.3 um from a place, within
+# the bound of spare_bound um that the spare check applies.
+set spare_masters {
+    INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+    NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L
+    AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L
+    AO22x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L ICGx1_ASAP7_75t_L
+}
+set spare_width     2.7
+set spare_bound     40
+set spare_places {
+    {69.75  82.8  clk  {}}
+    {69.75 148.6  clk  {}}
+    {69.75 214.5  clk  {}}
+    {78.0   17.0  clk  {}}
+    {78.0   56.7  clk  {}}
+    {78.0  102.8  clk  {}}
+    {78.0  194.9  clk  {}}
+    {78.0  240.9  clk  {}}
+    {134.9  82.8  clk  {}}
+    {134.9 148.6  clk  {}}
+    {134.9 214.5  clk  {}}
+    {126.7  17.0  clk  {}}
+    {126.7  56.7  clk  {}}
+    {126.7 102.8  clk  {}}
+    {126.7 194.9  clk  {}}
+    {126.7 240.9  clk  {}}
+    {7.45   82.8  clk  return_group2_west}
+    {7.45  148.6  clk  return_group1_west}
+    {7.45  214.5  clk  return_group0_west}
+    {197.3  82.8  clk  return_group2_east}
+    {197.3 148.6  clk  return_group1_east}
+    {197.3 214.5  clk  return_group0_east}
+    {2.4    11.0  clk  return_group3_west}
+    {202.2  11.0  clk  return_group3_east}
+    {18.0  287.5  clk  {}}
+    {58.0  287.5  clk  {}}
+    {100.0 287.5  clk  {}}
+    {145.0 287.5  clk  {}}
+    {187.0 287.5  clk  {}}
+    {18.0  313.0  clk  {}}
+    {58.0  313.0  clk  {}}
+    {100.0 313.0  clk  {}}
+    {145.0 313.0  clk  {}}
+    {187.0 313.0  clk  {}}
+    {35.0    5.0  clk  {}}
+    {90.0    5.0  hclk {}}
+    {165.0   5.0  clk  {}}
+}
+
+# The revision group's tie pairs stand side by side beside the AHB
+# registers, which read them, from this point in um, in rows of this width.
+set revision_cells  {u_regs.u_ahb.u_revision.g_bit[%d].%s}
+set revision_place  {72.5 10.0}
+set revision_width  1.3
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set signal_layers   M2-M7

@@ -83,6 +83,8 @@ proc stitch_scan_chains {chains in_port out_port band} {
     set flops {}
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
+        # Spare flops stay off the chains (flow/lib/spares.tcl)
+        if {[string match spare_* [$inst getName]]} continue
         lassign [$inst getLocation] x y
         set row [expr {$y / $band_height}]
         set along [expr {$row % 2 ? -$x : $x}]
