@@ -275,7 +275,7 @@ ci-flow: place-tile equivalence-tile check-floorplan-tile
 
 # Each step passes or fails on its own, and the last line counts them.
 CI_STEPS = lock function-tile function-top flow early-tile early-top floorplan-case reset-check reset-check-case \
-           net-routes-case
+           net-routes-case spares-case
 SIGNOFF  = signoff
 
 ci:
@@ -570,6 +570,47 @@ net-routes-case:
 	python3 tests/cases/net_routes_check.py $(NET_ROUTES) $(XT)/net_routes_case
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Every cluster of a level's final layout must be whole and fixed, with its
+# inputs on its own ties, its outputs open and a spare of each kind within
+# the bound of every logic cell. At the top, each revision bit's tie pair
+# must stand side by side with one of its cells wired. The case breaks a
+# small layout in several ways and must see each one refused.
+.PHONY: check-spares-tile check-spares-top spares-case ci-spares-case
+
+SPARES           = build/checks/spares
+SPARES_TILE_DEF ?= $(TILE)/6_final.def
+SPARES_TILE_OUT ?= $(TILE)
+SPARES_TOP_DEF  ?= $(TOP)/6_final.def
+SPARES_TOP_OUT  ?= $(TOP)
+
+# The final DEF keeps no groups, so the top's fences are read from its floorplan.
+SPARES_TOP_FENCES ?= $(dir $(SPARES_TOP_DEF))2_floorplan.def
+
+# Masters of a level's clusters, as its setup lists them
+spare_masters = $(strip $(shell sed -n '/^set spare_masters {/,/}/p' flow/$(1)/setup.tcl | tr -d '{}' | \
+    sed 's/^set spare_masters//'))
+
+# spare_check: level, DEF, output folder, clusters, bound, options
+define spare_check
+	@mkdir -p $(3)
+	python3 scripts/check_spares.py $(2) --clusters $(4) --bound $(5) --mix "$(call spare_masters,$(1))" \
+	    --report $(3)/6_final.spares.rpt --map $(3)/6_final.spares.rst $(6)
+endef
+
+check-spares-tile:
+	$(call spare_check,dss_tile,$(SPARES_TILE_DEF),$(SPARES_TILE_OUT),12,20,)
+
+check-spares-top:
+	$(call spare_check,dss_top,$(SPARES_TOP_DEF),$(SPARES_TOP_OUT),37,40,--revision --fences $(SPARES_TOP_FENCES))
+
+spares-case:
+	python3 tests/cases/spares_check.py scripts/check_spares.py $(SPARES)/case
+
+ci-spares-case: spares-case
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level is rebuilt to GDS from the committed sources, the sign-off
@@ -580,7 +621,8 @@ net-routes-case:
 # SIGNOFF_FLAGS=--record adds each level's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = signoff-tile signoff-top reset-check scan-shift-tile scan-shift-top flat-timing \
-                crosstalk-timing crosstalk-timing-case check-floorplan-tile check-floorplan-top
+                crosstalk-timing crosstalk-timing-case check-floorplan-tile check-floorplan-top check-spares-tile \
+                check-spares-top
 
 signoff:
 	@passed=0; failed=0; \
