@@ -364,7 +364,7 @@ define scan_shift
 	@rm -rf $(2) && mkdir -p $(2)
 	@echo "scan shift: $(1) from $(3)"
 	@python3 scripts/scan_shift/chains.py --liberty $(LIBS_SS) --netlist $(3) --top $(1) \
-	    --report $(2)/chains.rpt --package $(2)/scan_chains.sv
+	    --spares 'spare_c*_sdfh_*' --report $(2)/chains.rpt --package $(2)/scan_chains.sv
 	@python3 scripts/scan_shift/cell_models.py --liberty $(LIBS_SS) --netlist $(3) \
 	    --elsewhere $(SCAN_MACROS) --out $(2)/cells.v
 	@printf '%s\n' $(2)/cells.v $(4) $(3) $(2)/scan_chains.sv scripts/scan_shift/scan_shift_check.sv \
@@ -389,6 +389,11 @@ scan-shift-case:
 	    echo "scan-shift-case: the check passed an unstitched flop"; exit 1; fi
 	@grep -h -E 'FAIL' $(SCAN)/case/tile/chains.rpt $(SCAN)/case/tile/shift.log
 	@grep -qx 'SCAN SHIFT FAIL' $(SCAN)/case/tile/shift.log
+	python3 tests/cases/scan_spare_in_use.py $(SCAN_TILE_NETLIST) $(SCAN)/case/dss_tile_spare.v
+	@if $(MAKE) --no-print-directory scan-shift-tile SCAN_TILE_NETLIST=$(SCAN)/case/dss_tile_spare.v \
+	    SCAN_OUT=$(SCAN)/case/spare > $(SCAN)/case/spare_make.log 2>&1; then \
+	    echo "scan-shift-case: the check passed a spare flop in use off the chains"; exit 1; fi
+	@grep -h 'spare flops in use on no chain' $(SCAN)/case/spare/tile/chains.rpt
 
 # ----------------------------------------------------------------------------
 # Flat timing

@@ -6,6 +6,7 @@ import argparse
 import re
 import sys
 from collections import Counter, defaultdict
+from fnmatch import fnmatch
 
 import liberty
 import netlist
@@ -244,12 +245,38 @@ def instance_order(name):
     return (re.sub(r'\d+', '', name), [int(number) for number in numbers])
 
 
-def check_level(level, chains):
+def check_level(level, chains, spare_pattern=None):
     problems = []
+    notes = []
     module = level.module
-    scan_flops = [instance.name for instance in module.instances if instance.cell in level.roles.scan_flops]
+    scan_flops = [instance for instance in module.instances if instance.cell in level.roles.scan_flops]
     on_chains = Counter(flop for chain in chains.values() for flop in chain.flops)
-    left = [flop for flop in scan_flops if flop not in on_chains]
+    left = [flop.name for flop in scan_flops if flop.name not in on_chains]
+
+    # Spare flops stay off the chains while nothing reads them. One that an
+    # ECO has put to use must join a chain like any other flop.
+    if spare_pattern:
+        spares = [flop for flop in scan_flops if flop.name not in on_chains and fnmatch(flop.name, spare_pattern)]
+        if spares:
+            loads = Counter()
+            outputs = {bit for flop in spares for bit in flop.pins.get('QN', [])}
+            for other in module.instances:
+                for pin, pin_bits in other.pins.items():
+                    if level.is_output(other.cell, pin):
+                        continue
+                    loads.update(bit for bit in pin_bits if bit in outputs)
+            for port, direction in module.direction.items():
+                if direction == 'output':
+                    loads.update(bit for bit in module.port_bits(port) if bit in outputs)
+            for left_bit, right_bit in module.assigns:
+                if right_bit in outputs:
+                    loads[right_bit] += 1
+            used = [flop.name for flop in spares if any(loads[bit] for bit in flop.pins.get('QN', []))]
+            if used:
+                problems.append(f'{len(used)} spare flops in use on no chain, first {used[0]}')
+            parked = [flop.name for flop in spares if flop.name not in used]
+            left = [name for name in left if name not in parked]
+            notes.append(f'{len(parked)} spare flops ({spare_pattern}) off the chains, outputs open')
     if left:
         problems.append(f'{len(left)} scan flops on no chain, first {left[0]}')
     twice = [flop for flop, count in on_chains.items() if count > 1]
@@ -292,13 +319,13 @@ def check_level(level, chains):
         unused = [key for key in expected if key not in used]
         if unused:
             problems.append(f'{len(unused)} block chains on no chain, first {unused[0][0]}:{unused[0][1]}')
-    return problems
+    return problems, notes
 
 
 # ----------------------------------------------------------------------------
 # Outputs
 # ----------------------------------------------------------------------------
-def report(top, chains, problems):
+def report(top, chains, problems, notes=()):
     lines = [f'{"chain":<6} {"clock":<14} {"length":>7} {"blocks":>7} {"own":>6} {"inverted":>9}  trace']
     for index in sorted(chains):
         chain = chains[index]
@@ -307,6 +334,8 @@ def report(top, chains, problems):
         state = 'whole' if not chain.problems else 'FAIL ' + '; '.join(chain.problems)
         lines.append(f'{index:<6} {clock:<14} {chain.length():>7} {blocks:>7} {chain.own():>6} '
                      f'{"yes" if chain.inverted else "no":>9}  {state}')
+    for note in notes:
+        lines.append(f'NOTE {top}: {note}')
     for problem in problems:
         lines.append(f'FAIL {top}: {problem}')
     return '\n'.join(lines) + '\n'
@@ -337,6 +366,7 @@ def main():
     parser.add_argument('--top', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--package', required=True)
+    parser.add_argument('--spares', help='name pattern of spare flops, which may stay off the chains unread')
     arguments = parser.parse_args()
 
     modules = netlist.read_modules(arguments.netlist)
@@ -370,9 +400,9 @@ def main():
         level = Level(module, modules, roles, traced)
         chains = {index: level.trace(index) for index in range(width)}
         traced[name] = chains
-        problems = check_level(level, chains)
+        problems, notes = check_level(level, chains, arguments.spares)
         all_problems.extend(problems)
-        text.append(f'{name}\n' + report(name, chains, problems))
+        text.append(f'{name}\n' + report(name, chains, problems, notes))
 
     with open(arguments.report, 'w') as handle:
         handle.write('\n'.join(text))

@@ -11,7 +11,7 @@ source, target = sys.argv[1], sys.argv[2]
 with open(source) as handle:
     text = handle.read()
 
-flops = list(FLOP.finditer(text))
+flops = [flop for flop in FLOP.finditer(text) if not flop.group(2).lstrip('\\').startswith('spare_')]
 if not flops:
     sys.exit(f'{source}: no scan flops')
 
