@@ -74,7 +74,8 @@ proc spare_lay {block units x y width} {
         error "spares: no row at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
     }
     set site [[[lindex $rows 0 1] getSite] getWidth]
-    set x [expr {$x - ($x - [[[lindex $rows 0 1] getBBox] xMin]) % $site}]
+    set offset [expr {($x - [[[lindex $rows 0 1] getBBox] xMin]) % $site}]
+    set x [expr {$x + ($site - $offset) % $site}]
     set pending $units
     set bounds {}
     foreach entry $rows {
