@@ -238,6 +238,9 @@ SIM_TESTS ?= workload random:1 random:2 fill_edges arbitration isolated resets r
 SIM_FILES  = tb/dss_tb.f
 SIM_MODELS = $(sort $(wildcard tb/models/*.v))
 
+# RTL files newer than the bench's file list, which stays as it was locked
+SIM_LATER  = $(filter-out $(shell cat $(SIM_FILES) 2>/dev/null),$(TOP_RTL))
+
 sim:
 	@test -f $(SIM_FILES) || { echo "sim: $(SIM_FILES) is missing"; exit 1; }
 	@failed=0; \
@@ -251,7 +254,7 @@ sim:
 # A run passes when the simulator ends cleanly and the bench says BENCH PASS
 .PHONY: sim-one
 sim-one:
-	$(call sim_run,$(SIM_FILES),$(SIM_MODELS),dss_tb,+test=$(TEST) +seed=$(SEED) --seed $(SEED),build/sim/$(TEST)_$(SEED).log)
+	$(call sim_run,$(SIM_FILES),$(SIM_LATER) $(SIM_MODELS),dss_tb,+test=$(TEST) +seed=$(SEED) --seed $(SEED),build/sim/$(TEST)_$(SEED).log)
 	@grep -qx 'BENCH PASS' build/sim/$(TEST)_$(SEED).log
 	@! grep -q 'BENCH FAIL' build/sim/$(TEST)_$(SEED).log
 

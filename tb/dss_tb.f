@@ -23,7 +23,6 @@ rtl/dss_fill_engine.sv
 rtl/dss_line_bus.sv
 rtl/dss_request.sv
 rtl/dss_result.sv
-rtl/dss_revision.sv
 rtl/dss_regs_ahb.sv
 rtl/dss_regs_control_link.sv
 rtl/dss_regs_status_link.sv
