@@ -20,7 +20,11 @@ come from the review of the landscape arrangement (specification, section
 the review of the plan for the third attempt at the top under the coupling
 model (specification, section 17.6), made from the requirements, the plan,
 the run records and the measurements behind the plan, and checked against
-release 1.4's routed top.
+release 1.4's routed top. Findings E1 to E9 come from the review of the plan for
+release 1.5's spare cells, revision field and metal-only dry run
+(specification, section 18), made from the requirements, the plan, the run
+records and the code written for it, and checked against release 1.4's
+rebuilt layouts and the first trial build with the spares.
 Each fix is part of the specification and is stated here as the RTL implements
 it. The covering run is a testbench run (``+test=NAME``) at the commit of the
 README's figures, or a flow step or run record of the run table.
@@ -547,6 +551,76 @@ The findings of the review of the changes are listed below.
      - Run 044 records the measurements; the pitches are given as
        estimates.
      - run 044
+   * - E1
+     - The revision field's commit changed the bench's file list and cell
+       models, which are locked, and the lock check read LOCK FAIL.
+     - high
+     - The locked files are restored. The simulator takes the RTL files
+       that the locked list lacks beside it, and the tie cells get a models
+       file of their own.
+     - lock check (LOCK PASS), ``+test=registers``
+   * - E2
+     - The dry run's ``frozen`` layers named M1 to M3, the layers that the
+       change edits, and the revision nets of the first trial climbed to
+       M4, which a reroute of whole nets would change.
+     - high
+     - The dry run's ``layers`` and the stage's routing layers are set from
+       what the stage measured, and the result is judged by ``frozen`` with
+       base_layers kept (section 18.11).
+     - run 045, dry run
+   * - E3
+     - The dry run's RTL change was to be made by editing the RTL, where an
+       ECO keeps the frozen design's RTL and applies its changes as a patch
+       to a copy.
+     - high
+     - The revision 0x02 is a patch in ``eco/`` that make applies to a copy
+       of the RTL before resynthesis. The dry run keeps its own
+       configuration, outside ``make signoff``, since it is not released.
+     - run 045, dry run
+   * - E4
+     - The bound's derivation left out the BUFx4f's own delay: a 40 um
+       ECO wire adds about 36 ps through it, not 16 ps, and about 41 ps
+       from an x1 cell.
+     - high
+     - Section 18.4 gives both costs and states that a top ECO needs about
+       80 ps of slack on the path it touches, or a nearer cluster. The
+       bounds stay at 20 and 40 um.
+     - spare check, section 18.4
+   * - E5
+     - The first trial without the run 044 mends lost 11.5 ps of setup at
+       the top against release 1.4 (+30.0 against +41.5 ps), with 36 more
+       clock sinks and 62 more clock buffers.
+     - high
+     - A control build without spare flops separates their cost, and the
+       candidate takes the mends, which gave +50.9 ps in the flow with the
+       spares.
+     - run 045, trials 1 to 4
+   * - E6
+     - The plan counted 13 and 14 cells a cluster where its own table
+       holds 14 and 15, so the totals were 168 and 555, not 156 and 518.
+     - low
+     - Sections 18.2 and 18.3 give 168 (1.22%) and 555 (1.35%).
+     - spare check report
+   * - E7
+     - Tie nets are routed on M3 as well, where the plan said an ECO cuts
+       them on M1 or M2.
+     - low
+     - Section 18.6 says M1 to M3. The dry run changes the revision only.
+       A change that wires a spare in is the next metal revision's work.
+     - none
+   * - E8
+     - A release 1.4 die and a release 1.5 die both read ID 0x44535301.
+     - low
+     - No change: the release keeps the ID value. Interface section 6.1.1
+       says that revision 0x01 does not tell the two bases apart.
+     - ``+test=registers``
+   * - E9
+     - The section 16 entry for the revision field gave a plan section, not
+       a report, review or failing test, as its reason.
+     - low
+     - The entry cites release 1.4's synthesized netlist, in which the ID
+       bits have no cell, and finding E1.
+     - none
 
 3 Questions settled
 ===================

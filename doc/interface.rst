@@ -428,7 +428,8 @@ Release  REVISION  How it is set
 1.5      0x01      revision group, base layers of release 1.5
 =======  ========  ====================================================
 
-A metal revision of a release 1.5 die reads 0x02 and above. The change is
+Revision 0x01 does not tell a release 1.4 die from a release 1.5 base
+die. A metal revision of a release 1.5 die reads 0x02 and above. The change is
 made as the scripted metal-only stage of the top's flow, whose dry run is
 specification section 18.
 

@@ -1437,9 +1437,11 @@ f8d31d5     A copy of the fill beat for each tile column. One register beside
             through a term that ``scan_mode`` held at 0 does not block
             (routed top's setup report, run 017).
 a865efa     Bits 7:0 of ID come from the revision group, tie-cell pairs
-            read as signals, so that a metal revision can set them
-            (release 1.5, section 18.8). Release 1.4's ID was a constant
-            that synthesis folded into the read multiplexer.
+            read as signals (section 18.8). In release 1.4's synthesized
+            netlist the ID bits have no cell of their own, since synthesis
+            folded the constant into the read multiplexer, so no metal
+            revision could change them. Commit 2ef8d89 keeps the locked
+            bench files as they were (design review E1).
 ==========  ===============================================================
 
 The outline frozen with the RTL is kept. It was derived from the measured
@@ -1695,7 +1697,7 @@ flip-flop          SDFHx1 (the scan swap's     SDFHx1
                    twin of DFFHQNx1)
 clock gate         none                        ICGx1
 ties               TIEHIx1, TIELOx1            TIEHIx1, TIELOx1
-cells              13 + 2 ties                 14 + 2 ties
+cells              14 + 2 ties                 15 + 2 ties
 width in one row   7.074 um                    8.100 um
 area               1.910 um2                   2.187 um2
 =================  ==========================  ==========================
@@ -1714,16 +1716,16 @@ AOI of the reduction for two bits, four across two clusters).
 Figure                            Tile               Top
 ================================  =================  ==================
 clusters                          12 (4 x 3 grid)    37
-spare cells (ties aside)          156                518
+spare cells (ties aside)          168                555
 tie cells                         24                 74, and 16 in the
                                                      revision group
-share of release 1.4's final      1.13% of 13,773    1.26% of 41,248
+share of release 1.4's final      1.22% of 13,773    1.35% of 41,248
 cells
 spare and tie area                22.9 um2           80.9 um2
 ================================  =================  ==================
 
 The top's count is set by its places (section 18.4): the channels and the
-strips' shape need 37 clusters for the 40 um bound, a quarter more than
+strips' shape need 37 clusters for the 40 um bound, a third more than
 1%. The tile's core is 62.640 x 51.840 um (3,247.3 um2); the clusters add
 0.71% of it, so the project's floorplan check reads about 52.1% against
 its 50% (release 1.4: 51.4%), within its 3%. The clusters go in after the
@@ -1733,22 +1735,29 @@ outline is computed, so the outline does not grow.
 -------------------------
 
 An ECO wire runs on M2 and M3, at 0.032 kohm and 0.173 fF a micron on the
-platform's estimate. At SS an x1 cell's delay rises by about 5.1 ps a fF
-(INVx1, 20 ps input slew) and a BUFx4 or BUFx4f's by about 1.6 ps a fF.
+platform's estimate (M2 alone: 0.046 kohm and 0.185 fF). At SS an x1
+cell's delay rises by about 5.1 ps a fF (INVx1, 20 ps input slew). A
+BUFx4f adds about 1.6 ps a fF but about 26 ps of its own, so it shortens
+none of these wires. The delay that one ECO wire adds at SS is given
+below.
 
-=========  ===========  ==========  ===================  ===============
-Wire       Capacitance  Wire RC     From an x1 cell      From a BUFx4(f)
-=========  ===========  ==========  ===================  ===============
-20 um      3.5 fF       1.1 ps      about 19 ps          about 7 ps
-40 um      6.9 fF       4.5 ps      about 40 ps          about 16 ps
-=========  ===========  ==========  ===================  ===============
+=========  ===========  ==========  ===================  ======================
+Wire       Capacitance  Wire RC     From an x1 cell      Through the cluster's
+                                                         BUFx4f
+=========  ===========  ==========  ===================  ======================
+20 um      3.5 fF       1.1 ps      about 19 ps          about 33 ps
+40 um      6.9 fF       4.5 ps      about 41 ps          about 36 ps
+=========  ===========  ==========  ===================  ======================
 
-An ECO wire is to add no more than 20 ps at SS, about 2% of the 943 ps
-period and well inside the margins of section 18.10. In the tile, whose
-paths have x1 cells, that is 20 um from any cell of the cluster. At the top
-a wire beyond 20 um goes through the cluster's BUFx4f, which keeps 40 um
-within 20 ps. The bound is measured from the origin of a placed logic cell
-to the origin of the nearest spare of each kind, along x plus y.
+The tile's bound keeps one ECO wire near 20 ps, about 2% of the 943 ps
+period. The top's logic regions cover about six times the tile's core, and a
+20 um bound there would need about 150 clusters, so its bound is 40 um and
+one ECO wire costs about 40 ps, about 4% of the period. A gate wired into a
+top path and back therefore needs about 80 ps of setup slack on that path,
+or a cluster nearer than the bound; the spare check reports each kind's
+distances, and the ECO's own timing check judges the result. The bound is
+measured from the origin of a placed logic cell to the origin of the
+nearest spare of each kind, along x plus y.
 
 Tile: the clusters stand at the centres of a 4 x 3 grid over the core, at
 a pitch of 15.66 x 17.28 um; the farthest point of the core lies 16.5 um
@@ -1806,7 +1815,7 @@ branch anyway.
 Each cluster has its own TIEHI and TIELO beside its cells. The inputs of
 NAND2, AOI21, AOI22, XNOR2 and AO22 are tied high, all others low, so that
 each tie drives about half the cluster on a wire of a few microns that an
-ECO cuts on M1 or M2. The outputs stay open.
+ECO cuts on M1 to M3. The outputs stay open.
 
 18.7 Protection
 ---------------
