@@ -83,11 +83,13 @@ proc slew_faults {} {
     set_case_analysis 0 $::test_controls
     set count 0
     set rows 0
+    set ::slew_pins {}
     foreach line [split $text \n] {
         if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]} {
             incr rows
             if {$slew > (1.0 - $::eco_slew_aim / 100.0) * $limit} {
                 puts [format "eco: slew %.1f ps at %s against %.1f" $slew $pin $limit]
+                lappend ::slew_pins $pin
                 incr count
             }
         }
@@ -144,6 +146,35 @@ proc rip_violations {report_path} {
 }
 set ripped [rip_violations $build_dir/5_route.drc.rpt]
 
+# A net over its slew limit whose wire runs more than detour_ratio times the
+# span of its pins also gives up its wire. In trial 1.6 of run 044 two
+# return-bus nets left the crowded west end of their channel through another
+# channel on M7 (325.6 um of wire for 73.8 um of span, and 274.7 um for
+# 138.0 um); the repair buffered them at the fence, the router kept the
+# detour, and both stayed over 320 ps after three rounds.
+set detour_ratio 2.0
+proc rip_detours {pins} {
+    set ripped {}
+    foreach pin $pins {
+        if {[catch {get_full_name [get_nets -of_objects [get_pins $pin]]} name]} {
+            puts "eco: no net found at $pin, its wire stays"
+            continue
+        }
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [lsearch -exact $ripped [$net getName]] >= 0} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set box [$net getTermBBox]
+        set span [expr {([$box dx] + [$box dy]) / 1000.0}]
+        set length [expr {[odb::dbWire_getLength $wire] / 1000.0}]
+        if {$length <= $::detour_ratio * $span + 10.0} continue
+        odb::dbWire_destroy $wire
+        puts [format "eco: %s loses its detour, %.1f um of wire for %.1f um of span" [$net getName] $length $span]
+        lappend ripped [$net getName]
+    }
+    return $ripped
+}
+
 # A routed database that meets setup, hold, slew and load limits and has no
 # router violation passes through unchanged.
 if {$setup_before >= $eco_pass_setup && $hold_before >= $eco_hold_margin && !$slew_before && !$load_before && ![llength $ripped]
@@ -190,6 +221,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$round > 1} {
         rip_violations $build_dir/5_eco.drc.rpt
     }
+    rip_detours $::slew_pins
     global_route -start_incremental
     if {[llength $moves]} {
         puts "eco: round $round put back [undo_worse_moves $block $moves $port_pins] port-register moves"
@@ -233,6 +265,39 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d slew and %d load faults, %d router faults, port skew %.1f ps" \
         $round $setup $hold $slew $load $faults $skew]
     if {$setup >= 0 && $hold >= $eco_hold_margin && !$slew && !$load && !$faults && $skew <= $port_skew_aim} break
+}
+
+# Slew passes
+# A round's routing can detour other nets of a crowded channel end: in the
+# rebuilt trial 1.6 the second round left no slew fault, and the third,
+# which put one hold cell in, left two new detoured nets over the limit. The
+# nets over their slew limit are then buffered and routed again without
+# timing repair, until none is left.
+set slew_passes 2
+for {set pass 1} {$pass <= $slew_passes && $slew} {incr pass} {
+    rip_detours $::slew_pins
+    global_route -start_incremental
+    unset_case_analysis $test_controls
+    repair_design -slew_margin $slew_margin -cap_margin $load_margin
+    set_case_analysis 0 $test_controls
+    detailed_placement
+    check_legal_placement
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $build_dir/5_eco.drc.rpt \
+        -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+    set faults [llength [violation_nets $build_dir/5_eco.drc.rpt]]
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build_dir/5_eco.spef
+    foreach corner $repair_corners {
+        read_spef -corner $corner $build_dir/5_eco.spef
+    }
+    report_corners $repair_corners $build_dir/5_eco
+    set setup [worst_slack -max]
+    set hold  [worst_slack -min]
+    set slew  [slew_faults]
+    set load  [sta::max_capacitance_violation_count]
+    puts [format "eco: slew pass %d, setup %.1f ps, hold %.1f ps, %d slew and %d load faults, %d router faults" \
+        $pass $setup $hold $slew $load $faults]
 }
 
 set antennas [check_antennas -report_file $build_dir/5_eco.antenna.rpt]
