@@ -199,9 +199,15 @@ proc report_clock_groups {path} {
     puts [read_file $path]
 }
 
+# Arrivals are read with the platform's wire values, as the repairs after
+# the tree read them. With the M6 and M7 estimate of the placement stages
+# the SRAMs' own clock wires read 7 to 86 ps faster than at the repairs,
+# which then took 3,579 hold cells instead of 2,044 (trial builds of run
+# 044).
 set dbu [$block getDbUnitsPerMicron]
 set clock_root [[$block findBTerm clk] getNet]
 set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 set tree_nets [ungated_tree $clock_root]
 foreach net $tree_nets {
@@ -232,11 +238,10 @@ report_clock_groups $build_dir/4_cts.latency_built.rpt
 # registers at the slow corner and the gated branches up to 40 ps after them
 # at the fast corner, which took 2,295 and about 5,300 hold cells (run 021).
 # Each SRAM is hung on a buffer of its own fed from the net that clocks it
-# ahead of the registers by its hold time less a register's clock-to-output
-# delay, and, where gate_passes asks for it, each gate on the tree net that
-# brings its registers a little ahead of the ungated ones. A net takes at
-# most hang_net_limit of these pins. Further passes correct each choice by
-# the arrival that it gave.
+# memory_clock_lead ahead of the registers, and, where gate_passes asks for
+# it, each gate on the tree net that brings its registers a little ahead of
+# the ungated ones. A net takes at most hang_net_limit of these pins.
+# Further gate passes correct each choice by the arrival that it gave.
 set moves {}
 foreach inst [$block getInsts] {
     if {![string match {ICG*} [[$inst getMaster] getName]]} continue
@@ -255,6 +260,74 @@ foreach inst [$block getInsts] {
     lappend moves [list $inst $clock_pin $sinks [expr {$register_arrival - $gate_lead}] $aim]
 }
 
+# Each SRAM gets a buffer of its own at its clock pin. Aimed by the wire
+# and buffer estimates alone (net arrival, 0.2 ps a micron, 20 ps for the
+# buffer), the SRAMs of release 1.4 landed 3 ps early to 108 ps late
+# against their aim of 313 ps at the slow corner (run 044): the estimate
+# leaves out the buffer's load at the macro's clock pin and the wire on
+# the leaf's layers. Each buffer stands within memory_stub um of the
+# driver of the net that feeds it and drives the wire to its SRAM itself:
+# at the SRAM's pin, the wire from a trunk net slowed every register below
+# that net, and the port registers spread to 31.4 ps from their mean on
+# the route stage's extraction (a trial build of run 044). The step
+# therefore times its choice. In each round the
+# memory_candidates tree nets whose estimate, corrected by the mean error
+# of the nets timed so far, comes nearest the aim are each tried on the
+# buffer's input and the arrival at the SRAM's clock pin is read; the
+# nearest wins. Rounds stop once one comes within memory_tolerance; the
+# last round takes nets at any distance. Ranked by the plain estimate, ten
+# of the thirteen SRAMs came 25 to 44 ps late after twelve nets each (a
+# trial build of run 044).
+proc memory_trial {input pin net} {
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+
+    # The output net is joined again too, so that its wire is estimated
+    # from where the buffer now stands.
+    set output [[$input getInst] findITerm Y]
+    set output_net [$output getNet]
+    $output disconnect
+    lassign [net_origin $net] net_x net_y
+    lassign [iterm_point $pin] pin_x pin_y
+    set distance [expr {abs($pin_x - $net_x) + abs($pin_y - $net_y)}]
+    set share [expr {$distance > 0 ? min(1.0, $::memory_stub * $::dbu / double($distance)) : 0.0}]
+    [$input getInst] setLocation [expr {round($net_x + $share * ($pin_x - $net_x))}] \
+        [expr {round($net_y + $share * ($pin_y - $net_y))}]
+    detailed_placement
+    $output connect $output_net
+    $input connect $net
+    estimate_parasitics -placement
+    return [pin_arrival $pin]
+}
+
+# A net that clocks a tile keeps its load: an SRAM hung on a tile's leaf
+# moves the clock of every register in that tile.
+proc clocks_block {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Tree nets within reach that may take a pin, each with its estimated
+# arrival at a point
+proc memory_estimates {nets x y reach} {
+    set estimates {}
+    foreach net $nets {
+        if {[info exists ::hung($net)] && $::hung($net) >= $::hang_net_limit} continue
+        if {[clocks_block $net]} continue
+        lassign [net_origin $net] net_x net_y
+        set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($::dbu)}]
+        if {$distance > $reach} continue
+        lappend estimates [list $net [expr {$::net_arrivals($net) + $::clock_wire_delay * $distance}]]
+    }
+    return $estimates
+}
+
+set target [expr {$register_arrival - $memory_clock_lead}]
 foreach entry $memories {
     lassign $entry inst root
     set pin [$inst findITerm $memory_clock_pin]
@@ -268,28 +341,54 @@ foreach entry $memories {
     set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
     $buffer setLocation [expr {[$box xMin] + $side * round(($halo_x + $pin_lane) * $dbu)}] [$box yMin]
     $buffer setPlacementStatus PLACED
-    set target [expr {$register_arrival - $memory_clock_lead}]
-    lappend moves [list $buffer [$buffer findITerm A] [list $pin] $target \
-        [expr {$target - $memory_buffer_delay}]]
+    set input [$buffer findITerm A]
+    lassign [$buffer getLocation] x y
+
+    set best ""
+    set best_error 1e18
+    set bias 0.0
+    set errors {}
+    array unset timed
+    foreach reach [list $clock_reach $clock_reach 1e9] {
+        set ranked {}
+        foreach estimate [memory_estimates $tree_nets $x $y $reach] {
+            lassign $estimate net arrival
+            if {[info exists timed($net)]} continue
+            lappend ranked [list $net $arrival [expr {abs($arrival + $bias - $target)}]]
+        }
+        foreach candidate [lrange [lsort -real -index 2 $ranked] 0 [expr {$memory_candidates - 1}]] {
+            lassign $candidate net arrival
+            set timed($net) [memory_trial $input $pin $net]
+            lappend errors [expr {$timed($net) - $arrival}]
+            set error [expr {$timed($net) - $target}]
+            if {abs($error) < abs($best_error)} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {abs($best_error) <= $memory_tolerance} break
+        if {[llength $errors]} {
+            set bias [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
+        }
+    }
+    memory_trial $input $pin $best
+    incr hung($best)
+    set line [format "clock: SRAM %-28s aimed at %6.1f ps, at %6.1f ps (%d nets timed, estimates %.1f ps early)" \
+        [$inst getName] $target [expr {$target + $best_error}] [array size timed] $bias]
+    puts $line
 }
 
-for {set pass 1} {$pass <= max($gate_passes, $memory_passes)} {incr pass} {
+for {set pass 1} {$pass <= $gate_passes} {incr pass} {
     set next {}
     foreach move $moves {
         lassign $move inst input sinks target aim
-        set passes [expr {[string match {ICG*} [[$inst getMaster] getName]] ? $gate_passes : $memory_passes}]
-        if {$pass > $passes} continue
         lassign [$inst getLocation] x y
         set net [net_for_arrival $tree_nets $x $y $aim 0.0]
 
-        # A gate with no tree net in reach stays where the tree put it; an
-        # SRAM's buffer then takes the best net at any distance.
-        if {$net eq "" && [$input getNet] ne "NULL"} {
+        # A gate with no tree net in reach stays where the tree put it.
+        if {$net eq ""} {
             puts "clock: no tree net within $clock_reach um of [$inst getName], left as built"
             continue
-        }
-        if {$net eq ""} {
-            set net [net_for_arrival $tree_nets $x $y $aim 0.0 1e9]
         }
         set built [$input getNet]
         if {$built ne $net} {
@@ -349,6 +448,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 1 > $build_dir/4_cts.skew.rpt
 report_clock_latency -digits 1 >> $build_dir/4_cts.skew.rpt
 report_clock_groups $build_dir/4_cts.latency.rpt
+report_memory_arrivals $block $memory_masters $memory_clock_pin $memory_clock_lead $build_dir/4_cts.memory.rpt
 
 # Registers on port paths, against sign-off's limit of 5% of the period from
 # their mean (47.15 ps). On placement estimates the spread does not show

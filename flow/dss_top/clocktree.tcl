@@ -407,3 +407,38 @@ proc undo_worse_moves {block moves pins} {
     }
     return $undone
 }
+
+# ----------------------------------------------------------------------------
+# SRAM clock arrivals
+# ----------------------------------------------------------------------------
+# Each SRAM's clock arrival at the slow corner and its lead on the mean
+# arrival at the top's clk registers, against the lead aimed at
+proc report_memory_arrivals {block masters clock_pin lead path} {
+    set registers {}
+    set memories {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] in $masters} {
+            lappend memories $inst
+            continue
+        }
+        if {![is_register $master] || [$master isBlock]} continue
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        if {[lindex [clock_origin $pin] 0] eq "clk"} {
+            lappend registers $pin
+        }
+    }
+    set mean [mean_arrival $registers]
+    set report [open $path w]
+    puts $report [format "clk registers %d, mean arrival %.1f ps; SRAM lead aimed at %.1f ps" \
+        [llength $registers] $mean $lead]
+    puts $report [format "%-28s %8s %8s %8s" SRAM arrival lead error]
+    foreach inst $memories {
+        set arrival [pin_arrival [$inst findITerm $clock_pin]]
+        set got [expr {$mean - $arrival}]
+        puts $report [format "%-28s %8.1f %8.1f %8.1f" [$inst getName] $arrival $got [expr {$got - $lead}]]
+    }
+    close $report
+    puts [read_file $path]
+}

@@ -300,6 +300,8 @@ for {set pass 1} {$pass <= $slew_passes && $slew} {incr pass} {
         $pass $setup $hold $slew $load $faults]
 }
 
+report_memory_arrivals $block $memory_masters $memory_clock_pin $memory_clock_lead $build_dir/5_eco.memory.rpt
+
 set antennas [check_antennas -report_file $build_dir/5_eco.antenna.rpt]
 puts "antenna: $antennas nets over the ratio"
 

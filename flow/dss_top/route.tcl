@@ -25,6 +25,17 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -allow_congestion -verbose -congestion_report_file $build_dir/5_route.congestion.rpt
 
 estimate_parasitics -global_routing
+
+# The budgets' reference registers are taken again on the global routes.
+# Read before any wire was estimated, the constraints of release 1.4 took
+# at the fast corner a register that the global routes then clocked 37 ps
+# after the mean (273.4 against about 236 ps): the outputs' hold budgets
+# read up to 5.3 ps short, and the repair put 279 cells on port outputs
+# whose hold the routed top's fast corner, counted from its own mean,
+# would have met by 17.1 ps or more without them (run 044).
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 report_corners $repair_corners $build_dir/5_route.global
 
 # ----------------------------------------------------------------------------

@@ -183,20 +183,31 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew    30
 set memory_masters    {fakeram_256x64 fakeram7_256x32}
 set memory_clock_pin  clk
-set memory_clock_buffer BUFx4_ASAP7_75t_L
+set memory_clock_buffer BUFx8_ASAP7_75t_L
 
 # Clock arrivals aimed at after the tree is built, in ps at the slow corner:
-# the SRAMs this far ahead of the registers, with about 20 ps for the buffer
-# at each macro (specification, section 8.6), and, where gate_passes is 1 or
-# more, the gated registers this far ahead of the ungated ones. A tree net
-# serves a pin within clock_reach um, at an estimated 0.2 ps a micron of
-# wire, and takes at most hang_net_limit of these pins: each adds its load to
-# the net, and on the tree built from the root buffer five gates and SRAM
-# buffers on one mid-level net put the ungated registers below it up to
-# 32 ps late (run 042). A gate whose registers land more than gate_tolerance
-# from their aim is put back. One choice is made for each pin: a second pass
-# brought the SRAMs to their aim, but the tile-to-row-base paths then missed
-# setup by 63 ps (run 022).
+# the SRAMs memory_clock_lead ahead of the registers (specification, section
+# 8.6), and, where gate_passes is 1 or more, the gated registers gate_lead
+# ahead of the ungated ones. A tree net serves a pin within clock_reach um,
+# at an estimated 0.2 ps a micron of wire, and takes at most hang_net_limit
+# of these pins: each adds its load to the net, and on the tree built from
+# the root buffer five gates and SRAM buffers on one mid-level net put the
+# ungated registers below it up to 32 ps late (run 042). A gate whose
+# registers land more than gate_tolerance from their aim is put back.
+#
+# The SRAM lead is bounded by hold at the SRAM inputs at the fast corner
+# and by setup into them at the slow corner; release 1.4's routed top had
+# 191 ps or more of setup into every SRAM and 100 ps or more from their
+# outputs, and its hold at the SRAM inputs, with no hold cell on those
+# paths, would have been -2.3 ps at the worst SRAM clocked with the
+# registers at the fast corner (run 044). At the fast corner the tree's
+# delays are 0.61 of the slow corner's, so 25 ps here is 15 ps there, for
+# 10 ps of hold. The 60 ps lead of release 1.4 put one SRAM 68 ps ahead on
+# an unbuffered address wire, and the clock stage's setup repair, started
+# on that one miss, resized 17,228 cells and added 2,706 buffers (run 044).
+# The buffer of each SRAM is hung on whichever of the memory_candidates
+# nets nearest the aim by estimate, timed in turn, brings its clock pin
+# nearest the aim; beyond memory_tolerance, nets at any distance are tried.
 #
 # The gates stay where the tree builder put them (gate_passes 0). On the
 # tree built from the root buffer the builder's gated and ungated registers
@@ -206,8 +217,11 @@ set memory_clock_buffer BUFx4_ASAP7_75t_L
 # not bring back inside its aim in three rounds (run 042, trials 1 and 3).
 set gate_lead           15
 set gate_tolerance      20
-set memory_clock_lead   60
+set memory_clock_lead   25
 set memory_buffer_delay 20
+set memory_candidates   6
+set memory_tolerance    8
+set memory_stub         5
 set clock_reach         60
 set clock_wire_delay    0.2
 
@@ -231,7 +245,6 @@ set port_skew_buffer        BUFx4_ASAP7_75t_L
 set port_skew_buffer_delay  20
 set hang_net_limit      1
 set gate_passes         0
-set memory_passes       1
 
 # ----------------------------------------------------------------------------
 # Timing repair
