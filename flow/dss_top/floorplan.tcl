@@ -316,6 +316,82 @@ for {set group 0} {$group < 4} {incr group} {
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
     -min_distance 1 -min_distance_in_tracks -corner_avoidance 0.5
 
+# Frozen pin order
+# The pins are then put back where the frozen order file has them. The pin
+# placer's order follows the netlist: with the revision group's tie cells in
+# it, it kept every pin on its edge but reordered 2,200 of them. Each pin
+# takes the shape that the placer gave pins of its edge and layer.
+proc pin_edge {box} {
+    set die [$::block getDieArea]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set gaps [list north [expr {[$die yMax] - $y}] south [expr {$y - [$die yMin]}] \
+        west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}]]
+    set edge north
+    dict for {side gap} $gaps {
+        if {$gap < [dict get $gaps $edge]} {
+            set edge $side
+        }
+    }
+    return $edge
+}
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set key [list [pin_edge $box] [[$box getTechLayer] getName]]
+            set offsets [list [expr {[$box xMin] - $x}] [expr {[$box yMin] - $y}] \
+                [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]]
+            lappend shapes($key) $offsets
+        }
+    }
+}
+
+# The commonest shape of each edge and layer
+foreach key [array names shapes] {
+    set counts [dict create]
+    foreach offsets $shapes($key) {
+        dict incr counts $offsets
+    }
+    set shape($key) [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    if {[dict size $counts] > 1} {
+        puts "floorplan: pins at the [lindex $key 0] edge on [lindex $key 1] have [dict size $counts] shapes, $shape($key) taken"
+    }
+}
+
+set frozen_pins 0
+set pin_file [open $pin_order_file]
+foreach line [split [read $pin_file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(\S+)\s+\d+\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> edge name layer x y]} {
+        error "floorplan: unread line in $pin_order_file: $line"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getSigType] in {POWER GROUND}} continue
+    if {$bterm eq "NULL" || ![info exists shape([list $edge $layer])]} {
+        error "floorplan: $name on $layer at the $edge edge cannot be placed from $pin_order_file"
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    lassign $shape([list $edge $layer]) x_low y_low x_high y_high
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x_low}] [expr {$y + $y_low}] \
+        [expr {$x + $x_high}] [expr {$y + $y_high}]
+    $bpin setPlacementStatus PLACED
+    incr frozen_pins
+}
+close $pin_file
+if {$frozen_pins != [llength [$block getBTerms]] - 2} {
+    error "floorplan: $frozen_pins pins placed from $pin_order_file, [llength [$block getBTerms]] ports"
+}
+puts "floorplan: $frozen_pins pins placed from $pin_order_file"
+
 # ----------------------------------------------------------------------------
 # Return-bus stages
 # ----------------------------------------------------------------------------

@@ -39,7 +39,7 @@ bumps-top: signoff/dss_top.bumps.toml
 # ----------------------------------------------------------------------------
 $(TOP)/2_floorplan.inputs: $(TOP)/1_synth.v $(TILE)/dss_tile.lef $(TILE)/dss_tile_ss.lib FORCE
 	$(call content_stamp,$(TOP)/1_synth.v $(TILE)/dss_tile.lef $(TILE)/dss_tile_ss.lib $(TOP_SDC) \
-	    $(TOP_FLOW) flow/dss_top/floorplan.tcl flow/dss_top/pdn.tcl)
+	    $(TOP_FLOW) flow/dss_top/floorplan.tcl flow/dss_top/pdn.tcl doc/pins/dss_top.pins)
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.inputs
 	$(call pnr_run,flow/dss_top/floorplan.tcl,$(TOP)/2_floorplan.log,$(TOP_ENV))

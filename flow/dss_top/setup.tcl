@@ -61,6 +61,9 @@ set tap_distance    25
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5 M7}
 
+# Release 1.4's pin order, which chip integration has frozen
+set pin_order_file  doc/pins/dss_top.pins
+
 # The first and second stages of each return-bus group are fenced at the
 # ends of their corridor at this density.
 set stage_density   0.5
