@@ -17,6 +17,43 @@ set_dont_use [concat $::env(DONT_USE_CELLS) $weak_repeaters]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -signal -layers $estimate_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Revision nets on the lowest metals
+# ----------------------------------------------------------------------------
+# The revision group's bit nets keep to M2 and M3, so that a metal revision
+# changes those layers and their vias alone. Routed freely they climbed to
+# M4 and M5 beside the tie pairs, and a capacity cut on the upper layers of
+# the global routes did not keep them off (trial builds of run 045). M4 is
+# therefore blocked over the box that holds the pairs and the cells that
+# read them, which shuts every layer above it off from their pins.
+set revision_box {}
+foreach net [$block getNets] {
+    if {![string match $revision_nets [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        if {![llength $revision_box]} {
+            set revision_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        lset revision_box 0 [expr {min([lindex $revision_box 0], [$box xMin])}]
+        lset revision_box 1 [expr {min([lindex $revision_box 1], [$box yMin])}]
+        lset revision_box 2 [expr {max([lindex $revision_box 2], [$box xMax])}]
+        lset revision_box 3 [expr {max([lindex $revision_box 3], [$box yMax])}]
+    }
+}
+if {![llength $revision_box]} {
+    error "route: no net matches $revision_nets"
+}
+set margin [expr {round($revision_margin * [$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+lassign $revision_box x_low y_low x_high y_high
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $revision_blocked_layer] \
+    [expr {max([$die xMin], $x_low - $margin)}] [expr {max([$die yMin], $y_low - $margin)}] \
+    [expr {min([$die xMax], $x_high + $margin)}] [expr {min([$die yMax], $y_high + $margin)}]
+puts [format "route: %s blocked over the revision nets, %.3f %.3f %.3f %.3f um" $revision_blocked_layer \
+    {*}[lmap value [list [expr {$x_low - $margin}] [expr {$y_low - $margin}] [expr {$x_high + $margin}] \
+    [expr {$y_high + $margin}]] {expr {$value / double([$block getDbUnitsPerMicron])}}]]
 
 # ----------------------------------------------------------------------------
 # Global route

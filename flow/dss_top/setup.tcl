@@ -157,6 +157,12 @@ set revision_cells  {u_regs.u_ahb.u_revision.g_bit[%d].%s}
 set revision_place  {72.5 10.0}
 set revision_width  1.3
 
+# Layer blocked over the revision nets at routing, and the margin in um of
+# the box of their cells
+set revision_nets          {u_regs.u_ahb.u_revision.revision*}
+set revision_blocked_layer M4
+set revision_margin        1.0
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
