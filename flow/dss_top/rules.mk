@@ -156,3 +156,61 @@ $(TOP)/dss_top.lef: $(TOP)/dss_top_ss.lib
 
 $(TOP)/dss_top.pins: $(TOP)/6_final.odb scripts/pin_order.tcl
 	$(call pnr_run,scripts/pin_order.tcl,$(TOP)/pin_order.log,PIN_LAYOUT=$(TOP)/6_final.odb PIN_FILE=$@)
+
+# ----------------------------------------------------------------------------
+# Revision ECO dry run
+# ----------------------------------------------------------------------------
+# A metal-only change of the revision field on the routed top, the RTL
+# synthesised again at the new value for the equivalence proof, and a
+# scratch sign-off of both. None of it is part of the sign-off target.
+.PHONY: revision-eco-top revision-eco-synth revision-eco-signoff
+
+REVISION     ?= 02
+ECO           = $(TOP)/eco_revision
+ECO_RTL       = $(patsubst rtl/%,$(ECO)/rtl/%,$(TOP_RTL))
+PNR_ECO_HOOKS = tools/pnr_eco_hooks.tcl
+
+revision-eco-top: $(ECO)/7_eco.gds
+revision-eco-synth: $(ECO)/1_synth.v
+
+$(ECO)/7_eco.inputs: $(TOP)/6_final.odb FORCE
+	$(call content_stamp,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP_FLOW) $(PNR_ECO_HOOKS) flow/dss_top/revision_eco.tcl,$(REVISION))
+
+# The candidate's routed DEF is copied as the frozen check's start, so that
+# a later build of the top does not move it.
+$(ECO)/7_eco.odb: $(ECO)/7_eco.inputs
+	cp $(TOP)/6_final.def $(ECO)/start.def
+	$(call pnr_run,flow/dss_top/revision_eco.tcl,$(ECO)/7_eco.log,$(TOP_ENV) PNR_HOOKS="$(PNR_ECO_HOOKS)" \
+	    ECO_REVISION=$(REVISION) ECO_OUT=$(ECO))
+
+$(ECO)/7_eco.gds.inputs: $(ECO)/7_eco.odb $(TILE)/6_final.gds FORCE
+	$(call content_stamp,$(ECO)/7_eco.def scripts/merge_gds.sh $(TOP_CELL_GDS))
+
+$(ECO)/7_eco.gds: $(ECO)/7_eco.gds.inputs
+	FLOW_HOME=$(FLOW_HOME) CELL_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" GDS_ALLOW_EMPTY='fakeram.*' \
+	    scripts/merge_gds.sh dss_top $(ECO)/7_eco.def $@ $(TOP_CELL_GDS) 2>&1 | tee $(ECO)/7_eco.gds.log
+
+# The copy of the RTL differs from rtl/ in the parameter's default alone;
+# the rule stops if the edit missed or touched another line.
+$(ECO)/1_synth.inputs: FORCE
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_TOOL_FILES) $(TILE_VIEW),$(TOP_RTL) $(TILE_VIEW) $(REVISION))
+
+$(ECO)/1_synth.v: $(ECO)/1_synth.inputs
+	@rm -rf $(ECO)/rtl && mkdir -p $(ECO)/rtl
+	cp $(TOP_RTL) $(ECO)/rtl/
+	sed -i "s/\(parameter logic \[7:0\] REVISION = \)8'h[0-9A-Fa-f]*/\18'h$(REVISION)/" $(ECO)/rtl/dss_revision.sv
+	test "$$(diff -r rtl $(ECO)/rtl | grep -c '^[<>]')" -eq 2
+	grep -q "REVISION = 8'h$(REVISION)$$" $(ECO)/rtl/dss_revision.sv
+	$(call synth_run,dss_top,$@,constraints/dss_top.func.sdc,$(ECO_RTL),dss_tile,$(MACRO_LIBS_TOP))
+
+# Both runs are made and reported, each into its own folder.
+revision-eco-signoff: THREADS = $(CHECK_THREADS)
+
+revision-eco-signoff: $(ECO)/7_eco.gds $(ECO)/1_synth.v
+	$(SIGNOFF) validate signoff/dss_top_eco.toml
+	@failed=0; \
+	$(SIGNOFF) run signoff/dss_top_eco.toml --only frozen,equiv,routing,drc --out build/signoff/eco_checks \
+	    -j $(THREADS) || failed=1; \
+	$(SIGNOFF) run signoff/dss_top_eco.toml --only slack,electrical --out build/signoff/eco_timing \
+	    -j $(THREADS) || failed=1; \
+	test $$failed -eq 0
