@@ -188,7 +188,18 @@ dict for {bit pair} $changes {
         $object setDoNotTouch 0
     }
 
+    # The tie that leaves the bit keeps an output net of its own, named after
+    # its RTL signal. A tie with no connected pin drops out of the written
+    # netlist and reads as a removed cell.
     $old disconnect
+    regsub {\.u_(high|low)$} [$old_inst getName] {.\1} old_idle_name
+    if {[$block findNet $old_idle_name] ne "NULL"} {
+        error "revision eco: a net $old_idle_name already exists"
+    }
+    set old_idle_net [odb::dbNet_create $block $old_idle_name]
+    $old connect $old_idle_net
+    $old_idle_net setDoNotTouch 1
+
     if {$idle_net ne "NULL"} {
         set idle_name [$idle_net getName]
         $idle_net setDoNotTouch 0
@@ -211,6 +222,7 @@ dict for {bit pair} $changes {
         $object setDoNotTouch 1
     }
     puts "revision eco: bit $bit, [$bit_net getName] moved from [$old_inst getName] to [$new_inst getName]"
+    puts "revision eco: bit $bit, [$old_inst getName] drives $old_idle_name alone"
     lappend touched $bit_net
 }
 set touched_names [lmap net $touched {$net getName}]
