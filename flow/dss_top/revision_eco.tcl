@@ -15,6 +15,7 @@ scan $digits %x revision
 # The touched nets are routed on M2 and M3, with M1 and its vias only at the
 # tie and load pins.
 set eco_layers M2-M3
+set eco_redrawn_layers {M1 V1 M2 V2 M3}
 
 # Settings that only one router takes: layers held for single nets, and
 # requests on other nets that would have the router route them again. The
@@ -293,6 +294,22 @@ foreach name $touched_names {
 set old_layers [shape_layers $old_shapes]
 set new_layers [shape_layers $new_shapes]
 
+# The detailed router may move a neighbour's wire aside to fit a touched
+# net: in a trial build with M4 blocked over the revision nets it moved
+# four. Such a change is allowed on the layers that a revision may redraw.
+set other_shapes {}
+foreach name $others {
+    set before [expr {[dict exists $wires_before $name] ? [dict get $wires_before $name] : {}}]
+    set after  [expr {[dict exists $wires_after $name] ? [dict get $wires_after $name] : {}}]
+    foreach shape [concat $before $after] {
+        if {($shape in $before) != ($shape in $after)} {
+            lappend other_shapes $shape
+        }
+    }
+}
+set other_layers [shape_layers $other_shapes]
+set outside [lmap layer [concat $new_layers $other_layers] {expr {$layer in $eco_redrawn_layers ? [continue] : $layer}}]
+
 set report [open $eco_dir/7_eco.summary.rpt w]
 puts $report [format "%-22s %s" "revision" [format "0x%02X to 0x%02X" $value_before $revision]]
 puts $report [format "%-22s %d" "cells added" [llength $added]]
@@ -301,6 +318,7 @@ puts $report [format "%-22s %d" "cells moved" [llength $moved]]
 puts $report [format "%-22s %d" "cells resized" [llength $resized]]
 puts $report [format "%-22s %d %s" "nets rerouted" [llength $rerouted] $rerouted]
 puts $report [format "%-22s %d %s" "other nets changed" [llength $others] [lrange $others 0 9]]
+puts $report [format "%-22s %s" "their changed layers" $other_layers]
 puts $report [format "%-22s %s" "old wire layers" $old_layers]
 puts $report [format "%-22s %s" "new wire layers" $new_layers]
 puts $report [format "%-22s %d" "router violations" $violations]
@@ -315,7 +333,8 @@ puts [read_file $eco_dir/7_eco.summary.rpt]
 # ----------------------------------------------------------------------------
 set faults {}
 foreach {count words} [list [llength $added] "cells added" [llength $removed] "cells removed" \
-        [llength $moved] "cells moved" [llength $resized] "cells resized" [llength $others] "other nets changed" \
+        [llength $moved] "cells moved" [llength $resized] "cells resized" [llength [lsort -unique $outside]] \
+        "layers changed outside [join $eco_redrawn_layers {, }]" \
         $violations "router violations"] {
     if {$count} {
         lappend faults "$count $words"

@@ -190,15 +190,18 @@ $(ECO)/7_eco.gds: $(ECO)/7_eco.gds.inputs
 	FLOW_HOME=$(FLOW_HOME) CELL_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" GDS_ALLOW_EMPTY='fakeram.*' \
 	    scripts/merge_gds.sh dss_top $(ECO)/7_eco.def $@ $(TOP_CELL_GDS) 2>&1 | tee $(ECO)/7_eco.gds.log
 
-# The copy of the RTL differs from rtl/ in the parameter's default alone;
-# the rule stops if the edit missed or touched another line.
+# The RTL change is a patch in eco/, applied to a copy of the RTL; rtl/
+# stays as the base was built. The rule stops if the copy differs from rtl/
+# in more than the parameter's default.
+ECO_PATCH = eco/revision_$(REVISION).patch
+
 $(ECO)/1_synth.inputs: FORCE
-	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_TOOL_FILES) $(TILE_VIEW),$(TOP_RTL) $(TILE_VIEW) $(REVISION))
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_TOOL_FILES) $(TILE_VIEW) $(ECO_PATCH),$(TOP_RTL) $(TILE_VIEW) $(REVISION))
 
 $(ECO)/1_synth.v: $(ECO)/1_synth.inputs
 	@rm -rf $(ECO)/rtl && mkdir -p $(ECO)/rtl
 	cp $(TOP_RTL) $(ECO)/rtl/
-	sed -i "s/\(parameter logic \[7:0\] REVISION = \)8'h[0-9A-Fa-f]*/\18'h$(REVISION)/" $(ECO)/rtl/dss_revision.sv
+	patch --quiet -d $(ECO) -p1 < $(ECO_PATCH)
 	test "$$(diff -r rtl $(ECO)/rtl | grep -c '^[<>]')" -eq 2
 	grep -q "REVISION = 8'h$(REVISION)$$" $(ECO)/rtl/dss_revision.sv
 	$(call synth_run,dss_top,$@,constraints/dss_top.func.sdc,$(ECO_RTL),dss_tile,$(MACRO_LIBS_TOP))
