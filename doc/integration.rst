@@ -14,14 +14,12 @@ edge in exactly two cycles. Its function and ports are specified in the
 interface specification. This document gives what the chip needs to place and
 time the block.
 
-The figures below come from the layouts of release 1.4, which run 043
-built and signed off from a clean checkout (run table, ``runs/runs.rst``);
-figures of parts that run 043 rebuilt unchanged (the tile, the floorplan,
-the placement, the scan chains and the pins) keep run 040's source. The tile
-is release 1.3's, laid out under the router's coupling model. The top keeps
-release 1.3's floorplan and placement; its clock tree is built from a root
-buffer, which brings its clock insertion about 70 ps earlier at SS, and its
-hold is repaired to 10 ps on the routed top (section 3.2).
+The figures below come from the layouts of release 1.5, which run 045
+built and signed off from a clean checkout (run table, ``runs/runs.rst``),
+where a row or sentence names that run; figures that name an earlier run
+were not measured again. Release 1.5 keeps release 1.4's floorplans, pins
+and port budgets, adds spare cells to both levels and the revision field to
+the ID register (section 10), and hangs the SRAM clock pins by timing.
 
 2 Hand-off views
 ================
@@ -173,31 +171,31 @@ The Liberty views carry the block's own clock insertion as
 chip's clock tree balances the block's clock pins with them. The values below
 are read from the views at a rising clock with 20 ps at the pin, beside the
 mean arrival at the port registers that the sign-off measured with the port
-driven by ``BUFx2_ASAP7_75t_L`` (run 043 for the top, run 040 for the tile,
-which run 043 rebuilt unchanged). The port budgets of section 4 count from
-that mean.
+driven by ``BUFx2_ASAP7_75t_L`` (run 045). The port budgets of section 4
+count from that mean.
 
 ========  =====  ======  ==============  ===============  ===
 Level     Clock  Corner  Liberty min     Mean at port     Run
                          and max, ps     registers, ps
 ========  =====  ======  ==============  ===============  ===
-dss_top   clk    SS      289.6, 413.9    365.7            043
-dss_top   clk    TT      213.4, 309.9    277.3            043
-dss_top   clk    FF      170.3, 250.2    227.7            043
-dss_top   hclk   SS      52.6, 58.2      64.9             043
-dss_top   hclk   TT      40.2, 44.7      47.9             043
-dss_top   hclk   FF      32.8, 36.5      38.0             043
-dss_tile  clk    SS      111.3, 138.8    148.1            040
-dss_tile  clk    TT      82.2, 104.4     107.9            040
-dss_tile  clk    FF      65.0, 86.1      85.8             040
+dss_top   clk    SS      324.2, 410.0    387.1            045
+dss_top   clk    TT      251.6, 317.0    296.6            045
+dss_top   clk    FF      210.2, 264.5    245.8            045
+dss_top   hclk   SS      56.3, 61.3      67.1             045
+dss_top   hclk   TT      42.6, 46.8      49.4             045
+dss_top   hclk   FF      34.4, 38.0      39.1             045
+dss_tile  clk    SS      115.7, 134.4    146.5            045
+dss_tile  clk    TT      85.8, 102.0     106.5            045
+dss_tile  clk    FF      68.7, 84.3      84.5             045
 ========  =====  ======  ==============  ===============  ===
 
 The top's ``clk`` tree is built from a root buffer on the clock pin
 (``clk_root``), which the tree builder copies by region, with the SRAM clock
 pins taken off it; the clock gates stay where the builder puts them. Each
-SRAM clock pin then gets a ``BUFx4_ASAP7_75t_L`` fed from the net aimed to
-clock it 60 ps ahead of the registers, one such buffer a net (plan, section
-8.6). Release 1.3's tree, built from the pin alone, reached the registers
+SRAM clock pin then gets a ``BUFx8_ASAP7_75t_L`` fed from the net aimed to
+clock it 25 ps ahead of the registers, chosen by timing the candidate nets
+in turn, one such buffer a net (plan, section 8.6, and run 045). Release
+1.5's SRAMs lead the registers by 14.0 to 49.1 ps at SS. Release 1.3's tree, built from the pin alone, reached the registers
 about 70 ps later at SS on the same placement (run 042). The clock stage
 reports the arrival of each group at SS in ``4_cts.latency.rpt``, on its
 estimated parasitics. The figures of run 043 are listed below.
@@ -223,13 +221,15 @@ shows only on the next extraction. In run 043 the port registers of
 route, and no move was needed (``5_eco.port_skew.rpt``). On the extracted
 routes at SS the ``clk`` tree reaches the tiles' clock pins from 197.4 ps and
 its last pin, an SRAM clock pin, at 428.6 ps (clock report of the SS view,
-run 043). At sign-off the port registers of ``clk`` lay within 17.7 ps of
-their mean at SS, 17.8 ps at TT and 18.2 ps at FF, against a limit of
-47.15 ps, and the largest clock slew at a register was 40.4 ps (run 043).
+run 043). At sign-off of release 1.5 the port registers of ``clk`` lay
+within 30.8 ps of their mean at SS, 27.3 ps at TT and 25.4 ps at FF, against
+a limit of 47.15 ps, and the largest clock slew at a register was 43.4 ps
+(run 045).
 The top's SS view gives ``clk`` a minimum period of 895.4 ps. It was timed
 on the flow's extraction, on which the worst setup slack at SS is +41.5 ps,
-while the sign-off's own extraction gives +40.9 ps, from ``rb_in_valid`` to
-the enable of the first return-bus group's clock gate (run 043). In the flat
+while the sign-off's own extraction gave +40.9 ps (run 043). Release 1.5's
+sign-off gives +50.1 ps, from ``u_tile_1/first_delta[7]`` to
+``u_fill.u_prefix.row_base[167]`` (run 045). In the flat
 hierarchy the tiles' registers are clocked within 8.2 ps of the top's
 registers' mean at SS (run 043).
 
@@ -513,10 +513,9 @@ is an estimate.
 8.4 Power
 ---------
 
-The block draws 114.3 mW at TT in the sign-off of run 043, of which
-1.8 mW is leakage, 4.8 mW is in the top's clock network and
-91.1 mW is in the tiles and SRAM macros (run 040: 114.3, 1.8, 4.9 and
-91.0 mW). The activity comes from
+The block draws 114.7 mW at TT in the sign-off of run 045, of which
+1.8 mW is leakage and 5.0 mW is in the top's clock network (run 043: 114.3,
+1.8 and 4.8 mW). The activity comes from
 the testbench's workload run (sustained fills, then sampling at 8 samples per
 clock) with ``clk`` at 943 ps and ``hclk`` at 2.5 ns, over a window of
 3389.6 ns. It is a zero-delay simulation, so glitch power is left out.
@@ -546,33 +545,82 @@ The block relies on its neighbours for the following:
 * The chip delivers both clocks during reset and meets the port budgets of
   section 4 at the block's pins.
 
-10 Open items
+10 Spare cells and metal revisions
+==================================
+
+10.1 Spare cells
+----------------
+
+Both levels carry clusters of spare cells for metal-only changes after
+tape-out (specification, section 18). A cluster holds one cell of each kind
+below and a tie-high and a tie-low cell of its own, which hold every input.
+The outputs are open, and every spare and tie is fixed. The spare
+flip-flops are clocked by their domain's tree, balanced with the registers,
+and are not on the scan chains; D, SI and SE are tied low.
+
+======================  ====================================================
+Level                   Clusters and kinds
+======================  ====================================================
+``dss_tile``            12 clusters on a 4 x 3 grid, each with INVx1, INVx2,
+                        BUFx2, BUFx4, NAND2x1, NOR2x1, AOI21x1, OAI21x1,
+                        AOI22x1, OAI22x1, XOR2x1, XNOR2x1, AO22x1 and SDFHx1
+                        (168 spares); no logic cell lies more than 20 um
+                        from a spare of each kind
+``dss_top``             37 clusters in the logic strips and return-bus
+                        fences, each with the tile's kinds (BUFx4f for
+                        BUFx4) and an ICGx1 (555 spares); no logic cell lies
+                        more than 40 um from a spare of each kind; the
+                        flip-flop of cluster 35 is on ``hclk``
+======================  ====================================================
+
+An ECO wire of 20 um adds about 19 ps at SS from an x1 cell, and one of
+40 um about 41 ps, so a spare wired into a top path and back needs about
+80 ps of slack on it. The spare maps below are written by
+``scripts/check_spares.py`` from the released layouts.
+
+.. include:: spares/dss_tile.rst
+
+.. include:: spares/dss_top.rst
+
+10.2 Revision field
+-------------------
+
+Bits 7:0 of the ID register are wired in the layout to tie cells of the
+revision group beside the AHB registers (interface, section 6.1.1). A metal
+revision moves a bit's wire to the other cell of its pair. The top's flow
+does this as a stage of its own on the routed top
+(``make revision-eco-top REVISION=NN``), with the RTL change as a patch in
+``eco/`` and a sign-off configuration of its own
+(``signoff/dss_top_eco.toml``). The dry run of run 045 set the revision to
+0x02 on release 1.5's base.
+
+11 Open items
 =============
 
-The sign-off of the top in run 043 gave ``SIGNOFF OPEN dss_top``, open on
+The sign-off of the top in run 045 gave ``SIGNOFF OPEN dss_top``, open on
 its die-area goal alone, and the tile's gave ``SIGNOFF PASS``. Only PASS is
 signed off. The items below are open for integration:
 
 * The top is not signed off at the locked outline. The die area goal of at
   most 52,000 um2 is open, and the top stays in 204.714 x 327.510 um with its
-  cells at 20.0% of the area left by tiles, macros and halos, against a
+  cells at 20.3% of the area left by tiles, macros and halos, against a
   target of 46% (section 8.1).
-* The top carries 3,148 hold cells (run 043, against 5,615 in release 1.3),
+* The top carries 3,197 hold cells (run 045, against 3,148 in release 1.4),
   which the specification accounts for in its section 8.6. The worst hold
-  slack at FF is +6.51 ps at sign-off, on the ``fill_data`` inputs against
-  their zero minimum input delay, and flat timing across both routed levels,
-  with the budgets of the written constraints, meets hold at FF by 6.93 ps
-  and setup at SS by 39.40 ps (run 043).
+  slack at FF is +4.19 ps at sign-off, on a scan link into
+  ``u_request.lane_go[6]``, and flat timing across both routed levels, with
+  the budgets of the written constraints, meets hold at FF by 4.25 ps and
+  setup at SS by 52.67 ps (run 045).
 * The SRAM macros have typical-only timing views and no layout. Every timing,
   power and drop figure that involves them is an estimate, and the chip must
   merge a layout for them.
 * The bump pitch of 50 um is an assumption until the chip's bump map is known.
 * Crosstalk. The router's cures are off at the top (run 028). The tile is
-  laid out under the router's coupling model and meets it, with +37.5 ps of
-  setup at SS and +8.4 ps of hold at FF. Under the model the top misses
-  setup by 241.4 ps at SS and hold by 34.5 ps at FF, and the flat hierarchy
-  by 266.4 and 37.6 ps (run 043, plan section 17; release 1.3: 172.8 and
-  30.2 ps, 199.4 and 32.5 ps). The top did not close
+  laid out under the router's coupling model and meets it, with +34.0 ps of
+  setup at SS and +7.0 ps of hold at FF. Under the model the top misses
+  setup by 164.8 ps at SS and hold by 22.9 ps at FF, and the flat hierarchy
+  by 206.1 and 24.2 ps (run 045, plan section 17; release 1.4: 241.4 and
+  34.5 ps, 266.4 and 37.6 ps). The top did not close
   under the model with its own flow (run 039), and the release keeps the top
   that the sign-off judged. Apart from the coupled columns of section 4, no
   figure of sections 3 and 4 includes coupling.
