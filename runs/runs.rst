@@ -135,4 +135,9 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
                            trials           top (trial                          met top,                                budget references mended; top within half of
                                             2.8), -93.8                         -32.3 FF                                release 1.4 misses, flat hold on fill inputs
                                             flat (2.7)                          flat                                    and power not; no rule met, release 1.4 kept
+045    2026-12-22  both    sign-off         +50.1 sign-off   0 sign-off         +4.19 FF   not read  0      6,459.0     release 1.5: spares in both levels, revision
+                                            top; tile +77.3                     top;                                    field, run 044 mends with slew faults mended,
+                                                                                +8.86                                   pins from the frozen order; make signoff at
+                                                                                tile                                    f090bf3: 11 passed, the crosstalk check
+                                                                                                                        failed; dry run frozen and equiv pass
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================
