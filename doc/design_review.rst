@@ -564,9 +564,12 @@ The findings of the review of the changes are listed below.
        change edits, and the revision nets of the first trial climbed to
        M4, which a reroute of whole nets would change.
      - high
-     - The dry run's ``layers`` and the stage's routing layers are set from
-       what the stage measured, and the result is judged by ``frozen`` with
-       base_layers kept (section 18.11).
+     - ``frozen`` holds the layers that it lists unchanged, so the dry run
+       lists every layer but M1 to M3 and V1 and V2. The route stage blocks
+       M4 over the revision nets, which keeps them on M1 to M3 in the base,
+       and the ECO stage routes the touched nets on M2 and M3 alone. The
+       first dry run, on a trial base without the blockage, failed
+       ``frozen`` on V3 and M4 of two bit nets.
      - run 045, dry run
    * - E3
      - The dry run's RTL change was to be made by editing the RTL, where an
@@ -575,7 +578,8 @@ The findings of the review of the changes are listed below.
      - high
      - The revision 0x02 is a patch in ``eco/`` that make applies to a copy
        of the RTL before resynthesis. The dry run keeps its own
-       configuration, outside ``make signoff``, since it is not released.
+       configuration with the top's limits and a ``[frozen]`` table, outside
+       ``make signoff``, since it is not released.
      - run 045, dry run
    * - E4
      - The bound's derivation left out the BUFx4f's own delay: a 40 um

@@ -1882,15 +1882,19 @@ map of the hand-off notes.
 18.11 Dry run
 -------------
 
-A make-driven stage of the top's flow sets the revision to 0x02 on the
-routed candidate: bit 0 moves from its tie-high to its tie-low and bit 1
-from its tie-low to its tie-high; the old wires of the touched nets are
-removed, the nets routed again incrementally, and DEF, netlist and GDS
-written. A scratch sign-off configuration takes the candidate's routed DEF
-as ``[frozen]`` start, with keep = base_layers, pins, pin_order and outline
-and layers M1 to M3 with their vias, and runs ``frozen``, ``equiv`` against
-the RTL resynthesised at ``REVISION`` = 0x02, ``routing``, ``drc`` and
-``--only slack,electrical``. It is not part of ``make signoff``.
+A make-driven stage of the top's flow (``flow/dss_top/revision_eco.tcl``)
+sets the revision on the routed top: for the dry run, 0x02, so bit 0 moves
+from its tie-high to its tie-low and bit 1 from its tie-low to its
+tie-high. The old wires of the touched nets are removed, the nets routed
+again on M2 and M3, and DEF, netlist and GDS written. The route stage of
+the base blocks M4 over the revision nets, so their wires stay on M1 to M3
+and a revision changes no layer above. The RTL change is a patch in
+``eco/`` applied to a copy of the RTL, which is resynthesised for the
+equivalence proof. A configuration of its own (``signoff/dss_top_eco.toml``)
+takes the base's routed DEF as its ``[frozen]`` start, with keep =
+base_layers, pins, pin_order and outline, and holds every layer but M1, V1,
+M2, V2 and M3 unchanged; ``frozen``, ``equiv``, ``routing``, ``drc``,
+``slack`` and ``electrical`` run on it. It is not part of ``make signoff``.
 
 18.12 Release rules
 -------------------
@@ -1903,3 +1907,15 @@ every other project check passing except the crosstalk check; top power at
 TT within 5% of 114.26 mW; and the dry run's ``frozen`` passing with
 base_layers kept and its equivalence proved. Otherwise release 1.4 stays
 and the work stays on main behind a make variable.
+
+18.13 Outcome
+-------------
+
+Run 045 built release 1.5 at commit f090bf3 and met every release rule:
+``dss_tile`` SIGNOFF PASS with +77.3 ps of setup and +8.86 ps of hold;
+``dss_top`` OPEN on the die-area goal alone with +50.1 and +4.19 ps; flat
+timing passing in every corner and mode (+52.67 and +4.25 ps); every
+project check but the crosstalk check passing; power at TT 114.70 mW,
+0.38% over release 1.4; and the dry run's ``frozen`` passing with base
+layers kept and its equivalence proved. The farthest logic cell from a
+spare of each kind lies 17.4 um away in the tile and 36.7 um at the top.

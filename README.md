@@ -11,28 +11,29 @@ the die in exactly two cycles.
 
 <img src="doc/figures/dss_top.png" alt="Routed top: eight tiles beside the gapped bank columns" width="260">
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 5334c93. Its layouts and sign-off come from run 043,
-one `make signoff` from a clean checkout of that commit, and its hand-off was
-written there. Later commits change documents, run records, patches that
-the build does not apply, the top's picture and the sign-off record only. The tile is release 1.3's, rebuilt
-byte for byte. The top keeps its floorplan and placement; its clock tree is
-now built from a root buffer on the clock pin, which the tree builder copies
-by region (release 1.3's tree, fed from the pin alone, took its first branch
-186 um north of the pin and came about 55 ps later than release 1.2's), its
-clock gates stay where the builder puts them, and its hold repairs mend only
-the ends under their margins, with 10 ps at the repair stage
-(specification, section 8.6; runs 042 and 043). The flat checks now count the
-port budgets from the registers that the top's written constraints name, as
-the chip counts them (run 041). Earlier releases are commit f5d1930 (release
-1.3), commit b6ce21a (release 1.2), commit 6451414 (release 1.1) and commit
-66a3c6f (release 1.0). Releases are named by commit, since a clone of the
-repository holds no tags. **The top is not signed off**: the sign-off
-command gives OPEN for it, not PASS, on the die-area goal alone.
+Release 1.5 is commit f090bf3. Its layouts and sign-off come from run 045,
+one `make signoff` from a clean checkout of that commit, and its hand-off
+was written there. Later commits change documents, run records, the dry
+run's ECO stage and its configuration (which the build of the release does
+not use), the pictures and the sign-off record only. Release 1.5 is an
+ECO-ready base with release 1.4's function, floorplans and pins: both levels
+carry spare-cell clusters (168 spares in the tile, 555 at the top), bits 7:0
+of the ID register come from a metal-programmable revision field (still
+0x01), and a metal-only dry run set the revision to 0x02 and passed
+sign-off's `frozen` check with the base layers kept (specification, section
+18; interface, section 6.1.1). The top's flow takes run 044's mends of the
+SRAM clock step and of the route stage's budget references, with the slew
+faults that they left mended at their cause. Earlier releases are commit
+5334c93 (release 1.4), commit f5d1930 (release 1.3), commit b6ce21a (release
+1.2), commit 6451414 (release 1.1) and commit 66a3c6f (release 1.0).
+Releases are named by commit, since a clone of the repository holds no tags.
+**The top is not signed off**: the sign-off command gives OPEN for it, not
+PASS, on the die-area goal alone.
 
 - `dss_tile`: **SIGNOFF PASS** (26 passed).
-- `dss_top`: **SIGNOFF OPEN** in run 043 (28 passed; open: goals). Every
+- `dss_top`: **SIGNOFF OPEN** in run 045 (28 passed; open: goals). Every
   check passes; the only open item is the locked goal `die_area_um2` (at most
   52,000 um2), in `signoff/pending`. The top stays in the outline fixed at RTL
   freeze (67,045.9 um2). Four portrait arrangements at the locked outline
@@ -40,62 +41,60 @@ command gives OPEN for it, not PASS, on the die-area goal alone.
   landscape arrangement with the tiles in two rows around a row of banks by
   48,387 tracks at best, against 968 in the frozen outline (run 033,
   specification, section 10.7).
-- Against release 1.3 the top's sign-off hold at FF rose from +0.44 to
-  +6.51 ps (release 1.2: +4.0), its hold cells fell from 5,615 to 3,148, its
-  clock insertion at SS from 439.3 to 365.7 ps, its cell area from 6,535.1 to
-  6,380.5 um2 and its cells from 42,196 to 41,248; its setup at SS fell from
-  +55.5 to +40.9 ps and its repair buffers rose from 4,241 to 5,902 (run 043).
+- Against release 1.4 the top's sign-off setup at SS rose from +40.9 to
+  +50.1 ps and its hold at FF fell from +6.51 to +4.19 ps (the release rule
+  asks +4.0); its repair buffers fell from 5,902 to 4,414, its power at TT
+  rose by 0.38% to 114.70 mW and its cell area by 1.2% to 6,459.0 um2 (run
+  045). The tile keeps +77.3 ps of setup and +8.86 ps of hold.
+- The metal-only dry run (run 045): the revision stage moved bits 0 and 1
+  to the other tie of their pairs with no cell added, moved or resized;
+  sign-off's `frozen` passed with base layers, pins, pin order and outline
+  kept and every layer above M3 unchanged, `equiv` proved the routed netlist
+  equal to the RTL resynthesised at revision 0x02, and `routing` passed.
 - **Timing with coupling is met in the tile only.** Under the router's
-  coupling model the tile meets setup by 37.5 ps and hold by 8.4 ps; the top
-  misses setup by 241.4 ps and hold by 34.5 ps, and the flat hierarchy by
-  266.4 and 37.6 ps (run 043; release 1.3: 172.8 and 30.2 ps, 199.4 and
-  32.5 ps, run 040), so `make signoff` ends with the crosstalk check failed
-  (`signoff: 9 passed, 1 failed` in run 043).
-- **Three attempts at the top under the coupling model have missed, and no
-  fourth follows.** The third (run 044) laid the top out with the model on
-  and the structures of a reviewed plan: the best trial met the top's hold
-  and read -50.3 ps of setup under the model, and its flat copy -93.8 ps of
-  setup, but the flat copy's hold at FF stayed at -32.3 ps on the fill
-  inputs, short of half of release 1.4's miss, and its power read 4.9% over
-  release 1.4's in the router's report. No candidate met a rule of the
-  release plan, so release 1.4 stays; the trials' flow and router settings
-  are kept as patches (`runs/044-top-coupling-third-attempt/`,
-  `tools/coupling_top_hooks_third_attempt.patch`).
-- The project's own checks of run 043 pass: flat timing in every corner and
-  mode (setup +39.40 ps at SS, hold +6.93 ps at FF), both floorplan checks
-  (the top's utilization open at 20.0% against 46%), scan shift through
-  every chain, the four-state reset check and the crosstalk check's failing
+  coupling model the tile meets setup by 34.0 ps and hold by 7.0 ps; the top
+  misses setup by 164.8 ps and hold by 22.9 ps, and the flat hierarchy by
+  206.1 and 24.2 ps (run 045; release 1.4: 241.4 and 34.5 ps, 266.4 and
+  37.6 ps), so `make signoff` ends with the crosstalk check failed
+  (`signoff: 11 passed, 1 failed`). Three attempts at the top under the
+  model have missed (runs 036, 039 and 044), and no fourth follows.
+- The project's own checks of run 045 pass: flat timing in every corner and
+  mode (setup +52.67 ps at SS, hold +4.25 ps at FF), both floorplan checks
+  (the top's utilization open at 20.3% against 46%), scan shift through
+  every chain with the spare flip-flops off the chains, the spare check on
+  both levels, the four-state reset check and the crosstalk check's failing
   case.
 
 ## Targets and measured results
 
-The figures are those of run 043 unless a row names another source (run
+The figures are those of run 045 unless a row names another source (run
 table in `runs/runs.rst`, sign-off figures in `runs/signoff.csv`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 28 ps | 943 ps | tile +77.8 ps, top +40.9 ps | sign-off |
-| Hold at FF, 8 ps uncertainty | >= 0 | tile +9.9 ps, top +6.51 ps | sign-off |
-| Port registers' skew from their mean, every corner | sign-off's rule: 5% of the period (47.15 ps) | 17.7 ps at SS, 17.8 at TT, 18.2 at FF | sign-off |
-| Slew at every pin | Liberty's limits (320 ps) | 273 ps at SS | sign-off |
-| Clock slew at a register, TT | 60 ps | tile 24.8 ps, top 40.4 ps | sign-off |
-| Flat timing across both routed levels, budgets from the written constraints | met in every corner and mode | met: setup +39.40 ps at SS, hold +6.93 ps at FF | `make flat-timing` |
-| Setup and hold with coupling (router's coupling model), both levels and flat | met in every corner and mode | tile met: setup +37.5 ps at SS, hold +8.4 ps at FF; top and flat not met: setup -241.4 and -266.4 ps, hold -34.5 and -37.6 ps | `make crosstalk-timing` |
+| Core clock, setup at SS with 5% OCV and 28 ps | 943 ps | tile +77.3 ps, top +50.1 ps | sign-off |
+| Hold at FF, 8 ps uncertainty | >= 0 | tile +8.86 ps, top +4.19 ps | sign-off |
+| Port registers' skew from their mean, every corner | sign-off's rule: 5% of the period (47.15 ps) | top 30.8 ps at SS, 27.3 at TT, 25.4 at FF | sign-off |
+| Slew at every pin | Liberty's limits (320 ps) | top 264.8 ps at SS, tile 170.7 ps | sign-off |
+| Clock slew at a register, TT | 60 ps | tile 24.2 ps, top 43.4 ps | sign-off |
+| Flat timing across both routed levels, budgets from the written constraints | met in every corner and mode | met: setup +52.67 ps at SS, hold +4.25 ps at FF | `make flat-timing` |
+| Setup and hold with coupling (router's coupling model), both levels and flat | met in every corner and mode | tile met: setup +34.0 ps at SS, hold +7.0 ps at FF; top and flat not met: setup -164.8 and -206.1 ps, hold -22.9 and -24.2 ps | `make crosstalk-timing` |
 | Samples per clock per line read | >= 4 | 8.000 at `LINE_READS` = 1, with one line a request; 4 per clock for two-line requests | bench workload; interface specification, section 7.2 |
 | Fill blocks per clock | >= 0.5 | 0.500 | bench workload |
 | Request to result without contention | <= 9 cycles | 8; 9 for a two-line request, 10 behind another (contention) | bench workload, isolated, arbitration |
 | Return-bus crossing | exactly 2 cycles | 2 | bench workload and return_bus |
 | Die area of the top (locked outline) | <= 52,000 um2 | 67,045.9 um2 (open) | sign-off goals; attempts in runs 023 and 033 |
 | Outline aspect | 1.52 to 1.68 | 204.714 x 327.510 um, 1.600 | sign-off goals |
-| Tile utilization | 50% | 51.4% placed | tile floorplan check |
-| Top utilization of the area left | 46% | 20.0% (open) | top floorplan check |
+| Tile utilization | 50% | 52.1% placed, spares included | tile floorplan check |
+| Top utilization of the area left | 46% | 20.3% (open) | top floorplan check |
 | Channels between tiles | <= 12 um | 11.856 um | top floorplan check |
-| SLVT share | <= 28% | tile 6.4% placed; top 12.1% of the final netlist's cells | floorplan check; final netlist |
+| SLVT share | <= 28% | tile 6.6% placed; top 12.6% of the final netlist's cells | floorplan check; final netlist |
 | Routing layers | tile M1-M6, top M1-M7, M8 and M9 power | tile M2-M6, top M2-M7 | floorplan checks |
-| Static IR drop | tile 0.6%, top 2.4% | tile 0.237% (run 040, unchanged); top 1.44% (estimate: typical-only SRAM views) | sign-off |
+| Static IR drop | tile 0.6%, top 2.4% | tile 0.201%; top 1.447% (estimate: typical-only SRAM views) | sign-off |
 | Mutants caught by the bench | all | top 100%, control 85%; tile 100%, control 95% | sign-off |
-| Cells | 24,000 a tile, 17,000 top (estimates) | 9,294 a tile, 25,491 top at synthesis (99,721 in all, by the sign-off's count); 13,773 in the tile's and 41,248 in the top's final netlist (21 blocks besides) | synthesis; final netlists |
-| Hold cells at the top | a quarter of run 021's 8,329 (aim) | 3,148 inserted (2,333 at the clock stage, 430 at the route stage, 385 at repair; 5,615 in release 1.3) | flow logs |
+| Cells | 24,000 a tile, 17,000 top (estimates) | 9,294 a tile, 25,491 top at synthesis (99,721 in all, by the sign-off's count); 13,255 in the tile's and 40,238 in the top's final netlist (21 blocks besides), spares and ties included | synthesis; final netlists |
+| Spare cells, ECO reach | about 1% of each level's cells; no logic cell over 20 um (tile) or 40 um (top) from a spare of each kind | tile 168 (1.22%), top 555 (1.35%); farthest 17.4 um and 36.7 um | spare check |
+| Hold cells at the top | a quarter of run 021's 8,329 (aim) | 3,197 inserted (2,420 at the clock stage and global route, 357 at the route stage, 420 at repair; 3,148 in release 1.4) | flow logs |
 
 ## Test work named by the requirements
 
@@ -113,21 +112,23 @@ each item, with the transfers compared; every run passes at the release.
 
 ## Closed and open
 
-Closed at this release: the flat checks count the port budgets from the
-registers that the top's written constraints name, and flat timing passes in
-every corner and mode (runs 041 and 043); the crosstalk check's failing case
-now removes a victim's hold buffers worth a clear miss (18.76 ps, run 041);
-the top's later clock tree is explained and mended (run 042); the top's
-sign-off hold at FF is +6.51 ps and it inserts 3,148 hold cells, against
-+0.44 ps and 5,615 in release 1.3 (run 043). Closed at earlier releases and
-kept: every check of the top's sign-off passes, the tile meets timing under
-the router's coupling model at every corner, the route tracer's sums equal
-the sign-off's wire length, the port budgets' reference register is picked
-per corner and on extracted wires, the top's abstract gives its supply pins
-on the M9 bump straps, the SRAM clock pins are hung by arrival
-(specification, section 8.6), the repair stage on the routed top repairs
-slew, load, setup, hold, port skew and router faults in rounds, the bench
-catches every legal mutant, and the hand-off is built by `make handoff`.
+Closed at this release: spare-cell clusters in both levels with their check
+in `make signoff`, the metal-programmable revision field, and a metal-only
+dry run that passed `frozen` and `equiv` (run 045); the SRAM clock step
+times its choice and comes within 19 ps of its aim at the clock stage, the
+route stage counts the port budgets from the routed clock, so no hold cell
+stands on a port output, and the repair stage mends slew faults on detoured
+wires (run 044's part 1, mended in run 045); the top's pins are placed from
+the frozen pin order file. Closed at earlier releases and kept: the flat
+checks count the port budgets from the written constraints' registers (run
+041), the crosstalk check's failing case removes a victim's hold buffers
+worth a clear miss, every check of the top's sign-off passes, the tile
+meets timing under the router's coupling model at every corner, the route
+tracer's sums equal the sign-off's wire length, the top's abstract gives
+its supply pins on the M9 bump straps, the repair stage on the routed top
+repairs slew, load, setup, hold, port skew and router faults in rounds, the
+bench catches every legal mutant, and the hand-off is built by `make
+handoff`.
 
 Open, each with its figure and cause in `signoff/pending` or below:
 
@@ -144,41 +145,25 @@ Open, each with its figure and cause in `signoff/pending` or below:
   (specification, section 10.6), and the landscape arrangement that met it
   did not route (run 033).
 - Crosstalk at the top: under the router's coupling model the top misses
-  setup by 241.4 ps at SS and hold by 34.5 ps at FF, and the flat hierarchy
-  by 266.4 and 37.6 ps (run 043; release 1.3: 172.8 and 30.2 ps, 199.4 and
-  32.5 ps), so the crosstalk check of `make signoff` fails. Release 1.4 lost
-  more under the model than release 1.3 on internal paths, port inputs and
-  scan links; its clock stage's setup repair rebuilt much more logic, which
-  is the likeliest source and was not analysed further (run 043). The misses
-  of release 1.3 lay on data in the north strip: delay cells of the hold
-  repair on the fill inputs' wires, the request and cut registers' broadcasts,
-  the fill engine's decode and row-base prefix logic, the line bus along the
-  spine, and the hold times that the model raises at the SRAM pins (runs 038
-  and 039). Three attempts laid the top out with the model on (runs 036, 039
-  and 044). The third, with the SRAM clock step mended, the beat band sized
-  with its drivers, weak repeaters left out of the repairs and the hold
-  margins set under the model, met the top's hold and read -50.3 ps of
-  setup at SS (trial 2.8), and -93.8 ps of setup in the flat copy; the flat
-  copy's hold at FF stayed at -32.3 ps on the fill inputs, whose hold time
-  the model raises by about 30 ps in a beat band with no room for more
-  delay cells, and the router's power report read 4.9% over release 1.4's.
-  No fourth attempt follows. The sign-off models no coupling, and the
-  router's blanket cures stay off (run 028).
-- Hold cells: 3,148 at the top against an aim of about 2,080; port inputs
-  keep 2,556 of them (specification, section 8.6).
-- The top's setup at SS fell from +55.5 to +40.9 ps, and its repair buffers
-  rose from 4,241 to 5,902: the clock step that hangs the SRAMs misses its
-  aim by up to 108 ps, one SRAM stood 103 ps ahead on an unbuffered address
-  wire at the clock stage, and the setup repair, started on that one miss,
-  resized 17,228 cells and added 2,706 buffers. The same step puts the
-  SRAMs at the ends of the flat check's clock report (320.2 and 447.7 ps,
-  which counts the SRAMs' clock pins among the registers), and the route
-  stage, reading its budget references before any wire is estimated, put
-  279 hold cells on port outputs that did not need them. Mended in run 044
-  (SRAMs within -29.8 to +10.3 ps of their aim, 4,378 repair buffers, no
-  output hold cell), but that build's setup at SS was 5.9 ps lower and it
-  left two slew faults, so the mends stand as a patch and not in release
-  1.4 (`runs/044-top-coupling-third-attempt/part1.patch`).
+  setup by 164.8 ps at SS and hold by 22.9 ps at FF, and the flat hierarchy
+  by 206.1 and 24.2 ps (run 045; release 1.4: 241.4 and 34.5 ps, 266.4 and
+  37.6 ps), so the crosstalk check of `make signoff` fails. The misses lie
+  on port inputs, port outputs, internal paths and the paths into the tiles
+  (run 045, section 5). Three attempts laid the top out with the model on
+  (runs 036, 039 and 044); the third met the top's hold and read -50.3 ps of
+  setup at SS, but the flat copy's hold at FF stayed at -32.3 ps on the fill
+  inputs, whose hold time the model raises by about 30 ps in a beat band
+  with no room for more delay cells. No fourth attempt follows. The
+  sign-off models no coupling, and the router's blanket cures stay off (run
+  028).
+- Hold cells: 3,197 at the top against an aim of about 2,080; port inputs
+  keep 2,830 of them (specification, section 8.6).
+- The top's sign-off hold at FF is +4.19 ps, 0.19 ps over the release rule
+  of +4.0 ps; a build of the same flow one change earlier read +5.88 ps
+  (run 045, trial 5).
+- An ECO wire at the top's 40 um bound adds about 40 ps at SS, so a spare
+  wired into a top path and back needs about 80 ps of slack on that path
+  (specification, section 18.4).
 - At `LINE_READS` = 1 a request whose quads name two different lines reads
   twice: 9 cycles alone, 10 behind another such request, which counts as
   contention; a stream of them runs at 4 samples per clock.
@@ -194,7 +179,7 @@ Open, each with its figure and cause in `signoff/pending` or below:
 
 ## Hand-off
 
-`make handoff SIGNOFF_RUN=043`, run after `make signoff` in the same
+`make handoff SIGNOFF_RUN=045`, run after `make signoff` in the same
 checkout, writes each level's views into `build/handoff/dss_tile` and
 `build/handoff/dss_top`: the merged GDS, the abstract LEF, Liberty at SS, TT
 and FF (each from a session with one corner), the gate-level netlist, the
@@ -203,21 +188,21 @@ the SDC of the `func` and `shift` modes and the pin order file, with a
 `MANIFEST.txt` that lists each file's size and checksum, the commit and the
 sign-off run, and fails unless its 20 checks tie every view to the signed-
 off database. The top's LEF gives its supply pins as the 20 VDD and 20 VSS
-M9 straps under the bumps. At release 1.4 both manifests pass all 20 checks
-(written at commit 5334c93 from run 043's build, verdicts PASS for the tile
-and OPEN for the top). No pin moved against release 1.3; the top's view
-gives a clock insertion about 70 ps shorter at SS. Nothing built is
+M9 straps under the bumps. At release 1.5 both manifests pass all 20 checks
+(written at commit f090bf3 from run 045's build, verdicts PASS for the tile
+and OPEN for the top). No pin moved against release 1.4. The spare maps of
+both levels are in the integration notes. Nothing built is
 committed. The integration notes (`doc/integration.rst`) give the chip all
 it needs to place and time the block.
 
 ## RTL freeze
 
 The RTL was frozen at commit 4aa2ab4 with the outline 204.714 x 327.510 um
-(67,045.9 um2, 1.600:1), which the top keeps. Five changes followed, each
-with its reason from a report or a failing check: the fill engine's false
-loops, `LINE_READS` = 1, the synchronized core reset, a beat copy for each
-tile column, and the reset bypass as library cells (`doc/plan.rst`, section
-16). The tile's outline follows its area and is 64.800 x 54.000 um at
+(67,045.9 um2, 1.600:1), which the top keeps. Six changes followed, each
+with its reason from a report, a review or a failing check: the fill
+engine's false loops, `LINE_READS` = 1, the synchronized core reset, a beat
+copy for each tile column, the reset bypass as library cells, and the ID
+register's revision field (`doc/plan.rst`, section 16). The tile's outline follows its area and is 64.800 x 54.000 um at
 `LINE_READS` = 1.
 
 ## Layout of the repository
@@ -227,9 +212,10 @@ tile column, and the reset bypass as library cells (`doc/plan.rst`, section
 | `rtl/` | SystemVerilog RTL, one module per file; `dss_pkg.sv` holds the sizes and field offsets |
 | `tb/` | top-level testbench, tile testbench, reference model, four-state reset check, the simulator's own macro, clock-gate and cell models |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
-| `flow/` | layout scripts: `lib/` shared procedures, `dss_tile/` and `dss_top/` stages, including the top's repair stage on the routed database (`eco.tcl`), block views (`abstract.tcl`) and hand-off constraints (`handoff.tcl`) |
-| `scripts/` | floorplan and scan checks, scan shift simulation, flat timing, crosstalk timing and its flat layout, the top's hold cells by class, bumps, pictures, GDS merge, hand-off manifest |
-| `signoff/` | sign-off configurations, locked limits, pending items |
+| `flow/` | layout scripts: `lib/` shared procedures (the spare clusters in `spares.tcl`), `dss_tile/` and `dss_top/` stages, including the top's repair stage on the routed database (`eco.tcl`), the metal-only revision stage (`revision_eco.tcl`), block views (`abstract.tcl`) and hand-off constraints (`handoff.tcl`) |
+| `eco/` | RTL changes of metal revisions, as patches that make applies to a copy of the RTL |
+| `scripts/` | floorplan, spare and scan checks, scan shift simulation, flat timing, crosstalk timing and its flat layout, the top's hold cells by class, bumps, pictures, GDS merge, hand-off manifest |
+| `signoff/` | sign-off configurations (the dry run's in `dss_top_eco.toml`), locked limits, pending items |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), review table, integration notes |
 | `runs/` | run table, run records and the sign-off record (`signoff.csv`) |
 | `doc/pins/` | pin order files of both levels, generated from the routed databases by `make pins` |
@@ -250,12 +236,15 @@ It runs the lock check, the RTL function checks of both levels with coverage
 and mutants (`signoff run --only lock,design,bench,coverage,mutants`), the
 tile's flow through global placement with its equivalence proof and
 floorplan check, early sign-off of both levels, the floorplan check's failing
-case, the four-state reset check with its failing case and the route
-tracer's case, and ends with a line `ci: N passed, N failed`.
+case, the four-state reset check with its failing case, the route tracer's
+case and the spare check's case, and ends with a line `ci: N passed, N failed`.
 
 Other targets: `make sim` (all testbench runs), `make gds-tile abstract-tile`,
 `make gds-top abstract-top`, `make scan-shift-tile`, `make scan-shift-top`,
-`make flat-timing`, `make crosstalk-timing`, `make pins`, `make handoff`,
+`make flat-timing`, `make crosstalk-timing`, `make check-spares-tile`,
+`make check-spares-top`, `make pins`, `make handoff`, the revision dry run
+(`make revision-eco-top revision-eco-signoff REVISION=02`, outside
+`make signoff`),
 and `make signoff` (`SIGNOFF_FLAGS=--record` adds the figures to
 `runs/signoff.csv`), which rebuilds both levels to GDS, runs the sign-off
 command on the tile and then the top, and runs the project's own checks,
