@@ -61,7 +61,7 @@ reason = "control transfer request, a level from hclk into clk"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.u_control.send_error_clear", "u_regs.u_control.send_clear_value"]
+from   = ["u_regs.u_control.send_error_clear", "u_regs.u_control.send_clear_value", "u_regs.u_control.send_reload"]
 reason = "holding registers load only at the start of a transfer and stay stable while its request is high"
 
 [[crossing]]
