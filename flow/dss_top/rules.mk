@@ -61,19 +61,19 @@ $(TOP)/4_groute.congestion.rpt: $(TOP)/4_groute.odb
 
 TOP_TIMING_FLOW = $(TOP_FLOW) flow/dss_top/corners.tcl flow/dss_top/clocktree.tcl $(TILE)/dss_tile_ff.lib
 
-$(TOP)/4_cts.inputs: $(TOP)/4_groute.odb FORCE
+$(TOP)/4_cts.inputs: $(TOP)/4_groute.odb $(TILE)/dss_tile_ff.lib FORCE
 	$(call content_stamp,$(TOP)/4_groute.def $(TOP)/4_groute.v $(TOP_SDC) $(TOP_TIMING_FLOW) flow/dss_top/clock.tcl)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.inputs
 	$(call pnr_run,flow/dss_top/clock.tcl,$(TOP)/4_cts.log,$(TOP_ENV))
 
-$(TOP)/5_route.inputs: $(TOP)/4_cts.odb FORCE
+$(TOP)/5_route.inputs: $(TOP)/4_cts.odb $(TILE)/dss_tile_ff.lib FORCE
 	$(call content_stamp,$(TOP)/4_cts.def $(TOP)/4_cts.v $(TOP_SDC) $(TOP_TIMING_FLOW) flow/dss_top/route.tcl)
 
 $(TOP)/5_route.odb: $(TOP)/5_route.inputs
 	$(call pnr_run,flow/dss_top/route.tcl,$(TOP)/5_route.log,$(TOP_ENV))
 
-$(TOP)/5_eco.inputs: $(TOP)/5_route.odb FORCE
+$(TOP)/5_eco.inputs: $(TOP)/5_route.odb $(TILE)/dss_tile_ff.lib FORCE
 	$(call content_stamp,$(TOP)/5_route.def $(TOP)/5_route.v $(TOP)/5_route.drc.rpt $(TOP_SDC) $(TOP_TIMING_FLOW) \
 	    flow/dss_top/eco.tcl)
 
@@ -142,7 +142,7 @@ doc/figures/dss_top.png: $(TOP)/6_final.png
 # a session of its own from the functional SDC without its driving cells.
 # The GDS, netlist (6_final.v), SPEF (6_final.spef) and constraints complete
 # the hand-off.
-$(TOP)/abstract.inputs: $(TOP)/6_final.odb FORCE
+$(TOP)/abstract.inputs: $(TOP)/6_final.odb $(TILE)/dss_tile_tt.lib $(TILE)/dss_tile_ff.lib FORCE
 	$(call content_stamp,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP_SDC) $(TOP_FLOW) \
 	    flow/dss_top/abstract.tcl $(TILE)/dss_tile_tt.lib $(TILE)/dss_tile_ff.lib)
 
