@@ -91,7 +91,7 @@ $(TOP)/6_final.odb: $(TOP)/6_final.inputs
 TOP_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(TILE)/6_final.gds
 
-$(TOP)/6_final.gds.inputs: $(TOP)/6_final.odb FORCE
+$(TOP)/6_final.gds.inputs: $(TOP)/6_final.odb $(TILE)/6_final.gds FORCE
 	$(call content_stamp,$(TOP)/6_final.def scripts/merge_gds.sh $(TOP_CELL_GDS))
 
 $(TOP)/6_final.gds: $(TOP)/6_final.gds.inputs
