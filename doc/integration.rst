@@ -161,7 +161,11 @@ Clock      Edge    ``func``     ``shift``    Domain
 ``clk`` and ``hclk`` are asynchronous. Every crossing between them is a
 handshake through two-stage synchronizers, and every path between them is
 constrained to one core period without a hold check. The chip therefore needs
-no phase or balance between the two clocks.
+no phase or balance between the two clocks. The crossings are built for
+``clk`` at 943 ps and ``hclk`` at 2.5 ns, and other periods are not supported
+in functional mode, because the settle counts of the crossings (3 ``hclk``
+cycles after ``hresetn`` and 15 ``clk`` cycles after a core reset) rest on
+that ratio.
 
 3.2 Insertion delay
 -------------------
@@ -529,7 +533,8 @@ sign-off configuration state, so the figure is an estimate.
 The block relies on its neighbours for the following:
 
 * Every sender keeps valid high and its data unchanged from the cycle it
-  raises valid until the transfer.
+  raises valid until the transfer. A sender may drop valid without a transfer
+  while ``rst_n`` is low (interface specification, section 9.3).
 * The requester sends only footprints that lie inside one line, and uses a tap
   position of 3 only at a texture edge.
 * The L1 control writes a burst's headers no later than the cycle in which it
@@ -539,7 +544,8 @@ The block relies on its neighbours for the following:
 * The texture filter drives ``rb_in_valid`` to a defined value from power-up
   on, and accepts ``rb_out_`` two cycles after ``rb_in_`` with no back-pressure.
 * The result consumer may hold ``res_ready`` low for any time. The block keeps
-  its results and stops taking requests when its ten result credits are used.
+  its results and stops taking requests as its credit count gives
+  (interface specification, section 7.3).
 * The requester, the L1 control and the result consumer complete no transfer
   in the power-up window of section 5.4.
 * The chip delivers both clocks during reset and meets the port budgets of

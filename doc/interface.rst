@@ -13,7 +13,8 @@ reached over AHB-Lite on ``hclk``, which is asynchronous to ``clk``.
 
 A transfer on a valid/ready interface takes place at a rising edge of its
 clock at which valid and ready are both high. Once the sender raises valid it
-keeps valid high and the data unchanged until the transfer. Every ready that
+keeps valid high and the data unchanged until the transfer. A sender may drop
+valid without a transfer while ``rst_n`` is low (section 9.3). Every ready that
 the block drives, and ``res_valid``, is a register or an AND of registers,
 masked by the synchronized core reset (section 9.1). On the result port the
 block follows the same rule as a sender, except at a core reset. When the
@@ -468,6 +469,8 @@ The responses are listed below.
    * - Read or write of STATUS, REQ_COUNT or BLOCK_COUNT that is not ready
      - ERROR
 
+An access answered with ERROR changes no register.
+
 An ERROR takes two cycles: ``ahb_readyout`` low with ``ahb_resp`` high, then
 ``ahb_readyout`` high with ``ahb_resp`` high. A write updates the register at
 the end of its data phase, so a read that follows directly returns the new
@@ -544,6 +547,10 @@ back to back therefore take 9 and 10 cycles. In a stream of two-read requests
 the block takes one at E0, E1, E3, E5 and so on. The first takes 9 cycles and
 every later one 10.
 
+At ``LINE_READS`` = 2 (specification, section 13) two present lines of
+different sets are read in one cycle, with a latency of 8, and only two
+different lines of one set read twice.
+
 Contention is a fill burst holding the banks, a two-read request ahead, a full
 credit count and result back-pressure. Only these add latency. A request that
 waits behind a second read counts as contended, so the 10 cycles of a
@@ -574,7 +581,12 @@ out of reset and loaded. ``res_data`` and ``res_tag`` stay unchanged while
 ``res_valid`` is high and ``res_ready`` low. The result FIFO has 10 entries, an
 output register and nine behind it. The credit count keeps the requests in
 flight plus the results held at 10 at most, so at no time are more than 10
-requests accepted whose results have not yet been transferred. With
+requests accepted whose results have not yet been transferred. The count
+takes every edge at which it allowed a request as a transfer and corrects
+itself one cycle later. It allows another request in cycle n when the
+requests accepted up to edge En-1, plus one if it allowed a request in cycle
+n-1, less the results transferred up to edge En, are at most nine. With nine
+outstanding, ``req_ready`` can therefore be low for one cycle. With
 ``res_ready`` high the credit count never holds ``req_ready`` low.
 
 7.4 Fill beats
@@ -644,8 +656,8 @@ with their outcome at the ports.
        the block's header write register with ``hdr_ready`` low. A burst read
        of the same slot takes the waiting write's data.
    * - Two different lines of a request
-     - The request reads twice, in consecutive cycles, whatever the sets of
-       its lines, and ``res_valid`` comes one cycle later (section 7.1).
+     - The request reads twice, in consecutive cycles, at ``LINE_READS`` = 1
+       whatever the sets of its lines, and ``res_valid`` comes one cycle later (section 7.1).
        ``req_ready`` is low in the cycle of the second read. A request
        accepted at E1 waits one cycle and completes one cycle later.
    * - Equal line addresses
@@ -741,7 +753,8 @@ second edge that samples ``rst_n`` low, until the control values have
 arrived. Transfers at E1 and E2 are taken and then handled as section 9.1
 gives, so a sender that must not lose a transfer keeps its valid low from the
 cycle in which ``rst_n`` falls. An AHB-Lite access whose address phase is
-sampled while ``hresetn`` is low answers OKAY and has no effect.
+sampled while ``hresetn`` is low answers OKAY and has no effect. A write whose
+data phase ends at an edge that samples ``hresetn`` low is lost.
 
 9.4 Power-up
 ------------

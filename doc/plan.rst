@@ -333,7 +333,8 @@ Each reset can occur alone. The core's ``core_ready`` register is low from
 reset until the core has received its control values from the register block,
 and while it is low ``req_ready``, ``fill_ready`` and ``hdr_ready`` stay low.
 ``res_valid`` is held low one cycle behind it. The register block sends the full set
-whenever it is out of reset and sees ``core_ready`` low. A fabric reset alone
+whenever it is out of reset and sees ``core_ready`` low, and only such a reload
+raises ``core_ready``. A fabric reset alone
 does not disturb sampling or fills. The core keeps its copies of the control
 values. The return-bus stages belong to no reset. The outcomes at the ports
 are given in the interface specification, section 9.
@@ -381,7 +382,8 @@ Crossing                    Direction    Scheme
 ==========================  ===========  ====================================================
 CONTROL, CLEAR_VALUE        hclk to clk  holding registers without reset, loaded only when a
                                          transfer starts, with a four-phase request and
-                                         acknowledge handshake
+                                         acknowledge handshake and a flag that marks a
+                                         reload
 STATUS and counters         clk to hclk  snapshot registers with a second four-phase
                                          handshake that repeats after one idle cycle
 ``core_ready``              clk to hclk  level, low from core reset until the control values
@@ -395,6 +397,15 @@ and 9.2. After ``hresetn`` the control sender waits until its acknowledge
 synchronizer shows the old transfer's acknowledge, and only starts when that
 reads low. After a core reset the snapshot sender waits 15 ``clk`` cycles
 before its first handshake.
+
+The control receiver's synchronizer and acknowledge are cleared by a core
+reset, while the register block may still hold the request of a transfer that
+started before it. After the reset the receiver therefore takes no transfer
+until its refilled synchronizer has shown the request low, and acknowledges a
+request seen before then without a load. While ``core_ready`` is low it loads
+only a transfer that the register block started while it saw ``core_ready``
+low, and acknowledges any other without a load. The reload then carries the
+values that stand on the ``hclk`` side when it starts.
 
 The holding registers therefore never change while the core may be loading
 them, and a fabric reset during a transfer leaves the core with either the old
