@@ -349,8 +349,9 @@ banks and the header store keep their contents, except that a header write
 taken at E1 or E2 can still reach the store and a block whose top lines are
 written at E3 keeps its old bottom lines. After the reset the core reloads
 CONTROL and CLEAR_VALUE from the register block, and ``req_ready`` and
-``hdr_ready`` rise once they have arrived. The core-side registers answer
-ERROR for up to about 25 ``hclk`` cycles after that reload. The return bus is
+``hdr_ready`` rise once they have arrived, at most 28 ns after the later of
+the two resets ends. The core-side registers answer ERROR for at most 18
+``hclk`` cycles after ``req_ready`` rises. The return bus is
 not affected (interface specification, section 9.1).
 
 5.3 Fabric reset alone
@@ -372,8 +373,8 @@ The reset synchronizer has no reset, so ``req_ready``, ``fill_ready``,
 transfer on them in that window. The banks and the header store power up with
 unknown contents, so headers are written and blocks filled before they are
 sampled. The return bus needs no reset (section 7). The core-side registers
-answer ERROR for up to about 25 ``hclk`` cycles after the later of the two
-resets ends.
+answer ERROR for at most 30 ``hclk`` cycles after the later of the two resets
+ends (interface specification, section 6.3).
 
 6 Scan
 ======

@@ -488,12 +488,23 @@ busy for 8 to 9 ``hclk`` cycles, and a write during a transfer is sent when it
 ends.
 
 The core-side registers return a snapshot that is repeated every 5 to 11
-``hclk`` cycles, and a read never returns one older than about 13 ``hclk``
-cycles (16 at most). They answer ERROR while the register block sees the
-core without its control values, which covers a core reset and the reload
-after it, and until the second snapshot after the register block has seen the
-core loaded. That lasts up to about 25 ``hclk`` cycles after ``hresetn`` rises
-or after a reload that follows a core reset.
+``hclk`` cycles, and a read never returns one older than 16 ``hclk`` cycles,
+counted from the ``clk`` edge that takes the snapshot to the ``hclk`` edge
+that samples the read's address phase. A snapshot holds the requests accepted
+up to two ``clk`` edges before the edge that takes it, and the blocks whose
+bottom lines were written up to one edge before it.
+
+The core-side registers answer ERROR while the register block sees the core
+without its control values, which covers a core reset and the reload after
+it, and until the second snapshot after the register block has seen the core
+loaded. That lasts at most 12 ``hclk`` cycles after ``hresetn`` rises while the
+core stays loaded, counted from the first edge that samples it high, at most
+16 ``hclk`` cycles after the register block first sees the core loaded after a
+reload, which is at most 18 ``hclk`` cycles after ``req_ready`` rises, and at
+most 30 ``hclk`` cycles after the later of the two resets ends. These bounds
+and those of section 9.1 take every synchronizer to resolve at the first edge
+that samples a change. A synchronizer that resolves one edge late adds one
+cycle of its clock to each bound whose chain passes it.
 
 The register block learns of a core reset late. The core clears its loaded
 flag at E3 of section 9.1, one edge after it enters reset, and the flag
@@ -601,13 +612,22 @@ words, blocks are written at one per two clocks, and ``fill_ready`` drops only
 where that spacing or a tile's two-entry row buffer requires it. A burst of
 16-word blocks therefore takes beats at about one per two clocks.
 
+A first beat offered while a burst is finishing waits for that burst's last
+block. When the running burst has n blocks and its last beat is taken at E0,
+the waiting first beat is taken at E(2n+11) at the latest, or one cycle after
+it is offered if that is later.
+
 7.5 Header writes
 -----------------
 
 A header write is taken in any cycle in which ``hdr_ready`` is high, one per
 cycle. ``hdr_ready`` is low while the core is in reset or loading, and from the
 cycle after a first beat is first offered until the burst's last header read
-has been issued (section 8).
+has been issued (section 8). A beat of an open burst offered with its first
+bit set lowers ``hdr_ready`` in the same way. For a burst of n blocks whose
+last beat is taken at E0, the last header read is issued early enough that
+``hdr_ready`` is high again by cycle 2n-6, or by cycle 10 when n is less than
+8, unless another first beat has been offered.
 
 7.6 Return bus
 --------------
@@ -634,7 +654,11 @@ with their outcome at the ports.
      - Outcome
    * - Request and fill burst on the banks
      - ``req_ready`` is low from the cycle after a burst's first beat is
-       first offered until the burst's last bank write and last beat. A
+       first offered until the burst's last bank write and last beat. For a
+       burst of n blocks whose last beat is taken at E0, the last bank write
+       is at E(2n+9) at the latest and ``req_ready`` is high again from cycle
+       2n+9, unless a second read, the credit count or another first beat
+       holds it low (section 7.2). A
        request accepted at or before the end of the offer cycle reads the
        data from before the burst, for every block of that burst, and a
        request accepted afterwards reads the data written by the burst.
@@ -715,7 +739,13 @@ last value written to it, apart from the writes below.
 
 After the reset the core asks for its control values. The register block sends
 CONTROL and CLEAR_VALUE as they stand on the ``hclk`` side, and ``req_ready``
-and ``hdr_ready`` rise once they have arrived. ``fill_ready`` rises when a beat
+and ``hdr_ready`` rise once they have arrived, at most 28 ns (11.2 ``hclk``
+cycles) after the later of the two resets ends, counted from the first ``clk``
+edge that samples ``rst_n`` high or the first ``hclk`` edge that samples
+``hresetn`` high (section 6.3 gives the condition). The reload is a transfer
+that the register block starts after it has seen the core in reset. A
+transfer already under way when the core enters reset is acknowledged
+without a load, and the reload follows it. ``fill_ready`` rises when a beat
 is offered (section 7.4). Meanwhile the core-side registers answer ERROR
 (section 6.3), while CONTROL and CLEAR_VALUE can be read and written with
 OKAY. The values sent are those that stand when the reload starts. A write
@@ -883,7 +913,7 @@ makes them, its transfers and its result.
        model. In the beat's trial CLEAR_VALUE is written during the reset, once
        STATUS answers ERROR (section 10.5).
      - ``req_*``, ``hdr_*``, ``fill_*``, ``ahb_*``
-     - one transfer a trial, each taken 4 cycles after its offer
+     - one transfer a trial, taken 27, 23 and 25 cycles after its offer
      - pass at seed 1
    * - First cycle after the fabric reset
      - ``resets``
