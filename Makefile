@@ -234,7 +234,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
 # ----------------------------------------------------------------------------
 .PHONY: sim
 
-SIM_TESTS ?= workload random:1 random:2 fill_edges arbitration isolated resets registers return_bus test_mode
+SIM_TESTS ?= workload random:1 random:2 fill_edges arbitration isolated resets registers return_bus test_mode races
 SIM_FILES  = tb/dss_tb.f
 SIM_MODELS = $(sort $(wildcard tb/models/*.v))
 

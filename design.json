@@ -80,7 +80,8 @@
       "+test=resets",
       "+test=registers",
       "+test=return_bus",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=races"
     ],
     "timescale": "1ns/1ps"
   },
