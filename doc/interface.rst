@@ -810,7 +810,7 @@ and checks the outcomes of sections 2 to 9 against the reference model
 (``tb/dss_model_pkg.sv``). Inputs change at the falling edge of their clock
 and outputs are read there. A run is selected with ``+test=NAME`` and
 ``+seed=N`` and passes when it ends with ``BENCH PASS``. ``make sim`` and the
-sign-off command's bench check run the ten runs below, at seed 1 unless a
+sign-off command's bench check run the eleven runs below, at seed 1 unless a
 seed is given. Every figure in this section comes from the run named beside
 it, and each run gives the same figures under both.
 
@@ -835,6 +835,9 @@ resets          each reset alone in mid-traffic, transfers in the first cycle
 registers       register map, responses, reads across core resets
 return_bus      the return bus in pulses and in a stream, through both resets
 test_mode       test mode with ``scan_en`` at 0 (section 10.3)
+races           first beats offered in a running burst's tail against header
+                writes, core resets behind control transfers and during a
+                reload (section 10.6)
 ==============  ==============================================================
 
 10.2 Required checks
@@ -992,10 +995,42 @@ one. A burst after the change takes the new value throughout.
 --------------------------------------------
 
 In the first beat's trial of section 10.2, CLEAR_VALUE is written once
-STATUS answers ERROR. The register block has then seen the reset, and its
-reload carries the value that it held before the write. The write is sent
-when that reload ends (section 6.3). The burst offered in the first cycle
-after the reset ends is therefore probed as in section 10.4, with the same
-rule, and a clear block filled afterwards must hold the written value. At seed
-1 seven clear blocks of the burst hold the old value and the last one the new
-value.
+STATUS answers ERROR. The register block has then seen the reset and may
+already have started a reload with the value that it held before the write.
+The core acknowledges such a reload without a load when its reset ends
+(section 9.1), and takes the reload that follows, which can carry either
+value. A write made during that reload is sent when it ends (section 6.3).
+The burst offered in the first cycle after the reset ends is therefore probed
+as in section 10.4, with the same order rule but without requiring both
+values, and a clear block filled afterwards must hold the written value. At
+seed 1 all eight clear blocks of the burst hold the new value.
+
+10.6 Port races
+---------------
+
+Run ``races`` covers two cases in which a legal input once decoded wrong
+depth. In the first, a burst of 16 one-word delta blocks is followed by a
+delta header write to slot 100, and the first beat of a burst that reads slot
+100 is offered 0 to 15 cycles later, 14 times inside the first burst's tail.
+In the next cycle slot 100 is written again with a clear or reserved header
+of the same length. The second write must be taken only after the waiting
+beat, the waiting burst must decode the first header, and a later burst must
+read the second.
+
+In the second case two CONTROL or two CLEAR_VALUE writes are made back to
+back, and a core reset is placed so that E3 of section 9.1 lies between 2 ns
+before and 6 ns after the end of the second write's data phase, in 161 steps
+of 50 ps. The first burst after the reset must hold the second clear value in
+every clear block, and after a reserved and a short block STATUS must read
+0x7, which shows that the core took ``error_clear`` = 0. No ready may rise
+before the second ``clk`` edge after the third ``hclk`` edge after E3, the
+earliest at which a reload can have arrived. In 81 more trials a second core
+reset falls into the reload of a first one, just after CLEAR_VALUE is written,
+and the first burst must hold the written value.
+
+Every run also checks three rules at the ports. ``hdr_ready`` is low in every
+cycle after a first beat is offered while an earlier burst is open, until that
+beat is taken. Once a burst starts, ``hdr_ready`` stays low for at least its
+header count less one cycles. Header writes offered back to back between
+stray beats are taken one a cycle. The checks of this section fail on the RTL
+before commit be10d15, each on its own fault.

@@ -1453,6 +1453,20 @@ a865efa     Bits 7:0 of ID come from the revision group, tie-cell pairs
             folded the constant into the read multiplexer, so no metal
             revision could change them. Commit 2ef8d89 keeps the locked
             bench files as they were (design review E1).
+be10d15     Every offered first beat lowers ``hdr_ready``, also in the tail
+            of a running burst. The fill engine took a first beat as offered
+            only outside a burst or once every block had its stream pointer,
+            so a header write taken in the tail reached the waiting burst
+            (interface specification, sections 7.5 and 8; run ``races``).
+be10d15     After a core reset the control receiver acknowledges without a
+            load any transfer begun before it, and with ``core_ready`` low
+            loads only a reload. It had taken a transfer in flight at the
+            reset as its reload, with the older values, and raised the
+            readies before the register block could see the reset
+            (interface specification, section 9.1; run ``races``). The
+            readies now rise at most 28 ns after the later reset ends, and
+            a transfer offered in the first cycle after a core reset is
+            taken 23 to 27 cycles later instead of 4 (run ``resets``).
 ==========  ===============================================================
 
 The outline frozen with the RTL is kept. It was derived from the measured
