@@ -770,7 +770,10 @@ acknowledge reads low.
 A fabric reset while the core waits for its control values delays the load
 until after ``hresetn`` rises. The register block then sends the values it holds,
 which are the reset values unless software has written new ones, and the
-core's readies rise.
+core's readies rise. A fabric reset that falls into the reload itself is a
+fabric reset during a transfer. The core can then take the reload's values
+and raise its readies, and keeps those values while CONTROL and CLEAR_VALUE
+read 0 until software writes one of them.
 
 9.3 First cycle after a reset
 -----------------------------
