@@ -140,4 +140,8 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
                                                                                 +8.86                                   pins from the frozen order; make signoff at
                                                                                 tile                                    f090bf3: 11 passed, the crosstalk check
                                                                                                                         failed; dry run frozen and equiv pass
+046    2026-12-23  both    sign-off         +50.7 sign-off   0 sign-off         +3.96 FF   not read  0      6,502.2     release 1.6: two port faults mended (be10d15),
+                                            top; tile +77.3                     top;                                    races run; make signoff at dd71022: 11
+                                                                                +8.86                                   passed, the crosstalk check failed
+                                                                                tile
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================
