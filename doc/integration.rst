@@ -14,12 +14,13 @@ edge in exactly two cycles. Its function and ports are specified in the
 interface specification. This document gives what the chip needs to place and
 time the block.
 
-The figures below come from the layouts of release 1.5, which run 045
+The figures below come from the layouts of release 1.6, which run 046
 built and signed off from a clean checkout (run table, ``runs/runs.rst``),
 where a row or sentence names that run; figures that name an earlier run
-were not measured again. Release 1.5 keeps release 1.4's floorplans, pins
-and port budgets, adds spare cells to both levels and the revision field to
-the ID register (section 10), and hangs the SRAM clock pins by timing.
+were not measured again. Release 1.6 keeps release 1.5's floorplans, pins,
+port budgets, spare cells and revision field (section 10), and its tile
+layout is release 1.5's. Its top carries the mends of two faults at the
+ports (interface specification, sections 7.5 and 9.1).
 
 2 Hand-off views
 ================
@@ -175,22 +176,22 @@ The Liberty views carry the block's own clock insertion as
 chip's clock tree balances the block's clock pins with them. The values below
 are read from the views at a rising clock with 20 ps at the pin, beside the
 mean arrival at the port registers that the sign-off measured with the port
-driven by ``BUFx2_ASAP7_75t_L`` (run 045). The port budgets of section 4
+driven by ``BUFx2_ASAP7_75t_L`` (runs 045 and 046). The port budgets of section 4
 count from that mean.
 
 ========  =====  ======  ==============  ===============  ===
 Level     Clock  Corner  Liberty min     Mean at port     Run
                          and max, ps     registers, ps
 ========  =====  ======  ==============  ===============  ===
-dss_top   clk    SS      324.2, 410.0    387.1            045
-dss_top   clk    TT      251.6, 317.0    296.6            045
-dss_top   clk    FF      210.2, 264.5    245.8            045
-dss_top   hclk   SS      56.3, 61.3      67.1             045
-dss_top   hclk   TT      42.6, 46.8      49.4             045
-dss_top   hclk   FF      34.4, 38.0      39.1             045
-dss_tile  clk    SS      115.7, 134.4    146.5            045
-dss_tile  clk    TT      85.8, 102.0     106.5            045
-dss_tile  clk    FF      68.7, 84.3      84.5             045
+dss_top   clk    SS      305.3, 391.3    368.7            046
+dss_top   clk    TT      235.5, 297.0    279.7            046
+dss_top   clk    FF      192.9, 245.3    229.8            046
+dss_top   hclk   SS      58.9, 65.1      72.7             046
+dss_top   hclk   TT      44.6, 49.5      53.3             046
+dss_top   hclk   FF      36.0, 40.2      42.1             046
+dss_tile  clk    SS      115.7, 134.4    146.5            046
+dss_tile  clk    TT      85.8, 102.0     106.5            046
+dss_tile  clk    FF      68.7, 84.3      84.5             046
 ========  =====  ======  ==============  ===============  ===
 
 The top's ``clk`` tree is built from a root buffer on the clock pin
@@ -199,7 +200,8 @@ pins taken off it; the clock gates stay where the builder puts them. Each
 SRAM clock pin then gets a ``BUFx8_ASAP7_75t_L`` fed from the net aimed to
 clock it 25 ps ahead of the registers, chosen by timing the candidate nets
 in turn, one such buffer a net (plan, section 8.6, and run 045). Release
-1.5's SRAMs lead the registers by 14.0 to 49.1 ps at SS. Release 1.3's tree, built from the pin alone, reached the registers
+1.6's SRAMs lead the registers by 9.8 to 54.0 ps at SS on the repair
+stage's extraction (run 046). Release 1.3's tree, built from the pin alone, reached the registers
 about 70 ps later at SS on the same placement (run 042). The clock stage
 reports the arrival of each group at SS in ``4_cts.latency.rpt``, on its
 estimated parasitics. The figures of run 043 are listed below.
@@ -225,15 +227,15 @@ shows only on the next extraction. In run 043 the port registers of
 route, and no move was needed (``5_eco.port_skew.rpt``). On the extracted
 routes at SS the ``clk`` tree reaches the tiles' clock pins from 197.4 ps and
 its last pin, an SRAM clock pin, at 428.6 ps (clock report of the SS view,
-run 043). At sign-off of release 1.5 the port registers of ``clk`` lay
-within 30.8 ps of their mean at SS, 27.3 ps at TT and 25.4 ps at FF, against
-a limit of 47.15 ps, and the largest clock slew at a register was 43.4 ps
-(run 045).
+run 043). At sign-off of release 1.6 the port registers of ``clk`` lay
+within 29.4 ps of their mean at SS, 24.4 ps at TT and 23.0 ps at FF, against
+a limit of 47.15 ps, and the largest clock slew at a register was 41.4 ps
+(run 046).
 The top's SS view gives ``clk`` a minimum period of 895.4 ps. It was timed
 on the flow's extraction, on which the worst setup slack at SS is +41.5 ps,
-while the sign-off's own extraction gave +40.9 ps (run 043). Release 1.5's
-sign-off gives +50.1 ps, from ``u_tile_1/first_delta[7]`` to
-``u_fill.u_prefix.row_base[167]`` (run 045). In the flat
+while the sign-off's own extraction gave +40.9 ps (run 043). Release 1.6's
+sign-off gives +50.7 ps, from ``u_tile_4/first_delta[12]`` to
+``u_fill.u_prefix.row_base[167]`` (run 046). In the flat
 hierarchy the tiles' registers are clocked within 8.2 ps of the top's
 registers' mean at SS (run 043).
 
@@ -518,9 +520,9 @@ is an estimate.
 8.4 Power
 ---------
 
-The block draws 114.7 mW at TT in the sign-off of run 045, of which
-1.8 mW is leakage and 5.0 mW is in the top's clock network (run 043: 114.3,
-1.8 and 4.8 mW). The activity comes from
+The block draws 114.3 mW at TT in the sign-off of run 046, of which
+1.8 mW is leakage and 4.8 mW is in the top's clock network (run 045: 114.7,
+1.8 and 5.0 mW). The activity comes from
 the testbench's workload run (sustained fills, then sampling at 8 samples per
 clock) with ``clk`` at 943 ps and ``hclk`` at 2.5 ns, over a window of
 3389.6 ns. It is a zero-delay simulation, so glitch power is left out.
@@ -604,7 +606,7 @@ does this as a stage of its own on the routed top
 11 Open items
 =============
 
-The sign-off of the top in run 045 gave ``SIGNOFF OPEN dss_top``, open on
+The sign-off of the top in run 046 gave ``SIGNOFF OPEN dss_top``, open on
 its die-area goal alone, and the tile's gave ``SIGNOFF PASS``. Only PASS is
 signed off. The items below are open for integration:
 
@@ -612,12 +614,12 @@ signed off. The items below are open for integration:
   most 52,000 um2 is open, and the top stays in 204.714 x 327.510 um with its
   cells at 20.3% of the area left by tiles, macros and halos, against a
   target of 46% (section 8.1).
-* The top carries 3,197 hold cells (run 045, against 3,148 in release 1.4),
+* The top carries 3,592 hold cells (run 046, against 3,197 in release 1.5),
   which the specification accounts for in its section 8.6. The worst hold
-  slack at FF is +4.19 ps at sign-off, on a scan link into
-  ``u_request.lane_go[6]``, and flat timing across both routed levels, with
-  the budgets of the written constraints, meets hold at FF by 4.25 ps and
-  setup at SS by 52.67 ps (run 045).
+  slack at FF is +3.96 ps at sign-off, from ``fill_data[391]`` to
+  ``u_fill.fir_base[295]``, and flat timing across both routed levels, with
+  the budgets of the written constraints, meets hold at FF by 4.57 ps and
+  setup at SS by 49.01 ps (run 046).
 * The SRAM macros have typical-only timing views and no layout. Every timing,
   power and drop figure that involves them is an estimate, and the chip must
   merge a layout for them.
@@ -625,9 +627,9 @@ signed off. The items below are open for integration:
 * Crosstalk. The router's cures are off at the top (run 028). The tile is
   laid out under the router's coupling model and meets it, with +34.0 ps of
   setup at SS and +7.0 ps of hold at FF. Under the model the top misses
-  setup by 164.8 ps at SS and hold by 22.9 ps at FF, and the flat hierarchy
-  by 206.1 and 24.2 ps (run 045, plan section 17; release 1.4: 241.4 and
-  34.5 ps, 266.4 and 37.6 ps). The top did not close
+  setup by 218.0 ps at SS and hold by 21.3 ps at FF, and the flat hierarchy
+  by 234.1 and 24.3 ps (run 046, plan section 17; release 1.5: 164.8 and
+  22.9 ps, 206.1 and 24.2 ps). The top did not close
   under the model with its own flow (run 039), and the release keeps the top
   that the sign-off judged. Apart from the coupled columns of section 4, no
   figure of sections 3 and 4 includes coupling.

@@ -427,10 +427,11 @@ Release  REVISION  How it is set
 =======  ========  ====================================================
 1.0-1.4  0x01      constant in the read multiplexer (no revision group)
 1.5      0x01      revision group, base layers of release 1.5
+1.6      0x01      revision group, base layers of release 1.6
 =======  ========  ====================================================
 
-Revision 0x01 does not tell a release 1.4 die from a release 1.5 base
-die. A metal revision of a release 1.5 die reads 0x02 and above. The change is
+Revision 0x01 does not tell release 1.4, 1.5 and 1.6 base dies apart. A
+metal revision of a release 1.5 or 1.6 die reads 0x02 and above. The change is
 made as the scripted metal-only stage of the top's flow, whose dry run is
 specification section 18.
 

@@ -67,10 +67,13 @@ The old control link fails for E3 from 2 ns before to about 5.6 ns after the
 second write's data phase, since the register block holds the request until
 it sees the acknowledge. The workload run also fails on the old fill engine,
 through the new tail check. None of sign-off's 50 drawn mutants falls on the
-changed lines. Of hand-made mutants of them, ten are killed by the runs and
-three survive that are judged equivalent by reasoning, not by proof (``armed``
-set without the request term, ``armed`` not kept, ``take`` without
-``!acknowledge``).
+changed lines. Of 15 hand-made mutants of them, 12 are killed by the runs
+and three survive that are judged equivalent by reasoning, not by proof
+(``armed`` set without the request term, ``armed`` not kept, ``take`` without
+``!acknowledge``). In the first two a take still needs a rising edge of the
+synchronized request after the synchronizer has refilled, which is exactly
+what the original admits, and the third only repeats a load of the same held
+values while the request stays high.
 
 In the ``resets`` run a transfer offered in the first cycle after a core
 reset is now taken 27, 23 and 25 cycles after its offer (4 before), and all

@@ -11,29 +11,28 @@ the die in exactly two cycles.
 
 <img src="doc/figures/dss_top.png" alt="Routed top: eight tiles beside the gapped bank columns" width="260">
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit f090bf3. Its layouts and sign-off come from run 045,
+Release 1.6 is commit dd71022. Its layouts and sign-off come from run 046,
 one `make signoff` from a clean checkout of that commit, and its hand-off
-was written there. Later commits change documents, run records, the dry
-run's ECO stage and its configuration (which the build of the release does
-not use), the pictures and the sign-off record only. Release 1.5 is an
-ECO-ready base with release 1.4's function, floorplans and pins: both levels
-carry spare-cell clusters (168 spares in the tile, 555 at the top), bits 7:0
-of the ID register come from a metal-programmable revision field (still
-0x01), and a metal-only dry run set the revision to 0x02 and passed
-sign-off's `frozen` check with the base layers kept (specification, section
-18; interface, section 6.1.1). The top's flow takes run 044's mends of the
-SRAM clock step and of the route stage's budget references, with the slew
-faults that they left mended at their cause. Earlier releases are commit
-5334c93 (release 1.4), commit f5d1930 (release 1.3), commit b6ce21a (release
-1.2), commit 6451414 (release 1.1) and commit 66a3c6f (release 1.0).
-Releases are named by commit, since a clone of the repository holds no tags.
-**The top is not signed off**: the sign-off command gives OPEN for it, not
-PASS, on the die-area goal alone.
+was written there. Later commits change documents, run records and the
+sign-off record only. Release 1.6 mends two faults at the ports in which a
+legal input decoded wrong depth into the banks (commit be10d15,
+specification, section 16): a header write taken after a first beat was
+offered in a running burst's tail reached that burst, and a core reset
+during a control transfer made the core take the transfer in flight as its
+reload, with the older values. It is otherwise release 1.5, an ECO-ready
+base with spare-cell clusters in both levels and a metal-programmable
+revision field (specification, section 18), with the same floorplans and
+pins. Earlier releases are commit f090bf3 (release 1.5), commit 5334c93
+(release 1.4), commit f5d1930 (release 1.3), commit b6ce21a (release 1.2),
+commit 6451414 (release 1.1) and commit 66a3c6f (release 1.0). Releases are
+named by commit, since a clone of the repository holds no tags. **The top is
+not signed off**: the sign-off command gives OPEN for it, not PASS, on the
+die-area goal alone.
 
 - `dss_tile`: **SIGNOFF PASS** (26 passed).
-- `dss_top`: **SIGNOFF OPEN** in run 045 (28 passed; open: goals). Every
+- `dss_top`: **SIGNOFF OPEN** in run 046 (28 passed; open: goals). Every
   check passes; the only open item is the locked goal `die_area_um2` (at most
   52,000 um2), in `signoff/pending`. The top stays in the outline fixed at RTL
   freeze (67,045.9 um2). Four portrait arrangements at the locked outline
@@ -41,25 +40,28 @@ PASS, on the die-area goal alone.
   landscape arrangement with the tiles in two rows around a row of banks by
   48,387 tracks at best, against 968 in the frozen outline (run 033,
   specification, section 10.7).
-- Against release 1.4 the top's sign-off setup at SS rose from +40.9 to
-  +50.1 ps and its hold at FF fell from +6.51 to +4.19 ps (the release rule
-  asks +4.0); its repair buffers fell from 5,902 to 4,414, its power at TT
-  rose by 0.38% to 114.70 mW and its cell area by 1.2% to 6,459.0 um2 (run
-  045). The tile keeps +77.3 ps of setup and +8.86 ps of hold.
-- The metal-only dry run (run 045): the revision stage moved bits 0 and 1
-  to the other tie of their pairs with no cell added, moved or resized;
-  sign-off's `frozen` passed with base layers, pins, pin order and outline
-  kept and every layer above M3 unchanged, `equiv` proved the routed netlist
-  equal to the RTL resynthesised at revision 0x02, and `routing` passed.
+- The new testbench run `races` and three port checks added to every run
+  fail on the RTL before be10d15, each on its own fault, and pass at the
+  release (interface specification, section 10.6; run 046, section 2).
+- After a core reset the readies now rise at most 28 ns after the later
+  reset ends, and a transfer offered in the first cycle after a core reset
+  is taken 23 to 27 cycles later instead of 4, because the core discards a
+  reload that started during its reset (interface specification, section
+  9.1).
+- Against release 1.5 the top's sign-off setup at SS is +50.7 ps (was
+  +50.1) and its hold at FF +3.96 ps (was +4.19); the top carries 3,592 hold
+  cells (was 3,197) and 5,538 repair buffers (was 4,414), and draws 114.31 mW
+  at TT (was 114.70). The tile's layout is release 1.5's.
 - **Timing with coupling is met in the tile only.** Under the router's
-  coupling model the tile meets setup by 34.0 ps and hold by 7.0 ps; the top
-  misses setup by 164.8 ps and hold by 22.9 ps, and the flat hierarchy by
-  206.1 and 24.2 ps (run 045; release 1.4: 241.4 and 34.5 ps, 266.4 and
-  37.6 ps), so `make signoff` ends with the crosstalk check failed
-  (`signoff: 11 passed, 1 failed`). Three attempts at the top under the
-  model have missed (runs 036, 039 and 044), and no fourth follows.
-- The project's own checks of run 045 pass: flat timing in every corner and
-  mode (setup +52.67 ps at SS, hold +4.25 ps at FF), both floorplan checks
+  coupling model the tile meets setup by 34.0 ps and hold by 7.0 ps (run
+  045; its layout is unchanged); the top misses setup by 218.0 ps and hold by
+  21.3 ps, and the flat hierarchy by 234.1 and 24.3 ps (run 046; release
+  1.5: 164.8 and 22.9 ps, 206.1 and 24.2 ps), so `make signoff` ends with the
+  crosstalk check failed (`signoff: 11 passed, 1 failed`). Three attempts at
+  the top under the model have missed (runs 036, 039 and 044), and no fourth
+  follows.
+- The project's own checks of run 046 pass: flat timing in every corner and
+  mode (setup +49.01 ps at SS, hold +4.57 ps at FF), both floorplan checks
   (the top's utilization open at 20.3% against 46%), scan shift through
   every chain with the spare flip-flops off the chains, the spare check on
   both levels, the four-state reset check and the crosstalk check's failing
@@ -67,18 +69,18 @@ PASS, on the die-area goal alone.
 
 ## Targets and measured results
 
-The figures are those of run 045 unless a row names another source (run
+The figures are those of run 046 unless a row names another source (run
 table in `runs/runs.rst`, sign-off figures in `runs/signoff.csv`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 28 ps | 943 ps | tile +77.3 ps, top +50.1 ps | sign-off |
-| Hold at FF, 8 ps uncertainty | >= 0 | tile +8.86 ps, top +4.19 ps | sign-off |
-| Port registers' skew from their mean, every corner | sign-off's rule: 5% of the period (47.15 ps) | top 30.8 ps at SS, 27.3 at TT, 25.4 at FF | sign-off |
-| Slew at every pin | Liberty's limits (320 ps) | top 264.8 ps at SS, tile 170.7 ps | sign-off |
-| Clock slew at a register, TT | 60 ps | tile 24.2 ps, top 43.4 ps | sign-off |
-| Flat timing across both routed levels, budgets from the written constraints | met in every corner and mode | met: setup +52.67 ps at SS, hold +4.25 ps at FF | `make flat-timing` |
-| Setup and hold with coupling (router's coupling model), both levels and flat | met in every corner and mode | tile met: setup +34.0 ps at SS, hold +7.0 ps at FF; top and flat not met: setup -164.8 and -206.1 ps, hold -22.9 and -24.2 ps | `make crosstalk-timing` |
+| Core clock, setup at SS with 5% OCV and 28 ps | 943 ps | tile +77.3 ps, top +50.7 ps | sign-off |
+| Hold at FF, 8 ps uncertainty | >= 0 | tile +8.86 ps, top +3.96 ps | sign-off |
+| Port registers' skew from their mean, every corner | sign-off's rule: 5% of the period (47.15 ps) | top 29.4 ps at SS, 24.4 at TT, 23.0 at FF | sign-off |
+| Slew at every pin | Liberty's limits (320 ps) | top 269.2 ps at SS, tile 170.7 ps | sign-off |
+| Clock slew at a register, TT | 60 ps | tile 24.2 ps, top 41.4 ps | sign-off |
+| Flat timing across both routed levels, budgets from the written constraints | met in every corner and mode | met: setup +49.01 ps at SS, hold +4.57 ps at FF | `make flat-timing` |
+| Setup and hold with coupling (router's coupling model), both levels and flat | met in every corner and mode | tile met: setup +34.0 ps at SS, hold +7.0 ps at FF; top and flat not met: setup -218.0 and -234.1 ps, hold -21.3 and -24.3 ps | `make crosstalk-timing` |
 | Samples per clock per line read | >= 4 | 8.000 at `LINE_READS` = 1, with one line a request; 4 per clock for two-line requests | bench workload; interface specification, section 7.2 |
 | Fill blocks per clock | >= 0.5 | 0.500 | bench workload |
 | Request to result without contention | <= 9 cycles | 8; 9 for a two-line request, 10 behind another (contention) | bench workload, isolated, arbitration |
@@ -88,13 +90,13 @@ table in `runs/runs.rst`, sign-off figures in `runs/signoff.csv`).
 | Tile utilization | 50% | 52.1% placed, spares included | tile floorplan check |
 | Top utilization of the area left | 46% | 20.3% (open) | top floorplan check |
 | Channels between tiles | <= 12 um | 11.856 um | top floorplan check |
-| SLVT share | <= 28% | tile 6.6% placed; top 12.6% of the final netlist's cells | floorplan check; final netlist |
+| SLVT share | <= 28% | tile 6.6% placed; top 14.1% of the final netlist's cells (5,934 of 42,002) | floorplan check; final netlist |
 | Routing layers | tile M1-M6, top M1-M7, M8 and M9 power | tile M2-M6, top M2-M7 | floorplan checks |
-| Static IR drop | tile 0.6%, top 2.4% | tile 0.201%; top 1.447% (estimate: typical-only SRAM views) | sign-off |
+| Static IR drop | tile 0.6%, top 2.4% | tile 0.201%; top 1.442% (estimate: typical-only SRAM views) | sign-off |
 | Mutants caught by the bench | all | top 100%, control 85%; tile 100%, control 95% | sign-off |
-| Cells | 24,000 a tile, 17,000 top (estimates) | 9,294 a tile, 25,491 top at synthesis (99,721 in all, by the sign-off's count); 13,255 in the tile's and 40,238 in the top's final netlist (21 blocks besides), spares and ties included | synthesis; final netlists |
-| Spare cells, ECO reach | about 1% of each level's cells; no logic cell over 20 um (tile) or 40 um (top) from a spare of each kind | tile 168 (1.22%), top 555 (1.35%); farthest 17.4 um and 36.7 um | spare check |
-| Hold cells at the top | a quarter of run 021's 8,329 (aim) | 3,197 inserted (2,420 at the clock stage and global route, 357 at the route stage, 420 at repair; 3,148 in release 1.4) | flow logs |
+| Cells | 24,000 a tile, 17,000 top (estimates) | 9,294 a tile, 25,497 top at synthesis (99,711 in all, by the sign-off's count); 13,255 in the tile's and 42,002 in the top's final netlist (21 blocks besides), spares and ties included | synthesis; final netlists |
+| Spare cells, ECO reach | about 1% of each level's cells; no logic cell over 20 um (tile) or 40 um (top) from a spare of each kind | tile 168 (1.22%), top 555 (1.32% of 42,002); farthest 17.4 um and 36.8 um | spare check |
+| Hold cells at the top | a quarter of run 021's 8,329 (aim) | 3,592 in the final netlist, 3,325 of them on port inputs (3,197 in release 1.5) | `scripts/hold_cells.py` |
 
 ## Test work named by the requirements
 
@@ -112,9 +114,14 @@ each item, with the transfers compared; every run passes at the release.
 
 ## Closed and open
 
-Closed at this release: spare-cell clusters in both levels with their check
-in `make signoff`, the metal-programmable revision field, and a metal-only
-dry run that passed `frozen` and `equiv` (run 045); the SRAM clock step
+Closed at this release: the two port faults of run 046 (a header write
+after a tail offer, a core reset during a control transfer), each with a
+testbench check that fails on the RTL before the mend; the interface
+specification's bounds for the end of a burst, the reload and the ERROR
+window, and its credit rule as built. Closed at release 1.5 and kept:
+spare-cell clusters in both levels with their check in `make signoff`, the
+metal-programmable revision field, and a metal-only dry run that passed
+`frozen` and `equiv` (run 045); the SRAM clock step
 times its choice and comes within 19 ps of its aim at the clock stage, the
 route stage counts the port budgets from the routed clock, so no hold cell
 stands on a port output, and the repair stage mends slew faults on detoured
@@ -145,9 +152,9 @@ Open, each with its figure and cause in `signoff/pending` or below:
   (specification, section 10.6), and the landscape arrangement that met it
   did not route (run 033).
 - Crosstalk at the top: under the router's coupling model the top misses
-  setup by 164.8 ps at SS and hold by 22.9 ps at FF, and the flat hierarchy
-  by 206.1 and 24.2 ps (run 045; release 1.4: 241.4 and 34.5 ps, 266.4 and
-  37.6 ps), so the crosstalk check of `make signoff` fails. The misses lie
+  setup by 218.0 ps at SS and hold by 21.3 ps at FF, and the flat hierarchy
+  by 234.1 and 24.3 ps (run 046; release 1.5: 164.8 and 22.9 ps, 206.1 and
+  24.2 ps), so the crosstalk check of `make signoff` fails. The misses lie
   on port inputs, port outputs, internal paths and the paths into the tiles
   (run 045, section 5). Three attempts laid the top out with the model on
   (runs 036, 039 and 044); the third met the top's hold and read -50.3 ps of
@@ -156,18 +163,28 @@ Open, each with its figure and cause in `signoff/pending` or below:
   with no room for more delay cells. No fourth attempt follows. The
   sign-off models no coupling, and the router's blanket cures stay off (run
   028).
-- Hold cells: 3,197 at the top against an aim of about 2,080; port inputs
-  keep 2,830 of them (specification, section 8.6).
-- The top's sign-off hold at FF is +4.19 ps, 0.19 ps over the release rule
-  of +4.0 ps; a build of the same flow one change earlier read +5.88 ps
-  (run 045, trial 5).
+- Hold cells: 3,592 at the top against an aim of about 2,080; port inputs
+  keep 3,325 of them (specification, section 8.6; run 046).
+- The top's sign-off hold at FF is +3.96 ps, 0.04 ps under the +4.0 ps that
+  release 1.5 set itself; sign-off's limit, with its 8 ps of hold
+  uncertainty, is met, and no repair aims at sign-off's figure directly
+  (run 046).
+- REVISION still reads 0x01, so software cannot tell a release 1.6 die from
+  a release 1.5 or 1.4 die by the ID register (interface specification,
+  section 6.1.1).
+- The port bounds of interface sections 6.3, 7.4, 7.5, 8 and 9.1 were
+  derived from the RTL and swept in a scratch simulation that is not
+  committed; the testbench checks the earliest rise of the readies after a
+  core reset, not these upper bounds (run 046, section 3). A fabric reset
+  inside the reload can leave the core with the reload's values while the
+  registers read 0 (interface specification, section 9.2).
 - An ECO wire at the top's 40 um bound adds about 40 ps at SS, so a spare
   wired into a top path and back needs about 80 ps of slack on that path
   (specification, section 18.4).
 - At `LINE_READS` = 1 a request whose quads name two different lines reads
   twice: 9 cycles alone, 10 behind another such request, which counts as
   contention; a stream of them runs at 4 samples per clock.
-- The design has 99,721 cells at synthesis against the requirements'
+- The design has 99,711 cells at synthesis against the requirements'
   estimate of 209,000; `LINE_READS` = 1 was needed for the top to route.
 - Three of the sign-off's 20 control mutants of the top survive that no
   legal stimulus reaches (a reload of the decoded delta flag with the same
@@ -179,7 +196,7 @@ Open, each with its figure and cause in `signoff/pending` or below:
 
 ## Hand-off
 
-`make handoff SIGNOFF_RUN=045`, run after `make signoff` in the same
+`make handoff SIGNOFF_RUN=046`, run after `make signoff` in the same
 checkout, writes each level's views into `build/handoff/dss_tile` and
 `build/handoff/dss_top`: the merged GDS, the abstract LEF, Liberty at SS, TT
 and FF (each from a session with one corner), the gate-level netlist, the
@@ -188,9 +205,9 @@ the SDC of the `func` and `shift` modes and the pin order file, with a
 `MANIFEST.txt` that lists each file's size and checksum, the commit and the
 sign-off run, and fails unless its 20 checks tie every view to the signed-
 off database. The top's LEF gives its supply pins as the 20 VDD and 20 VSS
-M9 straps under the bumps. At release 1.5 both manifests pass all 20 checks
-(written at commit f090bf3 from run 045's build, verdicts PASS for the tile
-and OPEN for the top). No pin moved against release 1.4. The spare maps of
+M9 straps under the bumps. At release 1.6 both manifests pass all 20 checks
+(written at commit dd71022 from run 046's build, verdicts PASS for the tile
+and OPEN for the top). No pin moved against release 1.5. The spare maps of
 both levels are in the integration notes. Nothing built is
 committed. The integration notes (`doc/integration.rst`) give the chip all
 it needs to place and time the block.
@@ -198,12 +215,13 @@ it needs to place and time the block.
 ## RTL freeze
 
 The RTL was frozen at commit 4aa2ab4 with the outline 204.714 x 327.510 um
-(67,045.9 um2, 1.600:1), which the top keeps. Six changes followed, each
+(67,045.9 um2, 1.600:1), which the top keeps. Eight changes followed, each
 with its reason from a report, a review or a failing check: the fill
 engine's false loops, `LINE_READS` = 1, the synchronized core reset, a beat
-copy for each tile column, the reset bypass as library cells, and the ID
-register's revision field (`doc/plan.rst`, section 16). The tile's outline follows its area and is 64.800 x 54.000 um at
-`LINE_READS` = 1.
+copy for each tile column, the reset bypass as library cells, the ID
+register's revision field, and the two port faults of release 1.6
+(`doc/plan.rst`, section 16). The tile's outline follows its area and is
+64.800 x 54.000 um at `LINE_READS` = 1.
 
 ## Layout of the repository
 
