@@ -600,8 +600,9 @@ revision moves a bit's wire to the other cell of its pair. The top's flow
 does this as a stage of its own on the routed top
 (``make revision-eco-top REVISION=NN``), with the RTL change as a patch in
 ``eco/`` and a sign-off configuration of its own
-(``signoff/dss_top_eco.toml``). The dry run of run 045 set the revision to
-0x02 on release 1.5's base.
+(``signoff/dss_top_eco.toml``). The dry runs of runs 045 and 046 set the
+revision to 0x02 on the bases of releases 1.5 and 1.6, each with no cell
+added, moved or resized and the layers above M3 unchanged.
 
 11 Open items
 =============

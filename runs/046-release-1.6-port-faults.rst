@@ -10,6 +10,7 @@ by the hand-off in the same checkout::
 
    make signoff THREADS=8 SIGNOFF_FLAGS=--record
    make handoff SIGNOFF_RUN=046
+   make revision-eco-top revision-eco-signoff REVISION=02 THREADS=6
 
 A trial build of commit a4d571e (the same RTL, flow and constraints) ran the
 same sign-off before it. Its top DEF is byte for byte the release's, so the
@@ -131,6 +132,14 @@ crosstalk case, floorplan and   pass
 spare checks
 ==============================  =============================================
 
+The metal-only revision dry run of run 045 was repeated on this base. It
+moved bits 0 and 1 to the other tie of their pairs with 0 cells added,
+removed, moved or resized and 2 nets rerouted (6 on release 1.5's base,
+where the router also moved 4 neighbours). Sign-off's ``frozen`` passed 19
+of 19 with base layers, pins, pin order, outline and every layer above M3
+unchanged, ``equiv``, ``routing`` and ``drc`` passed, and ``slack`` and
+``electrical`` passed with the release's slacks (+50.66 and +3.96 ps).
+
 In the trial the tile and top failed only sign-off's ``record`` check, since
 the bench's workload window now starts 17.9 ns later (553.5 ns) after the
 longer reload, and ``--record`` was not given there.
@@ -172,7 +181,8 @@ met. The tile's power moved only with the bench's activity.
 6 Not run or open
 =================
 
-- The metal-only revision dry run of run 045 was not repeated on this base.
+- The dry run was checked by sign-off's ``frozen``, ``equiv``, ``routing``,
+  ``drc``, ``slack`` and ``electrical`` only.
 - The bounds of section 3 rest on a scratch sweep that is not committed; the
   committed bench checks the two faults and the readies' earliest rise, not
   the upper bounds.

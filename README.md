@@ -24,7 +24,9 @@ during a control transfer made the core take the transfer in flight as its
 reload, with the older values. It is otherwise release 1.5, an ECO-ready
 base with spare-cell clusters in both levels and a metal-programmable
 revision field (specification, section 18), with the same floorplans and
-pins. Earlier releases are commit f090bf3 (release 1.5), commit 5334c93
+pins; the metal-only revision dry run passed sign-off's `frozen` and
+`equiv` again on this base, with 2 nets rerouted and no cell added, moved
+or resized (run 046). Earlier releases are commit f090bf3 (release 1.5), commit 5334c93
 (release 1.4), commit f5d1930 (release 1.3), commit b6ce21a (release 1.2),
 commit 6451414 (release 1.1) and commit 66a3c6f (release 1.0). Releases are
 named by commit, since a clone of the repository holds no tags. **The top is
