@@ -15,10 +15,10 @@ the die in exactly two cycles.
 
 Release 1.6 is commit dd71022. Its layouts and sign-off come from run 046,
 one `make signoff` from a clean checkout of that commit, and its hand-off
-was written there. Later commits change documents, run records and the
-sign-off record only. Release 1.6 mends two faults at the ports in which a
-legal input decoded wrong depth into the banks (commit be10d15,
-specification, section 16): a header write taken after a first beat was
+was written there. Later commits change documents, run records, the layout
+picture and the sign-off record only. Release 1.6 mends two faults at the
+ports in which a legal input decoded wrong depth into the banks (commit
+be10d15, specification, section 16): a header write taken after a first beat was
 offered in a running burst's tail reached that burst, and a core reset
 during a control transfer made the core take the transfer in flight as its
 reload, with the older values. It is otherwise release 1.5, an ECO-ready
