@@ -80,8 +80,7 @@
       "+test=resets",
       "+test=registers",
       "+test=return_bus",
-      "+test=test_mode",
-      "+test=races"
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

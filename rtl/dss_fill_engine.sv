@@ -245,7 +245,7 @@ module dss_fill_engine
   assign stray         = !active && fill_ready && fill_valid && !desc_first;
   assign accept        = fill_valid && fill_ready && (active || start);
   assign assume_taken  = fill_ready && (active || start);
-  assign first_offered = fill_valid && fill_desc[DESC_FIRST];
+  assign first_offered = fill_valid && fill_desc[DESC_FIRST] && (!active || input_closed);
 
   // ===========================================================================
   // Header store and read-ahead

@@ -30,7 +30,6 @@ module dss_regs_control_link (
   logic        start;
   logic        send_error_clear;
   logic [23:0] send_clear_value;
-  logic        send_reload;
 
   // After hresetn the acknowledge synchronizer reads 0 and a load may still be
   // in flight in the core, so no transfer starts for three cycles. By then the
@@ -70,13 +69,11 @@ module dss_regs_control_link (
     end
   end
 
-  // Holding registers, loaded only at a start. A transfer started while the
-  // register block sees core_ready low is a reload.
+  // Holding registers, loaded only at a start
   always_ff @(posedge hclk) begin
     if (start) begin
       send_error_clear <= error_clear_fabric;
       send_clear_value <= clear_value_fabric;
-      send_reload      <= !core_ready_fabric;
     end
   end
 
@@ -110,32 +107,16 @@ module dss_regs_control_link (
   // --------------------------------------------------------------------------
   // Core side: receiver
   // --------------------------------------------------------------------------
-  // A core reset clears the request synchronizer and the acknowledge while the
-  // fabric side may still hold the request of a transfer started before the
-  // reset. The receiver therefore takes no transfer until it has seen the
-  // request low through the refilled synchronizer; a request seen high before
-  // that is acknowledged without a load. With core_ready low, only a reload
-  // (a transfer started after the register block has seen core_ready low)
-  // loads the values and raises core_ready; any other transfer is acknowledged
-  // without a load, and the register block then starts the reload.
-  logic [1:0] sync_filled;
-  logic       armed;
-  logic       take;
-  logic       load;
+  logic load;
 
-  assign take = request_sync & !acknowledge & armed;
-  assign load = take & (core_ready | send_reload);
+  assign load = request_sync & !acknowledge;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      sync_filled <= 2'b00;
-      armed       <= 1'b0;
       acknowledge <= 1'b0;
       core_ready  <= 1'b0;
       error_clear <= 1'b0;
     end else begin
-      sync_filled <= {sync_filled[0], 1'b1};
-      armed       <= armed | (sync_filled[1] & !request_sync);
       acknowledge <= request_sync;
       if (load) begin
         core_ready  <= 1'b1;
