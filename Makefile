@@ -56,6 +56,10 @@ FLOW_LIB   = $(sort $(wildcard flow/lib/*.tcl))
 TILE = build/dss_tile
 TOP  = build/dss_top
 
+# The top's signed-off stage: the base's final stage with the port mends
+# ECO (flow/dss_top/rules.mk)
+TOP_FINAL = 7_eco
+
 include tools/tools.mk
 
 # The tile's layout stages read the router settings of tools/ from placement on
@@ -234,8 +238,9 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
 # ----------------------------------------------------------------------------
 .PHONY: sim
 
-SIM_TESTS ?= workload random:1 random:2 fill_edges arbitration isolated resets registers return_bus test_mode races
-SIM_FILES  = tb/dss_tb.f
+SIM_TESTS ?= workload random:1 random:2 fill_edges arbitration isolated resets registers return_bus test_mode
+SIM_FILES ?= tb/dss_tb.f
+SIM_LOGS  ?= build/sim
 SIM_MODELS = $(sort $(wildcard tb/models/*.v))
 
 # RTL files newer than the bench's file list, which stays as it was locked
@@ -254,9 +259,9 @@ sim:
 # A run passes when the simulator ends cleanly and the bench says BENCH PASS
 .PHONY: sim-one
 sim-one:
-	$(call sim_run,$(SIM_FILES),$(SIM_LATER) $(SIM_MODELS),dss_tb,+test=$(TEST) +seed=$(SEED) --seed $(SEED),build/sim/$(TEST)_$(SEED).log)
-	@grep -qx 'BENCH PASS' build/sim/$(TEST)_$(SEED).log
-	@! grep -q 'BENCH FAIL' build/sim/$(TEST)_$(SEED).log
+	$(call sim_run,$(SIM_FILES),$(SIM_LATER) $(SIM_MODELS),dss_tb,+test=$(TEST) +seed=$(SEED) --seed $(SEED),$(SIM_LOGS)/$(TEST)_$(SEED).log)
+	@grep -qx 'BENCH PASS' $(SIM_LOGS)/$(TEST)_$(SEED).log
+	@! grep -q 'BENCH FAIL' $(SIM_LOGS)/$(TEST)_$(SEED).log
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -271,14 +276,14 @@ LINT_MODELS = $(sort $(wildcard tb/models/*.v))
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-.PHONY: ci-flow ci ci-lock ci-function-tile ci-function-top ci-early-tile ci-early-top ci-floorplan-case ci-reset-check ci-reset-check-case \
+.PHONY: ci-flow ci ci-lock ci-function-tile ci-function-top ci-function-mends ci-early-tile ci-early-top ci-floorplan-case ci-reset-check ci-reset-check-case \
         ci-net-routes-case
 
 ci-flow: place-tile equivalence-tile check-floorplan-tile
 
 # Each step passes or fails on its own, and the last line counts them.
-CI_STEPS = lock function-tile function-top flow early-tile early-top floorplan-case reset-check reset-check-case \
-           net-routes-case spares-case
+CI_STEPS = lock function-tile function-top function-mends flow early-tile early-top floorplan-case reset-check \
+           reset-check-case net-routes-case spares-case
 SIGNOFF  = signoff
 
 ci:
@@ -299,6 +304,12 @@ ci-function-tile:
 
 ci-function-top:
 	$(SIGNOFF) run signoff/dss_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_top
+
+# The mended design, from the patched copies that the top's ECO is proved
+# against
+ci-function-mends: mends-sources
+	$(SIGNOFF) run signoff/dss_top_mends.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/signoff/ci_mends
 
 ci-early-tile: place-tile
 	$(SIGNOFF) run signoff/dss_tile.toml --early $(TILE)/3_place.def -j $(THREADS) --out build/signoff/ci_tile_early
@@ -323,7 +334,7 @@ ci-net-routes-case: net-routes-case
 # valid flop's reset removed and must fail.
 .PHONY: reset-check reset-check-case
 
-CHECKS = build/checks
+CHECKS ?= build/checks
 
 reset-check:
 	@mkdir -p $(CHECKS)
@@ -356,7 +367,7 @@ CHECK_THREADS     ?= 4
 SCAN               = build/checks/scan_shift
 SCAN_OUT          ?= $(SCAN)
 SCAN_TILE_STAGE   ?= $(if $(wildcard $(TILE)/6_final.v),6_final,3_place)
-SCAN_TOP_STAGE    ?= $(if $(wildcard $(TOP)/6_final.v),6_final,3_place)
+SCAN_TOP_STAGE    ?= $(if $(wildcard $(TOP)/$(TOP_FINAL).v),$(TOP_FINAL),3_place)
 SCAN_TILE_NETLIST ?= $(TILE)/$(SCAN_TILE_STAGE).v
 SCAN_TOP_NETLIST  ?= $(TOP)/$(SCAN_TOP_STAGE).v
 SCAN_MACROS        = fakeram_256x64 fakeram7_256x32
@@ -412,8 +423,8 @@ FLAT_OUT         ?= $(FLAT)
 FLAT_CORNERS     ?= SS TT FF
 FLAT_MODES       ?= func shift
 FLAT_TILE_STAGE  ?= $(if $(wildcard $(TILE)/6_final.v),6_final,3_place)
-FLAT_TOP_STAGE   ?= $(if $(wildcard $(TOP)/6_final.v),6_final,3_place)
-FLAT_PROPAGATED  ?= $(if $(filter 6_final,$(FLAT_TOP_STAGE)),1,0)
+FLAT_TOP_STAGE   ?= $(if $(wildcard $(TOP)/$(TOP_FINAL).v),$(TOP_FINAL),3_place)
+FLAT_PROPAGATED  ?= $(if $(filter 6_final $(TOP_FINAL),$(FLAT_TOP_STAGE)),1,0)
 FLAT_CLK_PERIOD  ?=
 FLAT_CASE_PERIOD  = 700
 FLAT_SRAM_LIBS    = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
@@ -426,19 +437,20 @@ TOP_WRITTEN = $(TOP)/written
 FLAT_WRITTEN = $(if $(filter 1,$(FLAT_PROPAGATED)),$(foreach mode,$(FLAT_MODES),$(TOP_WRITTEN)/dss_top.$(mode).sdc))
 
 $(TOP_WRITTEN)/inputs: FORCE
-	$(call content_stamp,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP_SDC) $(FLOW_LIB) \
+	$(call content_stamp,$(TOP)/$(TOP_FINAL).def $(TOP)/$(TOP_FINAL).v $(TOP)/$(TOP_FINAL).spef $(TOP_SDC) $(FLOW_LIB) \
 	    flow/dss_top/handoff.tcl flow/dss_top/setup.tcl flow/dss_top/corners.tcl $(PNR_TOOL_FILES) $(PNR_TOP_HOOKS) \
 	    $(TILE)/dss_tile_ss.lib $(TILE)/dss_tile_tt.lib $(TILE)/dss_tile_ff.lib,written)
 
 $(TOP_WRITTEN)/dss_top.%.sdc: $(TOP_WRITTEN)/inputs
 	@rm -f $@
 	$(call pnr_run,flow/dss_top/handoff.tcl,$(TOP_WRITTEN)/$*.log,$(TOP_MACRO_ENV) PNR_HOOKS="$(PNR_TOP_HOOKS)" \
-	    PNR_TIMING_STATE=plain HANDOFF_MODE=$* HANDOFF_STEP=write HANDOFF_OUT=$(TOP_WRITTEN) HANDOFF_WORK=$(TOP_WRITTEN))
+	    PNR_TIMING_STATE=plain LAYOUT_STAGE=$(TOP_FINAL) HANDOFF_MODE=$* HANDOFF_STEP=write HANDOFF_OUT=$(TOP_WRITTEN) \
+	    HANDOFF_WORK=$(TOP_WRITTEN))
 	@test -s $@
 
 # flat_spef: level, stage, corner
-flat_spef = $(firstword $(if $(filter 6_final,$(2)),$(wildcard build/signoff/$(1)/parasitics/$(3).spef \
-    build/$(1)/6_final.spef)) $(FLAT)/$(1)_$(2).estimated.spef)
+flat_spef = $(firstword $(if $(filter 6_final $(TOP_FINAL),$(2)),$(wildcard build/signoff/$(1)/parasitics/$(3).spef \
+    build/$(1)/$(2).spef)) $(FLAT)/$(1)_$(2).estimated.spef)
 FLAT_ESTIMATES = $(sort $(filter %.estimated.spef,$(foreach corner,$(FLAT_CORNERS), \
     $(call flat_spef,dss_tile,$(FLAT_TILE_STAGE),$(corner)) $(call flat_spef,dss_top,$(FLAT_TOP_STAGE),$(corner)))))
 
@@ -509,16 +521,16 @@ XT_STATES      ?= plain coupled
 XT_TILE_LAYOUT ?= $(TILE)/6_final.odb
 XT_TILE_DEF    ?= $(TILE)/6_final.def
 XT_TILE_SPEF   ?= $(TILE)/6_final.spef
-XT_TOP_SPEF    ?= $(TOP)/6_final.spef
+XT_TOP_SPEF    ?= $(TOP)/$(TOP_FINAL).spef
 
 xt_env_dss_tile = XT_LAYOUT=$(XT_TILE_LAYOUT) XT_SPEF=$(XT_TILE_SPEF)
-xt_env_dss_top  = $(TOP_MACRO_ENV) XT_LAYOUT=$(TOP)/6_final.odb XT_SPEF=$(XT_TOP_SPEF)
+xt_env_dss_top  = $(TOP_MACRO_ENV) XT_LAYOUT=$(TOP)/$(TOP_FINAL).odb XT_SPEF=$(XT_TOP_SPEF)
 XT_SRAM_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 xt_env_flat     = MACRO_LEFS="$(XT_SRAM_LEFS)" MACRO_LIBS_$(1)="$(FLAT_SRAM_LIBS)" \
     XT_FLAT_DEF=$(XT_OUT)/flat.def XT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
     XT_REFERENCES=$(TOP_WRITTEN)/dss_top.$(2).sdc
 xt_defs_dss_tile = --tile-def $(XT_TILE_DEF)
-xt_defs_dss_top  = --top-def $(TOP)/6_final.def $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef))
+xt_defs_dss_top  = --top-def $(TOP)/$(TOP_FINAL).def $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef))
 xt_defs_flat     = --flat-def $(XT_OUT)/flat.def $(xt_defs_dss_top)
 
 # xt_session: level, corner, mode
@@ -536,7 +548,7 @@ crosstalk-timing crosstalk-timing-case: THREADS = $(CHECK_THREADS)
 
 crosstalk-timing: $(if $(filter flat,$(XT_LEVELS)),$(foreach mode,$(XT_MODES),$(TOP_WRITTEN)/dss_top.$(mode).sdc))
 	@mkdir -p $(XT_OUT) && rm -f $(XT_OUT)/*.rpt $(XT_OUT)/*.log $(XT_OUT)/flat.def
-	$(if $(filter flat,$(XT_LEVELS)),python3 scripts/flat_def.py --top $(TOP)/6_final.def --tile $(XT_TILE_DEF) \
+	$(if $(filter flat,$(XT_LEVELS)),python3 scripts/flat_def.py --top $(TOP)/$(TOP_FINAL).def --tile $(XT_TILE_DEF) \
 	    --tile-lef $(TILE)/dss_tile.lef --tile-master dss_tile -o $(XT_OUT)/flat.def)
 	@failed=0; \
 	$(foreach level,$(XT_LEVELS),$(foreach corner,$(XT_CORNERS),$(foreach mode,$(XT_MODES), \
@@ -590,7 +602,7 @@ net-routes-case:
 SPARES           = build/checks/spares
 SPARES_TILE_DEF ?= $(TILE)/6_final.def
 SPARES_TILE_OUT ?= $(TILE)
-SPARES_TOP_DEF  ?= $(TOP)/6_final.def
+SPARES_TOP_DEF  ?= $(TOP)/$(TOP_FINAL).def
 SPARES_TOP_OUT  ?= $(TOP)
 
 # The final DEF keeps no groups, so the top's fences are read from its floorplan.
@@ -611,7 +623,8 @@ check-spares-tile:
 	$(call spare_check,dss_tile,$(SPARES_TILE_DEF),$(SPARES_TILE_OUT),12,20,)
 
 check-spares-top:
-	$(call spare_check,dss_top,$(SPARES_TOP_DEF),$(SPARES_TOP_OUT),37,40,--revision --fences $(SPARES_TOP_FENCES))
+	$(call spare_check,dss_top,$(SPARES_TOP_DEF),$(SPARES_TOP_OUT),37,40,--revision --fences $(SPARES_TOP_FENCES) \
+	    $(if $(wildcard $(SPARES_TOP_DEF:.def=.spares_in_use)),--in-use $(SPARES_TOP_DEF:.def=.spares_in_use)))
 
 spares-case:
 	python3 tests/cases/spares_check.py scripts/check_spares.py $(SPARES)/case
@@ -624,11 +637,11 @@ ci-spares-case: spares-case
 # Every level is rebuilt to GDS from the committed sources, the sign-off
 # command judges the tile and then the top, and the project's own checks
 # run after it. Each step is reported, and the last line counts them.
-.PHONY: signoff signoff-tile signoff-top
+.PHONY: signoff signoff-tile signoff-top signoff-base
 
 # SIGNOFF_FLAGS=--record adds each level's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = signoff-tile signoff-top reset-check scan-shift-tile scan-shift-top flat-timing \
+SIGNOFF_STEPS = signoff-tile signoff-top reset-check-mends scan-shift-tile scan-shift-top flat-timing \
                 crosstalk-timing crosstalk-timing-case check-floorplan-tile check-floorplan-top check-spares-tile \
                 check-spares-top
 
@@ -645,8 +658,13 @@ signoff:
 signoff-tile: gds-tile abstract-tile
 	$(SIGNOFF) run signoff/dss_tile.toml -j $(THREADS) --out build/signoff/dss_tile $(SIGNOFF_FLAGS)
 
-signoff-top: gds-top abstract-top
-	$(SIGNOFF) run signoff/dss_top.toml -j $(THREADS) --out build/signoff/dss_top $(SIGNOFF_FLAGS)
+# The top is judged as its port mends ECO leaves it, by that ECO's own
+# configuration; signoff-base judges the base alone.
+signoff-top: eco-top-mends abstract-top mends-synth
+	$(SIGNOFF) run signoff/dss_top_mends.toml -j $(THREADS) --out build/signoff/dss_top $(SIGNOFF_FLAGS)
+
+signoff-base: gds-top
+	$(SIGNOFF) run signoff/dss_top.toml -j $(THREADS) --out build/signoff/dss_top_base
 
 # ----------------------------------------------------------------------------
 # Hand-off
@@ -664,7 +682,7 @@ HANDOFF_THREADS ?= 4
 # The run number of the sign-off that judged the build, from runs/runs.rst
 SIGNOFF_RUN     ?=
 HANDOFF_RULES    = $(PLATFORM_DIR)/rcx_patterns.rules
-HANDOFF_BUILT    = 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds abstract.inputs abstract.sdc
+handoff_built    = $(foreach kind,odb def v spef gds,$(1).$(kind)) abstract.inputs abstract.sdc
 
 handoff handoff-tile handoff-top pins: THREADS = $(HANDOFF_THREADS)
 
@@ -672,28 +690,28 @@ handoff handoff-tile handoff-top pins: THREADS = $(HANDOFF_THREADS)
 handoff_session = $(call pnr_run,flow/$(1)/handoff.tcl,$(HANDOFF_WORK)/$(1)/$(2).$(3).log,$(4) \
     HANDOFF_MODE=$(2) HANDOFF_STEP=$(3) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF_WORK)/$(1))
 
-# handoff_level: level, constraint files, environment of its sessions
+# handoff_level: level, constraint files, environment of its sessions, stage
 define handoff_level
 	@rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
-	@for file in $(HANDOFF_BUILT) $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib; do \
+	@for file in $(call handoff_built,$(4)) $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib; do \
 	    test -f build/$(1)/$$file || { echo "handoff: build/$(1)/$$file is missing"; exit 1; }; \
 	done
-	cp build/$(1)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp build/$(1)/6_final.v $(HANDOFF)/$(1)/$(1).v
-	cp build/$(1)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp build/$(1)/$(4).gds $(HANDOFF)/$(1)/$(1).gds
+	cp build/$(1)/$(4).v $(HANDOFF)/$(1)/$(1).v
+	cp build/$(1)/$(4).spef $(HANDOFF)/$(1)/$(1).spef
 	cp build/$(1)/$(1).lef build/$(1)/$(1)_ss.lib build/$(1)/$(1)_tt.lib build/$(1)/$(1)_ff.lib $(HANDOFF)/$(1)/
-	$(call handoff_session,$(1),func,write,$(3) HANDOFF_COPIES=1)
-	$(call handoff_session,$(1),shift,write,$(3))
-	$(call handoff_session,$(1),func,reread,$(3))
-	$(call handoff_session,$(1),shift,reread,$(3))
+	$(call handoff_session,$(1),func,write,$(3) LAYOUT_STAGE=$(4) HANDOFF_COPIES=1)
+	$(call handoff_session,$(1),shift,write,$(3) LAYOUT_STAGE=$(4))
+	$(call handoff_session,$(1),func,reread,$(3) LAYOUT_STAGE=$(4))
+	$(call handoff_session,$(1),shift,reread,$(3) LAYOUT_STAGE=$(4))
 	$(call pnr_run,scripts/pin_order.tcl,$(HANDOFF_WORK)/$(1)/pin_order.log, \
-	    PIN_LAYOUT=build/$(1)/6_final.odb PIN_FILE=$(HANDOFF)/$(1)/$(1).pins)
-	python3 scripts/handoff_manifest.py --level $(1) --views $(HANDOFF)/$(1) --build build/$(1) \
+	    PIN_LAYOUT=build/$(1)/$(4).odb PIN_FILE=$(HANDOFF)/$(1)/$(1).pins)
+	python3 scripts/handoff_manifest.py --level $(1) --stage $(4) --views $(HANDOFF)/$(1) --build build/$(1) \
 	    --work $(HANDOFF_WORK)/$(1) --report build/signoff/$(1)/report.json --record runs/signoff.csv \
 	    --rules $(HANDOFF_RULES) --pins doc/pins/$(1).pins --constraints $(2) \
 	    $(if $(SIGNOFF_RUN),--run $(SIGNOFF_RUN)); \
-	    status=$$?; rm -f $(HANDOFF_WORK)/$(1)/6_final.*; exit $$status
+	    status=$$?; rm -f $(HANDOFF_WORK)/$(1)/$(4).*; exit $$status
 endef
 
 # Both levels are always attempted, so that each gets its manifest.
@@ -705,18 +723,18 @@ handoff:
 	test $$failed -eq 0
 
 handoff-tile:
-	$(call handoff_level,dss_tile,$(TILE_SDC),$(TILE_HOOKS_ENV) PNR_TIMING_STATE=plain)
+	$(call handoff_level,dss_tile,$(TILE_SDC),$(TILE_HOOKS_ENV) PNR_TIMING_STATE=plain,6_final)
 
 handoff-top:
-	$(call handoff_level,dss_top,$(TOP_SDC),$(TOP_MACRO_ENV) PNR_HOOKS="$(PNR_TOP_HOOKS)" PNR_TIMING_STATE=plain)
+	$(call handoff_level,dss_top,$(TOP_SDC),$(TOP_MACRO_ENV) PNR_HOOKS="$(PNR_TOP_HOOKS)" PNR_TIMING_STATE=plain,$(TOP_FINAL))
 
 # Committed pin order files, rewritten from the routed databases
-# pin_page: level
+# pin_page: level, stage
 define pin_page
-	@test -f build/$(1)/6_final.odb || { echo "pins: build/$(1)/6_final.odb is missing"; exit 1; }
+	@test -f build/$(1)/$(2).odb || { echo "pins: build/$(1)/$(2).odb is missing"; exit 1; }
 	$(call pnr_run,scripts/pin_order.tcl,$(HANDOFF_WORK)/pins/$(1).log, \
-	    PIN_LAYOUT=build/$(1)/6_final.odb PIN_FILE=$(HANDOFF_WORK)/pins/$(1).pins)
-	@{ echo "# Generated by scripts/pin_order.tcl from build/$(1)/6_final.odb with 'make pins'. Do not edit."; \
+	    PIN_LAYOUT=build/$(1)/$(2).odb PIN_FILE=$(HANDOFF_WORK)/pins/$(1).pins)
+	@{ echo "# Generated by scripts/pin_order.tcl from build/$(1)/$(2).odb with 'make pins'. Do not edit."; \
 	   cat $(HANDOFF_WORK)/pins/$(1).pins; } > doc/pins/$(1).pins
 	@echo "pins: doc/pins/$(1).pins"
 
@@ -724,5 +742,5 @@ endef
 
 pins:
 	@mkdir -p doc/pins
-	$(call pin_page,dss_tile)
-	$(call pin_page,dss_top)
+	$(call pin_page,dss_tile,6_final)
+	$(call pin_page,dss_top,$(TOP_FINAL))

@@ -2,7 +2,7 @@
 # ============================================================================
 # handoff_manifest.py   Hand-off manifest and its checks
 # ============================================================================
-"""Usage: handoff_manifest.py --level LEVEL --views DIR --build DIR --work DIR
+"""Usage: handoff_manifest.py --level LEVEL [--stage STAGE] --views DIR --build DIR --work DIR
        --report JSON --record CSV --rules FILE --pins FILE --constraints SDC..
 
 Writes DIR/MANIFEST.txt for the views in DIR and exits 1 when a check fails."""
@@ -177,19 +177,20 @@ def check_copy(checks, name, copy, reference, digest, what):
 
 def check_database(args, inputs, checks):
     build = args.build
-    check_copy(checks, "database", os.path.join(args.work, "6_final.def"),
-               f"{build}/6_final.def", inputs.get(f"{build}/6_final.def"),
-               f"DEF written from {build}/6_final.odb equals the signed-off DEF")
+    stage = args.stage
+    check_copy(checks, "database", os.path.join(args.work, f"{stage}.def"),
+               f"{build}/{stage}.def", inputs.get(f"{build}/{stage}.def"),
+               f"DEF written from {build}/{stage}.odb equals the signed-off DEF")
     check_copy(checks, "gds", os.path.join(args.views, f"{args.level}.gds"),
-               f"{build}/6_final.gds", inputs.get(f"{build}/6_final.gds"),
+               f"{build}/{stage}.gds", inputs.get(f"{build}/{stage}.gds"),
                "GDS equals the signed-off GDS")
-    netlist = os.path.join(build, "6_final.v")
-    check_copy(checks, "netlist", os.path.join(args.work, "6_final.v"), netlist,
+    netlist = os.path.join(build, f"{stage}.v")
+    check_copy(checks, "netlist", os.path.join(args.work, f"{stage}.v"), netlist,
                sha256(netlist), f"netlist written from the database equals {netlist}")
     check_copy(checks, "netlist copy", os.path.join(args.views, f"{args.level}.v"), netlist,
                sha256(netlist), f"hand-off netlist equals {netlist}")
-    spef = os.path.join(build, "6_final.spef")
-    check_copy(checks, "parasitics", os.path.join(args.work, "6_final.spef"), spef,
+    spef = os.path.join(build, f"{stage}.spef")
+    check_copy(checks, "parasitics", os.path.join(args.work, f"{stage}.spef"), spef,
                sha256(spef), f"extraction repeated on the database equals {spef}")
     check_copy(checks, "parasitics copy", os.path.join(args.views, f"{args.level}.spef"), spef,
                sha256(spef), f"hand-off SPEF equals {spef}")
@@ -385,18 +386,18 @@ def changed_sources(build):
 # ----------------------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------------------
-def made_from(level, name):
+def made_from(level, name, stage):
     sources = {
-        f"{level}.gds": "6_final.gds, routed DEF merged with the cell layouts",
+        f"{level}.gds": f"{stage}.gds, routed DEF merged with the cell layouts",
         f"{level}.lef": f"{level}.lef, abstract of the final database",
         f"{level}_ss.lib": f"{level}_ss.lib, SS session, functional SDC without driving cells",
         f"{level}_tt.lib": f"{level}_tt.lib, TT session, functional SDC without driving cells",
         f"{level}_ff.lib": f"{level}_ff.lib, FF session, functional SDC without driving cells",
-        f"{level}.v": "6_final.v, routed netlist without taps, fill and decaps",
-        f"{level}.spef": "6_final.spef, one extraction for SS, TT and FF",
+        f"{level}.v": f"{stage}.v, routed netlist without taps, fill and decaps",
+        f"{level}.spef": f"{stage}.spef, one extraction for SS, TT and FF",
         f"{level}.func.sdc": "written from the func constraints on the final database",
         f"{level}.shift.sdc": "written from the shift constraints on the final database",
-        f"{level}.pins": "written by scripts/pin_order.tcl from 6_final.odb",
+        f"{level}.pins": f"written by scripts/pin_order.tcl from {stage}.odb",
     }
     return sources.get(name, "")
 
@@ -428,7 +429,7 @@ def write_manifest(args, checks, head, dirty, run, report, views, models, stale,
     for name in files:
         path = os.path.join(args.views, name)
         lines.append(f"{name:<{width}}  {os.path.getsize(path):>11}  {sha256(path)}  "
-                     f"{made_from(args.level, name)}")
+                     f"{made_from(args.level, name, args.stage)}")
 
     lines += ["", "Corners", "-------", ""]
     lines.append(f"Clock insertion from the Liberty views, rising clock with {SLEW_PS:g} ps at the pin, in ps.")
@@ -463,6 +464,7 @@ def main():
         parser.add_argument(f"--{name}", required=True)
     parser.add_argument("--constraints", nargs="+", required=True)
     parser.add_argument("--run", default="")
+    parser.add_argument("--stage", default="6_final", help="the level's signed-off layout stage")
     args = parser.parse_args()
     args.build = os.path.normpath(args.build)
 

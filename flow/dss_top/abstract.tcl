@@ -8,16 +8,17 @@ source flow/dss_top/setup.tcl
 
 set corner $::env(CORNER)
 set view $build_dir/${design}_[string tolower $corner].lib
+set stage [expr {[info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "6_final"}]
 
 # One corner a session: with several corners loaded, a fast view would be
 # written with slow delays.
 set_thread_count $threads
-load_stage $corner $build_dir/6_final.odb
+load_stage $corner $build_dir/$stage.odb
 stage_hooks
 set ::clock_tree_built 1
 read_constraints $build_dir/abstract.sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/6_final.spef
+read_spef $build_dir/$stage.spef
 
 write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $view
 

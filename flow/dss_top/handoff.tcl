@@ -11,9 +11,10 @@ set step    $::env(HANDOFF_STEP)
 set work    $::env(HANDOFF_WORK)
 set sdc     $::env(HANDOFF_OUT)/$design.$mode.sdc
 set corners {SS TT FF}
+set stage   [expr {[info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "6_final"}]
 
 set_thread_count $threads
-load_corners $corners $build_dir/6_final.odb
+load_corners $corners $build_dir/$stage.odb
 stage_hooks
 
 # ----------------------------------------------------------------------------
@@ -22,8 +23,8 @@ stage_hooks
 # Written before anything else touches the database, so that they can be
 # compared byte for byte with the final stage's DEF and netlist.
 if {[env_words HANDOFF_COPIES] ne ""} {
-    write_def $work/6_final.def
-    write_verilog -remove_cells $::env(PHYSICAL_CELLS) $work/6_final.v
+    write_def $work/$stage.def
+    write_verilog -remove_cells $::env(PHYSICAL_CELLS) $work/$stage.v
 }
 
 # ----------------------------------------------------------------------------
@@ -35,7 +36,7 @@ if {[env_words HANDOFF_COPIES] ne ""} {
 # be replaced.
 set ::clock_tree_built 1
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/6_final.spef
+    read_spef -corner $corner $build_dir/$stage.spef
 }
 
 if {$step eq "write"} {
@@ -80,5 +81,5 @@ close $channel
 # the same SPEF.
 if {[env_words HANDOFF_COPIES] ne ""} {
     extract_parasitics -ext_model_file $extraction_rules
-    write_spef $work/6_final.spef
+    write_spef $work/$stage.spef
 }

@@ -127,11 +127,11 @@ $(TOP)/3_place.png: $(TOP)/3_place.odb scripts/layout_picture.tcl
 
 # The document's figure is the routed top with its colours reduced, which
 # keeps it small.
-$(TOP)/6_final.png: $(TOP)/6_final.odb scripts/routed_picture.tcl
-	CELL_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=$@ \
+$(TOP)/$(TOP_FINAL).png: $(TOP)/$(TOP_FINAL).odb scripts/routed_picture.tcl
+	CELL_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" PICTURE_DEF=$(TOP)/$(TOP_FINAL).def PICTURE_PNG=$@ \
 	    PICTURE_RESOLUTION=0.25 $(PICTURE) scripts/routed_picture.tcl
 
-doc/figures/dss_top.png: $(TOP)/6_final.png
+doc/figures/dss_top.png: $(TOP)/$(TOP_FINAL).png
 	@mkdir -p $(@D)
 	convert $< -colors 16 $@
 
@@ -140,22 +140,22 @@ doc/figures/dss_top.png: $(TOP)/6_final.png
 # ----------------------------------------------------------------------------
 # The routed top's abstract LEF and one timing view a corner, each written in
 # a session of its own from the functional SDC without its driving cells.
-# The GDS, netlist (6_final.v), SPEF (6_final.spef) and constraints complete
+# The GDS, netlist, SPEF and constraints of the signed-off stage complete
 # the hand-off.
-$(TOP)/abstract.inputs: $(TOP)/6_final.odb $(TILE)/dss_tile_tt.lib $(TILE)/dss_tile_ff.lib FORCE
-	$(call content_stamp,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP_SDC) $(TOP_FLOW) \
+$(TOP)/abstract.inputs: $(TOP)/$(TOP_FINAL).odb $(TILE)/dss_tile_tt.lib $(TILE)/dss_tile_ff.lib FORCE
+	$(call content_stamp,$(TOP)/$(TOP_FINAL).def $(TOP)/$(TOP_FINAL).v $(TOP)/$(TOP_FINAL).spef $(TOP_SDC) $(TOP_FLOW) \
 	    flow/dss_top/abstract.tcl $(TILE)/dss_tile_tt.lib $(TILE)/dss_tile_ff.lib)
 
 $(TOP)/abstract.sdc: $(TOP)/abstract.inputs
 	grep -v '^set_driving_cell' constraints/dss_top.func.sdc > $@
 
 $(TOP)/dss_top_%.lib: $(TOP)/abstract.sdc
-	$(call pnr_run,flow/dss_top/abstract.tcl,$(TOP)/abstract_$*.log,$(TOP_MACRO_ENV) PNR_HOOKS="$(PNR_TOP_HOOKS)" PNR_TIMING_STATE=plain CORNER=$(shell echo $* | tr a-z A-Z))
+	$(call pnr_run,flow/dss_top/abstract.tcl,$(TOP)/abstract_$*.log,$(TOP_MACRO_ENV) PNR_HOOKS="$(PNR_TOP_HOOKS)" PNR_TIMING_STATE=plain LAYOUT_STAGE=$(TOP_FINAL) CORNER=$(shell echo $* | tr a-z A-Z))
 
 $(TOP)/dss_top.lef: $(TOP)/dss_top_ss.lib
 
-$(TOP)/dss_top.pins: $(TOP)/6_final.odb scripts/pin_order.tcl
-	$(call pnr_run,scripts/pin_order.tcl,$(TOP)/pin_order.log,PIN_LAYOUT=$(TOP)/6_final.odb PIN_FILE=$@)
+$(TOP)/dss_top.pins: $(TOP)/$(TOP_FINAL).odb scripts/pin_order.tcl
+	$(call pnr_run,scripts/pin_order.tcl,$(TOP)/pin_order.log,PIN_LAYOUT=$(TOP)/$(TOP_FINAL).odb PIN_FILE=$@)
 
 # ----------------------------------------------------------------------------
 # Revision ECO dry run
@@ -217,3 +217,68 @@ revision-eco-signoff: $(ECO)/7_eco.gds $(ECO)/1_synth.v
 	$(SIGNOFF) run signoff/dss_top_eco.toml --only slack,electrical --out build/signoff/eco_timing \
 	    -j $(THREADS) || failed=1; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Port mends ECO
+# ----------------------------------------------------------------------------
+# The port mends of eco/port_mends.patch are wired into spare cells of the
+# routed base as the top's stage 7_eco, which is the top that is signed off
+# and handed off. rtl/, tb/ and design.json stay as the base was built; the
+# patch is applied to copies of the files that it changes, from which the
+# mended design is synthesised for the equivalence proof and simulated.
+.PHONY: mends-sources mends-synth eco-top-mends sim-mends reset-check-mends
+
+MENDS       = $(TOP)/eco_mends
+MENDS_PATCH = eco/port_mends.patch
+MENDS_SRC   = $(MENDS)/src
+MENDS_FILES = $(sort $(shell sed -n 's|^+++ b/||p' $(MENDS_PATCH)))
+mended      = $(foreach file,$(1),$(if $(filter $(file),$(MENDS_FILES)),$(MENDS_SRC)/$(file),$(file)))
+MENDS_RTL   = $(call mended,$(TOP_RTL))
+
+mends-sources: $(MENDS)/design.json
+mends-synth: $(MENDS)/1_synth.v
+eco-top-mends: $(TOP)/7_eco.gds
+
+$(MENDS)/src.inputs: FORCE
+	$(call content_stamp,$(MENDS_PATCH) $(MENDS_FILES) scripts/patched_design.py)
+
+$(MENDS)/design.json: $(MENDS)/src.inputs
+	@rm -rf $(MENDS_SRC) && mkdir -p $(MENDS_SRC)
+	@for file in $(MENDS_FILES); do mkdir -p $(MENDS_SRC)/$$(dirname $$file) && cp $$file $(MENDS_SRC)/$$file; done
+	patch --quiet -d $(MENDS_SRC) -p1 < $(MENDS_PATCH)
+	python3 scripts/patched_design.py design.json --copies $(MENDS_SRC) --files $(MENDS_FILES) -o $@
+
+$(MENDS)/1_synth.inputs: $(MENDS)/design.json FORCE
+	$(call content_stamp,$(MENDS_RTL) $(TOP_SDC) $(SYNTH_TOOL_FILES) $(TILE_VIEW),$(MENDS_RTL) $(TILE_VIEW))
+
+$(MENDS)/1_synth.v: $(MENDS)/1_synth.inputs
+	$(call synth_run,dss_top,$@,constraints/dss_top.func.sdc,$(MENDS_RTL),dss_tile,$(MACRO_LIBS_TOP))
+
+# The base's routed DEF is copied as the frozen check's start.
+$(TOP)/7_eco.inputs: $(TOP)/6_final.odb $(TILE)/dss_tile_ff.lib FORCE
+	$(call content_stamp,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP_TIMING_FLOW) $(PNR_ECO_HOOKS) \
+	    flow/dss_top/eco_records.tcl flow/dss_top/mends_eco.tcl)
+
+$(TOP)/7_eco.odb: $(TOP)/7_eco.inputs
+	@mkdir -p $(MENDS)
+	cp $(TOP)/6_final.def $(MENDS)/start.def
+	$(call pnr_run,flow/dss_top/mends_eco.tcl,$(TOP)/7_eco.log,$(TOP_ENV) PNR_HOOKS="$(PNR_ECO_HOOKS)")
+
+$(TOP)/7_eco.gds.inputs: $(TOP)/7_eco.odb $(TILE)/6_final.gds FORCE
+	$(call content_stamp,$(TOP)/7_eco.def scripts/merge_gds.sh $(TOP_CELL_GDS))
+
+$(TOP)/7_eco.gds: $(TOP)/7_eco.gds.inputs
+	FLOW_HOME=$(FLOW_HOME) CELL_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" GDS_ALLOW_EMPTY='fakeram.*' \
+	    scripts/merge_gds.sh dss_top $(TOP)/7_eco.def $@ $(TOP_CELL_GDS) 2>&1 | tee $(TOP)/7_eco.gds.log
+
+# The testbench and the four-state reset check on the mended copies, with
+# the run that the patch adds
+MENDS_SIM_TESTS = $(SIM_TESTS) races
+
+sim-mends: $(MENDS)/design.json
+	@sed $(foreach file,$(MENDS_FILES),-e 's|^$(file)$$|$(MENDS_SRC)/$(file)|') $(SIM_FILES) > $(MENDS)/dss_tb.f
+	$(MAKE) --no-print-directory sim SIM_FILES=$(MENDS)/dss_tb.f SIM_TESTS="$(MENDS_SIM_TESTS)" \
+	    TOP_RTL="$(MENDS_RTL)" SIM_LOGS=$(MENDS)/sim
+
+reset-check-mends: $(MENDS)/design.json
+	$(MAKE) --no-print-directory reset-check TOP_RTL="$(MENDS_RTL)" CHECKS=$(MENDS)/checks
