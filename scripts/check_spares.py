@@ -430,6 +430,14 @@ def check(layout, cells, options, fence_layout):
     if not kinds:
         problems.append("no spare cell found and no mix given, so no kind to check")
 
+    # Spares that an ECO wired into the logic keep their cluster and place,
+    # and each must have left its ties or driven a load.
+    in_use = set(options.in_use)
+    known = {component.name for members in clusters.values() for component in members}
+    known |= {tie.name for sides in ties.values() for tie in sides.values()}
+    for name in sorted(in_use - known):
+        problems.append("spare %s is listed in use but is not a cluster's cell" % name)
+
     # Ties, inputs, outputs and places
     counts = collections.Counter()
     places = {}
@@ -461,8 +469,18 @@ def check(layout, cells, options, fence_layout):
             else:
                 problems.append("%s is %s, not FIXED" % (component.name, component.status))
             if component.name in (prefix + "_tiehi", prefix + "_tielo"):
+                if component.name in in_use:
+                    counts["in use"] += 1
                 continue
             kind = kind_of(component.master)
+            if component.name in in_use:
+                counts["in use"] += 1
+                inputs = [layout.pin_net.get((component.name, pin)) for pin in pins_of(cells, component.master, "INPUT")]
+                loaded = any(layout.loads(component, pin)[1] for pin in pins_of(cells, component.master, "OUTPUT"))
+                if all(net is not None and TIE_NET.match(net) for net in inputs) and not loaded:
+                    problems.append("spare %s is listed in use but all its inputs are tied and its output open" %
+                                    component.name)
+                continue
             for pin in pins_of(cells, component.master, "INPUT"):
                 net = layout.pin_net.get((component.name, pin))
                 if pin == "CLK" and kind != "icg":
@@ -529,7 +547,8 @@ def check(layout, cells, options, fence_layout):
     rows = []
     for kind in kinds:
         spares = [(component.x, component.y, component.name) for members in clusters.values()
-                  for component in members if kind_of(component.master) == kind and component.x is not None]
+                  for component in members if kind_of(component.master) == kind and component.x is not None
+                  and component.name not in in_use]
         if not spares:
             problems.append("distance %s: no placed spare of this kind to measure to" % kind)
             rows.append((kind, 0, "-", "-", "-"))
@@ -553,6 +572,7 @@ def check(layout, cells, options, fence_layout):
         ("flop clocks on a clock tree", counts["clocked"], counts["clocks"]),
         ("outputs open", counts["open"], counts["outputs"]),
         ("spares and ties fixed", counts["fixed"], counts["cells"]),
+        ("spares and ties in use, as listed", counts["in use"], len(in_use)),
     ], "  ")
     report.append("")
 
@@ -650,6 +670,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell LEF (default: $CELL_LEFS)")
     parser.add_argument("--report", help="report file")
     parser.add_argument("--map", help="spare map in reStructuredText, written when the check passes")
+    parser.add_argument("--in-use", help="file naming the spares that an ECO wired into the logic, one a line")
     options = parser.parse_args()
 
     report, problems = ["Spare check of %s" % options.def_path], []
@@ -658,6 +679,11 @@ def main():
         if not lefs:
             raise CheckError("no cell LEF: give --lef or set CELL_LEFS")
         cells = read_lefs(lefs)
+        if options.in_use:
+            with open(options.in_use) as handle:
+                options.in_use = [line.strip() for line in handle if line.strip()]
+        else:
+            options.in_use = []
         layout = Layout(options.def_path)
         fence_layout = Layout(options.fences) if options.fences else layout
         report, problems, places, kinds, expected, revision = check(layout, cells, options, fence_layout)

@@ -16,6 +16,8 @@ BIT = r"u_regs\.u_ahb\.u_revision\.g_bit\\\[%d\\\]\.u_%s"
 
 # Name, edits (pattern, replacement) and the FAIL line the check must give
 BROKEN = (
+    ("spare listed in use but idle", [], r"FAIL spares: spare spare_c00_nor2_0 is listed in use but all its "
+     r"inputs are tied and its output open", ["spare_c00_nor2_0"]),
     ("loaded output", [(r"\( u_in0 Y \)", "( spare_c01_buf_0 Y )")],
      r"FAIL spares: loaded output spare_c01_buf_0 Y: net n_in0 has 1 other pin\(s\), first u_mid A"),
     ("cluster removed", [(r"\n    - spare_c02_\S+ .*", ""), (r" \( spare_c02_\w+ \w+ \)", "")],
@@ -36,6 +38,11 @@ BROKEN = (
      r"FAIL spares: cannot run: \S+:\d+: no END NETS"),
 )
 
+# Copies that the check must pass: a spare that an ECO wired in, as listed
+ACCEPTED = (
+    ("spare in use", [(r"\( u_in0 Y \)", "( spare_c01_buf_0 Y )")], ["spare_c01_buf_0"]),
+)
+
 
 def recount(text):
     for section in ("COMPONENTS", "NETS"):
@@ -46,9 +53,13 @@ def recount(text):
     return text
 
 
-def run(script, path, out, name):
+def run(script, path, out, name, in_use=()):
     stem = os.path.join(out, name.replace(" ", "_"))
     command = [sys.executable, script, path] + OPTIONS + ["--report", stem + ".rpt", "--map", stem + ".rst"]
+    if in_use:
+        with open(stem + ".in_use", "w") as handle:
+            handle.write("\n".join(in_use) + "\n")
+        command += ["--in-use", stem + ".in_use"]
     result = subprocess.run(command, capture_output=True, text=True)
     with open(stem + ".log", "w") as handle:
         handle.write(result.stdout + result.stderr)
@@ -76,7 +87,7 @@ def main(script, out):
     # Broken copies
     with open(DEF) as handle:
         text = handle.read()
-    for name, edits, reason in BROKEN:
+    def edited(name, edits):
         broken = text
         for pattern, replacement in edits:
             broken, count = re.subn(pattern, replacement, broken)
@@ -85,7 +96,20 @@ def main(script, out):
         path = os.path.join(out, "%s.def" % name.replace(" ", "_"))
         with open(path, "w") as handle:
             handle.write(recount(broken))
-        result, stem = run(script, path, out, name)
+        return path
+
+    for name, edits, in_use in ACCEPTED:
+        result, stem = run(script, edited(name, edits), out, name, in_use)
+        lines = result.stdout.splitlines()
+        if result.returncode == 0 and lines and lines[-1] == "SPARE CHECK PASS":
+            print("PASS accepted %s" % name)
+        else:
+            failed += 1
+            print("FAIL accepted %s: exit %d (see %s.log)" % (name, result.returncode, stem))
+
+    for case in BROKEN:
+        name, edits, reason = case[:3]
+        result, stem = run(script, edited(name, edits), out, name, case[3] if len(case) > 3 else ())
         lines = result.stdout.splitlines()
         found = [line for line in lines if re.fullmatch(reason, line)]
         if result.returncode == 1 and found and lines[-1].startswith("SPARE CHECK FAIL"):
@@ -93,8 +117,9 @@ def main(script, out):
         else:
             failed += 1
             print("FAIL refused %s: exit %d, no line '%s' (see %s.log)" % (name, result.returncode, reason, stem))
-    print("spares case: %d of %d checks failed" % (failed, len(BROKEN) + 1) if failed else
-          "spares case: all %d checks passed" % (len(BROKEN) + 1))
+    total = len(BROKEN) + len(ACCEPTED) + 1
+    print("spares case: %d of %d checks failed" % (failed, total) if failed else
+          "spares case: all %d checks passed" % total)
     return failed
 
 
