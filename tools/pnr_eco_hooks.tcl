@@ -1,5 +1,5 @@
 # ============================================================================
-# pnr_eco_hooks.tcl   laypnr settings for the top's revision ECO stage
+# pnr_eco_hooks.tcl   laypnr settings for the top's ECO stages
 # ============================================================================
 
 # The top's own settings, as in every other layout stage of the top
