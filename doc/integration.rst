@@ -351,10 +351,11 @@ banks and the header store keep their contents, except that a header write
 taken at E1 or E2 can still reach the store and a block whose top lines are
 written at E3 keeps its old bottom lines. After the reset the core reloads
 CONTROL and CLEAR_VALUE from the register block, and ``req_ready`` and
-``hdr_ready`` rise once they have arrived, at most 28 ns after the later of
-the two resets ends. The core-side registers answer ERROR for at most 18
-``hclk`` cycles after ``req_ready`` rises. The return bus is
-not affected (interface specification, section 9.1).
+``hdr_ready`` rise once they have arrived, at most 12 ``hclk`` cycles plus 14
+``clk`` cycles (44 ns at the rated clocks) after the later of the two resets
+ends. The core-side registers answer ERROR for at most 18 ``hclk`` cycles
+after ``req_ready`` rises. The return bus is not affected (interface
+specification, section 9.1).
 
 5.3 Fabric reset alone
 ----------------------
@@ -375,8 +376,9 @@ The reset synchronizer has no reset, so ``req_ready``, ``fill_ready``,
 transfer on them in that window. The banks and the header store power up with
 unknown contents, so headers are written and blocks filled before they are
 sampled. The return bus needs no reset (section 7). The core-side registers
-answer ERROR for at most 30 ``hclk`` cycles after the later of the two resets
-ends (interface specification, section 6.3).
+answer ERROR for at most 31 ``hclk`` cycles after the later of the two resets
+ends, with every synchronizer resolving at the first edge that samples a change
+(interface specification, section 6.3).
 
 6 Scan
 ======

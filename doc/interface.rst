@@ -502,10 +502,10 @@ loaded. That lasts at most 12 ``hclk`` cycles after ``hresetn`` rises while the
 core stays loaded, counted from the first edge that samples it high, at most
 16 ``hclk`` cycles after the register block first sees the core loaded after a
 reload, which is at most 18 ``hclk`` cycles after ``req_ready`` rises, and at
-most 30 ``hclk`` cycles after the later of the two resets ends. These bounds
-and those of section 9.1 take every synchronizer to resolve at the first edge
-that samples a change. A synchronizer that resolves one edge late adds one
-cycle of its clock to each bound whose chain passes it.
+most 31 ``hclk`` cycles after the later of the two resets ends. These bounds
+take every synchronizer to resolve at the first edge that samples a change. A
+synchronizer that resolves one edge late adds one cycle of its clock to each
+bound whose chain passes it.
 
 The register block learns of a core reset late. The core clears its loaded
 flag at E3 of section 9.1, one edge after it enters reset, and the flag
@@ -740,19 +740,23 @@ last value written to it, apart from the writes below.
 
 After the reset the core asks for its control values. The register block sends
 CONTROL and CLEAR_VALUE as they stand on the ``hclk`` side, and ``req_ready``
-and ``hdr_ready`` rise once they have arrived, at most 28 ns (11.2 ``hclk``
-cycles) after the later of the two resets ends, counted from the first ``clk``
-edge that samples ``rst_n`` high or the first ``hclk`` edge that samples
-``hresetn`` high (section 6.3 gives the condition). The reload is a transfer
-that the register block starts after it has seen the core in reset. A
-transfer already under way when the core enters reset is acknowledged
-without a load, and the reload follows it. ``fill_ready`` rises when a beat
-is offered (section 7.4). Meanwhile the core-side registers answer ERROR
-(section 6.3), while CONTROL and CLEAR_VALUE can be read and written with
-OKAY. The values sent are those that stand when the reload starts. A write
-made during the reload is sent when the reload ends (section 6.3), so clear
-blocks of the first burst after the reset may take the earlier clear value,
-in block order as section 8 states.
+and ``hdr_ready`` rise once they have arrived, unless sections 7.2 and 7.5 hold
+them low. They rise at most 12 ``hclk`` cycles plus 14 ``clk`` cycles (44 ns at
+the rated clocks) after the later of the two resets ends, counted from the
+first ``clk`` edge that samples ``rst_n`` high or the first ``hclk`` edge that
+samples ``hresetn`` high. The bound holds whether each synchronizer resolves at
+the first or the second edge that samples a change. When every synchronizer
+resolves at the first edge, as section 6.3 assumes, the bound is 9 ``hclk``
+cycles plus 10 ``clk`` cycles (32 ns). The reload is a transfer that the
+register block starts after it has seen the core in reset. A transfer already
+under way when the core enters reset, or started before the register block has
+seen the reset, is acknowledged without a load, and the reload follows it.
+``fill_ready`` rises when a beat is offered (section 7.4). Meanwhile the
+core-side registers answer ERROR (section 6.3), while CONTROL and CLEAR_VALUE
+can be read and written with OKAY. The values sent are those that stand when
+the reload starts. A write made during the reload is sent when the reload ends
+(section 6.3), so clear blocks of the first burst after the reset may take the
+earlier clear value, in block order as section 8 states.
 
 9.2 Fabric reset alone
 ----------------------

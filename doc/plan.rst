@@ -1464,9 +1464,10 @@ be10d15     After a core reset the control receiver acknowledges without a
             reset as its reload, with the older values, and raised the
             readies before the register block could see the reset
             (interface specification, section 9.1; run ``races``). The
-            readies now rise at most 28 ns after the later reset ends, and
-            a transfer offered in the first cycle after a core reset is
-            taken 23 to 27 cycles later instead of 4 (run ``resets``).
+            readies now rise at most 12 ``hclk`` plus 14 ``clk`` cycles
+            (44 ns) after the later reset ends, and a transfer offered in
+            the first cycle after a core reset is taken 23 to 27 cycles
+            later instead of 4 (run ``resets``).
 ==========  ===============================================================
 
 The outline frozen with the RTL is kept. It was derived from the measured
