@@ -1016,29 +1016,48 @@ seed 1 all eight clear blocks of the burst hold the new value.
 10.6 Port races
 ---------------
 
-Run ``races`` covers two cases in which a legal input once decoded wrong
-depth. In the first, a burst of 16 one-word delta blocks is followed by a
-delta header write to slot 100, and the first beat of a burst that reads slot
-100 is offered 0 to 15 cycles later, 14 times inside the first burst's tail.
-In the next cycle slot 100 is written again with a clear or reserved header
-of the same length. The second write must be taken only after the waiting
-beat, the waiting burst must decode the first header, and a later burst must
-read the second.
+Run ``races`` sets first beats, header writes and core resets against each
+other at the ports, in the four parts below.
 
-In the second case two CONTROL or two CLEAR_VALUE writes are made back to
-back, and a core reset is placed so that E3 of section 9.1 lies between 2 ns
-before and 6 ns after the end of the second write's data phase, in 161 steps
-of 50 ps. The first burst after the reset must hold the second clear value in
-every clear block, and after a reserved and a short block STATUS must read
-0x7, which shows that the core took ``error_clear`` = 0. No ready may rise
-before the second ``clk`` edge after the third ``hclk`` edge after E3, the
-earliest at which a reload can have arrived. In 81 more trials a second core
-reset falls into the reload of a first one, just after CLEAR_VALUE is written,
-and the first burst must hold the written value.
+Twelve header writes to slots 200 to 211 are offered back to back, and three
+stray beats are offered beside them, two idle cycles apart. Every write must be
+taken in the cycle after the one before, and at least one stray beat must be
+taken.
 
-Every run also checks three rules at the ports. ``hdr_ready`` is low in every
-cycle after a first beat is offered while an earlier burst is open, until that
-beat is taken. Once a burst starts, ``hdr_ready`` stays low for at least its
-header count less one cycles. Header writes offered back to back between
-stray beats are taken one a cycle. The checks of this section fail on the RTL
-before commit be10d15, each on its own fault.
+In 16 trials a burst of 16 one-word delta blocks is started, and a four-word
+delta header is written to slot 100 as soon as the burst's header reads allow
+it. The first beat of a one-block burst that reads slot 100 is offered 1 to 16
+cycles after that write is taken, a different delay in each trial. In the next
+cycle a second write to slot 100 is offered, with a clear or a reserved header
+of the same length. The beat must be taken before the second write, the block's
+eight sweep requests must match the decode of the first header, and a later
+burst from slot 100 must match the decode of the second. At least 8 of the 16
+beats must wait more than one cycle, which shows that they were offered in the
+running burst's tail (14 at seed 1).
+
+In 161 trials CLEAR_VALUE is written twice back to back with new values, and
+``rst_n`` is low for two ``clk`` edges so that E3 of section 9.1 lies from 2 ns
+before to 6 ns after the edge that ends the second write's data phase, in steps
+of 50 ps. A burst of three clear blocks waits through the reset. Both writes
+must answer OKAY, the burst must not be taken before the reset ends, and each
+of its blocks must hold the second value. The same 161 positions are then run
+with CONTROL written 1 and then 0 and nothing offered across the reset, and a
+reserved and a short block follow once the readies have risen. STATUS must then
+read 0x7, which shows that the core took ``error_clear`` = 0. After each reset
+of both sweeps ``req_ready`` and ``hdr_ready`` must rise, and no ready may rise
+before the second ``clk`` edge after the third ``hclk`` edge after E3. At seed
+1 the readies rise at least 4 cycles after that edge.
+
+In 81 trials a second core reset falls into the reload that follows a first.
+CLEAR_VALUE is written with its data phase ending at the fourth ``hclk`` edge
+after the first reset's E3, and the second reset's E3 lies 0 to 8 ns after that
+edge, in steps of 100 ps. A burst of three clear blocks waits through the
+second reset. It must not be taken before that reset ends, and each of its
+blocks must hold the written value. A clear block filled after the last trial
+must hold it as well.
+
+Every run also checks ``hdr_ready`` against the fill port. Once the readies
+have risen after a core reset, ``hdr_ready`` must be low in every cycle after a
+first beat is offered until that beat is taken, also while an earlier burst is
+still open. It must also be low in the header count less one cycles that follow
+the cycle in which a burst's first beat is taken.
