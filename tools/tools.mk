@@ -21,11 +21,12 @@ define synth_run
 	$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(dir $(2))synth.log
 endef
 
-# Reference for the equivalence check: top, file, sources, ports to drop
+# Reference for the equivalence check: top, file, sources, ports to drop,
+# black boxes, macro views
 define synth_reference
 	@mkdir -p $(dir $(2))
-	$(SYNTH) ref --top $(1) $(foreach lib,$(LIBS_SS),--lib $(lib)) \
-	    $(foreach port,$(4),--remove-port $(port)) -o $(2) $(3)
+	$(SYNTH) ref --top $(1) $(foreach lib,$(LIBS_SS) $(6),--lib $(lib)) \
+	    $(foreach port,$(4),--remove-port $(port)) $(foreach box,$(5),--blackbox $(box)) -o $(2) $(3)
 endef
 
 LINT = $(SYNTH) lint --rules chip --empty-blackboxes
@@ -68,7 +69,8 @@ endef
 # each job runs in the resolved build folder with its inputs one level down.
 EQUIV = eqcheck
 
-# equiv_job: folder, top, reference, netlist, clocks, constants
+# equiv_job: folder, top, reference, netlist, clocks, constants, macro
+# views. With several clocks eqcheck needs control_rule: off.
 define equiv_job
 	@mkdir -p $(1)/golden $(1)/revised
 	cp $(3) $(3).boxes $(1)/golden/
@@ -79,7 +81,7 @@ define equiv_job
 	  "  - ['revised/netlist.v', 'golden/$(notdir $(3)).boxes']" \
 	  "verilog_design1_top: '$(2)'" \
 	  "verilog_design2_top: '$(2)'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(LIBS_SS)))]" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(LIBS_SS) $(7)))]" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
@@ -88,7 +90,7 @@ define equiv_job
 	  "report_json: report.json" \
 	  "log_file: equivalence.log" \
 	  "threads: $(THREADS)" \
-	  "budget_wall_s: 900" > $(1)/job.yaml
+	  "budget_wall_s: 900" $(if $(word 2,$(5)),"control_rule: off") > $(1)/job.yaml
 	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml
 endef
 
