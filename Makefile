@@ -641,9 +641,9 @@ ci-spares-case: spares-case
 
 # SIGNOFF_FLAGS=--record adds each level's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = signoff-tile signoff-top reset-check-mends scan-shift-tile scan-shift-top flat-timing \
-                crosstalk-timing crosstalk-timing-case check-floorplan-tile check-floorplan-top check-spares-tile \
-                check-spares-top
+SIGNOFF_STEPS = signoff-tile signoff-top equivalence-mends reset-check-mends scan-shift-tile scan-shift-top \
+                flat-timing crosstalk-timing crosstalk-timing-case check-floorplan-tile check-floorplan-top \
+                check-spares-tile check-spares-top
 
 signoff:
 	@passed=0; failed=0; \

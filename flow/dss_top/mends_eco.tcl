@@ -190,10 +190,14 @@ if {[llength $shared] != 1} {
 }
 set start [lindex $shared 0]
 set start_n ""
-foreach net [dict values [cell_inputs $first_mux]] {
-    if {$net ne $start && [inversions $net $start] % 2 == 1} {
-        set start_n $net
+foreach net [lsort -unique [dict values [cell_inputs $first_mux]]] {
+    set count [inversions $net $start]
+    if {$net ne $start && $count >= 0 && $count % 2 == 1} {
+        lappend start_n $net
     }
+}
+if {[llength $start_n] > 1} {
+    fail "[llength $start_n] complements of [$start getName] at [$first_mux getName]"
 }
 if {$start_n eq ""} {
     fail "no complement of [$start getName] at [$first_mux getName]"
@@ -406,42 +410,98 @@ puts "mends eco: [$offer_gate getName] $closed_pin on $tie_name"
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# Each new flop joins a chain of its clock between the nearest pair of chain
-# flops that shift into one another directly, and shares the second one's
-# scan enable. Both links run through a spare buffer: at FF a spare flop's
-# clock arrives up to 45 ps before its neighbours' and up to 25 ps after
-# them, and the direct links read 0.6 and 4.9 ps of hold in trials.
+# The top's chains, traced back from each scan output through buffers,
+# delay cells, inverters and the tiles' own chains: the chain of each own
+# scan flop, and each chain's count of them
+proc driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set chain_of [dict create]
+set chain_flops [dict create]
+set chain_clock [dict create]
+foreach bterm [$block getBTerms] {
+    if {![string match {scan_out*} [$bterm getName]]} continue
+    set chain [$bterm getName]
+    set net [$bterm getNet]
+    set own 0
+    set steps 0
+    while {[set pin [driver_pin $net]] ne ""} {
+        if {[incr steps] > 100000} {
+            fail "the trace of $chain does not end"
+        }
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            dict set chain_of [$inst getName] $chain
+            dict set chain_clock $chain [clock_domain $inst]
+            incr own
+            set net [pin_net $inst SI]
+        } elseif {[string match {scan_out*} [[$pin getMTerm] getName]]} {
+            regsub {^scan_out} [[$pin getMTerm] getName] scan_in inside
+            set net [pin_net $inst $inside]
+        } else {
+            set net [pin_net $inst A]
+        }
+    }
+    dict set chain_flops $chain $own
+}
+if {![dict size $chain_flops]} {
+    fail "no scan chain found"
+}
+
+# Each new flop joins a chain of its clock that has the fewest own flops, so
+# that the chains stay within one flop of each other, between the nearest
+# pair of its flops that shift into one another directly. It shares the
+# second one's scan enable. Both links run through a spare buffer: at FF a
+# spare flop's clock arrives up to 45 ps before its neighbours' and up to
+# 25 ps after them, and the direct links read 0.6 and 4.9 ps of hold in
+# trials.
 proc stitch {flop} {
     set domain [clock_domain $flop]
+    set fewest ""
+    dict for {chain count} $::chain_flops {
+        if {![dict exists $::chain_clock $chain] || [dict get $::chain_clock $chain] ne $domain} continue
+        if {$fewest eq "" || $count < $fewest} {
+            set fewest $count
+        }
+    }
     lassign [center $flop] fx fy
     set best ""
     foreach inst [$::block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+        if {![dict exists $::chain_of [$inst getName]]} continue
+        set chain [dict get $::chain_of [$inst getName]]
+        if {[dict get $::chain_flops $chain] != $fewest} continue
         set link [[$inst findITerm SI] getNet]
-        if {$link eq "NULL"} continue
         set previous [driver_or_none $link]
-        if {$previous eq ""} continue
-        if {![string match SDFH* [[$previous getMaster] getName]] || [string match spare_* [$previous getName]]} continue
+        if {$previous eq "" || ![dict exists $::chain_of [$previous getName]]} continue
         if {[clock_domain $inst] ne $domain || [clock_domain $previous] ne $domain} continue
         lassign [center $inst] nx ny
         lassign [center $previous] px py
         set distance [expr {abs($nx - $fx) + abs($ny - $fy) + abs($px - $fx) + abs($py - $fy)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best [list $previous $inst $link]
+            set best [list $previous $inst $link $chain]
             set best_distance $distance
         }
     }
     if {$best eq ""} {
         fail "no chain link of $domain for [$flop getName]"
     }
-    lassign $best previous next link
+    lassign $best previous next link chain
     set name [$flop getName]
     set scan_in  [wire_spare [nearest_spare buf [center $flop]] [dict create A $link] ${name}_scan_in]
     set scan_out [wire_spare [nearest_spare buf [center $flop]] [dict create A [pin_net $flop QN]] ${name}_scan_out]
     reconnect [$flop findITerm SI] $scan_in
     reconnect [$flop findITerm SE] [pin_net $next SE]
     reconnect [$next findITerm SI] $scan_out
-    puts "mends eco: [$flop getName] shifts between [$previous getName] and [$next getName]"
+    dict incr ::chain_flops $chain
+    dict set ::chain_of $name $chain
+    puts "mends eco: $name shifts on $chain between [$previous getName] and [$next getName]"
 }
 
 foreach flop [list $reload_flop $armed_flop $filled_flop(0) $filled_flop(1)] {

@@ -271,6 +271,29 @@ $(TOP)/7_eco.gds: $(TOP)/7_eco.gds.inputs
 	FLOW_HOME=$(FLOW_HOME) CELL_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" GDS_ALLOW_EMPTY='fakeram.*' \
 	    scripts/merge_gds.sh dss_top $(TOP)/7_eco.def $@ $(TOP_CELL_GDS) 2>&1 | tee $(TOP)/7_eco.gds.log
 
+# Equivalence of the ECO's netlist with the mended RTL, scan shift held off
+# and the scan outputs taken off both sides. The clocks are asynchronous, so
+# glitches and crossings are left to the crossing check.
+.PHONY: equivalence-mends
+
+equivalence-mends: $(MENDS)/equivalence/passed
+
+# The tile is a black box; the SRAMs are cells of their typical views.
+MENDS_MACRO_VIEWS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+
+$(MENDS)/equivalence/reference.v: $(MENDS)/1_synth.inputs
+	$(call synth_reference,dss_top,$@,$(MENDS_RTL),scan_out,dss_tile,$(MENDS_MACRO_VIEWS))
+
+$(MENDS)/equivalence/inputs: $(MENDS)/equivalence/reference.v $(TOP)/7_eco.odb FORCE
+	$(call content_stamp,$(MENDS)/equivalence/reference.v $(TOP)/7_eco.v scripts/drop_ports.py tools/tools.mk)
+
+$(MENDS)/equivalence/passed: $(MENDS)/equivalence/inputs
+	@rm -f $@
+	python3 scripts/drop_ports.py $(TOP)/7_eco.v $(MENDS)/equivalence/eco.v scan_out
+	$(call equiv_job,$(MENDS)/equivalence/job,dss_top,$(MENDS)/equivalence/reference.v,$(MENDS)/equivalence/eco.v,\
+	    clk hclk,scan_en: 0,$(MENDS_MACRO_VIEWS))
+	touch $@
+
 # The testbench and the four-state reset check on the mended copies, with
 # the run that the patch adds
 MENDS_SIM_TESTS = $(SIM_TESTS) races
