@@ -531,6 +531,7 @@ set routed_names [lmap net $routed {$net getName}]
 
 set violations [route_touched $routed $signal_layers $build_dir/7_eco]
 check_legal_placement
+set antennas [check_antennas -report_file $build_dir/7_eco.antenna.rpt]
 
 save_stage $build_dir/7_eco
 
@@ -547,6 +548,7 @@ set comparison [compare_layout $block $places_before $wires_before $routed_names
 set report [open $build_dir/7_eco.changes.rpt w]
 puts $report [format "%-22s %s" "spares in use" [lsort $used]]
 write_comparison $report $comparison $violations
+puts $report [format "%-22s %d" "antenna faults" $antennas]
 close $report
 
 # ----------------------------------------------------------------------------
@@ -588,6 +590,9 @@ puts [read_file $build_dir/7_eco.changes.rpt]
 # Verdict
 # ----------------------------------------------------------------------------
 set faults [comparison_faults $comparison $violations $eco_redrawn_layers]
+if {$antennas} {
+    lappend faults "$antennas antenna faults"
+}
 if {[llength $faults]} {
     error "mends eco: [join $faults {, }]"
 }
