@@ -428,10 +428,13 @@ Release  REVISION  How it is set
 1.0-1.4  0x01      constant in the read multiplexer (no revision group)
 1.5      0x01      revision group, base layers of release 1.5
 1.6      0x01      revision group, base layers of release 1.6
+1.7      0x01      revision group, base layers of release 1.5 with the
+                   port mends on the signal layers
 =======  ========  ====================================================
 
-Revision 0x01 does not tell release 1.4, 1.5 and 1.6 base dies apart. A
-metal revision of a release 1.5 or 1.6 die reads 0x02 and above. The change is
+Revision 0x01 does not tell releases 1.4 to 1.7 apart, although release
+1.7 is a metal change of release 1.5's base. A later metal revision of a
+release 1.5, 1.6 or 1.7 die reads 0x02 and above. The change is
 made as the scripted metal-only stage of the top's flow, whose dry run is
 specification section 18.
 
@@ -813,13 +816,17 @@ needs no reset (section 7.6).
 10.1 Testbench and runs
 -----------------------
 
-The top-level testbench (``tb/dss_tb.sv``) drives every port of ``dss_top``
-and checks the outcomes of sections 2 to 9 against the reference model
-(``tb/dss_model_pkg.sv``). Inputs change at the falling edge of their clock
-and outputs are read there. A run is selected with ``+test=NAME`` and
-``+seed=N`` and passes when it ends with ``BENCH PASS``. ``make sim`` and the
-sign-off command's bench check run the eleven runs below, at seed 1 unless a
-seed is given. Every figure in this section comes from the run named beside
+The top-level testbench drives every port of ``dss_top`` and checks the
+outcomes of sections 2 to 9 against the reference model
+(``tb/dss_model_pkg.sv``). The release's testbench is ``tb/dss_tb.sv`` with
+the port mends patch applied (specification, section 19), which adds run
+``races`` and the ``hdr_ready`` checks of section 10.6 to the frozen base's
+ten runs. Inputs change at the falling edge of their clock and outputs are
+read there. A run is selected with ``+test=NAME`` and ``+seed=N`` and passes
+when it ends with ``BENCH PASS``. ``make sim-mends`` and the sign-off
+command's bench check of the top run the eleven runs below, at seed 1
+unless a seed is given, and ``make sim`` runs the base's ten on the base's
+RTL. Every figure in this section comes from the run named beside
 it, and each run gives the same figures under both.
 
 The runs are listed below.
@@ -1017,7 +1024,8 @@ seed 1 all eight clear blocks of the burst hold the new value.
 ---------------
 
 Run ``races`` sets first beats, header writes and core resets against each
-other at the ports, in the four parts below.
+other at the ports, in the four parts below. It and the checks at the end
+of this section come with the port mends patch.
 
 Twelve header writes to slots 200 to 211 are offered back to back, and three
 stray beats are offered beside them, two idle cycles apart. Every write must be

@@ -1470,6 +1470,10 @@ be10d15     After a core reset the control receiver acknowledges without a
             later instead of 4 (run ``resets``).
 ==========  ===============================================================
 
+Since release 1.7 both changes of commit be10d15 are carried as
+``eco/port_mends.patch`` and wired into the routed top as an ECO (section
+19), and ``rtl/`` holds the RTL of release 1.5.
+
 The outline frozen with the RTL is kept. It was derived from the measured
 areas at ``LINE_READS`` = 2 as listed below. The tile's outline follows its
 own area, and shrank with ``LINE_READS`` = 1 to 64.800 x 54.000 um inside the
@@ -1945,3 +1949,140 @@ project check but the crosstalk check passing; power at TT 114.70 mW,
 0.38% over release 1.4; and the dry run's ``frozen`` passing with base
 layers kept and its equivalence proved. The farthest logic cell from a
 spare of each kind lies 17.4 um away in the tile and 36.7 um at the top.
+
+19 Port mends ECO (release 1.7)
+===============================
+
+19.1 Aim
+--------
+
+Release 1.7 carries the two port mends of commit be10d15 as a metal-only
+ECO on release 1.5's routed top, so that the top keeps release 1.5's
+placement, hold repair, routing and margins. The frozen design is release
+1.5's RTL and scripts, which make rebuilds to the same database (final
+stage +41.8 ps of setup at SS and +10.1 ps of hold at FF, 3,197 hold cells
+and 4,414 repair buffers). The mends are ``eco/port_mends.patch``, which
+make applies to copies of the RTL, the testbench and the design
+description, and the top that is signed off and handed off is the ECO's
+stage ``7_eco``.
+
+19.2 Logic
+----------
+
+The mends change two places of the top. The fill engine's first-offer term
+loses its factor (``!active | input_closed``), and the control link's core
+side gains the four registers ``sync_filled[1:0]``, ``armed`` and, on the
+fabric side, ``send_reload``. In release 1.5's netlist the first-offer term
+is an OA21 whose OR pins take ``!active`` and ``input_closed``, so holding
+the ``input_closed`` pin high leaves ``fill_valid & first``. It feeds
+``hdr_ready`` and ``fill_hold``; ``fill_hold`` is unchanged, since a burst is
+active wherever the factor mattered. The control link's ``!load`` is an
+OR2 of the synchronized request's QN and the acknowledge, which drives the
+load tree of 26 registers. It keeps that tree and takes the gated request
+in place of the QN.
+
+The table below lists the spare cells that the ECO wires in, by the signal
+that each drives. Spare flip-flops have QN alone, so each holds its
+register's true value and drives its complement.
+
+==========================  ==============================================  =========
+Signal                      Function                                        Spare
+==========================  ==============================================  =========
+``send_reload_n``           register, ``hclk``                              c35 SDFH
+``send_reload``             INV                                             c35 INV
+``send_reload_next``        AO22 of ``start`` and ``!core_ready_fabric``,   c35 AO22
+                            else ``send_reload``
+``core_rst``                INV of the inverted reset                       c03 INV
+``request_sync``            INV of the synchronizer                         c03 INV
+``armed_n``                 register, ``clk``                               c03 SDFH
+``armed_hold``              OAI21: ``armed`` or ``sync_filled[1] &          c03 OAI21
+                            !request_sync``
+``armed_next``              AO22 as AND2 with ``core_rst``                  c03 AO22
+``load_enable``             AOI21: ``armed & (core_ready | send_reload)``   c03 AOI21
+``take_n``                  NAND2 of ``request_sync`` and ``load_enable``,  c03 NAND2
+                            into the OR2 of ``!load``
+``sync_filled_n[1]``        register, ``clk``                               c04 SDFH
+``sync_filled_next[1]``     NOR2 of the inverted reset and                  c04 NOR2
+                            ``sync_filled_n[0]``
+``sync_filled_n[0]``        register, ``clk``, D from ``core_rst``          c00 SDFH
+first-offer OR pin          tie-high                                        c31 TIEHI
+==========================  ==============================================  =========
+
+The script (``flow/dss_top/mends_eco.tcl``) finds every cell it changes from
+the named registers of the RTL and checks the structure above before it
+edits, so it stops rather than wire a netlist that differs. It takes the
+nearest unused spare of each kind.
+
+19.3 Scan
+---------
+
+The four new registers join the scan chains, since the scan check refuses a
+spare flip-flop in use off the chains. Each joins a chain of its own clock
+that has the fewest top flops, between two flops of that chain that shift
+into one another directly, through a spare buffer on each side. At FF a
+spare flop's clock arrives up to 45 ps before and 25 ps after its
+neighbours', and the direct links of a trial read 0.6 and 4.9 ps of hold.
+The chains stay within one flop of each other: chains 7, 13 and 14 of
+``clk`` hold 508 top flops, as chains 11 and 15 did already, and the
+``hclk`` chain holds 134.
+
+19.4 Layout
+-----------
+
+The touched nets lose their wires and are routed again on M2 to M7 with the
+router's ECO settings (``tools/pnr_eco_hooks.tcl``). No cell is added,
+removed, moved or resized. The configuration of the ECO
+(``signoff/dss_top_mends.toml``) takes the base's routed DEF as its
+``[frozen]`` start with keep = base_layers, pins, pin_order and outline,
+holds V0 and the supply layers V7 to M9 unchanged, and has goals of no
+cell added, removed, moved or resized. It judges the top against the
+mended RTL (``equiv`` against the mended RTL synthesised again, ``rtl``
+against its Verilog, the testbench with run ``races`` and its mutants).
+
+19.5 Checks and release rules
+-----------------------------
+
+``make equivalence-mends`` proves the ECO's netlist equal to the mended RTL
+with the equivalence checker, and ``make sim-mends`` runs the testbench on
+the mended copies. The spare check reads the ECO's list of spares in use
+(``7_eco.spares_in_use``): a listed spare must have left its ties, and no
+other spare may drive a load.
+
+Release 1.7 needs what release 1.5 needed (section 18.12), with the top
+judged at stage ``7_eco``, and against release 1.5 no loss on the figures
+under the router's coupling model: top setup at SS of -164.8 ps or better,
+flat setup of -206.1 ps or better, top hold at FF of -22.9 ps or better and
+flat hold of -24.2 ps or better, with sign-off hold at FF of +4.0 ps or more
+at the top.
+
+19.6 Outcome
+------------
+
+Run 047 built release 1.7 at commit 89cde1c. The ECO wired 21 spares and
+one tie-high with no cell added, removed, moved or resized, 47 nets routed
+again, no router violation and no antenna fault. These rules are met:
+``dss_tile`` SIGNOFF PASS; the top's sign-off setup at SS of +50.1 ps and
+hold at FF of +4.19 ps, release 1.5's figures; flat timing passing in every
+corner and mode (+52.67 and +2.70 ps); power at TT 114.72 mW; the coupled
+setup of the top (-164.8 ps) and of the flat hierarchy (-206.1 ps) and the
+flat coupled hold (-24.2 ps), release 1.5's figures; and every project
+check but the two below. The top keeps its 3,197 hold cells and 4,414
+repair buffers.
+
+These are not met:
+
+* ``dss_top`` is OPEN on ``equiv`` besides the die-area goal. It leaves 7
+  of the fill engine's prefix-sum registers undecided against the
+  resynthesised RTL, while ``rtl`` and the equivalence proof of ``make
+  equivalence-mends`` pass; it stands in the pending list as a fault of the
+  command.
+* The top's coupled hold at FF reads -23.6 ps against -22.9, and the flat
+  plain hold at FF +2.70 ps against +4.25. The ECO's wires moved the
+  registers' mean arrival at FF by 0.0006 ps, and the port budgets now
+  count from another register at the mean, which is clocked 0.6 ps earlier
+  in the top's coupled timing and 1.55 ps earlier in the flat hierarchy. No
+  path of the ECO is among the worst.
+* The spare check fails its 40 um reach bound near the control link, whose
+  nearby spares the ECO used, and stands in the pending list. The crosstalk
+  check fails as before.
+* The revision dry run was not run on the ECO's stage.
