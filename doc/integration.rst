@@ -14,13 +14,14 @@ edge in exactly two cycles. Its function and ports are specified in the
 interface specification. This document gives what the chip needs to place and
 time the block.
 
-The figures below come from the layouts of release 1.6, which run 046
+The figures below come from the layouts of release 1.7, which run 047
 built and signed off from a clean checkout (run table, ``runs/runs.rst``),
 where a row or sentence names that run; figures that name an earlier run
-were not measured again. Release 1.6 keeps release 1.5's floorplans, pins,
-port budgets, spare cells and revision field (section 10), and its tile
-layout is release 1.5's. Its top carries the mends of two faults at the
-ports (interface specification, sections 7.5 and 9.1).
+were not measured again. Release 1.7's tile is release 1.5's, and its top is
+release 1.5's routed top with the mends of two faults at the ports (interface
+specification, sections 7.5 and 9.1) wired into its spare cells as a
+metal-only ECO (specification, section 19). Floorplans, pins, port budgets,
+cells, placement and clock trees are release 1.5's.
 
 2 Hand-off views
 ================
@@ -176,22 +177,22 @@ The Liberty views carry the block's own clock insertion as
 chip's clock tree balances the block's clock pins with them. The values below
 are read from the views at a rising clock with 20 ps at the pin, beside the
 mean arrival at the port registers that the sign-off measured with the port
-driven by ``BUFx2_ASAP7_75t_L`` (runs 045 and 046). The port budgets of section 4
+driven by ``BUFx2_ASAP7_75t_L`` (run 047). The port budgets of section 4
 count from that mean.
 
 ========  =====  ======  ==============  ===============  ===
 Level     Clock  Corner  Liberty min     Mean at port     Run
                          and max, ps     registers, ps
 ========  =====  ======  ==============  ===============  ===
-dss_top   clk    SS      305.3, 391.3    368.7            046
-dss_top   clk    TT      235.5, 297.0    279.7            046
-dss_top   clk    FF      192.9, 245.3    229.8            046
-dss_top   hclk   SS      58.9, 65.1      72.7             046
-dss_top   hclk   TT      44.6, 49.5      53.3             046
-dss_top   hclk   FF      36.0, 40.2      42.1             046
-dss_tile  clk    SS      115.7, 134.4    146.5            046
-dss_tile  clk    TT      85.8, 102.0     106.5            046
-dss_tile  clk    FF      68.7, 84.3      84.5             046
+dss_top   clk    SS      324.2, 410.0    387.1            047
+dss_top   clk    TT      251.6, 317.0    296.6            047
+dss_top   clk    FF      210.2, 264.5    245.8            047
+dss_top   hclk   SS      56.4, 61.4      67.1             047
+dss_top   hclk   TT      42.7, 46.8      49.4             047
+dss_top   hclk   FF      34.4, 38.0      39.1             047
+dss_tile  clk    SS      115.7, 134.4    146.5            047
+dss_tile  clk    TT      85.8, 102.0     106.5            047
+dss_tile  clk    FF      68.7, 84.3      84.5             047
 ========  =====  ======  ==============  ===============  ===
 
 The top's ``clk`` tree is built from a root buffer on the clock pin
@@ -200,8 +201,8 @@ pins taken off it; the clock gates stay where the builder puts them. Each
 SRAM clock pin then gets a ``BUFx8_ASAP7_75t_L`` fed from the net aimed to
 clock it 25 ps ahead of the registers, chosen by timing the candidate nets
 in turn, one such buffer a net (plan, section 8.6, and run 045). Release
-1.6's SRAMs lead the registers by 9.8 to 54.0 ps at SS on the repair
-stage's extraction (run 046). Release 1.3's tree, built from the pin alone, reached the registers
+1.7 keeps release 1.5's tree, whose SRAMs lead the registers by 14.0 to
+49.1 ps at SS (run 045). Release 1.3's tree, built from the pin alone, reached the registers
 about 70 ps later at SS on the same placement (run 042). The clock stage
 reports the arrival of each group at SS in ``4_cts.latency.rpt``, on its
 estimated parasitics. The figures of run 043 are listed below.
@@ -227,15 +228,15 @@ shows only on the next extraction. In run 043 the port registers of
 route, and no move was needed (``5_eco.port_skew.rpt``). On the extracted
 routes at SS the ``clk`` tree reaches the tiles' clock pins from 197.4 ps and
 its last pin, an SRAM clock pin, at 428.6 ps (clock report of the SS view,
-run 043). At sign-off of release 1.6 the port registers of ``clk`` lay
-within 29.4 ps of their mean at SS, 24.4 ps at TT and 23.0 ps at FF, against
-a limit of 47.15 ps, and the largest clock slew at a register was 41.4 ps
-(run 046).
+run 043). At sign-off of release 1.7 the port registers of ``clk`` lay
+within 30.8 ps of their mean at SS, 27.3 ps at TT and 25.4 ps at FF, against
+a limit of 47.15 ps, and the largest clock slew at a register was 43.4 ps
+(run 047).
 The top's SS view gives ``clk`` a minimum period of 895.4 ps. It was timed
 on the flow's extraction, on which the worst setup slack at SS is +41.5 ps,
-while the sign-off's own extraction gave +40.9 ps (run 043). Release 1.6's
-sign-off gives +50.7 ps, from ``u_tile_4/first_delta[12]`` to
-``u_fill.u_prefix.row_base[167]`` (run 046). In the flat
+while the sign-off's own extraction gave +40.9 ps (run 043). Release 1.7's
+sign-off gives +50.1 ps, from ``u_tile_1/first_delta[7]`` to
+``u_fill.u_prefix.row_base[167]`` (run 047). In the flat
 hierarchy the tiles' registers are clocked within 8.2 ps of the top's
 registers' mean at SS (run 043).
 
@@ -385,21 +386,24 @@ ends, with every synchronizer resolving at the first edge that samples a change
 
 The block's chains are listed below. Each ``clk`` chain takes the top flops
 that placement stitched into it (507, or 508 for chains 11 and 15, in run
-040) and two chains of its tile.
+040) and two chains of its tile. The port mends ECO adds one flop to chains
+7, 13 and 14 and to the ``hclk`` chain (specification, section 19.3).
 
 ===========  ======  =================  ===========  ======================================
 Chain        Clock   Ports              Flops        Path
 ===========  ======  =================  ===========  ======================================
 0 to 15      clk     ``scan_in[k]``,    1,672;       two chains of tile k/2 rounded down
                      ``scan_out[k]``    1,673 for    (1,165 flops) and 507 or 508 top
-                                        11 and 15    flops
-16           hclk    ``scan_in[16]``,   133          the register block's ``hclk`` flops
+                                        7, 11, 13,   flops
+                                        14 and 15
+16           hclk    ``scan_in[16]``,   134          the register block's ``hclk`` flops
                      ``scan_out[16]``
 ===========  ======  =================  ===========  ======================================
 
-Chains 11, 15 and 16 deliver their data inverted at ``scan_out``. Each tile
+Chains 7, 11, 13, 14 and 15 deliver their data inverted at ``scan_out``,
+and chain 16 does not. Each tile
 has four chains of 582 or 583 flops. The synchronizer stages are on no chain.
-The scan shift check of run 043 shifted every chain through the
+The scan shift check of run 047 shifted every chain through the
 routed netlists (all 17 chains of the top shifted without a wrong bit).
 
 The pins of ``clk`` chain k stand on the west edge for k below 8 and on the
@@ -512,7 +516,7 @@ bumps is outside it. The measured drops are listed below.
 Level      Limit     VDD                             VSS         Run
 =========  ========  ==============================  ==========  =====
 dss_tile   0.6%      0.237% (1.66 mV)                0.236%      040
-dss_top    2.4%      1.44% (10.1 mV)                 1.44%       043
+dss_top    2.4%      1.45% (10.1 mV)                 1.44%       047
 =========  ========  ==============================  ==========  =====
 
 Both are static, with ideal supplies at the tile's M6 supply pins and at the
@@ -522,9 +526,9 @@ is an estimate.
 8.4 Power
 ---------
 
-The block draws 114.3 mW at TT in the sign-off of run 046, of which
-1.8 mW is leakage and 4.8 mW is in the top's clock network (run 045: 114.7,
-1.8 and 5.0 mW). The activity comes from
+The block draws 114.7 mW at TT in the sign-off of run 047, of which
+1.8 mW is leakage and 5.0 mW is in the top's clock network, as in release
+1.5 (run 045: 114.7, 1.8 and 5.0 mW). The activity comes from
 the testbench's workload run (sustained fills, then sampling at 8 samples per
 clock) with ``clk`` at 943 ps and ``hclk`` at 2.5 ns, over a window of
 3389.6 ns. It is a zero-delay simulation, so glitch power is left out.
@@ -587,7 +591,26 @@ Level                   Clusters and kinds
 An ECO wire of 20 um adds about 19 ps at SS from an x1 cell, and one of
 40 um about 41 ps, so a spare wired into a top path and back needs about
 80 ps of slack on it. The spare maps below are written by
-``scripts/check_spares.py`` from the released layouts.
+``scripts/check_spares.py`` from the layouts of release 1.6, whose clusters
+are release 1.5's.
+
+The port mends ECO of release 1.7 uses 21 of the top's spares and one
+tie-high, listed below by cluster. The clusters keep their places, and the
+other 534 spares stay tied with open outputs. Near the control link no
+unused spare of a kind is left within the bound: the farthest logic cell
+lies 70.3 um from an unused SDFH or BUF, 56.6 um from an AO22 and 42.0 to
+44.7 um from an INV, NAND2, NOR2, AOI21 or OAI21 (spare check, run 047), so
+a later change there needs longer wires than the 40 um bound allows for.
+
+=======  ==============================================================
+Cluster  Spares in use
+=======  ==============================================================
+c00      SDFH (``sync_filled[0]``), both BUFs (its scan links)
+c03      SDFH (``armed``), both INVs, OAI21, AO22, AOI21, NAND2, both BUFs
+c04      SDFH (``sync_filled[1]``), NOR2, both BUFs
+c31      the tie-high (the first-offer term)
+c35      SDFH (``send_reload``, ``hclk``), INV (INVx2), AO22, both BUFs
+=======  ==============================================================
 
 .. include:: spares/dss_tile.rst
 
@@ -604,25 +627,38 @@ does this as a stage of its own on the routed top
 ``eco/`` and a sign-off configuration of its own
 (``signoff/dss_top_eco.toml``). The dry runs of runs 045 and 046 set the
 revision to 0x02 on the bases of releases 1.5 and 1.6, each with no cell
-added, moved or resized and the layers above M3 unchanged.
+added, moved or resized and the layers above M3 unchanged. The stage starts
+from the base's final stage, so a revision of release 1.7 needs it to start
+from the port mends stage ``7_eco``, which is not done; release 1.7 reads
+revision 0x01.
 
 11 Open items
 =============
 
-The sign-off of the top in run 046 gave ``SIGNOFF OPEN dss_top``, open on
-its die-area goal alone, and the tile's gave ``SIGNOFF PASS``. Only PASS is
-signed off. The items below are open for integration:
+The sign-off of the top in run 047 gave ``SIGNOFF OPEN dss_top``, open on
+its die-area goal and on sign-off's equivalence check, and the tile's gave
+``SIGNOFF PASS``. Only PASS is signed off. The items below are open for
+integration:
 
 * The top is not signed off at the locked outline. The die area goal of at
   most 52,000 um2 is open, and the top stays in 204.714 x 327.510 um with its
   cells at 20.3% of the area left by tiles, macros and halos, against a
   target of 46% (section 8.1).
-* The top carries 3,592 hold cells (run 046, against 3,197 in release 1.5),
-  which the specification accounts for in its section 8.6. The worst hold
-  slack at FF is +3.96 ps at sign-off, from ``fill_data[391]`` to
-  ``u_fill.fir_base[295]``, and flat timing across both routed levels, with
-  the budgets of the written constraints, meets hold at FF by 4.57 ps and
-  setup at SS by 49.01 ps (run 046).
+* Sign-off's equivalence check leaves 7 of 8,263 registers of the fill
+  engine's prefix sums (``u_fill.u_prefix.row_base[185]`` to ``[191]``)
+  undecided between the ECO's netlist and the mended RTL synthesised again.
+  Its check against the RTL passes, and the equivalence checker of the flow
+  proves the ECO's netlist equal to the mended RTL (run 047).
+* The top carries 3,197 hold cells, as release 1.5 does, which the
+  specification accounts for in its section 8.6. The worst hold slack at FF
+  is +4.19 ps at sign-off, on a scan link into ``u_request.lane_go[6]``, and
+  flat timing across both routed levels, with the budgets of the written
+  constraints, meets hold at FF by 2.70 ps and setup at SS by 52.67 ps (run
+  047). The flat hold figure is 1.55 ps below release 1.5's because the
+  written constraints now count the ``clk`` budgets at FF from
+  ``u_result.g_entry[0].data[36]`` in place of ``u_fill.beat_copy[534]``:
+  both lie at the top's mean arrival, and in the flat hierarchy the new
+  reference is clocked earlier.
 * The SRAM macros have typical-only timing views and no layout. Every timing,
   power and drop figure that involves them is an estimate, and the chip must
   merge a layout for them.
@@ -630,9 +666,10 @@ signed off. The items below are open for integration:
 * Crosstalk. The router's cures are off at the top (run 028). The tile is
   laid out under the router's coupling model and meets it, with +34.0 ps of
   setup at SS and +7.0 ps of hold at FF. Under the model the top misses
-  setup by 218.0 ps at SS and hold by 21.3 ps at FF, and the flat hierarchy
-  by 234.1 and 24.3 ps (run 046, plan section 17; release 1.5: 164.8 and
-  22.9 ps, 206.1 and 24.2 ps). The top did not close
+  setup by 164.8 ps at SS and hold by 23.6 ps at FF, and the flat hierarchy
+  by 206.1 and 24.2 ps (run 047, plan section 17; release 1.5: 164.8 and
+  22.9 ps, 206.1 and 24.2 ps). The top's hold figure moved with the
+  reference register of the item above. The top did not close
   under the model with its own flow (run 039), and the release keeps the top
   that the sign-off judged. Apart from the coupled columns of section 4, no
   figure of sections 3 and 4 includes coupling.
