@@ -436,17 +436,35 @@ FLAT_SRAM_LIBS    = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
 TOP_WRITTEN = $(TOP)/written
 FLAT_WRITTEN = $(if $(filter 1,$(FLAT_PROPAGATED)),$(foreach mode,$(FLAT_MODES),$(TOP_WRITTEN)/dss_top.$(mode).sdc))
 
-$(TOP_WRITTEN)/inputs: FORCE
-	$(call content_stamp,$(TOP)/$(TOP_FINAL).def $(TOP)/$(TOP_FINAL).v $(TOP)/$(TOP_FINAL).spef $(TOP_SDC) $(FLOW_LIB) \
-	    flow/dss_top/handoff.tcl flow/dss_top/setup.tcl flow/dss_top/corners.tcl $(PNR_TOOL_FILES) $(PNR_TOP_HOOKS) \
-	    $(TILE)/dss_tile_ss.lib $(TILE)/dss_tile_tt.lib $(TILE)/dss_tile_ff.lib,written)
+# The ECO's constraints name the reference registers of the base's, which
+# are written the same way from the base's final stage.
+TOP_BASE_WRITTEN = $(TOP)/written_base
+TOP_REFERENCES   = $(if $(filter-out 6_final,$(TOP_FINAL)),$(TOP_BASE_WRITTEN)/dss_top.$(1).sdc)
+
+# written_sdc: folder, stage, mode, references
+define written_sdc
+	@rm -f $(1)/dss_top.$(3).sdc
+	$(call pnr_run,flow/dss_top/handoff.tcl,$(1)/$(3).log,$(TOP_MACRO_ENV) PNR_HOOKS="$(PNR_TOP_HOOKS)" \
+	    PNR_TIMING_STATE=plain LAYOUT_STAGE=$(2) HANDOFF_MODE=$(3) HANDOFF_STEP=write HANDOFF_OUT=$(1) \
+	    HANDOFF_WORK=$(1) $(if $(4),HANDOFF_REFERENCES=$(4)))
+	@test -s $(1)/dss_top.$(3).sdc
+endef
+
+written_inputs = $(call content_stamp,$(TOP)/$(1).def $(TOP)/$(1).v $(TOP)/$(1).spef $(TOP_SDC) $(FLOW_LIB) \
+    flow/dss_top/handoff.tcl flow/dss_top/setup.tcl flow/dss_top/corners.tcl $(PNR_TOOL_FILES) $(PNR_TOP_HOOKS) \
+    $(TILE)/dss_tile_ss.lib $(TILE)/dss_tile_tt.lib $(TILE)/dss_tile_ff.lib $(2),written)
+
+$(TOP_BASE_WRITTEN)/inputs: FORCE
+	$(call written_inputs,6_final)
+
+$(TOP_BASE_WRITTEN)/dss_top.%.sdc: $(TOP_BASE_WRITTEN)/inputs
+	$(call written_sdc,$(TOP_BASE_WRITTEN),6_final,$*)
+
+$(TOP_WRITTEN)/inputs: $(call TOP_REFERENCES,func) $(call TOP_REFERENCES,shift) FORCE
+	$(call written_inputs,$(TOP_FINAL),$(call TOP_REFERENCES,func) $(call TOP_REFERENCES,shift))
 
 $(TOP_WRITTEN)/dss_top.%.sdc: $(TOP_WRITTEN)/inputs
-	@rm -f $@
-	$(call pnr_run,flow/dss_top/handoff.tcl,$(TOP_WRITTEN)/$*.log,$(TOP_MACRO_ENV) PNR_HOOKS="$(PNR_TOP_HOOKS)" \
-	    PNR_TIMING_STATE=plain LAYOUT_STAGE=$(TOP_FINAL) HANDOFF_MODE=$* HANDOFF_STEP=write HANDOFF_OUT=$(TOP_WRITTEN) \
-	    HANDOFF_WORK=$(TOP_WRITTEN))
-	@test -s $@
+	$(call written_sdc,$(TOP_WRITTEN),$(TOP_FINAL),$*,$(call TOP_REFERENCES,$*))
 
 # flat_spef: level, stage, corner
 flat_spef = $(firstword $(if $(filter 6_final $(TOP_FINAL),$(2)),$(wildcard build/signoff/$(1)/parasitics/$(3).spef \
@@ -524,7 +542,8 @@ XT_TILE_SPEF   ?= $(TILE)/6_final.spef
 XT_TOP_SPEF    ?= $(TOP)/$(TOP_FINAL).spef
 
 xt_env_dss_tile = XT_LAYOUT=$(XT_TILE_LAYOUT) XT_SPEF=$(XT_TILE_SPEF)
-xt_env_dss_top  = $(TOP_MACRO_ENV) XT_LAYOUT=$(TOP)/$(TOP_FINAL).odb XT_SPEF=$(XT_TOP_SPEF)
+xt_env_dss_top  = $(TOP_MACRO_ENV) XT_LAYOUT=$(TOP)/$(TOP_FINAL).odb XT_SPEF=$(XT_TOP_SPEF) \
+    XT_REFERENCES=$(TOP_WRITTEN)/dss_top.$(2).sdc
 XT_SRAM_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 xt_env_flat     = MACRO_LEFS="$(XT_SRAM_LEFS)" MACRO_LIBS_$(1)="$(FLAT_SRAM_LIBS)" \
     XT_FLAT_DEF=$(XT_OUT)/flat.def XT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
@@ -546,7 +565,7 @@ xt_session = $(call xt_env_$(1),$(2),$(3)) XT_LEVEL=$(1) XT_CORNER=$(2) XT_MODE=
 
 crosstalk-timing crosstalk-timing-case: THREADS = $(CHECK_THREADS)
 
-crosstalk-timing: $(if $(filter flat,$(XT_LEVELS)),$(foreach mode,$(XT_MODES),$(TOP_WRITTEN)/dss_top.$(mode).sdc))
+crosstalk-timing: $(if $(filter flat dss_top,$(XT_LEVELS)),$(foreach mode,$(XT_MODES),$(TOP_WRITTEN)/dss_top.$(mode).sdc))
 	@mkdir -p $(XT_OUT) && rm -f $(XT_OUT)/*.rpt $(XT_OUT)/*.log $(XT_OUT)/flat.def
 	$(if $(filter flat,$(XT_LEVELS)),python3 scripts/flat_def.py --top $(TOP)/$(TOP_FINAL).def --tile $(XT_TILE_DEF) \
 	    --tile-lef $(TILE)/dss_tile.lef --tile-master dss_tile -o $(XT_OUT)/flat.def)
@@ -690,19 +709,22 @@ handoff handoff-tile handoff-top pins: THREADS = $(HANDOFF_THREADS)
 handoff_session = $(call pnr_run,flow/$(1)/handoff.tcl,$(HANDOFF_WORK)/$(1)/$(2).$(3).log,$(4) \
     HANDOFF_MODE=$(2) HANDOFF_STEP=$(3) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF_WORK)/$(1))
 
-# handoff_level: level, constraint files, environment of its sessions, stage
+# handoff_level: level, constraint files, environment of its sessions, stage,
+# folder of the base's written constraints that name the reference registers
 define handoff_level
 	@rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
-	@for file in $(call handoff_built,$(4)) $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib; do \
+	@for file in $(call handoff_built,$(4)) $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib \
+	    $(if $(5),$(patsubst build/$(1)/%,%,$(strip $(5)))/$(1).func.sdc $(patsubst build/$(1)/%,%,$(strip $(5)))/$(1).shift.sdc); do \
 	    test -f build/$(1)/$$file || { echo "handoff: build/$(1)/$$file is missing"; exit 1; }; \
 	done
 	cp build/$(1)/$(4).gds $(HANDOFF)/$(1)/$(1).gds
 	cp build/$(1)/$(4).v $(HANDOFF)/$(1)/$(1).v
 	cp build/$(1)/$(4).spef $(HANDOFF)/$(1)/$(1).spef
 	cp build/$(1)/$(1).lef build/$(1)/$(1)_ss.lib build/$(1)/$(1)_tt.lib build/$(1)/$(1)_ff.lib $(HANDOFF)/$(1)/
-	$(call handoff_session,$(1),func,write,$(3) LAYOUT_STAGE=$(4) HANDOFF_COPIES=1)
-	$(call handoff_session,$(1),shift,write,$(3) LAYOUT_STAGE=$(4))
+	$(call handoff_session,$(1),func,write,$(3) LAYOUT_STAGE=$(4) $(if $(5),HANDOFF_REFERENCES=$(strip $(5))/$(1).func.sdc) \
+	    HANDOFF_COPIES=1)
+	$(call handoff_session,$(1),shift,write,$(3) LAYOUT_STAGE=$(4) $(if $(5),HANDOFF_REFERENCES=$(strip $(5))/$(1).shift.sdc))
 	$(call handoff_session,$(1),func,reread,$(3) LAYOUT_STAGE=$(4))
 	$(call handoff_session,$(1),shift,reread,$(3) LAYOUT_STAGE=$(4))
 	$(call pnr_run,scripts/pin_order.tcl,$(HANDOFF_WORK)/$(1)/pin_order.log, \
@@ -726,7 +748,8 @@ handoff-tile:
 	$(call handoff_level,dss_tile,$(TILE_SDC),$(TILE_HOOKS_ENV) PNR_TIMING_STATE=plain,6_final)
 
 handoff-top:
-	$(call handoff_level,dss_top,$(TOP_SDC),$(TOP_MACRO_ENV) PNR_HOOKS="$(PNR_TOP_HOOKS)" PNR_TIMING_STATE=plain,$(TOP_FINAL))
+	$(call handoff_level,dss_top,$(TOP_SDC),$(TOP_MACRO_ENV) PNR_HOOKS="$(PNR_TOP_HOOKS)" PNR_TIMING_STATE=plain,$(TOP_FINAL),\
+	    $(if $(call TOP_REFERENCES,func),$(TOP_BASE_WRITTEN)))
 
 # Committed pin order files, rewritten from the routed databases
 # pin_page: level, stage

@@ -52,9 +52,10 @@ if {$level eq "flat"} {
 }
 
 # Port budgets of a level count from the register nearest the mean clock
-# arrival, picked as the constraints load (the flat hierarchy's from those
-# that the top's written constraints name, below), so the wires carry their parasitics and
-# no timing state kept in the database is in force by then, as at sign-off.
+# arrival, picked as the constraints load (the top's and the flat
+# hierarchy's from those that the top's written constraints name, below), so
+# the wires carry their parasitics and no timing state kept in the database
+# is in force by then, as at sign-off.
 # The SPEF is read once more after the constraints because a load that
 # they set on a port is timed wrongly until it is.
 xt_state plain
@@ -65,9 +66,10 @@ if {$level eq "flat"} {
     read_spef $spef
 }
 set ::clock_tree_built 1
-if {$level eq "flat"} {
-    # The flat hierarchy counts its budgets from the registers that the top's
-    # written constraints name, as the flat timing check does.
+if {$level in {flat dss_top}} {
+    # The top and the flat hierarchy count their budgets from the registers
+    # that the top's written constraints name, as the flat timing check and
+    # the chip do.
     set ::written_references [written_references $::env(XT_REFERENCES)]
 }
 read_constraints $sdc

@@ -39,6 +39,14 @@ foreach corner $corners {
     read_spef -corner $corner $build_dir/$stage.spef
 }
 
+# A metal-only ECO keeps the base's clock tree and registers, so its
+# budgets count from the registers that the base's written constraints
+# name, and the chip's constraints do not move with the revision. Counted
+# afresh, the nearest register to the mean changed on a shift of 0.0006 ps.
+if {$step eq "write" && [env_words HANDOFF_REFERENCES] ne ""} {
+    set ::written_references [written_references $::env(HANDOFF_REFERENCES)]
+}
+
 if {$step eq "write"} {
     read_constraints constraints/$design.$mode.sdc
     set_propagated_clock [all_clocks]
