@@ -14,7 +14,7 @@ edge in exactly two cycles. Its function and ports are specified in the
 interface specification. This document gives what the chip needs to place and
 time the block.
 
-The figures below come from the layouts of release 1.7, which run 047
+The figures below come from the layouts of release 1.7, which run 048
 built and signed off from a clean checkout (run table, ``runs/runs.rst``),
 where a row or sentence names that run; figures that name an earlier run
 were not measured again. Release 1.7's tile is release 1.5's, and its top is
@@ -177,22 +177,25 @@ The Liberty views carry the block's own clock insertion as
 chip's clock tree balances the block's clock pins with them. The values below
 are read from the views at a rising clock with 20 ps at the pin, beside the
 mean arrival at the port registers that the sign-off measured with the port
-driven by ``BUFx2_ASAP7_75t_L`` (run 047). The port budgets of section 4
-count from that mean.
+driven by ``BUFx2_ASAP7_75t_L`` (run 048). The port budgets of section 4
+count from that mean. The hand-off constraints name the register that
+stands for it, the one nearest the mean in release 1.5's base, which the
+metal-only ECO keeps: for ``clk`` ``u_result.g_entry[0].data[82]`` at SS and
+``u_fill.beat_copy[534]`` at FF.
 
 ========  =====  ======  ==============  ===============  ===
 Level     Clock  Corner  Liberty min     Mean at port     Run
                          and max, ps     registers, ps
 ========  =====  ======  ==============  ===============  ===
-dss_top   clk    SS      324.2, 410.0    387.1            047
-dss_top   clk    TT      251.6, 317.0    296.6            047
-dss_top   clk    FF      210.2, 264.5    245.8            047
-dss_top   hclk   SS      56.4, 61.4      67.1             047
-dss_top   hclk   TT      42.7, 46.8      49.4             047
-dss_top   hclk   FF      34.4, 38.0      39.1             047
-dss_tile  clk    SS      115.7, 134.4    146.5            047
-dss_tile  clk    TT      85.8, 102.0     106.5            047
-dss_tile  clk    FF      68.7, 84.3      84.5             047
+dss_top   clk    SS      324.2, 410.0    387.1            048
+dss_top   clk    TT      251.6, 317.0    296.6            048
+dss_top   clk    FF      210.2, 264.5    245.8            048
+dss_top   hclk   SS      56.4, 61.4      67.1             048
+dss_top   hclk   TT      42.7, 46.8      49.4             048
+dss_top   hclk   FF      34.4, 38.0      39.1             048
+dss_tile  clk    SS      115.7, 134.4    146.5            048
+dss_tile  clk    TT      85.8, 102.0     106.5            048
+dss_tile  clk    FF      68.7, 84.3      84.5             048
 ========  =====  ======  ==============  ===============  ===
 
 The top's ``clk`` tree is built from a root buffer on the clock pin
@@ -231,12 +234,12 @@ its last pin, an SRAM clock pin, at 428.6 ps (clock report of the SS view,
 run 043). At sign-off of release 1.7 the port registers of ``clk`` lay
 within 30.8 ps of their mean at SS, 27.3 ps at TT and 25.4 ps at FF, against
 a limit of 47.15 ps, and the largest clock slew at a register was 43.4 ps
-(run 047).
+(run 048).
 The top's SS view gives ``clk`` a minimum period of 895.4 ps. It was timed
 on the flow's extraction, on which the worst setup slack at SS is +41.5 ps,
 while the sign-off's own extraction gave +40.9 ps (run 043). Release 1.7's
 sign-off gives +50.1 ps, from ``u_tile_1/first_delta[7]`` to
-``u_fill.u_prefix.row_base[167]`` (run 047). In the flat
+``u_fill.u_prefix.row_base[167]`` (run 048). In the flat
 hierarchy the tiles' registers are clocked within 8.2 ps of the top's
 registers' mean at SS (run 043).
 
@@ -403,7 +406,7 @@ Chain        Clock   Ports              Flops        Path
 Chains 7, 11, 13, 14 and 15 deliver their data inverted at ``scan_out``,
 and chain 16 does not. Each tile
 has four chains of 582 or 583 flops. The synchronizer stages are on no chain.
-The scan shift check of run 047 shifted every chain through the
+The scan shift check of run 048 shifted every chain through the
 routed netlists (all 17 chains of the top shifted without a wrong bit).
 
 The pins of ``clk`` chain k stand on the west edge for k below 8 and on the
@@ -516,7 +519,7 @@ bumps is outside it. The measured drops are listed below.
 Level      Limit     VDD                             VSS         Run
 =========  ========  ==============================  ==========  =====
 dss_tile   0.6%      0.237% (1.66 mV)                0.236%      040
-dss_top    2.4%      1.45% (10.1 mV)                 1.44%       047
+dss_top    2.4%      1.45% (10.1 mV)                 1.44%       048
 =========  ========  ==============================  ==========  =====
 
 Both are static, with ideal supplies at the tile's M6 supply pins and at the
@@ -526,7 +529,7 @@ is an estimate.
 8.4 Power
 ---------
 
-The block draws 114.7 mW at TT in the sign-off of run 047, of which
+The block draws 114.7 mW at TT in the sign-off of run 048, of which
 1.8 mW is leakage and 5.0 mW is in the top's clock network, as in release
 1.5 (run 045: 114.7, 1.8 and 5.0 mW). The activity comes from
 the testbench's workload run (sustained fills, then sampling at 8 samples per
@@ -599,7 +602,7 @@ tie-high, listed below by cluster. The clusters keep their places, and the
 other 534 spares stay tied with open outputs. Near the control link no
 unused spare of a kind is left within the bound: the farthest logic cell
 lies 70.3 um from an unused SDFH or BUF, 56.6 um from an AO22 and 42.0 to
-44.7 um from an INV, NAND2, NOR2, AOI21 or OAI21 (spare check, run 047), so
+44.7 um from an INV, NAND2, NOR2, AOI21 or OAI21 (spare check, run 048), so
 a later change there needs longer wires than the 40 um bound allows for.
 
 =======  ==============================================================
@@ -635,7 +638,7 @@ revision 0x01.
 11 Open items
 =============
 
-The sign-off of the top in run 047 gave ``SIGNOFF OPEN dss_top``, open on
+The sign-off of the top in run 048 gave ``SIGNOFF OPEN dss_top``, open on
 its die-area goal and on sign-off's equivalence check, and the tile's gave
 ``SIGNOFF PASS``. Only PASS is signed off. The items below are open for
 integration:
@@ -648,17 +651,13 @@ integration:
   engine's prefix sums (``u_fill.u_prefix.row_base[185]`` to ``[191]``)
   undecided between the ECO's netlist and the mended RTL synthesised again.
   Its check against the RTL passes, and the equivalence checker of the flow
-  proves the ECO's netlist equal to the mended RTL (run 047).
+  proves the ECO's netlist equal to the mended RTL (run 048).
 * The top carries 3,197 hold cells, as release 1.5 does, which the
   specification accounts for in its section 8.6. The worst hold slack at FF
   is +4.19 ps at sign-off, on a scan link into ``u_request.lane_go[6]``, and
   flat timing across both routed levels, with the budgets of the written
-  constraints, meets hold at FF by 2.70 ps and setup at SS by 52.67 ps (run
-  047). The flat hold figure is 1.55 ps below release 1.5's because the
-  written constraints now count the ``clk`` budgets at FF from
-  ``u_result.g_entry[0].data[36]`` in place of ``u_fill.beat_copy[534]``:
-  both lie at the top's mean arrival, and in the flat hierarchy the new
-  reference is clocked earlier.
+  constraints, meets hold at FF by 4.25 ps and setup at SS by 52.67 ps (run
+  048).
 * The SRAM macros have typical-only timing views and no layout. Every timing,
   power and drop figure that involves them is an estimate, and the chip must
   merge a layout for them.
@@ -666,10 +665,9 @@ integration:
 * Crosstalk. The router's cures are off at the top (run 028). The tile is
   laid out under the router's coupling model and meets it, with +34.0 ps of
   setup at SS and +7.0 ps of hold at FF. Under the model the top misses
-  setup by 164.8 ps at SS and hold by 23.6 ps at FF, and the flat hierarchy
-  by 206.1 and 24.2 ps (run 047, plan section 17; release 1.5: 164.8 and
-  22.9 ps, 206.1 and 24.2 ps). The top's hold figure moved with the
-  reference register of the item above. The top did not close
+  setup by 164.8 ps at SS and hold by 22.9 ps at FF, and the flat hierarchy
+  by 206.1 and 24.2 ps (run 048, plan section 17), as release 1.5 does. The
+  top did not close
   under the model with its own flow (run 039), and the release keeps the top
   that the sign-off judged. Apart from the coupled columns of section 4, no
   figure of sections 3 and 4 includes coupling.

@@ -2039,6 +2039,15 @@ cell added, removed, moved or resized. It judges the top against the
 mended RTL (``equiv`` against the mended RTL synthesised again, ``rtl``
 against its Verilog, the testbench with run ``races`` and its mutants).
 
+The port budgets count from the register nearest the mean clock arrival at
+the registers. Registers at the mean can be clocked up to
+1.55 ps apart in the flat hierarchy and 0.6 ps under the coupling model, and
+the ECO's wires move the mean by 0.0006 ps at FF, enough to pick another
+one. The ECO keeps the base's clock tree and registers, so its written
+constraints name the base's reference registers, which the chip's
+constraints then keep, and the crosstalk check times the top from them as
+it times the flat hierarchy.
+
 19.5 Checks and release rules
 -----------------------------
 
@@ -2058,16 +2067,15 @@ at the top.
 19.6 Outcome
 ------------
 
-Run 047 built release 1.7 at commit 89cde1c. The ECO wired 21 spares and
+Run 048 built release 1.7 at commit 3dff950. The ECO wired 21 spares and
 one tie-high with no cell added, removed, moved or resized, 47 nets routed
 again, no router violation and no antenna fault. These rules are met:
 ``dss_tile`` SIGNOFF PASS; the top's sign-off setup at SS of +50.1 ps and
-hold at FF of +4.19 ps, release 1.5's figures; flat timing passing in every
-corner and mode (+52.67 and +2.70 ps); power at TT 114.72 mW; the coupled
-setup of the top (-164.8 ps) and of the flat hierarchy (-206.1 ps) and the
-flat coupled hold (-24.2 ps), release 1.5's figures; and every project
-check but the two below. The top keeps its 3,197 hold cells and 4,414
-repair buffers.
+hold at FF of +4.19 ps; flat timing passing in every corner and mode
+(+52.67 and +4.25 ps); power at TT 114.72 mW; under the coupling model the
+top's -164.8 and -22.9 ps and the flat hierarchy's -206.1 and -24.2 ps,
+release 1.5's figures; and every project check but the two below. The top
+keeps its 3,197 hold cells and 4,414 repair buffers.
 
 These are not met:
 
@@ -2076,12 +2084,6 @@ These are not met:
   resynthesised RTL, while ``rtl`` and the equivalence proof of ``make
   equivalence-mends`` pass; it stands in the pending list as a fault of the
   command.
-* The top's coupled hold at FF reads -23.6 ps against -22.9, and the flat
-  plain hold at FF +2.70 ps against +4.25. The ECO's wires moved the
-  registers' mean arrival at FF by 0.0006 ps, and the port budgets now
-  count from another register at the mean, which is clocked 0.6 ps earlier
-  in the top's coupled timing and 1.55 ps earlier in the flat hierarchy. No
-  path of the ECO is among the worst.
 * The spare check fails its 40 um reach bound near the control link, whose
   nearby spares the ECO used, and stands in the pending list. The crosstalk
   check fails as before.

@@ -144,9 +144,13 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
                                             top; tile +77.3                     top;                                    races run; make signoff at dd71022: 11
                                                                                 +8.86                                   passed, the crosstalk check failed
                                                                                 tile
-047    2026-12-23  both    sign-off         +50.1 sign-off   0 sign-off         +4.19 FF   not read  0      6,459.0     release 1.7: the port mends as a metal-only
-                                            top; tile +77.3                     top;                                    ECO on release 1.5's top (21 spares, 0 cells
-                                                                                +8.86                                   changed); equiv open (tool); make signoff at
-                                                                                tile                                    89cde1c: 11 passed, crosstalk and the top's
-                                                                                                                        spare reach failed
+047    2026-12-23  both    sign-off         +50.1 sign-off   0 sign-off         +4.19 FF   not read  0      6,459.0     the port mends as a metal-only ECO on release
+                                            top; tile +77.3                     top;                                    1.5's top (21 spares, 0 cells changed); equiv
+                                                                                +8.86                                   open (tool); make signoff at 89cde1c: 11
+                                                                                tile                                    passed, crosstalk and spare reach failed;
+                                                                                                                        budgets' reference moved, coupled hold -23.6
+048    2026-12-23  both    sign-off         +50.1 sign-off   0 sign-off         +4.19 FF   not read  0      6,459.0     release 1.7: run 047 with the base's budget
+                                            top; tile +77.3                     top;                                    references; coupled and flat figures release
+                                                                                +8.86                                   1.5's; make signoff at 3dff950: 11 passed,
+                                                                                tile                                    crosstalk and spare reach failed
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================

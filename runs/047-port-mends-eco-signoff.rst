@@ -1,6 +1,6 @@
-====================================================
-047 Release 1.7, port mends as an ECO on release 1.5
-====================================================
+===================================================
+047 Port mends as an ECO on release 1.5, sign-off
+===================================================
 
 Release 1.6 laid the top out anew from the netlist that carried the two
 port mends of commit be10d15, and every margin of the layout moved with it:
@@ -10,9 +10,10 @@ sign-off hold at FF fell from +4.19 to +3.96 ps, and the top took 395 more
 hold cells and 1,124 more repair buffers, almost all on port inputs. The RTL
 added six cells. Release 1.7 carries the same mends as a metal-only ECO on
 release 1.5's routed top, which its spare cells were placed for
-(specification, section 19). The release is one ``make signoff`` from a
-clean checkout of commit 89cde1c with 8 threads, followed by the hand-off in
-the same checkout::
+(specification, section 19). This run is one ``make signoff`` from a clean
+checkout of commit 89cde1c with 8 threads, followed by the hand-off in the
+same checkout. Its hold figures under the budgets' reference register
+(section 4) led to one more change, and run 048 is the release::
 
    make signoff THREADS=8 SIGNOFF_FLAGS=--record
    make handoff SIGNOFF_RUN=047
@@ -175,3 +176,14 @@ failed`` with the new step on the mended design.
 * The port mends were not re-derived against the new base. Their tests are
   release 1.6's (run 046, section 2), run again here on the mended RTL and,
   in gate simulation, on the ECO's netlist.
+
+7 Follow-up
+===========
+
+A metal-only ECO keeps the base's clock tree and registers, so its written
+constraints now name the base's reference registers (commit 3dff950), and
+the crosstalk check times the top from them as it times the flat
+hierarchy. On this run's build the top then reads -164.82 / -22.93 ps under
+the coupling model and the flat hierarchy +52.67 / +4.25 ps at SS and FF,
+and the top's hand-off passes 20 of 20. Run 048 repeats the release from a
+clean checkout with it.

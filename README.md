@@ -13,7 +13,7 @@ the die in exactly two cycles.
 
 ## Release 1.7
 
-Release 1.7 is commit 89cde1c. Its layouts and sign-off come from run 047,
+Release 1.7 is commit 3dff950. Its layouts and sign-off come from run 048,
 one `make signoff` from a clean checkout of that commit, and its hand-off
 was written there. Later commits change documents, run records, the layout
 picture and the sign-off record only. Release 1.7 carries the two port
@@ -35,7 +35,7 @@ commit, since a clone of the repository holds no tags. **The top is not
 signed off**: the sign-off command gives OPEN for it, not PASS.
 
 - `dss_tile`: **SIGNOFF PASS** (26 passed).
-- `dss_top`: **SIGNOFF OPEN** in run 047 (28 passed; open: equiv, goals),
+- `dss_top`: **SIGNOFF OPEN** in run 048 (28 passed; open: equiv, goals),
   both items in `signoff/pending`. The locked goal `die_area_um2` (at most
   52,000 um2) is open as before: the top stays in the outline fixed at RTL
   freeze (67,045.9 um2). Four portrait arrangements at the locked outline
@@ -59,7 +59,7 @@ signed off**: the sign-off command gives OPEN for it, not PASS.
   while a first beat waits, also in an open burst's tail, and through a
   started burst's header reads. The run and the checks come with the patch,
   and all pass on the mended design and, in gate simulation, on the ECO's
-  netlist (interface specification, section 10.6; run 047).
+  netlist (interface specification, section 10.6; run 048).
 - After a core reset the readies rise at most 12 `hclk` plus 14 `clk`
   cycles (44 ns at the rated clocks) after the later reset ends, and a
   transfer offered in the first cycle after a core reset is taken 23 to 27
@@ -68,18 +68,18 @@ signed off**: the sign-off command gives OPEN for it, not PASS.
   specification, section 9.1).
 - **Timing with coupling is met in the tile only.** Under the router's
   coupling model the tile meets setup by 34.0 ps and hold by 7.0 ps; the
-  top misses setup by 164.8 ps and hold by 23.6 ps, and the flat hierarchy
-  by 206.1 and 24.2 ps (run 047; release 1.5: 164.8 and 22.9 ps, 206.1 and
-  24.2 ps), so the crosstalk check of `make signoff` fails. The top's hold
-  figure is 0.6 ps below release 1.5's because the port budgets at FF now
-  count from another register at the registers' mean arrival (run 047,
-  section 4). Three attempts at the top under the model have missed (runs
-  036, 039 and 044), and no fourth follows.
+  top misses setup by 164.8 ps and hold by 22.9 ps, and the flat hierarchy
+  by 206.1 and 24.2 ps, as in release 1.5 (run 048), so the crosstalk check
+  of `make signoff` fails. The ECO's constraints count the port budgets from
+  the base's reference registers, since a metal-only change keeps the
+  base's clock tree (specification, section 19.4). Three attempts at the top
+  under the model have missed (runs 036, 039 and 044), and no fourth
+  follows.
 - `make signoff` ended with 11 passed and 2 failed: the crosstalk check, and
   the spare check of the top on its reach bound, since the ECO used the only
   spares of their kind within 40 um of the control link (specification,
   section 19; `signoff/pending`). Flat timing passes in every corner and
-  mode (setup +52.67 ps at SS, hold +2.70 ps at FF), as do both floorplan
+  mode (setup +52.67 ps at SS, hold +4.25 ps at FF), as do both floorplan
   checks (the top's utilization open at 20.3% against 46%), scan shift
   through every chain with the four new flops on the chains, the tile's
   spare check, the four-state reset check on the mended RTL, the
@@ -87,7 +87,7 @@ signed off**: the sign-off command gives OPEN for it, not PASS.
 
 ## Targets and measured results
 
-The figures are those of run 047 unless a row names another source (run
+The figures are those of run 048 unless a row names another source (run
 table in `runs/runs.rst`, sign-off figures in `runs/signoff.csv`).
 
 | Target | Specification | Measured | Source |
@@ -97,8 +97,8 @@ table in `runs/runs.rst`, sign-off figures in `runs/signoff.csv`).
 | Port registers' skew from their mean, every corner | sign-off's rule: 5% of the period (47.15 ps) | top 30.8 ps at SS, 27.3 at TT, 25.4 at FF | sign-off |
 | Slew at every pin | Liberty's limits (320 ps) | top 264.8 ps at SS, tile 170.7 ps | sign-off |
 | Clock slew at a register, TT | 60 ps | tile 24.2 ps, top 43.4 ps | sign-off |
-| Flat timing across both routed levels, budgets from the written constraints | met in every corner and mode | met: setup +52.67 ps at SS, hold +2.70 ps at FF | `make flat-timing` |
-| Setup and hold with coupling (router's coupling model), both levels and flat | met in every corner and mode | tile met: setup +34.0 ps at SS, hold +7.0 ps at FF; top and flat not met: setup -164.8 and -206.1 ps, hold -23.6 and -24.2 ps | `make crosstalk-timing` |
+| Flat timing across both routed levels, budgets from the written constraints | met in every corner and mode | met: setup +52.67 ps at SS, hold +4.25 ps at FF | `make flat-timing` |
+| Setup and hold with coupling (router's coupling model), both levels and flat | met in every corner and mode | tile met: setup +34.0 ps at SS, hold +7.0 ps at FF; top and flat not met: setup -164.8 and -206.1 ps, hold -22.9 and -24.2 ps | `make crosstalk-timing` |
 | Samples per clock per line read | >= 4 | 8.000 at `LINE_READS` = 1, with one line a request; 4 per clock for two-line requests | bench workload; interface specification, section 7.2 |
 | Fill blocks per clock | >= 0.5 | 0.500 | bench workload |
 | Request to result without contention | <= 9 cycles | 8; 9 for a two-line request, 10 behind another (contention) | bench workload, isolated, arbitration |
@@ -134,7 +134,8 @@ each item, with the transfers compared; every run passes at the release.
 
 Closed at this release: the two port mends of release 1.6 carried as a
 metal-only ECO on release 1.5's routed top, so that the top keeps release
-1.5's layout, sign-off figures and hold cells (run 047), with the ECO's own
+1.5's layout, sign-off figures, coupled figures and hold cells (run 048),
+with the ECO's own
 sign-off configuration, equivalence proof and spare check; the readies'
 bound after a core reset restated as 12 `hclk` plus 14 `clk` cycles, and
 the test plan stated as the checks stand. Closed at release 1.6 and kept:
@@ -179,20 +180,15 @@ Open, each with its figure and cause in `signoff/pending` or below:
   ECO's netlist, whose logic is release 1.5's synthesis, and the mended RTL
   synthesised again, also at patience 10. `make equivalence-mends` proves
   the ECO's netlist equal to the mended RTL, and sign-off's `rtl` check
-  passes (run 047).
+  passes (run 048).
 - Spare reach at the top (`dss_top_spare_reach`): after the ECO the farthest
   logic cell lies 70.3 um from an unused spare flip-flop or buffer, against
   the 40 um bound, because the ECO used the only spares of their kinds
-  within 40 um of the control link (run 047).
+  within 40 um of the control link (run 048).
 - Crosstalk at the top: under the router's coupling model the top misses
-  setup by 164.8 ps at SS and hold by 23.6 ps at FF, and the flat hierarchy
-  by 206.1 and 24.2 ps (run 047; release 1.5: 164.8 and 22.9 ps, 206.1 and
-  24.2 ps), so the crosstalk check of `make signoff` fails. The top's hold
-  figure and the flat plain hold at FF (+2.70 ps, release 1.5 +4.25) are
-  lower because the port budgets at FF count from the register nearest the
-  registers' mean arrival, and the ECO's wires moved that mean by 0.0006 ps,
-  enough to pick another register at the mean that is clocked 0.6 ps (top,
-  coupled) and 1.55 ps (flat) earlier (run 047, section 4). The misses lie
+  setup by 164.8 ps at SS and hold by 22.9 ps at FF, and the flat hierarchy
+  by 206.1 and 24.2 ps (run 048, as in release 1.5), so the crosstalk check
+  of `make signoff` fails. The misses lie
   on port inputs, port outputs, internal paths and the paths into the tiles
   (run 045, section 5). Three attempts laid the top out with the model on
   (runs 036, 039 and 044); the third met the top's hold and read -50.3 ps of
@@ -202,7 +198,7 @@ Open, each with its figure and cause in `signoff/pending` or below:
   sign-off models no coupling, and the router's blanket cures stay off (run
   028).
 - Hold cells: 3,197 at the top against an aim of about 2,080; port inputs
-  keep 2,830 of them (specification, section 8.6; run 047).
+  keep 2,830 of them (specification, section 8.6; run 048).
 - REVISION still reads 0x01, so software cannot tell a release 1.7 die from
   a release 1.6, 1.5 or 1.4 die by the ID register, although release 1.7 is
   a metal change of release 1.5's base (interface specification, section
@@ -212,6 +208,12 @@ Open, each with its figure and cause in `signoff/pending` or below:
   the tile's view exists, and that top differs from the released one;
   `make signoff` builds the tile's views in a call of its own first (run
   047, section 1).
+- The port budgets count from the register nearest the registers' mean
+  clock arrival, and registers at the mean can be clocked up to 1.55 ps
+  apart in the flat hierarchy and 0.6 ps under the coupling model, so a
+  layout change that moves the mean by a fraction of a picosecond can move
+  those figures by as much; the ECO keeps the base's registers (run 047,
+  section 4).
 - The port bounds of interface sections 6.3, 7.4, 7.5, 8 and 9.1 were
   derived from the RTL and swept in a scratch simulation that is not
   committed; the testbench checks the earliest rise of the readies after a
@@ -239,7 +241,7 @@ Open, each with its figure and cause in `signoff/pending` or below:
 
 ## Hand-off
 
-`make handoff SIGNOFF_RUN=047`, run after `make signoff` in the same
+`make handoff SIGNOFF_RUN=048`, run after `make signoff` in the same
 checkout, writes each level's views into `build/handoff/dss_tile` and
 `build/handoff/dss_top`: the merged GDS, the abstract LEF, Liberty at SS, TT
 and FF (each from a session with one corner), the gate-level netlist, the
@@ -249,8 +251,8 @@ the SDC of the `func` and `shift` modes and the pin order file, with a
 sign-off run, and fails unless its 20 checks tie every view to the signed-
 off database; the top's views come from its ECO stage `7_eco`. The top's LEF
 gives its supply pins as the 20 VDD and 20 VSS M9 straps under the bumps.
-At release 1.7 both manifests pass all 20 checks (written at commit 89cde1c
-from run 047's build, verdicts PASS for the tile and OPEN for the top). No
+At release 1.7 both manifests pass all 20 checks (written at commit 3dff950
+from run 048's build, verdicts PASS for the tile and OPEN for the top). No
 pin moved against release 1.5. The spare maps of both levels and the spares
 that the ECO uses are in the integration notes. Nothing built is
 committed. The integration notes (`doc/integration.rst`) give the chip all
