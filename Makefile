@@ -263,6 +263,25 @@ sim-one:
 	@grep -qx 'BENCH PASS' $(SIM_LOGS)/$(TEST)_$(SEED).log
 	@! grep -q 'BENCH FAIL' $(SIM_LOGS)/$(TEST)_$(SEED).log
 
+# The bench must fail on a copy of the RTL whose header read issue waits for
+# an empty queue: hdr_ready then rises after the bound of the interface
+# specification, section 7.5.
+BENCH_CASE = $(SIM_LOGS)/case
+
+.PHONY: bench-case
+bench-case:
+	@rm -rf $(BENCH_CASE) && mkdir -p $(BENCH_CASE)
+	@cp -r rtl $(BENCH_CASE)/rtl
+	patch -d $(BENCH_CASE) -p1 < tests/cases/fill_header_room.patch
+	@sed 's|^rtl/|$(BENCH_CASE)/rtl/|' $(SIM_FILES) > $(BENCH_CASE)/dss_tb.f
+	@if $(MAKE) --no-print-directory sim-one SIM_FILES=$(BENCH_CASE)/dss_tb.f SIM_LOGS=$(BENCH_CASE) \
+	    TOP_RTL="$(addprefix $(BENCH_CASE)/,$(TOP_RTL))" TEST=fill_edges SEED=1 > $(BENCH_CASE)/make.log 2>&1; then \
+	    echo "bench-case: fill_edges passed on the faulty copy"; exit 1; fi
+	@grep -qx 'BENCH FAIL' $(BENCH_CASE)/fill_edges_1.log
+	grep 'hdr_ready still low' $(BENCH_CASE)/fill_edges_1.log
+
+ci-bench-case: bench-case
+
 # ----------------------------------------------------------------------------
 # Lint
 # ----------------------------------------------------------------------------
@@ -277,13 +296,13 @@ LINT_MODELS = $(sort $(wildcard tb/models/*.v))
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci-flow ci ci-lock ci-function-tile ci-function-top ci-function-mends ci-early-tile ci-early-top ci-floorplan-case ci-reset-check ci-reset-check-case \
-        ci-net-routes-case
+        ci-net-routes-case ci-bench-case
 
 ci-flow: place-tile equivalence-tile check-floorplan-tile
 
 # Each step passes or fails on its own, and the last line counts them.
-CI_STEPS = lock function-tile function-top function-mends flow early-tile early-top floorplan-case reset-check \
-           reset-check-case net-routes-case spares-case
+CI_STEPS = lock function-tile function-top function-mends bench-case flow early-tile early-top floorplan-case \
+           reset-check reset-check-case net-routes-case spares-case
 SIGNOFF  = signoff
 
 ci:

@@ -631,7 +631,9 @@ has been issued (section 8). A beat of an open burst offered with its first
 bit set lowers ``hdr_ready`` in the same way. For a burst of n blocks whose
 last beat is taken at E0, the last header read is issued early enough that
 ``hdr_ready`` is high again by cycle 2n-6, or by cycle 10 when n is less than
-8, unless another first beat has been offered.
+8, unless another first beat has been offered. For a burst whose blocks all
+lie in its one beat and n of at least 8, the bound has no slack: ``hdr_ready``
+rises in cycle 2n-6 itself (section 10.7).
 
 7.6 Return bus
 --------------
@@ -839,8 +841,9 @@ workload        three fill bursts, 700 requests back to back in the measured
 random          random requests, bursts, header writes and stray beats under
                 random back-pressure (seeds 1 and 2)
 fill_edges      payloads at beat edges, clear, short, reserved and
-                zero-length blocks, stray beats, ``error_clear``, the clear
-                value changed during a burst (section 10.4)
+                zero-length blocks, twelve clear blocks in one beat (section
+                10.7), stray beats, ``error_clear``, the clear value changed
+                during a burst (section 10.4)
 arbitration     fills offered into request streams, two-read requests, header
                 writes against bursts
 isolated        single requests, every compare function, reference edge
@@ -1069,3 +1072,22 @@ have risen after a core reset, ``hdr_ready`` must be low in every cycle after a
 first beat is offered until that beat is taken, also while an earlier burst is
 still open. It must also be low in the header count less one cycles that follow
 the cycle in which a burst's first beat is taken.
+
+10.7 Header writes after a burst
+--------------------------------
+
+Every run checks the bound of section 7.5 after the last beat of each burst
+whose beats are taken with the readies up. From that beat's edge E0,
+``hdr_ready`` must be high by cycle 10, or by cycle 2n-6 for a burst of n
+blocks when n is 8 or more. The check is dropped when another first beat is
+offered or a core reset begins before ``hdr_ready`` rises.
+
+Run ``fill_edges`` adds a burst of twelve clear blocks of length 0 from word 2,
+so that the whole burst is one beat and all its headers after the first are
+read after that beat is taken. The header reads then follow the blocks, one
+per two cycles, and the read-ahead queue holds two headers. At seed 1
+``hdr_ready`` rises in cycle 18 after the beat, which is the bound for twelve
+blocks. The run fails if the burst takes more than one beat or if the bound
+was not checked. ``make bench-case`` applies a one-line fault to a copy of the
+RTL, by which a header read is issued only while the queue is empty, and
+requires ``fill_edges`` to fail with ``hdr_ready`` late (``make ci`` runs it).

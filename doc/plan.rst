@@ -1234,8 +1234,9 @@ random, seeds 1 and 2           random requests with result back-pressure, set c
 fill_edges                      32-word blocks from word 8, a base in bits 480 to 503, 16-word and
                                 mixed 20 and 12-word bursts, a first block with a row across beats
                                 0 and 1, clear blocks at a beat boundary, mid-burst and last, an
-                                all-clear burst, short blocks mid-burst and last, a delta block of
-                                length 0, reserved mode, a stray beat
+                                all-clear burst, twelve clear blocks in one beat, short blocks
+                                mid-burst and last, a delta block of length 0, reserved mode, a
+                                stray beat
 arbitration                     a fill offered into a sustained request stream, back-to-back
                                 same-set requests, header writes offered during a burst and in the
                                 cycle a first beat is offered

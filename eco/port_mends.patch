@@ -89,7 +89,7 @@ index b5b779e..9be8172 100644
        if (load) begin
          core_ready  <= 1'b1;
 diff --git a/tb/dss_tb.sv b/tb/dss_tb.sv
-index 064edc3..8915c24 100644
+index 8607ff7..d9ea236 100644
 --- a/tb/dss_tb.sv
 +++ b/tb/dss_tb.sv
 @@ -111,6 +111,9 @@ module dss_tb;
@@ -114,7 +114,7 @@ index 064edc3..8915c24 100644
  
    // Requests
    request_item_t request_queue [$];
-@@ -246,7 +254,9 @@ module dss_tb;
+@@ -250,7 +258,9 @@ module dss_tb;
    bit            first_offered;
    bit            first_pending;
    bit            first_offer_normal;
@@ -124,7 +124,7 @@ index 064edc3..8915c24 100644
    logic [31:0]   fill_headers [$];
    bit            burst_open;
    bit            burst_beats_done;
-@@ -371,6 +381,12 @@ module dss_tb;
+@@ -375,6 +385,12 @@ module dss_tb;
        hold_for_reset  = 1'b0;
      end
      core_in_reset = in_reset;
@@ -137,7 +137,7 @@ index 064edc3..8915c24 100644
      if (!in_reset && !core_ready_seen &&
          (seen_req_ready === 1'b1 || seen_hdr_ready === 1'b1 || seen_fill_ready === 1'b1)) begin
        core_ready_seen = 1'b1;
-@@ -407,8 +423,9 @@ module dss_tb;
+@@ -412,8 +428,9 @@ module dss_tb;
      burst_open       = 1'b0;
      burst_beats_done = 1'b0;
      open_slots.delete();
@@ -149,7 +149,7 @@ index 064edc3..8915c24 100644
  
      // A header write taken just before the reset may not have reached the store
      for (int slot = 0; slot < 256; slot++)
-@@ -424,6 +441,9 @@ module dss_tb;
+@@ -429,6 +446,9 @@ module dss_tb;
      core_error_clear     = hclk_control[0];
      core_ready_seen      = 1'b0;
      last_core_reset_cycle = cycle;
@@ -159,7 +159,7 @@ index 064edc3..8915c24 100644
    endfunction
  
    // ---------------------------------------------------------------------------
-@@ -615,6 +635,16 @@ module dss_tb;
+@@ -635,6 +655,16 @@ module dss_tb;
      if (first_pending && first_offer_normal && cycle > first_offer_cycle && seen_ready === 1'b1)
        report_error("hdr_ready high while the first beat of a burst waits");
  
@@ -176,7 +176,7 @@ index 064edc3..8915c24 100644
      if (header_offering) begin
        hdr_valid <= 1'b1;
        hdr_slot  <= header_current.slot;
-@@ -728,6 +758,7 @@ module dss_tb;
+@@ -752,6 +782,7 @@ module dss_tb;
      first_pending      = 1'b1;
      first_offer_cycle  = cycle;
      first_offer_normal = core_ready_seen && !burst_open;
@@ -184,7 +184,7 @@ index 064edc3..8915c24 100644
  
      // Decode follows the header store as it is now
      fill_headers.delete();
-@@ -824,9 +855,10 @@ module dss_tb;
+@@ -848,9 +879,10 @@ module dss_tb;
        fill_current.beats        = fill_beats;
        for (int i = 0; i < fill_current.count; i++)
          open_slots.push_back((fill_current.block_slot + i) % 128);
@@ -198,7 +198,7 @@ index 064edc3..8915c24 100644
      end
  
      fill_beat++;
-@@ -1256,11 +1288,6 @@ module dss_tb;
+@@ -1287,11 +1319,6 @@ module dss_tb;
      logic [2:0]    widths [8];
      logic [31:0]   headers [$];
      dss_burst      burst;
@@ -210,7 +210,7 @@ index 064edc3..8915c24 100644
      block_pixels_t pixels;
  
      for (int r = 0; r < 8; r++)
-@@ -1269,6 +1296,27 @@ module dss_tb;
+@@ -1300,6 +1327,27 @@ module dss_tb;
      burst = stimulus.make_burst("clear probe", random.range(0, 15), header_slot, block_slot, headers);
      queue_burst(burst);
      wait_idle();
@@ -238,7 +238,7 @@ index 064edc3..8915c24 100644
  
      for (int probe = 0; probe < 2; probe++) begin
        request = stimulus.probe_request(next_tag(), block_slot, (probe == 0) ? first : second);
-@@ -1289,16 +1337,6 @@ module dss_tb;
+@@ -1320,16 +1368,6 @@ module dss_tb;
      if (result_option.exists(id_first) && result_option.exists(id_second) &&
          result_option[id_first] == result_option[id_second] && result_option[id_first] >= 0)
        held = result_option[id_first];
@@ -255,7 +255,7 @@ index 064edc3..8915c24 100644
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -3002,6 +3040,570 @@ module dss_tb;
+@@ -3048,6 +3086,570 @@ module dss_tb;
      check_core_registers();
    endtask
  
@@ -826,7 +826,7 @@ index 064edc3..8915c24 100644
    // ===========================================================================
    // Main
    // ===========================================================================
-@@ -3098,6 +3700,11 @@ module dss_tb;
+@@ -3148,6 +3750,11 @@ module dss_tb;
      first_offered             = 1'b0;
      first_pending             = 1'b0;
      first_offer_normal        = 1'b0;
@@ -838,7 +838,7 @@ index 064edc3..8915c24 100644
      first_offer_cycle         = 0;
      burst_open                = 1'b0;
      burst_beats_done          = 1'b0;
-@@ -3135,6 +3742,8 @@ module dss_tb;
+@@ -3185,6 +3792,8 @@ module dss_tb;
      period_ps   = int'(clk_period_ns * 1000.0);
      clk_high_ns = real'(period_ps / 2) / 1000.0;
      clk_low_ns  = real'(period_ps - period_ps / 2) / 1000.0;
@@ -847,7 +847,7 @@ index 064edc3..8915c24 100644
      watchdog_ns = 150000.0 * clk_period_ns / 0.943;
      random        = new(seed);
      engine_random = new(seed ^ 32'h1F2E_3D4C);
-@@ -3152,11 +3761,11 @@ module dss_tb;
+@@ -3202,11 +3811,11 @@ module dss_tb;
          clk = 1'b0;
        end
        begin
@@ -862,7 +862,7 @@ index 064edc3..8915c24 100644
            hclk = 1'b0;
          end
        end
-@@ -3174,6 +3783,7 @@ module dss_tb;
+@@ -3224,6 +3833,7 @@ module dss_tb;
        "registers":    run_registers();
        "return_bus":   run_return_bus();
        "test_mode":    run_test_mode();

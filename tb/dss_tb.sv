@@ -233,6 +233,10 @@ module dss_tb;
   int unsigned   header_next_sequence;
   int unsigned   headers_accepted_sequence;
   int            header_accept_cycle [256];
+  int            hdr_ready_due_cycle;
+  int            hdr_ready_due_blocks;
+  int            hdr_ready_due_bound;
+  int            hdr_ready_back;
 
   // Fills
   dss_burst      fill_queue [$];
@@ -393,6 +397,7 @@ module dss_tb;
   endtask
 
   function automatic void core_reset_begins();
+    hdr_ready_due_cycle = -1;
     results_discarded += expected_queue.size();
     requests_at_reset  = request_next_id;
     expected_queue.delete();
@@ -611,6 +616,21 @@ module dss_tb;
       end
     end
 
+    // hdr_ready is high again by cycle 2n-6 after the last beat of a burst
+    // of n blocks, or by cycle 10 when n is less than 8, unless another
+    // first beat has been offered (interface specification, section 7.5)
+    if (hdr_ready_due_cycle >= 0) begin
+      if (seen_ready === 1'b1) begin
+        hdr_ready_back      = cycle - (hdr_ready_due_cycle - hdr_ready_due_bound);
+        hdr_ready_due_cycle = -1;
+      end else if (cycle >= hdr_ready_due_cycle) begin
+        report_error($sformatf("hdr_ready still low in cycle %0d after the last beat of a burst of %0d blocks, bound %0d",
+                               hdr_ready_due_bound, hdr_ready_due_blocks, hdr_ready_due_bound));
+        hdr_ready_back      = -2;
+        hdr_ready_due_cycle = -1;
+      end
+    end
+
     // hdr_ready stays low while a first beat waits
     if (first_pending && first_offer_normal && cycle > first_offer_cycle && seen_ready === 1'b1)
       report_error("hdr_ready high while the first beat of a burst waits");
@@ -724,6 +744,10 @@ module dss_tb;
   function automatic void first_offer();
     int total;
     int slot;
+
+    // Another first beat lifts the hdr_ready bound of the burst before
+    hdr_ready_due_cycle = -1;
+
     first_offered      = 1'b1;
     first_pending      = 1'b1;
     first_offer_cycle  = cycle;
@@ -831,6 +855,13 @@ module dss_tb;
 
     fill_beat++;
     if (fill_beat == fill_beats) begin
+      // The beat is taken at E0, and cycle k is seen here in cycle + 1 + k
+      if (core_ready_seen) begin
+        hdr_ready_due_blocks = fill_current.count;
+        hdr_ready_due_bound  = (fill_current.count < 8) ? 10 : 2 * fill_current.count - 6;
+        hdr_ready_due_cycle  = cycle + 1 + hdr_ready_due_bound;
+        hdr_ready_back       = -1;
+      end
       fill_offering    = 1'b0;
       burst_beats_done = 1'b1;
       fill_idle        = (fill_queue.size() > 0) ? fill_queue[0].idle_before : 0;
@@ -1845,6 +1876,21 @@ module dss_tb;
     for (int i = 0; i < 5; i++)
       headers.push_back(make_header(MODE_CLEAR, 0, widths));
     fill_and_sweep(stimulus.make_burst("all clear", 7, 40, 38, headers));
+
+    // Twelve clear blocks in one beat read their headers after the burst's
+    // last beat, where the hdr_ready bound of section 7.5 has no slack
+    headers.delete();
+    for (int i = 0; i < 12; i++)
+      headers.push_back(make_header(MODE_CLEAR, 0, widths));
+    burst = stimulus.make_burst("twelve clear blocks in one beat", 2, 64, 106, headers);
+    fill_and_sweep(burst);
+    if (burst.accept_cycles.size() != 1)
+      report_error($sformatf("bench: the twelve clear blocks took %0d beats, expected 1", burst.accept_cycles.size()));
+    if (hdr_ready_back >= 0)
+      $display("twelve clear blocks in one beat: hdr_ready high again in cycle %0d after the last beat, bound 18",
+               hdr_ready_back);
+    else if (hdr_ready_back == -1)
+      report_error("bench: the hdr_ready bound was not checked after the twelve clear blocks");
     headers.delete();
     for (int i = 0; i < 3; i++)
       headers.push_back(make_header(MODE_CLEAR, 7, widths));
@@ -3089,6 +3135,10 @@ module dss_tb;
     headers_accepted_sequence = 0;
     for (int i = 0; i < 256; i++)
       header_accept_cycle[i] = -100;
+    hdr_ready_due_cycle       = -1;
+    hdr_ready_due_blocks      = 0;
+    hdr_ready_due_bound       = 0;
+    hdr_ready_back            = -1;
     fill_offering             = 1'b0;
     fill_idle                 = 0;
     fill_gap                  = 0;

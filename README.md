@@ -303,8 +303,10 @@ and mutants (`signoff run --only lock,design,bench,coverage,mutants`), the
 same checks on the mended design that the released top carries (copies
 patched by `eco/port_mends.patch`), the tile's flow through global placement with its equivalence proof and
 floorplan check, early sign-off of both levels, the floorplan check's failing
-case, the four-state reset check with its failing case, the route tracer's
-case and the spare check's case, and ends with a line `ci: N passed, N failed`.
+case, the testbench's failing case (`make bench-case`: a one-line fault of the
+header read issue must fail run `fill_edges`), the four-state reset check with
+its failing case, the route tracer's case and the spare check's case, and ends
+with a line `ci: N passed, N failed`.
 
 Other targets: `make sim` (the base's ten testbench runs), `make sim-mends`
 (the eleven runs on the mended copies), `make gds-tile abstract-tile`,
