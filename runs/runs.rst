@@ -153,4 +153,8 @@ Run    Date        Level   Stage reached    WNS ps           TNS ps             
                                             top; tile +77.3                     top;                                    references; coupled and flat figures release
                                                                                 +8.86                                   1.5's; make signoff at 3dff950: 11 passed,
                                                                                 tile                                    crosstalk and spare reach failed
+049    2026-12-24  both    sign-off         +50.1 sign-off   0 sign-off         +4.19 FF   not read  0      6,459.0     bench checks hdr_ready's bound after a burst
+                                            top; tile +77.3                     top;                                    (interface 7.5) and fails on a late header
+                                                                                +8.86                                   read (bench-case); make signoff at f4a30fd:
+                                                                                tile                                    11 passed, crosstalk and spare reach failed
 =====  ==========  ======  ===============  ===============  =================  =========  ========  =====  ==========  ==============================================

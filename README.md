@@ -15,14 +15,18 @@ the die in exactly two cycles.
 
 Release 1.7 is commit 3dff950. Its layouts and sign-off come from run 048,
 one `make signoff` from a clean checkout of that commit, and its hand-off
-was written there. Later commits change documents, run records, the layout
-picture and the sign-off record only. Release 1.7 carries the two port
+was written there. Commit f4a30fd adds a testbench check and its failing
+case (below) and changes nothing that is built. Run 049 repeated the
+sign-off and the hand-off from a clean checkout of f4a30fd, and every figure
+that it recorded is run 048's. Later commits change documents and run
+records only. Release 1.7 carries the two port
 mends of release 1.6 (commit be10d15: a header write taken after a first
 beat was offered in a running burst's tail reached that burst, and a core
 reset during a control transfer made the core take the transfer in flight
 as its reload) as a metal-only ECO on release 1.5's routed top
-(specification, section 19). `rtl/`, `tb/` and `design.json` are release
-1.5's, the frozen base that make rebuilds, and the mends are
+(specification, section 19). `rtl/` and `design.json` are release 1.5's,
+the frozen base that make rebuilds, `tb/dss_tb.sv` is release 1.5's
+testbench with the check of commit f4a30fd, and the mends are
 `eco/port_mends.patch`, which make applies to copies. The script
 `flow/dss_top/mends_eco.tcl` wires 21 spare cells and one tie-high into the
 routed base as the top's stage `7_eco`, with no cell added, removed, moved
@@ -35,7 +39,7 @@ commit, since a clone of the repository holds no tags. **The top is not
 signed off**: the sign-off command gives OPEN for it, not PASS.
 
 - `dss_tile`: **SIGNOFF PASS** (26 passed).
-- `dss_top`: **SIGNOFF OPEN** in run 048 (28 passed; open: equiv, goals),
+- `dss_top`: **SIGNOFF OPEN** in runs 048 and 049 (28 passed; open: equiv, goals),
   both items in `signoff/pending`. The locked goal `die_area_um2` (at most
   52,000 um2) is open as before: the top stays in the outline fixed at RTL
   freeze (67,045.9 um2). Four portrait arrangements at the locked outline
@@ -60,6 +64,14 @@ signed off**: the sign-off command gives OPEN for it, not PASS.
   started burst's header reads. The run and the checks come with the patch,
   and all pass on the mended design and, in gate simulation, on the ECO's
   netlist (interface specification, section 10.6; run 048).
+- Every run checks that `hdr_ready` is high again by cycle 2n-6 after the
+  last beat of a burst of n blocks, or by cycle 10 when n is under 8
+  (interface specification, sections 7.5 and 10.7). Run `fill_edges` sends
+  twelve clear blocks in one beat, where `hdr_ready` comes back in cycle 18,
+  the bound itself, and `make bench-case` requires that run to fail on a
+  copy of the RTL whose header reads wait for an empty queue. All runs pass
+  on the RTL, on the mended design and, in gate simulation, on the ECO's
+  netlist (run 049).
 - After a core reset the readies rise at most 12 `hclk` plus 14 `clk`
   cycles (44 ns at the rated clocks) after the later reset ends, and a
   transfer offered in the first cycle after a core reset is taken 23 to 27
@@ -87,7 +99,8 @@ signed off**: the sign-off command gives OPEN for it, not PASS.
 
 ## Targets and measured results
 
-The figures are those of run 048 unless a row names another source (run
+The figures are those of run 048, which run 049 repeated with the same
+figures, unless a row names another source (run
 table in `runs/runs.rst`, sign-off figures in `runs/signoff.csv`).
 
 | Target | Specification | Measured | Source |
@@ -132,7 +145,10 @@ each item, with the transfers compared; every run passes at the release.
 
 ## Closed and open
 
-Closed at this release: the two port mends of release 1.6 carried as a
+Closed since the release: the testbench checks `hdr_ready`'s bound after a
+burst's last beat, and a one-line fault of the header read issue that no
+test caught now fails `fill_edges` and `races` (`make bench-case`, run
+049). Closed at this release: the two port mends of release 1.6 carried as a
 metal-only ECO on release 1.5's routed top, so that the top keeps release
 1.5's layout, sign-off figures, coupled figures and hold cells (run 048),
 with the ECO's own
@@ -241,7 +257,7 @@ Open, each with its figure and cause in `signoff/pending` or below:
 
 ## Hand-off
 
-`make handoff SIGNOFF_RUN=048`, run after `make signoff` in the same
+`make handoff SIGNOFF_RUN=049`, run after `make signoff` in the same
 checkout, writes each level's views into `build/handoff/dss_tile` and
 `build/handoff/dss_top`: the merged GDS, the abstract LEF, Liberty at SS, TT
 and FF (each from a session with one corner), the gate-level netlist, the
@@ -252,7 +268,8 @@ sign-off run, and fails unless its 20 checks tie every view to the signed-
 off database; the top's views come from its ECO stage `7_eco`. The top's LEF
 gives its supply pins as the 20 VDD and 20 VSS M9 straps under the bumps.
 At release 1.7 both manifests pass all 20 checks (written at commit 3dff950
-from run 048's build, verdicts PASS for the tile and OPEN for the top). No
+from run 048's build, and again at commit f4a30fd from run 049's, verdicts
+PASS for the tile and OPEN for the top). No
 pin moved against release 1.5. The spare maps of both levels and the spares
 that the ECO uses are in the integration notes. Nothing built is
 committed. The integration notes (`doc/integration.rst`) give the chip all
@@ -276,13 +293,14 @@ follows its area and is 64.800 x 54.000 um at `LINE_READS` = 1.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL of the frozen base (release 1.5), one module per file; `dss_pkg.sv` holds the sizes and field offsets |
-| `tb/` | top-level testbench of the base, tile testbench, reference model, four-state reset check, the simulator's own macro, clock-gate and cell models |
+| `tb/` | top-level testbench of the base (release 1.5's, with the `hdr_ready` bound check of commit f4a30fd), tile testbench, reference model, four-state reset check, the simulator's own macro, clock-gate and cell models |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | layout scripts: `lib/` shared procedures (the spare clusters in `spares.tcl`), `dss_tile/` and `dss_top/` stages, including the top's repair stage on the routed database (`eco.tcl`), the port mends ECO on spare cells (`mends_eco.tcl`, stage `7_eco`), the metal-only revision stage (`revision_eco.tcl`), their shared records (`eco_records.tcl`), block views (`abstract.tcl`) and hand-off constraints (`handoff.tcl`) |
 | `eco/` | RTL and testbench changes made as ECOs, as patches that make applies to copies: the port mends (`port_mends.patch`) and the revision dry run's value (`revision_02.patch`) |
 | `scripts/` | floorplan, spare and scan checks, scan shift simulation, flat timing, crosstalk timing and its flat layout, the top's hold cells by class, bumps, pictures, GDS merge, hand-off manifest |
 | `signoff/` | sign-off configurations (the released top's in `dss_top_mends.toml`, the base's in `dss_top.toml`, the revision dry run's in `dss_top_eco.toml`, their shared body in `dss_top.common.toml`), locked limits, pending items |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), review table, integration notes |
+| `tests/cases/` | deliberate faults and altered inputs on which the project's own checks and the testbench must fail |
 | `runs/` | run table, run records and the sign-off record (`signoff.csv`) |
 | `doc/pins/` | pin order files of both levels, generated from the routed databases by `make pins` |
 | `tools/` | everything that names a particular tool; its README lists versions and which tool runs each step |
